@@ -971,13 +971,13 @@ listed below with their bus addresses.
        build of the factors written so far. Reads return zero.
    * - 0x0840 + ``v``
      - CAL_FACTOR
-     - WO
+     - RW
      - 0x40000000
      - calibration factor of virtual channel ``v = 4t + a``, ``v < 4 N_tx``,
        I in bits 31..16 and Q in bits 15..0, 16-bit signed, 16,384 = 1.0.
        A write changes the pending factor only and sets ``ENGINE_STATUS``
        bit 6. Writes are accepted at any time, during a build too. Reads
-       return zero. Addresses
+       return the pending factor. Addresses
        0x0840 + ``4 N_tx`` to 0x084F are refused with 0xB1.
    * - 0x0900 + ``d``
      - WINDOW

@@ -19,12 +19,10 @@ with I in bits 31..16 and Q in bits 15..0, each 16-bit signed, where 16,384
 is 1.0. The forward variant and the test geometry have 8 words and the
 proximity variant 12. The offsets from ``0x040 + 4 N_tx`` to ``0x04F`` are
 refused with the engine refusal bit. A factor word can be written at any time
-while proc is out of reset. Written words are pending values. The words are
-write-only and read as zero, because the engine's read data keep the bits
-that the uncalibrated engine returned (bits 25..24 and 20..0), so a 32-bit
-word cannot be read back. Every write sets the written record, bit 6 of
-``ENGINE_STATUS``, which the host can read to see that a write was taken. The power-up and ctrl-reset value of every factor is
-1.0 + j0 (0x40000000).
+while proc is out of reset. Written words are pending values, and a read
+returns the pending word of its channel. Every write sets the written record,
+bit 6 of ``ENGINE_STATUS``. The power-up and ctrl-reset value of every factor
+is 1.0 + j0 (0x40000000).
 
 7.11.2 Coefficient table
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -985,7 +985,7 @@ Offset     Name              Acc  Content
 0x003      THRESHOLD_ACTIVE  RO   threshold used by the current or last pass
 0x004      COMMIT            WO   commit, refused while bit 3 or 4 is set
                                   (section 7.11.4)
-0x040+v    CAL_FACTOR        WO   pending factor of channel ``v < 4 N_tx``
+0x040+v    CAL_FACTOR        RW   pending factor of channel ``v < 4 N_tx``
 0x100+d    WINDOW            RW   ``w[d]`` of the inactive page, ``d < N_d``
 =========  ================  ===  =============================================
 

@@ -347,6 +347,12 @@ module rdp_engine #(
     localparam logic [2:0] SELECT_STATUS    = 3'd3;
     localparam logic [2:0] SELECT_ACTIVE    = 3'd4;
     localparam logic [2:0] SELECT_WINDOW    = 3'd5;
+    localparam logic [2:0] SELECT_FACTOR    = 3'd6;
+
+    logic [31:0]    factor_host;
+
+    always_ff @(posedge clk)
+        factor_host <= factor_pending[factor_index];
 
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -371,6 +377,8 @@ module rdp_engine #(
                 select_1 <= SELECT_ACTIVE;
             else if (sel_window)
                 select_1 <= SELECT_WINDOW;
+            else if (sel_factor)
+                select_1 <= SELECT_FACTOR;
             else
                 select_1 <= SELECT_ZERO;
 
@@ -384,6 +392,7 @@ module rdp_engine #(
                                                 swap_pending, page};
                 SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
                 SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
+                SELECT_FACTOR:    reg_rdata <= factor_host;
                 default:          reg_rdata <= '0;
             endcase
         end

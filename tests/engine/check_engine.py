@@ -66,12 +66,15 @@ class Script:
         self.lines = []
         self.passes = {}
         self.aborts = {}
+        self.factors = [FACTOR_ONE] * geom.nv
 
     def read(self, addr, value=0, error=False):
         self.lines.append('read %x %x %x' % (addr, value, int(error)))
 
     def write(self, addr, value, error=False):
         self.lines.append('write %x %x %x' % (addr, value & 0xFFFFFFFF, int(error)))
+        if FACTOR <= addr < FACTOR + self.geom.nv and not error:
+            self.factors[addr - FACTOR] = value & 0xFFFFFFFF
 
     def status(self, value):
         self.read(STATUS, value)
@@ -85,7 +88,7 @@ class Script:
 
     def read_factors(self):
         for v in range(self.geom.nv):
-            self.read(FACTOR + v, 0)
+            self.read(FACTOR + v, self.factors[v])
 
     def calibrate(self, factors):
         """Factors written, committed, built and swapped in."""
@@ -117,9 +120,13 @@ class Script:
 
     def reset(self, kind='proc', hold=1):
         self.lines.append('reset %s %d' % (kind, hold))
+        if kind == 'ctrl':
+            self.factors = [FACTOR_ONE] * self.geom.nv
 
     def reset_at(self, kind, base, offset, hold):
         self.lines.append('reset_at %s %s %d %d' % (kind, base, offset, hold))
+        if kind == 'ctrl':
+            self.factors = [FACTOR_ONE] * self.geom.nv
 
     def watch(self, name, mask, value):
         limit = 4 * build_cycles(self.geom) + 200
@@ -429,7 +436,7 @@ def commit_case(geom, rng, seed):
     # Factor writes during the build are pending and wait for a commit
     s.write_factors(later, changed)
     s.status(SWAP | COMPLETE | BUILD | WRITTEN)
-    s.read(FACTOR, 0)
+    s.read(FACTOR, later[0])
     s.commit(error=True)
     s.status(SWAP | COMPLETE | BUILD | WRITTEN)
     s.write(WINDOW, 0x1234, error=True)

@@ -237,7 +237,7 @@ def ctrl_reset_access():
     offsets = [-150, -100, -50, 0, 20, 40, 60, 80, 100, 150, 250, 400]
     host = [['wait_pass', 1], ['wait_idle', 5000]]
 
-    # Factor reads return zero, so a write shows as the written record only
+    # A write that is done sets the written record
     for index, offset in enumerate(offsets):
         value = word([9000 + 7 * index, -3000 - index])
         host += [['reset_race_write', 'CAL_FACTOR+5', value, offset, 1],
@@ -257,8 +257,8 @@ def ctrl_reset_access():
         ['board_reset', 300],
         ['poll', 'ID', ID_VALUE],
         status(0),
-        ['read', 'CAL_FACTOR+0', 0],
-        ['read', 'CAL_FACTOR+7', 0],
+        ['read', 'CAL_FACTOR+0', word(IDENTITY)],
+        ['read', 'CAL_FACTOR+7', word(IDENTITY)],
         ['write', 'THRESHOLD', 20000],
         ['write', 'CAL_FACTOR+2', word(g[2])],
         status(WRITTEN),
@@ -279,7 +279,7 @@ def ctrl_reset_access():
         'Factor writes and COMMIT in SPI frames begun from 150 ns before the end of a board reset to '
         '400 ns after it: a write is refused and leaves the written record clear, or done and sets '
         'it. A refused or done COMMIT finds the written record clear and starts no build. Factor '
-        'reads return zero. One factor committed after a later board reset counts for the next '
+        'reads after the reset return 1.0. One factor committed after a later board reset counts for the next '
         'frame, built with every other factor at 1.0.',
         'test', {'threshold': 20000, 'calibration': frames[0]['calibration']}, frames, host, output,
         3000)
@@ -582,12 +582,12 @@ def domain_reset(domain):
     if domain == 'ctrl':
         host += [['poll', 'ID', ID_VALUE],
                  status(0),
-                 ['read', 'CAL_FACTOR+2', 0],
+                 ['read', 'CAL_FACTOR+2', word(IDENTITY)],
                  ['read', 'THRESHOLD', fixed.THRESHOLD_RESET]]
         frames.append(dict({'number': base + 1, 'hold': 1, 'scene': scene(1)}, **uncalibrated))
         output += [{'seq_reset': True}, {'gap': [1, None]}, {'frame': 1}]
     else:
-        host += [status(TABLE | CALIBRATED), ['read', 'CAL_FACTOR+2', 0]]
+        host += [status(TABLE | CALIBRATED), ['read', 'CAL_FACTOR+2', word(g1[2])]]
         frames.append({'number': base + 1, 'hold': 1, 'calibration': g1, 'scene': scene(1)})
         output += {'proc': new_frame_after_reset(1), 'link': new_frame_after_reset(1),
                    'eth_tx': [{'seq_reset': True}, {'frame': 1}], 'eth_rx': [{'frame': 1}]}[domain]
@@ -610,7 +610,7 @@ def domain_reset(domain):
                  ['board_reset', 300],
                  ['poll', 'ID', ID_VALUE],
                  status(0),
-                 ['read', 'CAL_FACTOR+0', 0]]
+                 ['read', 'CAL_FACTOR+0', word(IDENTITY)]]
         output += [{'frame': 2, 'cut': 0}, {'seq_reset': True}, {'gap': [3, None]}, {'frame': 3}]
     else:
         frames.append({'number': base + 2, 'hold': 2, 'calibration': g1, 'scene': scene(2)})
@@ -714,7 +714,7 @@ def full(name, number, seed):
         ['wait_pass', 2], ['pass_cycles', 2],
         ['read', 'THRESHOLD_ACTIVE', 20000],
         status(PAGE | CALIBRATED),
-        ['read', 'CAL_FACTOR+%d' % (len(factors) - 1), 0],
+        ['read', 'CAL_FACTOR+%d' % (len(factors) - 1), word(factors[-1])],
         ['wait_idle', 20000],
         ['read', 'FRAMES_PASSED', 2],
         ['read', 'FRAMES_DROPPED', 0],
