@@ -11,6 +11,7 @@ export PYTHONPATH=$root/model
 jobs=${TB_JOBS:-4}
 wall_limit=${TB_WALL_LIMIT:-1800}
 out=build/tb
+case_dir=${TB_CASES:-tests/cases/top}
 
 # -----------------------------------------------------------------------------
 # Case list
@@ -18,10 +19,10 @@ out=build/tb
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-    mapfile -t cases < <(python3 - <<'EOF'
-import glob, json, os
+    mapfile -t cases < <(python3 - "$case_dir" <<'EOF'
+import glob, json, os, sys
 names = []
-for path in sorted(glob.glob('tests/cases/top/*.json')):
+for path in sorted(glob.glob(os.path.join(sys.argv[1], '*.json'))):
     case = json.load(open(path))
     if case.get('ci', case['geometry'] == 'test'):
         names.append(os.path.basename(path)[:-5])
@@ -53,7 +54,7 @@ if [ -f "$misses_file" ]; then
             missing=$((missing + 1))
             continue
         fi
-        if [ ! -f "tests/cases/top/$name.json" ]; then
+        if [ ! -f "$case_dir/$name.json" ]; then
             echo "FAIL  $name is listed in $misses_file but has no case file"
             missing=$((missing + 1))
         fi
@@ -63,11 +64,11 @@ if [ -f "$misses_file" ]; then
     done < "$misses_file"
 fi
 for name in "${cases[@]}"; do
-    if [ ! -f "tests/cases/top/$name.json" ]; then
+    if [ ! -f "$case_dir/$name.json" ]; then
         echo "FAIL  $name (no case file)"; missing=$((missing + 1)); continue
     fi
     geometry=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['geometry'])" \
-               "tests/cases/top/$name.json")
+               "$case_dir/$name.json")
     geometry_of[$name]=$geometry
     [[ " ${variants[*]} " == *" $geometry "* ]] || variants+=("$geometry")
 done
@@ -111,7 +112,7 @@ run_case() {
     local dir=$out/$geometry/cases/$name
     rm -rf "$dir"; mkdir -p "$dir"
     local start; start=$(date +%s)
-    if ! python3 -m rdp_model.stimulus --geometry "$geometry" --case "$name" --out "$dir" \
+    if ! python3 -m rdp_model.stimulus --geometry "$geometry" --case "$name" --cases "$case_dir" --out "$dir" \
         > "$dir/generate.log" 2>&1; then
         echo "FAIL  $name (generation, see $dir/generate.log)" > "$dir/result"
         return

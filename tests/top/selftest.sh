@@ -102,8 +102,28 @@ done
 # listed case that fails otherwise than listed must each fail the run
 # -----------------------------------------------------------------------------
 
-listed=$(grep -v '^\s*#' tests/top/known_misses.txt | sed '/^\s*$/d' | head -n 1)
-IFS=$'\x1f' read -r miss_case miss_count miss_message _ <<< "${listed// | /$'\x1f'}"
+# The listed case is good_frames with one read expected wrong, so it fails
+# one check whether or not the project lists a known miss
+cases=$out/cases
+rm -rf "$cases"; mkdir -p "$cases"
+cp tests/cases/top/good_frames.json "$cases/"
+python3 - "$cases/planted_miss.json" <<'EOF'
+import json, sys
+case = json.load(open('tests/cases/top/good_frames.json'))
+case['host'] = [step[:2] + [step[2] + 1] if step[:2] == ['read', 'FRAMES_SENT'] else step for step in case['host']]
+json.dump(case, open(sys.argv[1], 'w'), indent=2)
+EOF
+: > "$out/no_misses.txt"
+TB_CASES=$cases TB_KNOWN_MISSES=$out/no_misses.txt bash tests/top/run.sh planted_miss > "$out/planted_miss.log" 2>&1
+miss_case=planted_miss
+miss_count=1
+miss_message=$(sed -nE 's/^\[[0-9]+\] FAIL //p' build/tb/test/cases/planted_miss/sim.log)
+if ! grep -q '^FAIL  planted_miss .* 1 failed$' "$out/planted_miss.log" || [ -z "$miss_message" ]; then
+    cat "$out/planted_miss.log"
+    echo "the planted case must fail exactly one check"
+    miss_case=""
+fi
+
 plants=(
   "passes|good_frames|good_frames | 1 | planted | planted entry|passes but is listed as a known miss"
   "no_case|good_frames|no_such_case | 1 | planted | planted entry|is listed in .* but has no case file"
@@ -119,11 +139,11 @@ for entry in "${plants[@]}"; do
     rm -rf "$dir"; mkdir -p "$dir"
     if [ -z "$case_name" ]; then
         missed=$((missed + 1))
-        printf 'MISSED  %-18s tests/top/known_misses.txt lists no case to plant on\n' "list_$name"
+        printf 'MISSED  %-18s no failing case to plant on\n' "list_$name"
         continue
     fi
     echo "$line" > "$dir/known_misses.txt"
-    TB_KNOWN_MISSES=$dir/known_misses.txt bash tests/top/run.sh "$case_name" > "$dir/run.log" 2>&1
+    TB_CASES=$cases TB_KNOWN_MISSES=$dir/known_misses.txt bash tests/top/run.sh "$case_name" > "$dir/run.log" 2>&1
     status=$?
     if [ $status -ne 0 ] && grep -Eq "$pattern" "$dir/run.log"; then
         caught=$((caught + 1))
