@@ -184,8 +184,8 @@ so it acts on the link pins like a link reset.
      - runs
    * - ``eth_tx_ctl``
      - eth_tx
-     - low at both edges of ``eth_txc`` once the bytes already in the
-       output cells have left (section 4.1), never TX_ER
+     - low at both edges of ``eth_txc`` from the byte that starts at the
+       first eth_tx edge after the assertion (section 4.1), never TX_ER
      - low, and low for at least the first 16 eth_tx cycles
    * - ``eth_txd[3:0]``
      - eth_tx
@@ -371,24 +371,24 @@ Falling edge of ``eth_txc``                 bits 7..4 of the byte, TX_EN (TX_ER 
 Idle                                        ``eth_tx_ctl`` low and ``eth_txd`` zero
 ==========================================  =========================================
 
-The data and ``eth_tx_ctl`` cells and the byte register that feeds them have
-no reset, so the pins change only at a rising edge of the eth_tx clock, where
-a byte starts. An eth_tx reset, asserted at any time, ends the frame under
-way with whole bytes. The byte register takes an idle byte at the first
-eth_tx clock edge after the assertion, and the ODDRX1F cells hold each byte
-for two more edges. Every byte from the one that starts at the fourth edge
-after the assertion up to and including the one that starts at the release
-edge therefore shows ``eth_tx_ctl`` low and ``eth_txd`` zero at both edges of
-``eth_txc``. The rest of the byte in which the reset asserted and the next
-three bytes may still carry the cut frame. A reset of the cells is not used
-because an asynchronous clear between the two edges of ``eth_txc`` would turn
-the second half of a byte into TX_ER.
+The pins change only at a rising edge of the eth_tx clock, where a byte
+starts, so an eth_tx reset, asserted at any time, ends the frame under way
+with whole bytes. The byte register that feeds the data and ``eth_tx_ctl``
+cells has no reset. It takes an idle byte at the first eth_tx clock edge
+after the assertion, and the ODDRX1F cells would hold each byte for two more
+edges. The reset of those cells is therefore driven by a register that takes
+the eth_tx reset at each clock edge. The cells are cleared just after the
+first edge after the assertion and stay clear up to the edge after the
+release. Every byte from the one that starts at that first edge up to and
+including the one that starts at the release edge shows ``eth_tx_ctl`` low
+and ``eth_txd`` zero at both edges of ``eth_txc``. Only the rest of the byte
+in which the reset asserted carries the cut frame, and no byte of it is left
+in the cells at the release.
 
-Soft resets and board resets last far longer than four eth_tx cycles. Only a
-glitch on ``rst_n`` or on the PLL B lock shorter than about one ctrl cycle
-gives a shorter eth_tx reset, and then the last byte of the cut frame can
-still be at the pins in the first cycle after the release. The byte that
-starts at the fourth edge is idle in every case.
+The cells clear asynchronously. Their reset is taken from a register, not
+from the reset itself, because a clear between the two edges of ``eth_txc``
+would turn the second half of a byte into TX_ER. A reset that asserts within
+the setup time of an edge can be taken one edge later.
 
 4.2 Transmitted frames
 ----------------------

@@ -212,9 +212,10 @@ The resets are listed below. Each synchronizer (``rdp_reset_sync``) sets both
 of its flip-flops asynchronously while any source is active and releases
 them in two edges of the named clock. The shell uses the resets as
 asynchronous clears, and the engine samples ``proc_rst`` and ``cfg_rst`` as
-synchronous resets. The RGMII byte register and the ODDRX1F cells have no
-reset (interface description, section 4.1), and neither has the link clock
-activity counter.
+synchronous resets. The RGMII byte register has no reset, the RGMII ODDRX1F
+cells are cleared by a register that takes ``tx_rst`` at each eth_tx edge
+(interface description, section 4.1), and the link clock activity counter
+has no reset.
 
 ==================  =================================  ========================  ======  ======================================
 Reset               Sources                            Synchronizer              Clock   Holds
@@ -310,9 +311,9 @@ ctrl and is not watched.
 The effect on each port during a reset and in the first cycle after it ends
 is given in the interface description. In short, an eth_tx reset ends the
 frame at the pins with whole bytes, so TX_ER is never signalled.
-``eth_tx_ctl`` is low and ``eth_txd`` zero once the bytes already in the
-output cells have left, ``eth_txc`` keeps running, and no frame starts in the
-first 16 eth_tx cycles after release. ``spi_miso`` is
+``eth_tx_ctl`` is low and ``eth_txd`` zero from the byte that starts at the
+first eth_tx edge after the assertion, ``eth_txc`` keeps running, and no frame
+starts in the first 16 eth_tx cycles after release. ``spi_miso`` is
 released while ctrl is in reset. An SPI access to a register of a domain in
 reset or without a clock is refused with the error bit (section 11).
 

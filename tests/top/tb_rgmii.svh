@@ -162,7 +162,6 @@ logic [3:0]   tx_rise_data;
 bit           tx_reset_seen  = 1'b0;
 bit           buffers_owned  = 1'b0;
 int           owned_frame    = -1;
-int           tx_reset_edges = 4;
 bit           tx_idle_byte   = 1'b0;
 int           tx_resets      = 0;
 int           tx_idle_bytes  = 0;
@@ -421,23 +420,20 @@ end
 // Pins around an eth_tx reset
 // ---------------------------------------------------------------------------
 
-// The pins change only at byte boundaries, so the frame in progress may go
-// on for the bytes that start at the first three tx_clk edges after the
-// reset asserts. From the byte at the fourth edge to the byte at the release
-// edge, and at the fourth edge alone for a shorter reset, eth_tx_ctl is low
-// and eth_txd zero. TX_ER is checked on every byte by the monitor above, and
-// no frame starts in the first 16 cycles after the release.
+// The byte that starts at the first tx_clk edge after the reset asserts and
+// every byte up to the one at the release edge has eth_tx_ctl low and
+// eth_txd zero, so the frame in progress ends at the edge the reset is
+// seen. TX_ER is checked on every byte by the monitor above, and no frame
+// starts in the first 16 cycles after the release, so no byte of a cut
+// frame follows it.
 always @(posedge dut.tx_rst) begin
-    tx_reset_edges = 0;
-    tx_reset_seen  = 1'b1;
+    tx_reset_seen = 1'b1;
     tx_resets++;
 end
 
 // tx_rst still reads high at the edge where it is released
 always @(posedge dut.tx_clk) begin
-    tx_idle_byte = (dut.tx_rst && tx_reset_edges >= 3) || tx_reset_edges == 3 || mutation == "tx_reset";
-    if (tx_reset_edges < 4)
-        tx_reset_edges++;
+    tx_idle_byte = dut.tx_rst || mutation == "tx_reset";
     if (tx_idle_byte)
         tx_idle_bytes++;
     if (dut.tx_rst)

@@ -51,11 +51,10 @@ module rdp_eth_tx_mac (
     // Byte register
     // ---------------------------------------------------------------------------
 
-    // No asynchronous reset on this register or on the output cells. A clear
-    // between clock edges could split a byte into TX_EN and TX_ER halves at
-    // the pins. The framer holds TAG_IDLE in reset, so the register clears at
-    // the first edge of a reset and the pins are idle from the fourth edge.
-    // The initial values are the power-up state of the flops.
+    // No asynchronous reset on this register. A clear between clock edges
+    // could split a byte into TX_EN and TX_ER halves at the pins. The framer
+    // holds TAG_IDLE in reset, so the register clears at the first edge of a
+    // reset. The initial values are the power-up state of the flops.
     /* verilator lint_off PROCASSINIT */
     logic       tx_enable = 1'b0;
     logic [7:0] tx_data   = 8'h00;
@@ -79,12 +78,21 @@ module rdp_eth_tx_mac (
     // RGMII output
     // ---------------------------------------------------------------------------
 
+    // The output cells clear asynchronously and hold two more bytes, so
+    // their reset is the eth_tx reset taken at a clock edge. The pins then
+    // go idle at the first edge of a reset, at the start of a byte, and no
+    // byte of a cut frame is left in the cells at the release.
+    logic pins_clear;
+
+    always_ff @(posedge clk)
+        pins_clear <= rst;
+
     // Low nibble and TX_EN on the rising edge, high nibble and TX_EN xor
     // TX_ER on the falling edge. TX_ER is never asserted.
     for (genvar i = 0; i < 4; i++) begin : g_txd
         ODDRX1F u_txd (
             .SCLK (clk),
-            .RST  (1'b0),
+            .RST  (pins_clear),
             .D0   (tx_data[i]),
             .D1   (tx_data[i + 4]),
             .Q    (eth_txd[i])
@@ -93,7 +101,7 @@ module rdp_eth_tx_mac (
 
     ODDRX1F u_tx_ctl (
         .SCLK (clk),
-        .RST  (1'b0),
+        .RST  (pins_clear),
         .D0   (tx_enable),
         .D1   (tx_enable),
         .Q    (eth_tx_ctl)

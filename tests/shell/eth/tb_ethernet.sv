@@ -105,7 +105,6 @@ module tb_ethernet;
     integer      frames_done = 0;
 
     logic        rise_ctl = 1'b0;
-    integer      edges_in_reset = 0;     // tx_clk edges since the assertion
     logic        idle_byte = 1'b0;
     integer      cycles_since_release = 99;
 
@@ -170,17 +169,11 @@ module tb_ethernet;
     // ---------------------------------------------------------------------------
 
     // A byte starts at a rising edge of tx_clk and is sampled at both edges of
-    // eth_txc within that cycle. The byte that starts at the fourth edge after
+    // eth_txc within that cycle. The byte that starts at the first edge after
     // the reset is asserted must be idle, and so must every later byte up to
-    // and including the one that starts at the release edge. The reset is held
-    // from time zero, so the count starts there.
-    always @(posedge tx_rst)
-        edges_in_reset = 0;
-
+    // and including the one that starts at the release edge.
     always @(posedge tx_clk) begin
-        idle_byte = tx_rst && edges_in_reset >= 3 || edges_in_reset == 3;
-        if (edges_in_reset < 4)
-            edges_in_reset++;
+        idle_byte = tx_rst;
         if (tx_rst)
             cycles_since_release = 0;
         else if (cycles_since_release < 99)
