@@ -451,3 +451,38 @@ issues.
      - Moderate
      - Engine testbench ``meet`` case on all three geometries, every pass compared with the model.
      - Engine ``meet`` case; a build into the active page planted in the engine self-test, caught only by the pass beside the build.
+   * - S6
+     - Toggles that survive a ctrl reset met ctrl synchronizers that the ctrl reset cleared to 0, so a toggle left at 1 could look like an event after a PLL B lock loss.
+     - Minor
+     - The synchronizer and the last-seen register of each event are not cleared by the ctrl reset and follow the toggle through it, and a settle count ignores differences for 3 ctrl cycles after the reset, so ctrl takes its copy at the first ctrl edge after its reset (specification, section 12.1).
+     - Top-level case of a PLL B lock loss with every toggle at 1; control testbench with every toggle at 1 through a PLL B lock loss, toggles moved while the ctrl clock is stopped, in the reset and just before and after the first edge after it. A missing and a shortened settle count, planted by hand, each fail it.
+   * - S7
+     - The toggle flipped one source edge after the event's flag, so an event made as its source clock stopped waited for the clock, and one made as its domain's reset asserted was lost (R60).
+     - Minor
+     - Each toggle flips in the edge of its event's effect, from the same terms, and no reset clears it (specification, section 12.1).
+     - Top-level case ``proc_reset_output_irq``, no longer a listed miss, and the top-level cases of each event source reset alone in the cycle of its event; toggle assertions in the scheduler, link path and Ethernet testbenches. A toggle flipped one edge late fails each of them (scheduler self-test, and by hand for the other two).
+   * - R65
+     - A frame-dropped toggle flipped at each status written into the queue would flip twice in two proc cycles when one operation posts two statuses, and ctrl, sampling every 20 ns, could then see no change.
+     - Moderate
+     - The toggle flips in the edge that decides the posts, once per operation. Operations post at least three proc cycles apart, more than a ctrl period.
+     - Scheduler testbench assertion that each toggle flips in exactly the edges that set its posts; a stuck and a late toggle in the scheduler self-test.
+   * - R66
+     - With toggles that survive resets, the link restart that every proc release starts would flip its toggle after each ctrl reset, 2 to 3 proc cycles after ctrl's own release. Depending on the clock phases it would arrive after ctrl's copy and set ``IRQ_STATUS`` bit 2 after a PLL B lock loss or power-up.
+     - Moderate
+     - That restart flips no toggle when the ctrl reset took part in the proc reset. The restart after a proc reset alone still sets bit 2.
+     - Link path testbench assertion on every proc edge, which fails in every case with the ctrl condition removed (by hand); top-level cases ``proc_reset_output_irq`` and the PLL B lock loss case.
+   * - R67
+     - An eth_tx reset let a cut frame go on at the pins for up to three bytes after the assertion, and a reset shorter than four eth_tx edges left its last byte there after the release, because the ODDRX1F cells held two bytes and had no reset.
+     - Minor
+     - The cells of ``eth_tx_ctl`` and ``eth_txd`` are cleared by a register that takes the eth_tx reset at each eth_tx edge. The pins are idle from the byte that starts at the first edge after the assertion, and the cells hold no byte at the release. The clear follows an edge, so no byte is split into TX_ER (interface description, section 4.1).
+     - Ethernet testbench cases ``tx_reset_phases`` and ``tx_reset_short`` and the top-level pin rule on every eth_tx reset, both with the new bound; with the cells' reset tied low ``tx_reset_short`` fails (by hand).
+   * - R68
+     - A source reset that asserts within the setup and hold window of an event's edge can resolve differently in the effect register and the toggle, so one event can set its bit without its effect or the reverse.
+     - Minor
+     - None. The window is a fraction of a nanosecond per reset, and the same holds for every register pair that the reset splits (specification, section 12.1).
+     - None, simulation cannot show it.
+   * - R69
+     - The top-level self-test planted its known-miss faults on the first entry of the known-miss list, so it could not run once the list was empty.
+     - Minor
+     - The self-test plants them on a copy of ``good_frames`` with one read expected wrong, in a case folder of its own.
+     - Top-level self-test with the empty list.
