@@ -76,7 +76,7 @@ def test_clean_design_passes(tmp_path):
     assert descriptors[:3] == ["proc", "→", "eth_tx"] and descriptors[5] == "held" and descriptors[6] == "10"
     assert float(descriptors[9]) < 16.0 and descriptors[10] == "16.000"
     assert row(text, "u_req_sync")[:5] == ["proc", "→", "eth_tx", "u_req_sync", "held/sync"]
-    gearing = [line.split() for line in text.splitlines() if "rdp_link_restart.sv:79" in line]
+    gearing = [line.split() for line in text.splitlines() if "rdp_link_restart.sv:84" in line]
     assert len(gearing) == 1 and gearing[0][:3] == ["proc", "→", "link"] and gearing[0][5:7] == ["stopped", "1"]
     assert float(gearing[0][9]) < 71.1 and gearing[0][10] == "71.100"
     assert "PASS: 46 crossing endpoints" in text
@@ -125,7 +125,7 @@ def test_unlisted_descriptor_register_fails(tmp_path):
 def test_gearing_release_over_bound_fails(tmp_path):
     faults = faults_with_delay(tmp_path, r"link_pin\$tr_io\$IOL/LSR", 72000)
     assert len(faults) == 1 and re.fullmatch(
-        r"FAIL  proc → link: from rdp_link_restart.sv:79 delay 7\d\.\d+ ns is not below 71.100 ns", faults[0]), faults
+        r"FAIL  proc → link: from rdp_link_restart.sv:84 delay 7\d\.\d+ ns is not below 71.100 ns", faults[0]), faults
 
 
 def test_hand_written_crossing_missing_from_list_fails(tmp_path):

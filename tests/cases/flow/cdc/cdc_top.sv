@@ -69,17 +69,19 @@ module cdc_top (
 
     /* verilator lint_off PINCONNECTEMPTY */
     rdp_link_restart u_restart (
-        .clk           (proc_clk),
-        .rst           (proc_rst),
-        .activity      (activity_count[2]),
-        .realign       (1'b0),
-        .soft_reset    (1'b0),
-        .link_hold     (link_hold),
-        .eclk_stop     (eclk_stop),
-        .gear_rst      (gear_rst),
-        .link_run      (),
-        .restart_begin (),
-        .alive         ()
+        .clk            (proc_clk),
+        .rst            (proc_rst),
+        .cfg_rst        (proc_rst),
+        .activity       (activity_count[2]),
+        .realign        (1'b0),
+        .soft_reset     (1'b0),
+        .link_hold      (link_hold),
+        .eclk_stop      (eclk_stop),
+        .gear_rst       (gear_rst),
+        .link_run       (),
+        .restart_begin  (),
+        .restart_toggle (),
+        .alive          ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
