@@ -249,8 +249,8 @@ The outcome at each kind of reset is given below.
        before ctrl's copy. The scheduler posts only after link packets, which follow a link restart
        of 9.4 µs, and eth_rx drops a request only at the end of a frame received after its release.
        The link restart that the proc release starts is no event, because the ctrl reset took part in
-       that proc reset. ``IRQ_STATUS`` therefore reads 0 after every ctrl reset, whatever the order in
-       which the PLLs lock.
+       that proc reset. No ``IRQ_STATUS`` bit is therefore set by a ctrl reset itself, whatever the
+       order in which the PLLs lock.
    * - source domain reset alone in the cycle of its event (``SOFT_RESET``, PLL A lock loss,
        ``eth_rxc`` loss)
      - The toggle has flipped in the event's edge and keeps its value, so ctrl sets the bit, even
