@@ -50,8 +50,12 @@ module rdp_engine #(
     input  logic [31:0]     reg_wdata,
     input  logic            reg_write,
     input  logic            reg_read,
+    // Read data bits that no read source drives start at 1, so synthesis
+    // keeps a register on them instead of a constant
     output logic            reg_done,
-    output logic [31:0]     reg_rdata,
+    /* verilator lint_off PROCASSINIT */
+    output logic [31:0]     reg_rdata = 32'hFCE0_0000,
+    /* verilator lint_on PROCASSINIT */
     output logic            reg_error
 );
 
@@ -961,23 +965,11 @@ module rdp_engine #(
             detected <= detected_sum[16] ? 16'hFFFF : detected_sum[15:0];
     end
 
-    // The write strobes and pass_done are registers cleared at the first
-    // clock edge of the proc reset, and a strobe set before the reset is
-    // still high in its first cycle. The scheduler ignores pass_done in the
-    // reset, and that last write lands in buffers that belong to the aborted
-    // pass, whose map is never posted.
-    logic map_write, cell_write;
-
     always_ff @(posedge clk) begin
-        if (rst) begin
-            map_write  <= 1'b0;
-            cell_write <= 1'b0;
-            closed     <= 1'b0;
-        end else begin
-            map_write  <= (done_slot.valid && done_slot.last_tx) || done_slot.replay;
-            cell_write <= list_we;
-            closed     <= done_slot.close;
-        end
+        if (rst)
+            closed <= 1'b0;
+        else
+            closed <= done_slot.close;
 
         if (done_slot.valid && done_slot.last_tx) begin
             map_addr <= 13'({range_even, done_bin});
@@ -1081,39 +1073,39 @@ module rdp_engine #(
         end
     end
 
-    logic cvec_write;
-
     always_ff @(posedge clk) begin
-        if (rst) begin
-            cvec_write <= 1'b0;
+        if (rst)
             gather_end <= 1'b0;
-        end else begin
-            cvec_write <= gather_valid[GATHER_DEPTH];
+        else
             gather_end <= gather_final[GATHER_DEPTH];
-        end
         cvec_addr <= gather_dest[GATHER_DEPTH];
         cvec_data <= gather_odd[GATHER_DEPTH] ? cube_rdata[255:128] : cube_rdata[127:0];
     end
 
-    // The buffer strobes leave through a LUT, so that the Ethernet block's
-    // input registers keep the packed form (LUT into DI) that the committed
-    // shell lock holds. The enable is the proc reset registered, so the LUT
-    // adds no path from the reset net and passes the same strobes as the
-    // registers alone.
-    logic strobe_enable;
+    // ---------------------------------------------------------------------------
+    // Buffer strobes and pass end
+    // ---------------------------------------------------------------------------
+
+    // Every output port is a kept register, so the shell's input registers
+    // take the same packed form whatever engine drives them. The strobes and
+    // pass_done are cleared at the first clock edge of the proc reset, and
+    // one set before the reset is still high in its first cycle. The
+    // scheduler ignores pass_done in the reset, and that last write lands in
+    // buffers that belong to the aborted pass, whose map is never posted.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            map_we  <= 1'b0;
+            cell_we <= 1'b0;
+            cvec_we <= 1'b0;
+        end else begin
+            map_we  <= (done_slot.valid && done_slot.last_tx) || done_slot.replay;
+            cell_we <= list_we;
+            cvec_we <= gather_valid[GATHER_DEPTH];
+        end
+    end
 
     (* keep *)
-    always_ff @(posedge clk)
-        strobe_enable <= !rst;
-
-    assign map_we  = map_write && strobe_enable;
-    assign cell_we = cell_write && strobe_enable;
-    assign cvec_we = cvec_write && strobe_enable;
-
-    // ---------------------------------------------------------------------------
-    // Pass end
-    // ---------------------------------------------------------------------------
-
     always_ff @(posedge clk) begin
         if (rst) begin
             pass_done  <= 1'b0;
