@@ -484,9 +484,20 @@ module rdp_ctrl #(
         );
     end
 
+    // The engine's geometry registers are read through plain proc registers
+    logic [1:0]  geom_variant_q, geom_ntx_q;
+    logic [6:0]  geom_nd_q;
+    logic [7:0]  geom_nr_q;
     logic [31:0] geometry;
 
-    assign geometry = {6'd0, geom_variant, 6'd0, geom_ntx, 1'b0, geom_nd, geom_nr};
+    always_ff @(posedge proc_clk) begin
+        geom_variant_q <= geom_variant;
+        geom_ntx_q     <= geom_ntx;
+        geom_nd_q      <= geom_nd;
+        geom_nr_q      <= geom_nr;
+    end
+
+    assign geometry = {6'd0, geom_variant_q, 6'd0, geom_ntx_q, 1'b0, geom_nd_q, geom_nr_q};
 
     rdp_reg_endpoint #(.COUNT(12), .WINDOW(1'b1)) u_proc_page (
         .clk             (proc_clk),

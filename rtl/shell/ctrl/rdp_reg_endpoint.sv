@@ -49,6 +49,8 @@ module rdp_reg_endpoint #(
     logic                   page_error;
     logic [31:0]            page_rdata;
     logic                   window_done;
+    logic [31:0]            window_rdata;
+    logic                   window_error;
     logic                   window_sequence;
 
     assign index       = access_addr[INDEX_WIDTH-1:0];
@@ -81,6 +83,24 @@ module rdp_reg_endpoint #(
     // engine answer that comes late is never taken for a newer access.
     generate
         if (WINDOW) begin : g_window
+            logic        reg_done_q;
+            logic [31:0] reg_rdata_q;
+            logic        reg_error_q;
+
+            // The engine's answer is taken into plain registers, one cycle
+            // after the engine gives it
+            always_ff @(posedge clk or posedge rst) begin
+                if (rst)
+                    reg_done_q <= 1'b0;
+                else
+                    reg_done_q <= reg_done;
+            end
+
+            always_ff @(posedge clk) begin
+                reg_rdata_q <= reg_rdata;
+                reg_error_q <= reg_error;
+            end
+
             always_ff @(posedge clk or posedge rst) begin
                 if (rst) begin
                     reg_addr        <= '0;
@@ -99,19 +119,23 @@ module rdp_reg_endpoint #(
                 end
             end
 
-            assign window_done = reg_done;
+            assign window_done  = reg_done_q;
+            assign window_rdata = reg_rdata_q;
+            assign window_error = reg_error_q;
         end else begin : g_page
             assign reg_addr        = '0;
             assign reg_wdata       = '0;
             assign reg_write       = 1'b0;
             assign reg_read        = 1'b0;
             assign window_done     = 1'b0;
+            assign window_rdata    = '0;
+            assign window_error    = 1'b0;
             assign window_sequence = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
             logic unused_window;
             assign unused_window = &{1'b0, access_write, access_wdata, access_addr[9:INDEX_WIDTH],
-                                     reg_done};
+                                     reg_done, reg_rdata, reg_error};
             /* verilator lint_on UNUSEDSIGNAL */
         end
     endgenerate
@@ -132,8 +156,8 @@ module rdp_reg_endpoint #(
             reply <= window_done || page_pending;
             if (window_done) begin
                 reply_sequence <= window_sequence;
-                reply_error    <= reg_error;
-                reply_rdata    <= reg_rdata;
+                reply_error    <= window_error;
+                reply_rdata    <= window_rdata;
             end else if (page_pending) begin
                 reply_sequence <= page_sequence;
                 reply_error    <= page_error;

@@ -81,6 +81,17 @@ module rdp_ethernet (
     // The PHY receive clock is placed on a global clock net by the tools.
     assign rx_clk = eth_rxc;
 
+    // The engine's geometry registers cross into plain eth_tx registers with
+    // no synchronizer, because they are static before eth_tx leaves its reset
+    logic [1:0]  geom_variant_q, geom_ntx_q;
+    logic [12:0] geom_map_words_q;
+
+    always_ff @(posedge tx_clk) begin
+        geom_variant_q   <= geom_variant;
+        geom_ntx_q       <= geom_ntx;
+        geom_map_words_q <= geom_map_words;
+    end
+
     // ---------------------------------------------------------------------------
     // Descriptor crossing, proc to eth_tx
     // ---------------------------------------------------------------------------
@@ -315,9 +326,9 @@ module rdp_ethernet (
         .arp_data       (reply_tx),
         .rx_in_reset    (rx_in_reset_tx),
         .arp_busy       (reply_busy_tx),
-        .geom_variant   (geom_variant),
-        .geom_ntx       (geom_ntx),
-        .geom_map_words (geom_map_words),
+        .geom_variant   (geom_variant_q),
+        .geom_ntx       (geom_ntx_q),
+        .geom_map_words (geom_map_words_q),
         .dev_mac        (dev_mac),
         .host_mac       (host_mac),
         .dev_ip         (dev_ip),

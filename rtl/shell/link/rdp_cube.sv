@@ -44,19 +44,6 @@ module rdp_cube (
     end
 
     // ---------------------------------------------------------------------------
-    // Read address broadcast
-    // ---------------------------------------------------------------------------
-
-    logic [3:0] rd_bank_1;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            rd_bank_1 <= '0;
-        else if (read)
-            rd_bank_1 <= raddr[12:9];
-    end
-
-    // ---------------------------------------------------------------------------
     // Lanes
     // ---------------------------------------------------------------------------
 
@@ -64,11 +51,13 @@ module rdp_cube (
 
         // Second write stage and read address, one copy per lane. The keep
         // attribute stops Yosys from merging the copies, which would route
-        // one lane's EBRs from another lane's band.
+        // one lane's EBRs from another lane's band. The read address copy is
+        // the engine's input register, with no enable and no reset, and the
+        // bank select holds its value while the engine does not read.
         logic [8:0]             wr_addr_2;
         logic [31:0]            wr_data_2;
         logic [BANKS-1:0]       wr_en_2;
-        logic [8:0]             rd_addr_1;
+        logic [12:0]            rd_addr_1;
         logic [BANKS-1:0]       rd_select_2;
         logic [BANKS-1:0][31:0] bank_r;
         logic [31:0]            lane_any;
@@ -80,18 +69,20 @@ module rdp_cube (
                 wr_addr_2   <= '0;
                 wr_data_2   <= '0;
                 wr_en_2     <= '0;
-                rd_addr_1   <= '0;
                 rd_select_2 <= '0;
             end else begin
-                if (read)
-                    rd_addr_1 <= raddr[8:0];
                 wr_addr_2 <= wr_addr_1;
                 wr_data_2 <= wr_data_1[32*lane +: 32];
                 wr_en_2   <= wr_en_1[BANKS*lane +: BANKS];
-                for (int bank = 0; bank < BANKS; bank++)
-                    rd_select_2[bank] <= rd_bank_1 == 4'(bank);
+                if (read)
+                    for (int bank = 0; bank < BANKS; bank++)
+                        rd_select_2[bank] <= rd_addr_1[12:9] == 4'(bank);
             end
         end
+
+        (* keep *)
+        always_ff @(posedge clk)
+            rd_addr_1 <= raddr;
 
         // The EBR output goes straight into a flop, because its clock-to-out
         // leaves no room for logic at the proc clock. Flops of the banks not
@@ -109,7 +100,7 @@ module rdp_cube (
                 .wdata (wr_data_2),
                 .rclk  (clk),
                 .re    (1'b1),
-                .raddr (rd_addr_1),
+                .raddr (rd_addr_1[8:0]),
                 .rdata (bank_q)
             );
 

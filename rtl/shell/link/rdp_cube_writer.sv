@@ -57,16 +57,38 @@ module rdp_cube_writer (
     end
 
     // ---------------------------------------------------------------------------
+    // Engine write port
+    // ---------------------------------------------------------------------------
+
+    // A plain register stage takes the engine's write port, so every engine
+    // write lands one cycle later than it is presented
+    logic [12:0]  engine_waddr_q;
+    logic [7:0]   engine_we_q;
+    logic [255:0] engine_wdata_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            engine_we_q <= '0;
+        else
+            engine_we_q <= engine_we;
+    end
+
+    always_ff @(posedge clk) begin
+        engine_waddr_q <= engine_waddr;
+        engine_wdata_q <= engine_wdata;
+    end
+
+    // ---------------------------------------------------------------------------
     // Port multiplexer
     // ---------------------------------------------------------------------------
 
-    // The engine's writes count from the cycle after pass_start, the first
-    // cycle in which a registered engine output can follow the pulse. Its
-    // reads are enabled in the cube itself.
+    // The engine's writes count from the second cycle after pass_start, the
+    // first in which the input register can hold a write that follows the
+    // pulse. Its reads are enabled in the cube itself.
     always_comb begin
-        cube_waddr = port_fill ? fill_addr : engine_waddr;
-        cube_wdata = port_fill ? fill_data : engine_wdata;
-        cube_we    = port_fill ? fill_we : port_engine ? engine_we : 8'd0;
+        cube_waddr = port_fill ? fill_addr : engine_waddr_q;
+        cube_wdata = port_fill ? fill_data : engine_wdata_q;
+        cube_we    = port_fill ? fill_we : port_engine ? engine_we_q : 8'd0;
     end
 
 endmodule

@@ -27,6 +27,7 @@ module rdp_frame_sched (
     input  logic [15:0]  sat_count,
 
     // cube writer
+    output logic         writer_start,
     output logic         port_fill,
     output logic         port_read,
     output logic         port_engine,
@@ -90,6 +91,28 @@ module rdp_frame_sched (
     function automatic logic is_newer(input logic [11:0] frame, input logic [11:0] reference);
         return frame != reference && 12'(frame - reference) < 12'd2048;
     endfunction
+
+    // ---------------------------------------------------------------------------
+    // Engine inputs
+    // ---------------------------------------------------------------------------
+
+    // Every engine output is taken into a plain register and used from there
+    logic         pass_done_q;
+    logic [15:0]  cell_count_q, sat_count_q;
+    logic [7:0]   geom_nc_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            pass_done_q <= 1'b0;
+        else
+            pass_done_q <= pass_done;
+    end
+
+    always_ff @(posedge clk) begin
+        cell_count_q <= cell_count;
+        sat_count_q  <= sat_count;
+        geom_nc_q    <= geom_nc;
+    end
 
     // ---------------------------------------------------------------------------
     // Scheduler state
@@ -230,10 +253,10 @@ module rdp_frame_sched (
             else if (take_event && load_kind == OP_RESTART)
                 restart_event <= 1'b0;
 
-            if (pass_done && port_read && !done_event) begin
+            if (pass_done_q && port_read && !done_event) begin
                 done_event <= 1'b1;
-                done_cells <= cell_count;
-                done_sats  <= sat_count;
+                done_cells <= cell_count_q;
+                done_sats  <= sat_count_q;
             end else if (take_event && load_kind == OP_PASS_DONE) begin
                 done_event <= 1'b0;
             end
@@ -314,7 +337,7 @@ module rdp_frame_sched (
             frame_2           <= frame_1;
             resolved_2        <= resolved_1;
             chirp_zero_2      <= chirp_1 == 8'd0;
-            chirp_last_2      <= chirp_1 == geom_nc - 8'd1;
+            chirp_last_2      <= chirp_1 == geom_nc_q - 8'd1;
             newer_frame_2     <= !last_valid || newer_1;
             newer_resolved_2  <= !last_valid || newer_resolved_1;
             newer_than_fill_2 <= is_newer(frame_1, fill_frame);
@@ -715,6 +738,11 @@ module rdp_frame_sched (
         end
     end
 
+    logic       launch;
+    logic [1:0] pass_launch;
+
+    assign launch = start_wait && written == 2'b00 && !(act && act_pass_start);
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state               <= HUNT;
@@ -730,22 +758,15 @@ module rdp_frame_sched (
             overrun_frame       <= '0;
             candidate_valid     <= 1'b0;
             candidate           <= '0;
-            fill_start          <= 1'b0;
             start_wait          <= 1'b0;
-            pass_start          <= 1'b0;
             written             <= '0;
         end else begin
-            fill_start <= act && act_fill_start;
-
             // the last sample is in the cube before the engine owns it
-            written    <= {written[0], sample_we};
-            pass_start <= 1'b0;
+            written <= {written[0], sample_we};
             if (act && act_pass_start)
                 start_wait <= 1'b1;
-            else if (start_wait && written == 2'b00) begin
+            else if (launch)
                 start_wait <= 1'b0;
-                pass_start <= 1'b1;
-            end
 
             if (act) begin
                 state <= act_state;
@@ -801,7 +822,8 @@ module rdp_frame_sched (
 
     // Cube port owners as flops of their own, kept with the state, so the
     // state register stays beside the rules: the writer in FILL, the
-    // engine's reads in PASS and its writes from the cycle after pass_start.
+    // engine's reads in PASS and its writes from the second cycle after
+    // pass_start.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             port_fill   <= 1'b0;
@@ -814,8 +836,33 @@ module rdp_frame_sched (
             end
             if (act && act_state != PASS)
                 port_engine <= 1'b0;
-            else if (pass_start)
+            else if (pass_launch[1])
                 port_engine <= 1'b1;
+        end
+    end
+
+    // FILL and pass pulses, one copy for the engine and one for the shell,
+    // whose pass pulse is delayed by one cycle for the writer's input
+    // register. Yosys merges equal registers unless every copy is kept.
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fill_start <= 1'b0;
+            pass_start <= 1'b0;
+        end else begin
+            fill_start <= act && act_fill_start;
+            pass_start <= launch;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            writer_start <= 1'b0;
+            pass_launch  <= 2'b00;
+        end else begin
+            writer_start <= act && act_fill_start;
+            pass_launch  <= {pass_launch[0], launch};
         end
     end
 
@@ -837,7 +884,9 @@ module rdp_frame_sched (
     // Pass time
     // ---------------------------------------------------------------------------
 
-    // from the decision on the last chirp's end entry to pass_done
+    // from the decision on the last chirp's end entry to pass_done. The
+    // count starts at 0 because pass_done arrives through its input
+    // register one cycle late, so the figure is that of the engine's pulse.
     logic [31:0] pass_timer;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -846,10 +895,10 @@ module rdp_frame_sched (
             pass_cycles <= '0;
         end else begin
             if (act && act_pass_start)
-                pass_timer <= 32'd1;
+                pass_timer <= 32'd0;
             else if (port_read)
                 pass_timer <= pass_timer + 32'd1;
-            if (pass_done && port_read && !done_event)
+            if (pass_done_q && port_read && !done_event)
                 pass_cycles <= pass_timer;
         end
     end

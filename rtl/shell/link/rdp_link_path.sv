@@ -176,7 +176,7 @@ module rdp_link_path (
     // Scheduler
     // ---------------------------------------------------------------------------
 
-    logic         port_fill, port_read, port_engine, sample_we;
+    logic         writer_start, port_fill, port_read, port_engine, sample_we;
     logic [127:0] sample_data;
 
     rdp_frame_sched u_sched (
@@ -194,6 +194,7 @@ module rdp_link_path (
         .pass_done        (pass_done),
         .cell_count       (cell_count),
         .sat_count        (sat_count),
+        .writer_start     (writer_start),
         .port_fill        (port_fill),
         .port_read        (port_read),
         .port_engine      (port_engine),
@@ -230,7 +231,7 @@ module rdp_link_path (
         .rst          (proc_rst),
         .port_fill    (port_fill),
         .port_engine  (port_engine),
-        .fill_start   (fill_start),
+        .fill_start   (writer_start),
         .sample_we    (sample_we),
         .sample_data  (sample_data),
         .engine_waddr (cube_waddr),

@@ -121,6 +121,22 @@ module rdp_link_rx (
     assign activity = activity_count[2];
 
     // ---------------------------------------------------------------------------
+    // Geometry
+    // ---------------------------------------------------------------------------
+
+    // The engine's geometry registers cross into plain link registers with
+    // no synchronizer, because they are static long before the link leaves
+    // its reset
+    logic [1:0] geom_ntx_q;
+    logic [7:0] geom_nr_q, geom_nc_q;
+
+    always_ff @(posedge link_sclk) begin
+        geom_ntx_q <= geom_ntx;
+        geom_nr_q  <= geom_nr;
+        geom_nc_q  <= geom_nc;
+    end
+
+    // ---------------------------------------------------------------------------
     // Word boundary from the frame pair
     // ---------------------------------------------------------------------------
 
@@ -279,11 +295,11 @@ module rdp_link_rx (
             lead_idle  <= word[0] == IDLE_WORD;
             lead_sync  <= word[0][31:24] == SYNC_BYTE;
 
-            chirp_range_bad <= word[0][23:16] >= geom_nc;
+            chirp_range_bad <= word[0][23:16] >= geom_nc_q;
             chirp_high_mod  <= mod3(word[0][23:20]);
             chirp_low_mod   <= mod3(word[0][19:16]);
 
-            case (geom_ntx)
+            case (geom_ntx_q)
                 2'd2:    tx_expected <= {1'b0, word[0][16]};
                 2'd3:    tx_expected <= mod3(4'(chirp_high_mod) + 4'(chirp_low_mod));
                 default: tx_expected <= 2'd0;
@@ -420,8 +436,8 @@ module rdp_link_rx (
             room              <= 1'b0;
             fifo_we           <= 1'b0;
         end else begin
-            room      <= fifo_used <= 10'd510 - 10'(geom_nr);
-            body_done <= sample_count == geom_nr;
+            room      <= fifo_used <= 10'd510 - 10'(geom_nr_q);
+            body_done <= sample_count == geom_nr_q;
             fifo_we <= 1'b0;
 
             header_check   <= 1'b0;

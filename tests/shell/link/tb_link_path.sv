@@ -394,21 +394,27 @@ module tb_link_path #(
                     cube_raddr      <= 13'(engine_timer - 1);
                     expect_pipe[0]  = cube_expect(engine_frame, engine_timer - 1);
                     expect_valid[0] = 1'b1;
-                end else if (engine_timer <= 4 * WORDS) begin
-                    // write-back: the read of the write cycle sees the old
-                    // word, a read two cycles later sees the new one
+                end else if (engine_timer <= 4 * WORDS + 1) begin
+                    // write-back: a read one cycle after the write sees the
+                    // old word, a read three cycles after it the new one
+                    int address;
+                    address = (engine_timer - WORDS - 1) / 3;
                     case ((engine_timer - WORDS - 1) % 3)
                         0: begin
-                            cube_waddr      <= 13'((engine_timer - WORDS - 1) / 3);
-                            cube_wdata      <= writeback_pattern(engine_frame, (engine_timer - WORDS - 1) / 3);
-                            cube_we         <= 8'hFF;
-                            cube_raddr      <= 13'((engine_timer - WORDS - 1) / 3);
-                            expect_pipe[0]  = cube_expect(engine_frame, (engine_timer - WORDS - 1) / 3);
-                            expect_valid[0] = 1'b1;
+                            if (address < WORDS) begin
+                                cube_waddr <= 13'(address);
+                                cube_wdata <= writeback_pattern(engine_frame, address);
+                                cube_we    <= 8'hFF;
+                            end
+                            if (address > 0) begin
+                                cube_raddr      <= 13'(address - 1);
+                                expect_pipe[0]  = writeback_pattern(engine_frame, address - 1);
+                                expect_valid[0] = 1'b1;
+                            end
                         end
-                        2: begin
-                            cube_raddr      <= 13'((engine_timer - WORDS - 1) / 3);
-                            expect_pipe[0]  = writeback_pattern(engine_frame, (engine_timer - WORDS - 1) / 3);
+                        1: begin
+                            cube_raddr      <= 13'(address);
+                            expect_pipe[0]  = cube_expect(engine_frame, address);
                             expect_valid[0] = 1'b1;
                         end
                         default: ;
