@@ -24,7 +24,7 @@ ALL_VARIANTS      := test forward proximity
 
 .PHONY: pins pins-check synth pnr release-pnr ci-pack flow-test flow-force
 .PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.json $(SYNTH_DIR)/linked-%.hash \
-    $(SYNTH_DIR)/linked-%.json
+    $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary-%.txt
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ SHELL_LIST   ?= rtl/shell.f
 ENGINE_LIST  ?= rtl/engine.f
 RTL_HEADERS  := $(sort $(wildcard rtl/*.svh rtl/*/*.svh rtl/*/*/*.svh))
 
-synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json)
+synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json $(SYNTH_DIR)/boundary-$(variant).txt)
 
 $(SYNTH_DIR)/shell.hash: flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(SHELL_LIST) --list $(ENGINE_LIST) $(RTL_HEADERS) \
@@ -70,6 +70,13 @@ $(SYNTH_DIR)/linked-%.hash: $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-%.json f
 $(SYNTH_DIR)/linked-%.json: $(SYNTH_DIR)/linked-%.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/linked-$*.log -p "tcl $(FLOW)/link.tcl $(SYNTH_DIR)/shell.json \
 	    $(SYNTH_DIR)/engine-$*.json $@"
+
+# Engine boundary rule of every linked netlist, written only when it holds
+$(SYNTH_DIR)/boundary.hash: flow-force
+	@$(STAMP) $@ $(FLOW)/boundary_check.py
+
+$(SYNTH_DIR)/boundary-%.txt: $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary.hash
+	$(PYTHON) $(FLOW)/boundary_check.py $< --out $@
 
 # ----------------------------------------------------------------------------
 # Place, route and pack
@@ -190,7 +197,7 @@ $(1)/cdc.txt: $(1)/routed.sdf $(1)/scripts.hash
 	$$(PYTHON) $$(FLOW)/cdc_check.py --placed $(1)/placed.json --sdf $(1)/routed.sdf --report $(1)/report.json \
 	    --out $$@
 
-$(1)/done: $(1)/$(2).bit $(1)/check.txt $(1)/summary.txt $(1)/placement.png \
+$(1)/done: $(1)/$(2).bit $(1)/check.txt $(1)/summary.txt $(1)/placement.png $(SYNTH_DIR)/boundary-$(2).txt \
     $(if $(5),$(1)/floorplan.txt $(1)/lock-check.txt)
 	@cat $(1)/summary.txt
 	@touch $$@
@@ -252,7 +259,7 @@ endef
 
 $(foreach variant,$(ALL_VARIANTS),$(eval $(call pack_run,$(variant))))
 
-ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt)
+ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt)
 	@for check in $^; do echo "$$check: $$(tail -n 1 $$check)"; done
 
 # ----------------------------------------------------------------------------
