@@ -1098,7 +1098,9 @@ def apply(context):
     if not lock_path and anchored != LANES * CUBE_BANKS:
         raise FloorplanError(f"{anchored} cube EBRs anchored, expected {LANES * CUBE_BANKS}")
     lane_ebrs, tables = bind_lane_ebrs(context, cells)
-    if tables != LANES:
+    # The engine stub of the shell comparison has no lanes and no table RAM
+    lanes = any(LANE_EBR.match(canonical[name]) for name in cells)
+    if lanes and tables != LANES:
         raise FloorplanError(f"{tables} table RAMs anchored, expected {LANES}")
     print(f"floorplan: {anchored} cube EBRs, {lane_ebrs} lane EBRs, {tables} table RAMs and "
           f"{len(multipliers)} lane multipliers anchored")

@@ -64,6 +64,16 @@ $(SYNTH_DIR)/engine-%.hash: flow-force
 $(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/engine-$*.log -p "tcl $(FLOW)/synth_engine.tcl $(VARIANT_$*) $(ENGINE_LIST) $@"
 
+# The engine stub is synthesized like a variant. It reads no variant macro,
+# and the variant number only satisfies synth_engine.tcl.
+STUB_LIST := $(FLOW)/engine_stub.f
+
+$(SYNTH_DIR)/engine-stub.hash: flow-force
+	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(STUB_LIST) $(FLOW)/synth_engine.tcl
+
+$(SYNTH_DIR)/engine-stub.json: $(SYNTH_DIR)/engine-stub.hash
+	$(YOSYS) -q -l $(SYNTH_DIR)/engine-stub.log -p "tcl $(FLOW)/synth_engine.tcl 0 $(STUB_LIST) $@"
+
 $(SYNTH_DIR)/linked-%.hash: $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-%.json flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-$*.json $(FLOW)/link.tcl
 
@@ -259,7 +269,32 @@ endef
 
 $(foreach variant,$(ALL_VARIANTS),$(eval $(call pack_run,$(variant))))
 
-ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt)
+# Both variants and the engine stub are packed with the shell bound to the
+# lock as in a run of make pnr: the floorplan's pre-pack step, the packer and
+# its pre-place step, which binds the lock. nextpnr runs the pre-place hook
+# only before placement, so the steps run as scripts, and locked_pack.py
+# also records the BEL of every bound cell for the comparison.
+COMPARED    := forward proximity stub
+LOCKED_PACK := --run $(FLOORPLAN) --run $(FLOW)/locked_pack.py --run $(FLOORPLAN) --run $(FLOW)/locked_pack.py
+
+define locked_pack
+$(CI_DIR)/$(1)/locked.hash: $(SYNTH_DIR)/linked-$(1).json $(LPF_FILES) $(SHELL_LOCK) flow-force
+	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" --text "$$(DEVICE_OPTIONS) $$(LOCKED_PACK)" \
+	    $(SYNTH_DIR)/linked-$(1).json $$(LPF_FILES) $$(SHELL_LOCK) $$(FLOORPLAN) $$(FLOW)/locked_pack.py
+
+$(CI_DIR)/$(1)/locked.json: $(CI_DIR)/$(1)/locked.hash
+	SHELL_LOCK=$$(SHELL_LOCK) $$(NEXTPNR) $$(DEVICE_OPTIONS) --json $(SYNTH_DIR)/linked-$(1).json \
+	    $$(addprefix --lpf ,$$(LPF_FILES)) $$(LOCKED_PACK) --write $$@.partial -q -l $(CI_DIR)/$(1)/locked.log
+	mv $$@.partial $$@
+endef
+
+$(foreach variant,$(COMPARED),$(eval $(call locked_pack,$(variant))))
+
+$(CI_DIR)/shell-compare.txt: $(foreach variant,$(COMPARED),$(CI_DIR)/$(variant)/locked.json) $(FLOW)/shell_compare.py
+	$(PYTHON) $(FLOW)/shell_compare.py $(filter %.json,$^) --labels $(COMPARED) --out $@
+
+ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt) \
+    $(SYNTH_DIR)/boundary-stub.txt $(CI_DIR)/shell-compare.txt
 	@for check in $^; do echo "$$check: $$(tail -n 1 $$check)"; done
 
 # ----------------------------------------------------------------------------

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # shell_compare.py
-# Shell cell comparison of two placed and routed variants
+# Shell cell comparison of runs, packed netlists and the lock
 # ============================================================================
 
-"""Compares name, type, parameters and BEL of every shell cell of two runs, or of a run and the lock."""
+"""Compares name, type, parameters and BEL of every shell cell of two or more runs, or of a run and the lock."""
 
 import argparse
 import os
@@ -55,37 +55,43 @@ def compare(first, second, first_label, second_label):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("first", help="nextpnr --write JSON of the first run, or the lock file with --lock")
-    parser.add_argument("second", help="nextpnr --write JSON of the second run")
+    parser.add_argument("others", nargs="+", help="nextpnr --write JSON of each run compared with the first")
     parser.add_argument("--lock", action="store_true", help="the first file is a shell lock")
-    parser.add_argument("--labels", nargs=2, default=("first", "second"))
+    parser.add_argument("--labels", nargs="+", help="one label for each file")
     parser.add_argument("--out", help="report file, written only when the comparison passes")
     args = parser.parse_args(argv)
 
+    labels = args.labels or ["first", "second"] + [f"run {index}" for index in range(3, len(args.others) + 2)]
+    if len(labels) != len(args.others) + 1:
+        parser.error(f"{len(labels)} labels for {len(args.others) + 1} files")
     if args.out and os.path.exists(args.out):
         os.remove(args.out)
 
     try:
         if args.lock:
             first = lock_cells(args.first)
-            second = digested(shell_cells(args.second))
+            others = [digested(shell_cells(path)) for path in args.others]
         else:
             first = shell_cells(args.first)
-            second = shell_cells(args.second)
+            others = [shell_cells(path) for path in args.others]
     except (OSError, ValueError, KeyError) as error:
         print(f"shell_compare: error: {error}", file=sys.stderr)
         return 1
 
-    faults = compare(first, second, *args.labels)
-    if not first or not second:
-        faults.append("no shell cell on one side")
+    # With more than two files each fault names the run it was found in
+    faults, names = [], set(first)
+    for label, other in zip(labels[1:], others):
+        found = compare(first, other, labels[0], label)
+        if not first or not other:
+            found.append("no shell cell on one side")
+        faults += found if len(others) == 1 else [f"{label}: {fault}" for fault in found]
+        names |= set(other)
     lines = [f"FAIL  {fault}" for fault in faults]
-    total = len(set(first) | set(second))
+    runs = f"{labels[0]} against {', '.join(labels[1:])}"
     if faults:
-        lines.append(f"FAIL: {len(faults)} differences over {total} shell cells "
-                     f"({args.labels[0]} against {args.labels[1]})")
+        lines.append(f"FAIL: {len(faults)} differences over {len(names)} shell cells ({runs})")
     else:
-        lines.append(f"PASS: {total} shell cells equal in name, type, parameters and location "
-                     f"({args.labels[0]} against {args.labels[1]})")
+        lines.append(f"PASS: {len(names)} shell cells equal in name, type, parameters and location ({runs})")
     text = "\n".join(lines) + "\n"
     # A failed comparison must not leave a file that make would take as done
     if args.out and not faults:

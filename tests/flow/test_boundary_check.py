@@ -272,3 +272,76 @@ def test_flow_netlist_with_engine_output_into_enable_fails(tmp_path, sources):
     assert "FAIL  net pass_done: engine output reaches TRELLIS_FF seen_TRELLIS_FF_Q" in result.stdout
     assert "(CE), not the data input of a shell flip-flop" in result.stdout
 
+
+# ----------------------------------------------------------------------------
+# Locked pack and shell comparison of the small design
+# ----------------------------------------------------------------------------
+
+FLOORPLAN = os.path.join(ROOT, "flow", "floorplan.py")
+LOCKED_PACK = os.path.join(ROOT, "flow", "locked_pack.py")
+DEVICE = ["nextpnr-ecp5", "--85k", "--package", "CABGA381"]
+
+
+def nextpnr(*arguments, lock=None):
+    environment = dict(os.environ, SHELL_LOCK=lock or "")
+    result = subprocess.run([*DEVICE, *arguments], capture_output=True, text=True, env=environment)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout
+
+
+def locked(netlist, lock, out):
+    """The small design packed with its shell bound to the lock, as make ci-pack packs the variants."""
+    output = nextpnr("--json", str(netlist), "--run", FLOORPLAN, "--run", LOCKED_PACK, "--run", FLOORPLAN,
+                     "--run", LOCKED_PACK, "--write", str(out), lock=str(lock))
+    assert "shell cells bound from" in output
+    return out
+
+
+def compare(*arguments):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_compare.py"), *arguments],
+                          capture_output=True, text=True)
+
+
+@pytest.fixture(scope="module")
+def small_lock(tmp_path_factory, sources):
+    """Linked small design with the register engine, and a lock from its placement."""
+    directory = tmp_path_factory.mktemp("lock")
+    engine, shell = sources
+    netlist = linked(directory, engine, shell)
+    nextpnr("--json", str(netlist), "--pre-pack", FLOORPLAN, "--no-route", "--write", str(directory / "placed.json"))
+    lock = directory / "lock.txt"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "shell_lock.py"), "--placed",
+                             str(directory / "placed.json"), "--source", "test", "--commit", "0000000",
+                             "--out", str(lock)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return netlist, lock
+
+
+def test_locked_pack_holds_the_lock_and_any_registered_engine(tmp_path, sources, small_lock):
+    netlist, lock = small_lock
+    engine, shell = sources
+    counted = engine.replace("count <= state;", "count <= ~state;")
+    assert counted != engine
+    other = linked(tmp_path, counted, shell)
+    first = locked(netlist, lock, tmp_path / "first.json")
+    second = locked(other, lock, tmp_path / "second.json")
+    result = compare("--lock", str(lock), str(first), str(second), "--labels", "lock", "register", "inverted")
+    assert result.returncode == 0, result.stdout
+    assert "shell cells equal in name, type, parameters and location (lock against register, inverted)" in \
+        result.stdout
+
+
+def test_locked_pack_comparison_fails_on_engine_output_through_lut(tmp_path, sources, small_lock):
+    netlist, lock = small_lock
+    engine, shell = sources
+    other = linked(tmp_path, engine.replace(ENGINE_REGISTER, ENGINE_LUT), shell)
+    first = locked(netlist, lock, tmp_path / "first.json")
+    second = locked(other, lock, tmp_path / "second.json")
+    out = tmp_path / "compare.txt"
+    result = compare(str(first), str(second), "--labels", "register", "lut", "--out", str(out))
+    assert result.returncode == 1, result.stdout
+    assert not out.exists()
+    # The packer pairs the engine's LUT with the shell's input register,
+    # which then takes its data on DI instead of M
+    faults = [line.split() for line in result.stdout.splitlines() if line.startswith("FAIL  ")]
+    assert faults == [["FAIL", "pass_done_q_TRELLIS_FF_Q:", "parameter", "SD", "0", "against", "1"]]

@@ -133,6 +133,32 @@ def test_compare_fails_on_planted_difference(tmp_path, netlist, kind, plant, mes
     assert report.strip().splitlines()[-1].startswith("FAIL: 1 differences over 10 shell cells")
 
 
+def test_compare_of_three_runs_names_the_run_that_differs(tmp_path, netlist):
+    second = copy.deepcopy(netlist)
+    third = copy.deepcopy(netlist)
+    cells_of(third)["u_link.u_rx.word_TRELLIS_FF_Q"]["parameters"].update(SD="0")
+    out = tmp_path / "compare.txt"
+    result = run(COMPARE, PLACED, write(tmp_path, "second.json", second), write(tmp_path, "third.json", third),
+                 "--labels", "forward", "proximity", "stub", "--out", str(out))
+    assert result.returncode == 1, result.stdout
+    assert not out.exists()
+    assert "FAIL  stub: u_link.u_rx.word_TRELLIS_FF_Q: parameter SD 1 against 0\n" in result.stdout
+    assert result.stdout.strip().splitlines()[-1] == \
+        "FAIL: 1 differences over 10 shell cells (forward against proximity, stub)"
+
+    result = run(COMPARE, PLACED, write(tmp_path, "second.json", second), write(tmp_path, "third.json", second),
+                 "--labels", "forward", "proximity", "stub", "--out", str(out))
+    assert result.returncode == 0, result.stdout
+    assert out.read_text() == \
+        "PASS: 10 shell cells equal in name, type, parameters and location (forward against proximity, stub)\n"
+
+
+def test_compare_refuses_a_label_count_that_differs(tmp_path, netlist):
+    result = run(COMPARE, PLACED, PLACED, PLACED, "--labels", "forward", "proximity")
+    assert result.returncode == 2
+    assert "2 labels for 3 files" in result.stderr
+
+
 def test_run_equal_to_lock_passes(tmp_path, netlist):
     lock = make_lock(tmp_path)
     other = copy.deepcopy(netlist)

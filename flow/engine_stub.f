@@ -1,0 +1,1 @@
+flow/engine_stub.sv
