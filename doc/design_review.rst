@@ -451,3 +451,8 @@ issues.
      - Moderate
      - Engine testbench ``meet`` case on all three geometries, every pass compared with the model.
      - Engine ``meet`` case; a build into the active page planted in the engine self-test, caught only by the pass beside the build.
+   * - S2
+     - A register at the shell's input did not make the shell independent of the engine. In release 1.1 the buffer enable flip-flops took their data on another input when the engine drove them from registers instead of a LUT (12 cells failed the lock check), the flow gives a flip-flop with a constant input a tie LUT, and the packer pairs an engine LUT that drives only a shell flip-flop into its slice, so a shell linked with a constant stub would differ on every input flip-flop.
+     - Serious
+     - A rule for both sides (specification, section 16.6). Every engine output is a kept engine register that enters the shell only at the data inputs of plain shell registers, with clock enables and set/resets from shell nets, and every shell signal into the engine comes from a shell register that drives nothing else. Only ``proc_clk``, ``proc_rst`` and ``cfg_rst`` are shared.
+     - Boundary check on the linked netlist of both variants and the engine stub, with flow tests of an engine output planted through a LUT and into a clock enable; stub comparison of the packed shell cells of both variants and the stub bound to the lock, with flow tests of a planted difference and of a small design whose engine output goes through a LUT.

@@ -125,11 +125,10 @@ locked BEL before placement and never rewrites the lock. After routing, the
 lock check compares the run's shell cells with the lock and fails on any
 difference of type, parameters or BEL, and on a cell that is missing from
 either side. The shell comparison compares the two variants of a seed in the
-same way, with the parameters in full. An engine change keeps the lock only
-if it leaves the shell cells at the boundary packed as before (section
-16.6). A change to the shell netlist or to that boundary makes the binding
-stop or the lock check fail, and the lock must then be made again with
-``make shell-lock`` and the release runs repeated.
+same way, with the parameters in full. An engine that keeps the boundary
+rule of section 16.6 keeps the lock. A change to the shell netlist makes the
+binding stop or the lock check fail, and the lock must then be made again
+with ``make shell-lock`` and the release runs repeated.
 
 The lock names cells as the placed netlist does, except that the packer's
 carry feed cells, whose numbering depends on the whole netlist, are named
@@ -208,25 +207,90 @@ therefore:
 
 * each flip-flop with a constant D input gets a tie LUT of its own, and so
   do each multiplier with tied control pins and each carry chain with a
-  constant carry-in (84 flip-flops and 1,297 pins in the forward variant),
+  constant carry-in (88 flip-flops and 1,326 pins in the forward variant),
   and
 * each shell flip-flop on a LUT shared with other shell flip-flops gets a copy
-  of that LUT, the first by name keeping the original (122 copies).
+  of that LUT, the first by name keeping the original (40 copies).
 
-Three engine LUTs drive the D input of a shell flip-flop (the map, cell and
-cell-vector write enables of the output buffers). The lock binds each of
-them into the slice of its locked flip-flop, because the placer cannot move
-half of a packed pair.
+The packer would also carry engine logic into shell cells at the boundary.
+It folds an engine output that is constant into the shell LUTs it feeds,
+gives a shell flip-flop with a constant input a tie LUT, and packs an engine
+LUT that drives only a shell flip-flop into that flip-flop's slice, which
+sets its ``SD`` parameter. In release 1.1 the shell's read multiplexer held
+engine read data bits folded in as constants, and the buffer write enables
+came through an engine LUT, so an engine that drove them from registers
+failed the lock check on 12 cells (``runs/pnr-7``). A register at the shell's
+input is not enough by itself, so the boundary is a rule for both sides.
 
-The packer also folds an engine output that is constant into the shell LUTs
-it feeds, so the lock holds the boundary as well as the shell. An engine
-change keeps the lock only if every boundary signal keeps its form. The
-calibration engine therefore drives the three write enables through a LUT,
-and its read data leave bits 31 to 26 and 23 to 21 constant, which is why
-``CAL_FACTOR`` is write-only. A first version that drove the write enables
-from registers and read the factors back failed the lock check on 12 cells
-with no cell moved (``runs/pnr-7``), and the present engine passes it
-(``runs/pnr-8``).
+* Every engine output port is driven by a kept engine flip-flop, with no LUT
+  and no constant on the net. The engine's read data bits that no register
+  source drives start at 1, so that synthesis keeps their flip-flops.
+* In the shell, an engine output net reaches only the data inputs of shell
+  flip-flops, whose clock enables and set/resets come from shell nets. Each
+  shell block that receives an engine output takes it into a plain register
+  with no enable, reset by the proc reset or not at all.
+* Every shell signal into the engine comes from a shell flip-flop whose
+  output drives engine cells only. The scheduler therefore keeps one copy of
+  the FILL and pass pulses for the engine and one for the shell.
+* ``proc_clk``, ``proc_rst`` and ``cfg_rst`` are the only nets that both
+  sides share.
+
+The input registers of the shell are listed below. The geometry crosses into
+the link and eth_tx domains as a static crossing (section 12).
+
+=======================================  ===========================  ======  ==========
+Engine outputs                           Shell block                  Clock   Reset
+=======================================  ===========================  ======  ==========
+``pass_done``                            scheduler                    proc    proc reset
+``cell_count``, ``sat_count``, ``N_c``   scheduler                    proc    none
+``cube_raddr``                           cube, one copy per lane      proc    none
+``cube_we``                              cube writer                  proc    proc reset
+``cube_waddr``, ``cube_wdata``           cube writer                  proc    none
+map, cell list and cell-vector ports     output buffers               proc    none
+``reg_done``                             proc register page           proc    proc reset
+``reg_rdata``, ``reg_error``             proc register page           proc    none
+``VARIANT``, ``N_tx``, ``N_d``, ``N_r``  ctrl, ``GEOMETRY`` register  proc    none
+``N_tx``, ``N_r``, ``N_c``               link receiver                link    none
+``VARIANT``, ``N_tx``, ``N_r N_d``       datagram framer              eth_tx  none
+=======================================  ===========================  ======  ==========
+
+The input stage leaves the timing that the engine depends on unchanged. The
+cube's read latency stays at 4 cycles because the lane's address copy is the
+input register, and ``PASS_CYCLES`` keeps its value because the pass timer
+starts one count lower. An engine write reaches the EBR one cycle later (section 6), so the
+cube writer passes engine writes from the second cycle after ``pass_start``.
+A register window access is answered one proc cycle later than before, well
+within the SPI frame's turnaround.
+
+The boundary check (``flow/boundary_check.py``) reads a linked netlist and
+finds every net with a cell of the engine on one side and a shell cell on
+the other, and every bit of an engine port. It fails on an engine port bit
+tied to a constant, on an engine output net driven by anything but an engine
+flip-flop or reaching any shell pin but a flip-flop's data input, on a shell
+flip-flop behind such a net whose clock, clock enable or set/reset is driven
+by the engine, and on a shell signal into the engine that is not the output
+of a shell flip-flop or also feeds a shell cell. The shared nets are named
+in its report with their sinks on each side, and a shared net that is
+missing or driven by the engine fails. ``make synth`` runs it on the linked
+netlist of each variant, ``make ci-pack`` on both variants and the stub, and
+every place and route run needs it.
+
+The engine stub (``flow/engine_stub.sv``, outside ``rtl/engine.f``) has the
+engine's ports. Each output is a kept register that loads a fixed value at a
+reset and starts at its complement: geometry 3, 1, 16, 32, 16 and 512, which
+neither variant has, a write enable of 1 and alternate ones and zeros in
+every other field. Each input ends in a kept register. The stub is
+synthesized and linked with the shell like a variant. ``make ci-pack`` packs
+the forward, proximity and stub netlists as a place and route run does,
+with the pre-pack step, the packer and the pre-place step that binds every
+shell cell to the committed lock, and compares every packed shell cell's
+name, type, BEL and parameters across the three. nextpnr runs the pre-place
+hook only before placement, so ``flow/locked_pack.py`` runs the packer
+between the two floorplan steps and records each bound cell's BEL. Bound to
+a lock written from the present shell, all 20,886 shell cells agree across
+the three. The release 1.1 shell, bound to its own lock, differs between
+the forward variant and the stub in 12 cells, the nine read multiplexer LUTs
+and the three write enable flip-flops above (``runs/boundary-1``).
 
 Engine LUT RAMs are kept out of every tile whose
 SLICEC holds a bound flip-flop on M, on the assumption that the RAMW takes
@@ -238,8 +302,10 @@ packed.
 16.7 Checks
 -----------
 
-Three checks belong to the floorplan. Each runs on every place and route run
-and fails on a missing or unreadable input.
+The checks of the floorplan and the boundary are listed below. Each fails on
+a missing or unreadable input. The first three run on every place and route
+run. The boundary check runs in CI and before every place and route run, and
+the stub comparison runs in CI.
 
 =====================  ======================================================
 Check                  Fails when
@@ -254,4 +320,8 @@ Floorplan check        a cube EBR, lane EBR, table RAM or lane multiplier
                        than one, or a table RAM lies more than 16 tiles
                        (columns plus rows) from the nearest correction
                        multiplier of its lane
+Boundary check         a linked netlist breaks the rule of section 16.6
+Stub comparison        a packed shell cell of the forward, proximity and stub
+                       netlists, bound to the lock, differs in name, type,
+                       any parameter or BEL, or is missing from one of them
 =====================  ======================================================

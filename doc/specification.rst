@@ -35,10 +35,15 @@ value other than 0, 1 or 2 fails to elaborate.
 The design is split into a shell and an engine. The shell holds every I/O
 cell, both PLLs, every clock domain crossing, the cube, the output buffers,
 Ethernet and the host interface, and has no parameter that depends on the
-variant. The engine is a single-clock core in the processing clock domain. It
-drives the frame geometry to the shell from its own kept registers, so that no
-constant crosses into the shell and the shell's placed cells are the same in
-both variants.
+variant. The engine is a single-clock core in the processing clock domain.
+Each engine output, the frame geometry included, is driven by a kept engine
+register and enters the shell only at the data inputs of plain shell
+registers, and each shell signal into the engine comes from a shell register
+that drives nothing else. Only the proc clock, the proc reset and the
+synchronized ctrl reset are shared. The packed shell is therefore the same
+with any engine that keeps this rule, which a flow check enforces on every
+linked netlist and a comparison with a register-only engine stub confirms
+(section 16.6).
 
 2 Geometry
 ==========
@@ -470,18 +475,20 @@ partition serves exactly one read and at most one write in each cycle.
 
 The engine sees the cube through one read port and one write port, both
 common to all lanes. The read data of the address presented in cycle ``n``
-appear in cycle ``n + 4``: one cycle for the registered address broadcast, one
+appear in cycle ``n + 4``: one cycle for the lane's copy of the address, one
 for the EBR, one for the multiplexer register in each EBR row, and one for the
 lane's final 12:1 multiplexer register. A write presented in cycle ``n`` is in
-the EBR at the end of cycle ``n + 2``. The cube writer and the engine never
-own the cube at the same time (section 8).
+the EBR at the end of cycle ``n + 3``, after the cube writer's input register
+and two write stages. The cube writer and the engine never own the cube at
+the same time (section 8).
 
 The cube writer passes engine writes only while the engine owns the cube
-port. The engine's ``cube_we`` is a register that the proc reset clears
-synchronously, at the first proc clock edge of the reset. An engine write
-already registered when the reset asserts is blocked by the cube writer,
-because the port select and both write stages of the cube are cleared
-asynchronously by the same reset. The map, cell and cell-vector write enables
+port, from the second cycle after ``pass_start``. The engine's ``cube_we`` is
+a register that the proc reset clears synchronously, at the first proc clock
+edge of the reset. An engine write already registered when the reset asserts
+is blocked by the cube writer, because the port select, the writer's input
+register and both write stages of the cube are cleared asynchronously by the
+same reset. The map, cell and cell-vector write enables
 and ``pass_done`` are registers cleared in the same way, so each can be high
 in the first cycle of the reset. Such a write lands in the output buffers of
 the aborted pass, whose map is never posted, and the scheduler, held in the
