@@ -353,7 +353,8 @@ $(RELEASE_DIR)/$(1).txt:
 	else echo "FAIL: exit status $$$$status, see $(RELEASE_DIR)/$(1).log" >> $$@; fi
 endef
 
-RELEASE_STEPS := fullrate calibration coverage netlist-smoke-forward netlist-smoke-proximity four-state
+RELEASE_STEPS := fullrate calibration settings-cases coverage netlist-smoke-forward netlist-smoke-proximity \
+    four-state
 
 # The calibration figure is the last line that the model tool prints
 CALIBRATION_TESTS  = $(PYTHON) -m pytest -q model/tests -k calibration
@@ -362,6 +363,13 @@ CALIBRATION_FIGURE = $(PYTHON) model/tools/snr_report.py --calibration --variant
 $(eval $(call release_step,fullrate,$(MAKE) --no-print-directory fullrate))
 $(eval $(call release_step,calibration,\
     ($(CALIBRATION_TESTS) && $(CALIBRATION_FIGURE) > $(RELEASE_DIR)/calibration-figure.txt)))
+# Every top-level case of the calibration and the threshold profile, full
+# geometries included, and the engine testbench at both full geometries
+SETTINGS_CASES = $(basename $(notdir $(wildcard tests/cases/top/cal_*.json tests/cases/top/profile_*.json)))
+$(eval $(call release_step,settings-cases,\
+    (bash tests/top/run.sh $(SETTINGS_CASES) && bash tests/engine/run.sh forward && \
+     bash tests/engine/run.sh proximity && \
+     echo "$(words $(SETTINGS_CASES)) top-level cases and the engine testbench at both full geometries pass")))
 $(eval $(call release_step,coverage,$(MAKE) --no-print-directory coverage))
 $(eval $(call release_step,netlist-smoke-forward,bash tests/netlist/run.sh forward))
 $(eval $(call release_step,netlist-smoke-proximity,bash tests/netlist/run.sh proximity))
@@ -373,7 +381,8 @@ $(RELEASE_DIR)/io-budget-%.txt: $(PNR_DIR)/%-s$(SEED)/done
 	    --rst $(RELEASE_DIR)/io-budget-$*.rst --verdict $@ > /dev/null
 
 RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_PNR_TARGETS) \
-    $(foreach variant,$(VARIANTS),$(RELEASE_DIR)/io-budget-$(variant).txt)
+    $(foreach variant,$(VARIANTS),$(RELEASE_DIR)/io-budget-$(variant).txt) \
+    $(foreach variant,$(COMPARED),$(SYNTH_DIR)/boundary-$(variant).txt) $(CI_DIR)/shell-compare.txt
 
 # Every check runs even when another fails, and the verdict is pass only if
 # every row passes. Synthesis comes first, because the netlist smoke test runs
@@ -382,7 +391,8 @@ RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(
 release:
 	rm -f $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_DIR)/calibration-figure.txt \
 	    $(RELEASE_DIR)/seeds.txt $(RELEASE_DIR)/hold.txt $(RELEASE_DIR)/io-budget-*.txt \
-	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/verdict.md
+	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/verdict.md $(SYNTH_DIR)/boundary-*.txt \
+	    $(CI_DIR)/shell-compare.txt
 	$(MAKE) synth
 	-$(MAKE) -k $(RELEASE_TARGETS)
 	-$(SEED_VERDICT) --out $(RELEASE_DIR)/seeds.txt
@@ -400,6 +410,9 @@ release:
 	    --figure "Full-length runs=$(RELEASE_DIR)/fullrate-figure.txt" \
 	    --row "Calibration acceptance tests=$(RELEASE_DIR)/calibration.txt" \
 	    --figure "Calibration acceptance tests=$(RELEASE_DIR)/calibration-figure.txt" \
+	    --row "Calibration and threshold profile cases, full geometries included=$(RELEASE_DIR)/settings-cases.txt" \
+	    --row "Engine boundary rule, both variants and the engine stub=$(call file_list,$(foreach variant,$(COMPARED),$(SYNTH_DIR)/boundary-$(variant).txt))" \
+	    --row "Packed shell equal with both engines and the stub=$(CI_DIR)/shell-compare.txt" \
 	    --row "Committed seed and one other meet every clock, setup and hold=$(RELEASE_DIR)/seeds.txt" \
 	    --row "Hold with clock skew, every run=$(RELEASE_DIR)/hold.txt" \
 	    --row "Clock domain crossings, every run=$(call file_list,$(addsuffix /cdc.txt,$(RELEASE_RUNS)))" \
