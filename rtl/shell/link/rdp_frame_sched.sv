@@ -140,23 +140,22 @@ module rdp_frame_sched (
     // Entry stream
     // ---------------------------------------------------------------------------
 
-    // The FIFO output is registered, and entries that cannot be loaded wait
-    // in a three-entry skid buffer. The read enable and the load decision
-    // then depend on registers only, never on the RAM output.
-    logic              out_valid;
-    logic [143:0]      out_entry;
-    logic [1:0]        skid_count;
-    logic [2:0][143:0] skid;
+    // FIFO entries are written straight into a four-entry ring, and the
+    // head is read from it by pointer. The ring registers take their enables
+    // from registers only, so the load decision drives just the read pointer
+    // and never the 576 ring registers.
+    logic [3:0][143:0] ring;
+    logic [1:0]        ring_write, ring_read;
+    logic [2:0]        ring_count;
     logic [143:0]      head;
     logic              head_valid, head_op;
-    logic              skid_pop, skid_push;
     logic [2:0]        pending_entries;
 
-    assign head       = skid_count != 2'd0 ? skid[0] : out_entry;
-    assign head_valid = skid_count != 2'd0 || out_valid;
+    assign head       = ring[ring_read];
+    assign head_valid = ring_count != 3'd0;
     assign head_op    = head[143:142] != ENTRY_SAMPLE;
 
-    assign pending_entries = 3'(skid_count) + 3'(out_valid) + 3'(entry_valid);
+    assign pending_entries = ring_count + 3'(entry_valid);
     assign entry_read      = link_run && pending_entries <= 3'd2;
 
     // entry bits 139..128 are spare, 15..12 are the header's transmitter and
@@ -199,32 +198,27 @@ module rdp_frame_sched (
         else                    load_kind = OP_PASS_DONE;
     end
 
-    // skid buffer: the head leaves from the front, a registered entry that
-    // is not loaded joins at the back
-    assign skid_pop  = take_entry && skid_count != 2'd0;
-    assign skid_push = out_valid && !(take_entry && skid_count == 2'd0);
-
+    // ring pointers, cleared with the entries in flight at a restart
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            out_valid  <= 1'b0;
-            skid_count <= '0;
+            ring_write <= '0;
+            ring_read  <= '0;
+            ring_count <= '0;
         end else if (restart_begin) begin
-            out_valid  <= 1'b0;
-            skid_count <= '0;
+            ring_write <= '0;
+            ring_read  <= '0;
+            ring_count <= '0;
         end else begin
-            out_valid  <= entry_valid;
-            skid_count <= skid_count - 2'(skid_pop) + 2'(skid_push);
+            ring_write <= ring_write + 2'(entry_valid);
+            ring_read  <= ring_read + 2'(take_entry);
+            ring_count <= ring_count + 3'(entry_valid) - 3'(take_entry);
         end
     end
 
     always_ff @(posedge clk) begin
-        out_entry <= entry;
-        if (skid_pop) begin
-            skid[0] <= skid[1];
-            skid[1] <= skid[2];
-        end
-        if (skid_push)
-            skid[skid_count - 2'(skid_pop)] <= out_entry;
+        for (int slot = 0; slot < 4; slot++)
+            if (entry_valid && ring_write == 2'(slot))
+                ring[slot] <= entry;
     end
 
     (* keep *)
