@@ -358,8 +358,7 @@ Stage         Cycle    Registers                                     Written fro
 ============  =======  ============================================  ==============================
 read          n        FIFO read pointer                             synchronized write pointer
 memory        n + 1    EBR output and its valid bit                  FIFO RAM
-output        n + 2    entry register                                EBR output
-skid          ≥ n + 3  three-entry skid buffer                       entry register not loaded
+ring          ≥ n + 2  four-entry ring, read and write pointers      EBR output
 compare       m + 1    entry fields, comparisons with the last       loaded entry, state
                        reported frame, the frame in FILL and the
                        expected chirp
@@ -373,9 +372,11 @@ write 1, 2    m + 4,   cube writer and cube row registers            apply stage
 ============  =======  ============================================  ==============================
 
 The read enable and the load decision depend on registers only, never on
-the EBR output. An entry is read while the skid buffer, the entry register
-and the EBR output hold at most two entries between them, so the skid buffer
-never overflows. The pipeline has the waits below and no bypass.
+the EBR output. The EBR output is written into the ring slot of the write
+pointer, and the load decision moves only the read pointer, so it drives no
+enable of the ring's 576 registers. An entry is read while the ring and the
+EBR output hold at most two entries between them, so the ring never
+overflows. The pipeline has the waits below and no bypass.
 
 * An operation is loaded only while the compare and decide stages hold no
   other operation, so operations are at least three cycles apart and each
@@ -388,8 +389,8 @@ never overflows. The pipeline has the waits below and no bypass.
 * ``pass_start`` is raised when the scheduler is in PASS and no sample was
   written in the two cycles before, so both write stages are empty and the
   last sample is in the cube before the engine owns it.
-* A restart clears the FIFO read side, the EBR output, the entry register
-  and the skid buffer in the cycle of ``restart_begin``. Entries already loaded are applied before
+* A restart clears the FIFO read side, the EBR output and the ring
+  pointers in the cycle of ``restart_begin``. Entries already loaded are applied before
   the restart's own operation, and the first entry after the restart is read
   only after the link reset is released, more than 1,024 cycles later. A
   proc reset empties every stage.
@@ -463,7 +464,10 @@ The pipeline model writes link entries at least six proc cycles apart
 been applied (1,024 cycles in the design). It compares the expected chirp in
 the compare stage, as the design does, but has no frame numbers, so the
 three-cycle spacing of operations is shown to be needed through the
-expected chirp only. The message model also assumes that a link clock stop
+expected chirp only. The pipeline model still holds the entry register and
+three-entry skid buffer that the ring replaced. In every cycle the two hold
+the same entries in the same order and give the same read enable, so the
+model covers the ring, but it was not rewritten for it. The message model also assumes that a link clock stop
 shorter than 64 proc cycles only corrupts the packet in progress, that entries written before a
 stop are read before it is detected, that at most one whole frame in a row
 loses every packet, and that no more than five frames pass between reports.

@@ -151,12 +151,12 @@ reason.
 2. **Routing time and margins.** Router1 took 289 to 407 s on the eight
    release runs of the present machine, a spread of 1.4 (`runs/release-3`),
    and 406 to 705 s on the previous one (`runs/release-2`). The smallest setup
-   slack is 0.655 ns (forward seed 3, proc). The link path's proc side,
-   unchanged since release 1.0, meets its out-of-context target on seeds 1
-   and 2 but reaches 137.25 MHz against 150 on seed 3, because the free
-   placer put its bank register 31 columns from the cube EBR, which the
-   lock holds one column from it on the device (`runs/ooc-3`). The shell is
-   frozen, so the proposed output register in the cube banks is not made.
+   slack is 0.655 ns (forward seed 3, proc). The link path's proc side
+   meets its out-of-context target on seeds 1 to 3 with 161.89 MHz or more
+   since the scheduler's entry ring (`runs/ooc-5`). Its worst path is now
+   the cube EBR's output into its bank register, which the free placer puts
+   further from the EBR than the lock does on the device. The output
+   register in the cube banks, which would remove it, is not made.
 3. **Timing analysis limits.** Hold is computed by OpenSTA from nextpnr's
    SDF, in which the global and edge clock networks have no delay and the
    I/O registers no hold time. The hold check therefore applies a primary
