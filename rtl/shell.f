@@ -6,6 +6,7 @@ rtl/shell/ctrl/rdp_event_sync.sv
 rtl/shell/ctrl/rdp_spi_target.sv
 rtl/shell/ctrl/rdp_reg_bridge.sv
 rtl/shell/ctrl/rdp_reg_endpoint.sv
+rtl/shell/ctrl/rdp_mdio.sv
 rtl/shell/ctrl/rdp_ctrl.sv
 rtl/shell/link/rdp_ebr_ram.sv
 rtl/shell/link/rdp_link_rx.sv

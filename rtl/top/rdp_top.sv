@@ -3,7 +3,10 @@
 // Radar Doppler processor top level
 // ============================================================================
 
-module rdp_top (
+module rdp_top #(
+    parameter int PHY_RESET_CYCLES = 500_000,
+    parameter int PHY_WAIT_CYCLES  = 2_500_000
+) (
     // board
     input  logic       clk_ref,
     input  logic       rst_n,
@@ -43,7 +46,7 @@ module rdp_top (
     logic ctrl_rst_link, link_soft_reset;
     logic [3:0] soft_reset;
     logic rx_clock_present;
-    logic eth_mdio_oe;
+    logic eth_mdio_out, eth_mdio_oe;
     logic spi_miso_data, spi_miso_oe;
 
     rdp_clocks u_clocks (
@@ -126,7 +129,10 @@ module rdp_top (
     // Control
     // ---------------------------------------------------------------------------
 
-    rdp_ctrl u_ctrl (
+    rdp_ctrl #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+        .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES)
+    ) u_ctrl (
         .clk              (ctrl_clk),
         .rst              (ctrl_rst),
         .spi_sck          (spi_sck),
@@ -136,7 +142,9 @@ module rdp_top (
         .spi_miso_oe      (spi_miso_oe),
         .irq_n            (irq_n),
         .eth_mdc          (eth_mdc),
+        .eth_mdio_out     (eth_mdio_out),
         .eth_mdio_oe      (eth_mdio_oe),
+        .eth_mdio_in      (eth_mdio),
         .eth_rst_n        (eth_rst_n),
         .led              (led),
         .pll_a_locked     (pll_a_locked),
@@ -200,7 +208,7 @@ module rdp_top (
     );
 
     // MDIO and MISO output buffers, released while ctrl does not enable them
-    assign eth_mdio = eth_mdio_oe ? 1'b0 : 1'bz;
+    assign eth_mdio = eth_mdio_oe ? eth_mdio_out : 1'bz;
     assign spi_miso = spi_miso_oe ? spi_miso_data : 1'bz;
 
     // ---------------------------------------------------------------------------

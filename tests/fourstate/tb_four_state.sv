@@ -32,7 +32,7 @@ module tb_four_state;
     wire        spi_miso;
     wire        irq_n;
 
-    rdp_top dut (.*);
+    rdp_top #(.PHY_RESET_CYCLES(400), .PHY_WAIT_CYCLES(600)) dut (.*);
 
     // ---------------------------------------------------------------------------
     // Checks
@@ -99,8 +99,8 @@ module tb_four_state;
     // MISO may be released while the target is not selected, in the ctrl
     // reset, up to three ctrl cycles after the select falls, and through a
     // frame that a ctrl reset met (interface description, section 5.2),
-    // never unknown. MDIO is never driven (interface description, section
-    // 4.5).
+    // never unknown. MDIO is driven only during management frames, and the
+    // case starts none (interface description, section 4.5).
     logic select_last = 1'b1;
 
     // The fall of the select is taken here rather than in a process of its

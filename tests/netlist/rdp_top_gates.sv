@@ -9,8 +9,13 @@
 // (armed eth_tx resets and proc stalls) never fire and end in a time-out.
 // Forces on the gearing primitives and the SOFT_RESET bits act on the probes
 // only, so the cases that reset a domain at a chosen instant do not run here.
+// The netlist holds the default PHY reset and wait counts, and the shorter
+// ones that the testbench passes have no effect.
 
-module rdp_top (
+module rdp_top #(
+    parameter int PHY_RESET_CYCLES = 500_000,
+    parameter int PHY_WAIT_CYCLES  = 2_500_000
+) (
     input  logic       clk_ref,
     input  logic       rst_n,
     output logic [1:0] led,

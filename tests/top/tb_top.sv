@@ -32,7 +32,11 @@ module tb_top;
     wire        spi_miso;
     wire        irq_n;
 
-    rdp_top dut (
+    // The PHY reset and wait are shortened to 8 and 12 us, and the board
+    // pull-up holds MDIO high while it is released
+    pullup (eth_mdio);
+
+    rdp_top #(.PHY_RESET_CYCLES(400), .PHY_WAIT_CYCLES(600)) dut (
         .clk_ref    (clk_ref),
         .rst_n      (rst_n),
         .led        (led),

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module rdp_ctrl #(
-    parameter int LED_HOLD_LOG2 = 22
+    parameter int LED_HOLD_LOG2    = 22,
+    parameter int PHY_RESET_CYCLES = 500_000,
+    parameter int PHY_WAIT_CYCLES  = 2_500_000
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -19,7 +21,9 @@ module rdp_ctrl #(
 
     // PHY management and LEDs
     output logic         eth_mdc,
+    output logic         eth_mdio_out,
     output logic         eth_mdio_oe,
+    input  logic         eth_mdio_in,
     output logic         eth_rst_n,
     output logic [1:0]   led,
 
@@ -251,7 +255,7 @@ module rdp_ctrl #(
 
         if (request_addr[15:12] == 4'h0) begin
             case (request_addr[11:8])
-                4'h0: local_hit = request_addr[7:0] <= 8'h05 ||
+                4'h0: local_hit = request_addr[7:0] <= 8'h09 ||
                                   (request_addr[7:0] >= 8'h10 && request_addr[7:0] <= 8'h16);
                 4'h1: remote_hit = request_addr[7:0] <= 8'h0B;
                 4'h2: begin
@@ -281,7 +285,8 @@ module rdp_ctrl #(
 
     logic [31:0] scratch;
     logic [3:0]  irq_status;
-    logic [3:0]  irq_enable;
+    logic [4:0]  irq_enable;
+    logic        irq_link;
     logic [15:0] dev_mac_hi;
     logic [31:0] dev_mac_lo;
     logic [15:0] host_mac_hi;
@@ -289,7 +294,13 @@ module rdp_ctrl #(
     logic [31:0] udp_ports;
     logic [31:0] domain_status;
     logic [31:0] local_rdata;
+    logic [4:0]  local_status;
     logic        network_locked;
+    logic [1:0]  mdio_refusal;
+    logic [31:0] mdio_command;
+    logic [31:0] mdio_status;
+    logic [31:0] phy_control;
+    logic [31:0] phy_status;
 
     assign domain_status = {18'd0, pll_locked, 1'b0, rx_clock_present, proc_clock_present,
                             link_clock_present, 4'd0, in_reset};
@@ -304,8 +315,12 @@ module rdp_ctrl #(
             5'h01:   local_rdata = scratch;
             5'h02:   local_rdata = {28'd0, soft_reset};
             5'h03:   local_rdata = domain_status;
-            5'h04:   local_rdata = {28'd0, irq_status};
-            5'h05:   local_rdata = {28'd0, irq_enable};
+            5'h04:   local_rdata = {27'd0, irq_link, irq_status};
+            5'h05:   local_rdata = {27'd0, irq_enable};
+            5'h06:   local_rdata = mdio_command;
+            5'h07:   local_rdata = mdio_status;
+            5'h08:   local_rdata = phy_control;
+            5'h09:   local_rdata = phy_status;
             5'h10:   local_rdata = {16'd0, dev_mac_hi};
             5'h11:   local_rdata = dev_mac_lo;
             5'h12:   local_rdata = {16'd0, host_mac_hi};
@@ -344,6 +359,15 @@ module rdp_ctrl #(
     assign network_write = request_addr[4];
     assign refuse        = in_reset[domain] || !clock_present[domain];
 
+    // Status bits 1..0 of a local write: in reset, error
+    always_comb begin
+        local_status = 5'd0;
+        if (request_write && network_write && network_locked)
+            local_status = 5'b00001;
+        if (request_write && request_addr[4:0] == 5'h06)
+            local_status = {3'b000, mdio_refusal};
+    end
+
     always_comb begin
         bridge_start = '0;
         if (accept && request_command_ok && remote_hit && !refuse)
@@ -371,8 +395,7 @@ module rdp_ctrl #(
                     result <= 1'b1;
                     if (!request_write)
                         result_rdata <= local_rdata;
-                    if (!(request_write && network_write && network_locked))
-                        result_status <= '0;
+                    result_status <= local_status;
                 end else if (remote_hit && refuse) begin
                     result        <= 1'b1;
                     result_status <= {2'b00, !clock_present[domain], in_reset[domain], 1'b1};
@@ -418,7 +441,7 @@ module rdp_ctrl #(
                     5'h01: scratch    <= request_wdata;
                     5'h02: soft_reset <= request_wdata[3:0];
                     5'h04: irq_status <= (irq_status & ~request_wdata[3:0]) | event_pulse;
-                    5'h05: irq_enable <= request_wdata[3:0];
+                    5'h05: irq_enable <= request_wdata[4:0];
                     default: ;
                 endcase
 
@@ -588,19 +611,45 @@ module rdp_ctrl #(
     // Interrupt, PHY management and reset
     // ---------------------------------------------------------------------------
 
-    // The management interface is not used. MDC is held low and MDIO is
-    // never driven.
-    assign eth_mdc     = 1'b0;
-    assign eth_mdio_oe = 1'b0;
+    logic link_change;
+
+    rdp_mdio #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+        .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES)
+    ) u_mdio (
+        .clk             (clk),
+        .rst             (rst),
+        .command_write   (local_write && request_addr[4:0] == 5'h06),
+        .control_write   (local_write && request_addr[4:0] == 5'h08),
+        .wdata           (request_wdata),
+        .command_refusal (mdio_refusal),
+        .mdio_command    (mdio_command),
+        .mdio_status     (mdio_status),
+        .phy_control     (phy_control),
+        .phy_status      (phy_status),
+        .link_change     (link_change),
+        .eth_mdc         (eth_mdc),
+        .eth_mdio_out    (eth_mdio_out),
+        .eth_mdio_oe     (eth_mdio_oe),
+        .eth_mdio_in     (eth_mdio_in),
+        .eth_rst_n       (eth_rst_n)
+    );
+
+    // IRQ_STATUS bit 4, link change of the poll
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            irq_link <= 1'b0;
+        else if (local_write && request_addr[4:0] == 5'h04)
+            irq_link <= (irq_link && !request_wdata[4]) || link_change;
+        else
+            irq_link <= irq_link || link_change;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            irq_n     <= 1'b1;
-            eth_rst_n <= 1'b0;
-        end else begin
-            irq_n     <= !(|(irq_status & irq_enable));
-            eth_rst_n <= 1'b1;
-        end
+        if (rst)
+            irq_n <= 1'b1;
+        else
+            irq_n <= !(|({irq_link, irq_status} & irq_enable));
     end
 
     // ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ out=build/ctrl/ooc
 mkdir -p "$out"
 sources=(rtl/common/rdp_cdc.sv rtl/shell/ctrl/rdp_clock_watch.sv rtl/shell/ctrl/rdp_event_sync.sv
          rtl/shell/ctrl/rdp_spi_target.sv rtl/shell/ctrl/rdp_reg_bridge.sv rtl/shell/ctrl/rdp_reg_endpoint.sv
-         rtl/shell/ctrl/rdp_ctrl.sv)
+         rtl/shell/ctrl/rdp_mdio.sv rtl/shell/ctrl/rdp_ctrl.sv)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -20,7 +20,8 @@ mkdir -p "$OUT"
 
 CTRL=("$RTL/common/rdp_cdc.sv" "$RTL/shell/rdp_resets.sv" "$RTL/shell/ctrl/rdp_clock_watch.sv"
       "$RTL/shell/ctrl/rdp_event_sync.sv" "$RTL/shell/ctrl/rdp_spi_target.sv"
-      "$RTL/shell/ctrl/rdp_reg_bridge.sv" "$RTL/shell/ctrl/rdp_reg_endpoint.sv" "$RTL/shell/ctrl/rdp_ctrl.sv")
+      "$RTL/shell/ctrl/rdp_reg_bridge.sv" "$RTL/shell/ctrl/rdp_reg_endpoint.sv" "$RTL/shell/ctrl/rdp_mdio.sv"
+      "$RTL/shell/ctrl/rdp_ctrl.sv")
 CLOCKS=("$ROOT/sim/ecp5/EHXPLLL.v" "$RTL/shell/rdp_clocks.sv")
 
 passed=0

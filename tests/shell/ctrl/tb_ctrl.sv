@@ -52,6 +52,7 @@ module tb_ctrl;
 
     bit  proc_run = 1'b1;
     bit  link_run = 1'b1;
+    bit  tx_run   = 1'b1;
     bit  rx_run   = 1'b1;
 
     logic ctrl_clk  = 1'b0;
@@ -67,16 +68,17 @@ module tb_ctrl;
     realtime rx_started   = 0.0;
 
     initial forever #(ctrl_half) ctrl_clk = !ctrl_clk;
-    initial begin #1.3; forever #(tx_half) tx_clk = !tx_clk; end
+    initial begin #1.3; forever begin #(tx_half); tx_clk = tx_run ? !tx_clk : 1'b0; end end
     initial begin #2.7; forever begin #(proc_half); proc_clk = proc_run ? !proc_clk : 1'b0; end end
     initial begin #0.9; forever begin #(link_half); link_sclk = link_run ? !link_sclk : 1'b0; end end
     initial begin #3.1; forever begin #(rx_half); rx_clk = rx_run ? !rx_clk : 1'b0; end end
 
     task automatic stop_clock(input int domain);
         case (domain)
-            PROC:   proc_run = 1'b0;
-            LINK:   link_run = 1'b0;
-            default: rx_run  = 1'b0;
+            PROC:    proc_run = 1'b0;
+            LINK:    link_run = 1'b0;
+            ETH_TX:  tx_run   = 1'b0;
+            default: rx_run   = 1'b0;
         endcase
     endtask
 
@@ -84,6 +86,7 @@ module tb_ctrl;
         case (domain)
             PROC:    begin proc_run = 1'b1; proc_started = $realtime; end
             LINK:    begin link_run = 1'b1; link_started = $realtime; end
+            ETH_TX:  tx_run = 1'b1;
             default: begin rx_run   = 1'b1; rx_started   = $realtime; end
         endcase
     endtask
@@ -242,7 +245,8 @@ module tb_ctrl;
     logic        spi_mosi = 1'b0;
     logic        spi_miso, spi_miso_oe;
     logic        irq_n;
-    logic        eth_mdc, eth_mdio_oe, eth_rst_n;
+    logic        eth_mdc, eth_mdio_out, eth_mdio_oe, eth_rst_n;
+    wire         mdio_pin;
     logic [1:0]  led;
     logic [47:0] dev_mac, host_mac;
     logic [31:0] dev_ip, host_ip;
@@ -258,7 +262,9 @@ module tb_ctrl;
         .spi_miso_oe      (spi_miso_oe),
         .irq_n            (irq_n),
         .eth_mdc          (eth_mdc),
+        .eth_mdio_out     (eth_mdio_out),
         .eth_mdio_oe      (eth_mdio_oe),
+        .eth_mdio_in      (mdio_pin),
         .eth_rst_n        (eth_rst_n),
         .led              (led),
         .pll_a_locked     (pll_a_locked),
@@ -337,6 +343,7 @@ module tb_ctrl;
     // start to its end
     // and the longest answered bridge access per domain
     int accept_cycle = 0, result_cycles = 0, ctrl_cycle = 0;
+    int host_start_cycle = 0, poll_start_cycle = 0, poll_interval = 0;
     int bridge_begin = 0, bridge_cycles = 0;
     int bridged = -1;
     int longest [4] = '{0, 0, 0, 0};
@@ -345,6 +352,12 @@ module tb_ctrl;
         ctrl_cycle++;
         if (dut.accept)
             accept_cycle = ctrl_cycle;
+        if (dut.u_mdio.start_host)
+            host_start_cycle = ctrl_cycle;
+        if (dut.u_mdio.start_poll) begin
+            poll_interval    = ctrl_cycle - poll_start_cycle;
+            poll_start_cycle = ctrl_cycle;
+        end
         if (|dut.bridge_start) begin
             bridge_begin = ctrl_cycle;
             bridged      = dut.domain;
@@ -405,6 +418,152 @@ module tb_ctrl;
             if (rx_run && $realtime - rx_started > 400.0 && !dut.rx_clock_present)
                 watch_glitches++;
         end
+    end
+
+    // ---------------------------------------------------------------------------
+    // PHY stand-in and MDIO monitors
+    // ---------------------------------------------------------------------------
+
+    localparam int          PHY_RESET_CYCLES = 500_000;
+    localparam int          PHY_WAIT_CYCLES  = 2_500_000;
+    localparam logic [4:0]  PHY_ADDRESS      = 5'd3;
+    localparam logic [15:0] MDIO_COMMAND     = 16'h0006;
+    localparam logic [15:0] MDIO_STATUS      = 16'h0007;
+    localparam logic [15:0] PHY_CONTROL      = 16'h0008;
+    localparam logic [15:0] PHY_STATUS       = 16'h0009;
+
+    // A clause 22 target at PHY_ADDRESS with registers of its own. It takes
+    // MDIO at each MDC rise, launches its own bits phy_tco after the rise and
+    // forgets a frame while eth_rst_n is low.
+    logic        phy_drive = 1'b0;
+    logic        phy_level = 1'b1;
+    logic [15:0] phy_regs [32];
+    real         phy_tco   = 100.0;
+
+    assign mdio_pin = eth_mdio_oe ? eth_mdio_out : 1'bz;
+    assign mdio_pin = phy_drive && eth_rst_n ? phy_level : 1'bz;
+    pullup (mdio_pin);
+
+    initial for (int i = 0; i < 32; i++) phy_regs[i] = 16'h1000 + 16'(i);
+
+    // Rises are numbered within a frame, which starts at the first rise after
+    // MDC has been low for more than 300 ns. Frames sent back to back follow
+    // every 64 rises. Frame bit b is kept in bit 63 - b.
+    int          rise_index   = 0;
+    logic [63:0] frame_seen   = '0;
+    logic [63:0] frame_driven = '0;
+    logic [63:0] last_frame   = '0;
+    logic [63:0] last_driven  = '0;
+    int          frames_seen  = 0;
+    bit          phy_reading  = 1'b0;
+    realtime     mdc_rose_at  = 0.0;
+    realtime     mdc_fell_at  = 0.0;
+    int          mdc_errors   = 0;
+
+    always @(posedge eth_mdc) begin
+        if ($realtime - mdc_fell_at > 300.0)
+            rise_index = 0;
+        if ($realtime - mdc_fell_at < 199.999 ||
+            (rise_index != 0 ? $realtime - mdc_rose_at - 400.0 > 0.001 || $realtime - mdc_rose_at - 400.0 < -0.001
+                             : $realtime - mdc_rose_at < 399.999))
+            mdc_errors++;
+        mdc_rose_at = $realtime;
+
+        if (eth_rst_n === 1'b1) begin
+            frame_seen[63 - rise_index]   = mdio_pin;
+            frame_driven[63 - rise_index] = eth_mdio_oe;
+
+            if (rise_index == 45)
+                phy_reading = frame_seen[63:28] == {32'hFFFF_FFFF, 4'b0110} && frame_seen[27:23] == PHY_ADDRESS;
+
+            // Turnaround zero, 16 data bits, then release
+            if (phy_reading && rise_index >= 46) begin
+                phy_level <= #(phy_tco) rise_index == 46 ? 1'b0 :
+                                        rise_index == 63 ? 1'b1 : phy_regs[frame_seen[22:18]][62 - rise_index];
+                phy_drive <= #(phy_tco) rise_index != 63;
+            end
+
+            if (rise_index == 63) begin
+                if (frame_seen[63:28] == {32'hFFFF_FFFF, 4'b0101} && frame_seen[27:23] == PHY_ADDRESS &&
+                    frame_seen[17:16] == 2'b10)
+                    phy_regs[frame_seen[22:18]] = frame_seen[15:0];
+                last_frame  = frame_seen;
+                last_driven = frame_driven;
+                frames_seen++;
+                phy_reading = 1'b0;
+            end
+            rise_index = (rise_index + 1) % 64;
+        end
+    end
+
+    // High exactly 200 ns, except where a ctrl or PHY reset cuts the frame
+    always @(negedge eth_mdc) begin
+        if (!ctrl_rst && eth_rst_n === 1'b1 &&
+            ($realtime - mdc_rose_at - 200.0 > 0.001 || $realtime - mdc_rose_at - 200.0 < -0.001))
+            mdc_errors++;
+        mdc_fell_at = $realtime;
+    end
+
+    // A bit already launched when the PHY reset asserts ends with the reset
+    always @(negedge eth_rst_n) begin
+        phy_reading = 1'b0;
+        rise_index  = 0;
+        phy_drive <= #(phy_tco + 1.0) 1'b0;
+    end
+
+    int contention = 0;
+
+    always @(eth_mdio_oe or phy_drive or eth_rst_n)
+        if (eth_mdio_oe === 1'b1 && phy_drive && eth_rst_n === 1'b1)
+            contention++;
+
+    // The checks below look at each ctrl cycle at its falling edge, where the
+    // values are those that the next rising edge takes.
+    //
+    // MDIO and its enable change only in the ctrl cycle in which MDC falls,
+    // or where a frame starts from idle with MDC low.
+    logic mdc_last = 1'b0, out_last = 1'b0, oe_last = 1'b0;
+    int   mdio_change_errors = 0;
+
+    // Cycles that eth_rst_n stays low after its causes end, and cycles of the
+    // wait that follows, each recorded once it ends. The release edge of the
+    // ctrl reset is kept for aiming accesses at the end of the wait and at a
+    // poll.
+    int reset_tail = 0, last_reset_tail = -1;
+    int wait_count = 0, last_wait = -1;
+    int ready_cycles = 0, accept_ready = -1;
+    int release_cycle = 0;
+
+    always @(negedge ctrl_rst) release_cycle = ctrl_cycle;
+
+    always @(negedge ctrl_clk) begin
+        if (!ctrl_rst && eth_rst_n === 1'b1 &&
+            (eth_mdio_oe !== oe_last || (eth_mdio_oe === 1'b1 && eth_mdio_out !== out_last)) &&
+            !(mdc_last && !eth_mdc) && !(!mdc_last && !eth_mdc && !oe_last && eth_mdio_oe))
+            mdio_change_errors++;
+        mdc_last = eth_mdc;
+        out_last = eth_mdio_out;
+        oe_last  = eth_mdio_oe;
+
+        if (!ctrl_rst && !dut.phy_control[0] && eth_rst_n === 1'b0) begin
+            reset_tail++;
+        end else begin
+            if (eth_rst_n === 1'b1 && reset_tail != 0)
+                last_reset_tail = reset_tail;
+            reset_tail = 0;
+        end
+
+        if (!ctrl_rst && eth_rst_n === 1'b1 && dut.mdio_status[28]) begin
+            wait_count++;
+        end else begin
+            if (!ctrl_rst && !dut.mdio_status[28] && wait_count != 0)
+                last_wait = wait_count;
+            wait_count = 0;
+        end
+
+        ready_cycles = dut.mdio_status[28] ? 0 : ready_cycles + 1;
+        if (dut.accept)
+            accept_ready = ready_cycles;
     end
 
     // ---------------------------------------------------------------------------
@@ -517,6 +676,60 @@ module tb_ctrl;
     endtask
 
     // ---------------------------------------------------------------------------
+    // MDIO register helpers
+    // ---------------------------------------------------------------------------
+
+    function automatic logic [31:0] mdio_word(input bit start, input bit read, input logic [4:0] phy,
+                                              input logic [4:0] register, input logic [15:0] value);
+        return {start, read, 4'd0, phy, register, value};
+    endfunction
+
+    // Ctrl cycles from a call made just after a clock edge to the accept of
+    // its write, measured once before the first aimed write
+    int write_latency = 0;
+
+    task automatic timed_write(input logic [15:0] addr, input logic [31:0] value, input int target,
+                               output logic [7:0] got_status);
+        @(posedge ctrl_clk);
+        #1;
+        while (ctrl_cycle < target - write_latency) begin
+            @(posedge ctrl_clk);
+            #1;
+        end
+        spi_write(addr, value, got_status);
+    endtask
+
+    task automatic wait_mdio_idle(input string name);
+        logic [31:0] value;
+        logic [7:0]  got;
+        int          tries;
+        value = 32'hFFFF_FFFF;
+        tries = 0;
+        while (value[31] && tries < 20) begin
+            #2000;
+            spi_read(MDIO_STATUS, value, got);
+            tries++;
+        end
+        check(!value[31], $sformatf("%s: MDIO still busy after %0d reads", name, tries));
+    endtask
+
+    // The probes record a length at the clock edge after it ends
+    task automatic wait_phy_release();
+        last_reset_tail = -1;
+        last_wait       = -1;
+        wait (eth_rst_n === 1'b1);
+        @(posedge ctrl_clk);
+        #1;
+    endtask
+
+    task automatic wait_poll(input int count);
+        int seen;
+        seen = frames_seen;
+        wait (frames_seen == seen + count);
+        #500;
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Test sequence
     // ---------------------------------------------------------------------------
 
@@ -554,7 +767,7 @@ module tb_ctrl;
         check(ctrl_rst === 1'b1 && eth_rst_n === 1'b0, "ctrl held in reset by rst_n");
         rst_n = 1'b1;
         #200;
-        check(ctrl_rst === 1'b0 && eth_rst_n === 1'b1, "ctrl reset released, PHY reset released");
+        check(ctrl_rst === 1'b0 && eth_rst_n === 1'b0, "ctrl reset released, PHY reset goes on");
         check(proc_rst === 1'b1, "proc held in reset until PLL A locks");
         pll_a_locked = 1'b1;
         #1500;
@@ -657,7 +870,7 @@ module tb_ctrl;
         // -----------------------------------------------------------------------
 
         count_before = access_count[PROC] + access_count[LINK] + access_count[ETH_TX] + access_count[ETH_RX];
-        expect_read(16'h0006, 32'd0, ST_ERROR, "unused 0x0006");
+        expect_read(16'h000A, 32'd0, ST_ERROR, "unused 0x000A");
         expect_read(16'h000F, 32'd0, ST_ERROR, "unused 0x000F");
         expect_read(16'h0017, 32'd0, ST_ERROR, "unused 0x0017");
         expect_read(16'h010C, 32'd0, ST_ERROR, "unused 0x010C");
@@ -670,7 +883,7 @@ module tb_ctrl;
         expect_read(16'hF800, 32'd0, ST_ERROR, "unused 0xF800");
         expect_write(16'h0107, 32'd1, ST_OK, "write to proc read-only");
         count_before++;
-        expect_write(16'h0006, 32'd1, ST_ERROR, "write unused 0x0006");
+        expect_write(16'h000A, 32'd1, ST_ERROR, "write unused 0x000A");
         expect_write(16'h1801, 32'd1, ST_ERROR, "write unused 0x1801");
         check(access_count[PROC] + access_count[LINK] + access_count[ETH_TX] + access_count[ETH_RX] ==
               count_before, "unused addresses reach no domain");
@@ -927,6 +1140,245 @@ module tb_ctrl;
         expect_write(16'h0004, 32'h0000_000F, ST_OK, "IRQ_STATUS cleared after LED test");
 
         // -----------------------------------------------------------------------
+        // PHY reset and wait after power-up
+        // -----------------------------------------------------------------------
+
+        // MDIO needs no other domain, so their clocks stop until the MDIO
+        // checks end to keep the long waits short
+        for (int d = 0; d < 4; d++)
+            stop_clock(d);
+        #1000;
+
+        check(eth_rst_n === 1'b0 && eth_mdc === 1'b0 && eth_mdio_oe === 1'b0 && frames_seen == 0,
+              "PHY in reset, MDC low and MDIO released");
+        expect_read(MDIO_COMMAND, 32'h0000_0000, ST_OK, "MDIO_COMMAND default");
+        expect_read(MDIO_STATUS, 32'h1000_0000, ST_OK, "MDIO_STATUS in PHY reset");
+        expect_read(PHY_CONTROL, 32'h0001_0000, ST_OK, "PHY_CONTROL default");
+        expect_read(PHY_STATUS, 32'h0000_0000, ST_OK, "PHY_STATUS default");
+        expect_write(MDIO_COMMAND, mdio_word(1, 0, PHY_ADDRESS, 5'd0, 16'h1140), ST_RESET,
+                     "MDIO command refused in PHY reset");
+        expect_read(MDIO_COMMAND, 32'h0000_0000, ST_OK, "refused command stored nothing");
+        expect_write(MDIO_COMMAND, mdio_word(0, 1, 5'd9, 5'd2, 16'hBEEF), ST_OK, "MDIO_COMMAND without start");
+        expect_read(MDIO_COMMAND, 32'h4122_BEEF, ST_OK, "fields stored, bit 31 reads clear");
+        expect_read(MDIO_STATUS, 32'h1000_0000, ST_OK, "no command started");
+
+        wait_phy_release();
+        check(last_reset_tail == PHY_RESET_CYCLES,
+              $sformatf("PHY reset %0d ctrl cycles after the ctrl reset", last_reset_tail));
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000), ST_RESET,
+                     "MDIO command refused in the PHY wait");
+        expect_read(MDIO_STATUS, 32'h1000_0000, ST_OK, "MDIO_STATUS in the PHY wait");
+        check(frames_seen == 0 && eth_mdc === 1'b0, "no frame in the PHY wait");
+
+        // A command in the last cycle of the wait is refused
+        @(posedge ctrl_clk);
+        #1;
+        count_before = ctrl_cycle;
+        expect_write(16'h0001, 32'h0000_0000, ST_OK, "SCRATCH write for the access latency");
+        write_latency = accept_cycle - count_before;
+        timed_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000),
+                    release_cycle + PHY_RESET_CYCLES + PHY_WAIT_CYCLES, status);
+        check(status == ST_RESET && accept_ready == 0,
+              $sformatf("command in the last cycle of the wait: status 0x%02h, %0d cycles after the wait",
+                        status, accept_ready));
+        check(last_wait == PHY_WAIT_CYCLES, $sformatf("PHY wait %0d ctrl cycles", last_wait));
+        expect_read(MDIO_STATUS, 32'h0000_0000, ST_OK, "MDIO_STATUS after the wait");
+        expect_read(MDIO_COMMAND, 32'h4122_BEEF, ST_OK, "refused command stored nothing");
+
+        // -----------------------------------------------------------------------
+        // MDIO frames
+        // -----------------------------------------------------------------------
+
+        // Write of register 0, then a command while busy
+        phy_regs[0] = 16'h3100;
+        expect_write(MDIO_COMMAND, mdio_word(1, 0, PHY_ADDRESS, 5'd0, 16'h1140), ST_OK, "MDIO write");
+        expect_read(MDIO_STATUS, 32'h8000_0000, ST_OK, "busy during the write");
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000), ST_ERROR,
+                     "command refused while busy");
+        expect_write(MDIO_COMMAND, mdio_word(0, 1, PHY_ADDRESS, 5'd2, 16'h0000), ST_ERROR,
+                     "write without start refused while busy");
+        expect_read(MDIO_COMMAND, mdio_word(0, 0, PHY_ADDRESS, 5'd0, 16'h1140), ST_OK,
+                    "refused commands changed nothing");
+        wait_mdio_idle("write");
+        check(phy_regs[0] == 16'h1140, $sformatf("PHY register 0 written, 0x%04h", phy_regs[0]));
+        check(frames_seen == 1 && last_frame == {32'hFFFF_FFFF, 4'b0101, PHY_ADDRESS, 5'd0, 2'b10, 16'h1140} &&
+              last_driven == '1, $sformatf("write frame 0x%016h, driven 0x%016h", last_frame, last_driven));
+        expect_read(MDIO_STATUS, 32'h0000_0000, ST_OK, "MDIO_STATUS after the write");
+
+        // Read with an answer
+        phy_regs[2] = 16'h0141;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000), ST_OK, "MDIO read");
+        wait_mdio_idle("read");
+        expect_read(MDIO_STATUS, 32'h4000_0141, ST_OK, "read answered");
+        check(last_frame == {32'hFFFF_FFFF, 4'b0110, PHY_ADDRESS, 5'd2, 2'b10, 16'h0141} &&
+              last_driven == {{46{1'b1}}, 18'd0},
+              $sformatf("read frame 0x%016h, driven 0x%016h", last_frame, last_driven));
+
+        // Read that no PHY answers: the line stays high through the turnaround
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, 5'd7, 5'd2, 16'h0000), ST_OK, "MDIO read of address 7");
+        wait_mdio_idle("read without answer");
+        expect_read(MDIO_STATUS, 32'h6000_0141, ST_OK, "no answer, read data kept");
+        check(last_frame[17:0] == 18'h3FFFF && last_driven == {{46{1'b1}}, 18'd0}, "frame of the unanswered read");
+
+        // The input register takes MDIO 380 ns after the MDC rise that
+        // launched the bit
+        phy_regs[3] = 16'hA5C3;
+        phy_tco = 379.0;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 379 ns");
+        wait_mdio_idle("read at 379 ns");
+        expect_read(MDIO_STATUS, 32'h4000_A5C3, ST_OK, "bits launched 379 ns after the rise are taken");
+        phy_tco = 381.0;
+        phy_regs[3] = 16'h5A3C;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 381 ns");
+        wait_mdio_idle("read at 381 ns");
+        expect_read(MDIO_STATUS, 32'h6000_A5C3, ST_OK, "bits launched 381 ns after the rise come too late");
+        phy_tco = 0.0;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 0 ns");
+        wait_mdio_idle("read at 0 ns");
+        expect_read(MDIO_STATUS, 32'h4000_5A3C, ST_OK, "bits launched at the rise are held long enough");
+        phy_tco = 100.0;
+
+        // -----------------------------------------------------------------------
+        // Poll and link change interrupt
+        // -----------------------------------------------------------------------
+
+        // The first answered poll after the ctrl reset compares with zero
+        phy_regs[1] = 16'h796D;
+        expect_write(16'h0005, 32'h0000_0010, ST_OK, "IRQ_ENABLE link change");
+        expect_write(PHY_CONTROL, 32'h0001_0302, ST_OK, "poll of register 1 at address 3");
+        expect_read(PHY_CONTROL, 32'h0001_0302, ST_OK, "PHY_CONTROL read back");
+        count_before = frames_seen;
+        wait_poll(1);
+        expect_read(PHY_STATUS, 32'h0001_796D, ST_OK, "first poll");
+        expect_read(16'h0004, 32'h0000_0010, ST_OK, "link up sets IRQ_STATUS bit 4");
+        check(irq_n === 1'b0, "irq_n low for the link change");
+        check(last_frame == {32'hFFFF_FFFF, 4'b0110, PHY_ADDRESS, 5'd1, 2'b10, 16'h796D} &&
+              last_driven == {{46{1'b1}}, 18'd0}, "poll frame");
+        expect_write(16'h0004, 32'h0000_0010, ST_OK, "IRQ_STATUS clear bit 4");
+        #100;
+        check(irq_n === 1'b1, "irq_n high once bit 4 is cleared");
+
+        wait_poll(1);
+        check(poll_interval == 65536, $sformatf("poll interval %0d ctrl cycles", poll_interval));
+        expect_read(PHY_STATUS, 32'h0002_796D, ST_OK, "second poll, same link");
+        expect_read(16'h0004, 32'h0000_0000, ST_OK, "no interrupt without a change");
+
+        phy_regs[1] = 16'h7969;
+        wait_poll(1);
+        expect_read(PHY_STATUS, 32'h0003_7969, ST_OK, "poll of a link down");
+        expect_read(16'h0004, 32'h0000_0010, ST_OK, "link down sets IRQ_STATUS bit 4");
+        expect_write(16'h0004, 32'h0000_0010, ST_OK, "IRQ_STATUS clear bit 4 again");
+
+        // Poll that no PHY answers updates neither PHY_STATUS nor the interrupt
+        phy_regs[1] = 16'h796D;
+        expect_write(PHY_CONTROL, 32'h0001_0902, ST_OK, "poll of address 9");
+        wait_poll(1);
+        expect_read(MDIO_STATUS, 32'h4800_5A3C, ST_OK, "poll without answer");
+        expect_read(PHY_STATUS, 32'h0003_7969, ST_OK, "PHY_STATUS kept");
+        expect_read(16'h0004, 32'h0000_0000, ST_OK, "no interrupt from an unanswered poll");
+        expect_write(PHY_CONTROL, 32'h0001_0302, ST_OK, "poll of address 3 again");
+        wait_poll(1);
+        expect_read(MDIO_STATUS, 32'h4000_5A3C, ST_OK, "poll answered again");
+        expect_read(PHY_STATUS, 32'h0004_796D, ST_OK, "link up again");
+        expect_write(16'h0004, 32'h0000_0010, ST_OK, "IRQ_STATUS bit 4 cleared");
+
+        // A command accepted in the cycle in which a poll starts waits for
+        // that whole frame, and one accepted a cycle earlier goes first
+        count_before = release_cycle + 65536 * ((ctrl_cycle - release_cycle) / 65536 + 2) + 1;
+        timed_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000), count_before, status);
+        check(status == ST_OK && accept_cycle == count_before && poll_start_cycle == count_before,
+              $sformatf("command in the poll's first cycle: accept %0d, poll %0d", accept_cycle - count_before,
+                        poll_start_cycle - count_before));
+        wait_mdio_idle("command behind a poll");
+        check(host_start_cycle - count_before == 1280, $sformatf("command waited %0d ctrl cycles behind the poll",
+                                                                 host_start_cycle - count_before));
+        $display("note  command behind a poll waited %0d ctrl cycles, %0.1f us", host_start_cycle - count_before,
+                 (host_start_cycle - count_before) * 0.02);
+        expect_read(MDIO_STATUS, 32'h4000_0141, ST_OK, "command behind a poll answered");
+
+        count_before = release_cycle + 65536 * ((ctrl_cycle - release_cycle) / 65536 + 2);
+        timed_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), count_before, status);
+        check(status == ST_OK && accept_cycle == count_before, "command in the cycle before a poll");
+        wait_mdio_idle("command before a poll");
+        check(host_start_cycle == count_before + 1 && poll_start_cycle == count_before + 1281,
+              $sformatf("command first at %0d, poll after it at %0d", host_start_cycle - count_before,
+                        poll_start_cycle - count_before));
+        expect_read(MDIO_STATUS, 32'h4000_5A3C, ST_OK, "command before a poll answered");
+        wait_poll(1);
+        spi_read(PHY_STATUS, data, status);
+        check(status == ST_OK && data[15:0] == 16'h796D && data[31:16] > 16'd4,
+              $sformatf("polls go on after the commands, PHY_STATUS 0x%08h", data));
+        expect_write(PHY_CONTROL, 32'h0001_0000, ST_OK, "poll disabled");
+
+        // -----------------------------------------------------------------------
+        // ctrl reset in the middle of a write frame
+        // -----------------------------------------------------------------------
+
+        expect_write(MDIO_COMMAND, mdio_word(1, 0, PHY_ADDRESS, 5'd0, 16'h1940), ST_OK, "write cut by a ctrl reset");
+        wait (rise_index == 49);
+        #30;
+        rst_n = 1'b0;
+        #0.1;
+        check(eth_mdc === 1'b0 && eth_mdio_oe === 1'b0 && eth_rst_n === 1'b0,
+              "ctrl reset: MDC low, MDIO released and PHY reset at once");
+        #300;
+        rst_n = 1'b1;
+        #1500;
+        check(phy_regs[0] == 16'h1140, "cut write did not reach the PHY stand-in");
+        expect_read(MDIO_COMMAND, 32'h0000_0000, ST_OK, "MDIO_COMMAND cleared by the ctrl reset");
+        expect_read(MDIO_STATUS, 32'h1000_0000, ST_OK, "MDIO_STATUS cleared by the ctrl reset");
+        expect_read(PHY_CONTROL, 32'h0001_0000, ST_OK, "PHY_CONTROL cleared by the ctrl reset");
+        expect_read(PHY_STATUS, 32'h0000_0000, ST_OK, "PHY_STATUS cleared by the ctrl reset");
+        expect_read(16'h0005, 32'h0000_0000, ST_OK, "IRQ_ENABLE cleared by the ctrl reset");
+        wait_phy_release();
+        check(last_reset_tail == PHY_RESET_CYCLES,
+              $sformatf("PHY reset %0d ctrl cycles after a 300 ns ctrl reset", last_reset_tail));
+
+        // A command in the first cycle after the wait is accepted
+        timed_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000),
+                    release_cycle + PHY_RESET_CYCLES + PHY_WAIT_CYCLES + 1, status);
+        check(status == ST_OK && accept_ready == 1,
+              $sformatf("command in the first cycle after the wait: status 0x%02h, %0d cycles after the wait",
+                        status, accept_ready));
+        check(host_start_cycle == accept_cycle + 1, "that command starts in the next cycle");
+        wait_mdio_idle("command in the first cycle");
+        expect_read(MDIO_STATUS, 32'h4000_0141, ST_OK, "command in the first cycle answered");
+
+        // -----------------------------------------------------------------------
+        // PHY held in reset by PHY_CONTROL bit 0
+        // -----------------------------------------------------------------------
+
+        // Held in the middle of a read, which ends at once without an answer
+        count_before = frames_seen;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd2, 16'h0000), ST_OK, "read cut by a PHY reset");
+        expect_write(PHY_CONTROL, 32'h0001_0001, ST_OK, "PHY_CONTROL hold");
+        @(posedge ctrl_clk);
+        #1;
+        check(eth_rst_n === 1'b0 && eth_mdc === 1'b0 && eth_mdio_oe === 1'b0 && frames_seen == count_before,
+              "hold: PHY reset, frame abandoned");
+        expect_read(MDIO_STATUS, 32'h7000_0141, ST_OK, "held: not busy, no answer, in reset");
+        expect_write(MDIO_COMMAND, mdio_word(1, 0, PHY_ADDRESS, 5'd0, 16'h0000), ST_RESET,
+                     "command refused while held");
+        #100_000;
+        check(eth_rst_n === 1'b0 && frames_seen == count_before, "PHY held in reset");
+        expect_write(PHY_CONTROL, 32'h0001_0000, ST_OK, "PHY_CONTROL hold released");
+        wait_phy_release();
+        check(last_reset_tail == PHY_RESET_CYCLES,
+              $sformatf("PHY reset %0d ctrl cycles after the hold", last_reset_tail));
+        expect_write(MDIO_COMMAND, mdio_word(1, 0, PHY_ADDRESS, 5'd0, 16'h0000), ST_RESET,
+                     "command refused in the wait after the hold");
+
+        check(mdc_errors == 0, $sformatf("MDC high and low times and period, %0d errors", mdc_errors));
+        check(mdio_change_errors == 0, $sformatf("MDIO changes only where MDC falls, %0d errors",
+                                                 mdio_change_errors));
+        check(contention == 0, $sformatf("PHY and station never drive MDIO together, %0d times", contention));
+
+        for (int d = 0; d < 4; d++)
+            start_clock(d);
+        #2000;
+        expect_read(16'h0003, 32'h0000_3700, ST_OK, "DOMAIN_STATUS with the clocks back");
+
+        // -----------------------------------------------------------------------
         // Access in the first cycle after each domain reset ends
         // -----------------------------------------------------------------------
 
@@ -1056,7 +1508,7 @@ module tb_ctrl;
     end
 
     initial begin
-        #20_000_000;
+        #400_000_000;
         $display("FAIL  simulation time limit");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
