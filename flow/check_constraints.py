@@ -303,18 +303,18 @@ def check_enable(result, port, cell, drivers, logic):
     """Direction of the I/O cell and, for a tristate output, its registered enable."""
     direction = cell.get("parameters", {}).get("DIR")
     enable = cell.get("connections", {}).get("T", [])
+    driven = port.direction in ("tristate", "inout")
     if direction not in PACKED_DIRECTION[port.direction]:
         result.fail(f"{port.name}: packed with DIR={direction}, expected "
                     f"{' or '.join(PACKED_DIRECTION[port.direction])} for direction {port.direction}")
-    elif port.direction == "tristate" and not enable:
-        result.fail(f"{port.name}: tristate port packed without an output enable on T")
-    elif port.direction == "tristate" and not registered(enable[0], drivers, logic):
+    elif driven and not enable:
+        result.fail(f"{port.name}: {port.direction} port packed without an output enable on T")
+    elif driven and not registered(enable[0], drivers, logic):
         result.fail(f"{port.name}: output enable T is not driven by a flip-flop")
     elif port.direction in ("in", "out") and enable:
         result.fail(f"{port.name}: output enable T connected on a plain {port.direction} port")
     else:
-        result.ok(f"{port.name}: packed with DIR={direction}"
-                  + (", T from a flip-flop" if port.direction == "tristate" else ""))
+        result.ok(f"{port.name}: packed with DIR={direction}" + (", T from a flip-flop" if driven else ""))
 
 
 def check_packed(result, ports, locate, iobuf, package, packed):

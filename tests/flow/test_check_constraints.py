@@ -105,7 +105,7 @@ def write_packed(directory, report_fmax=None):
         cells[f"{name}$tr_io"] = {"type": "TRELLIS_IO", "attributes": {
             "BEL": f"X{pad.col}/Y{pad.row}/PIO{pad.pio}", "IO_TYPE": iobuf[name]["IO_TYPE"]},
             "parameters": {"DIR": check_constraints.PACKED_DIRECTION[direction][0]},
-            "connections": {"T": [900]} if direction == "tristate" else {}}
+            "connections": {"T": [900]} if direction in ("tristate", "inout") else {}}
     cells["u_logic"] = {"type": "TRELLIS_COMB", "attributes": {}}
 
     # Output enable flop and the packer's inverter in front of T
@@ -133,6 +133,7 @@ def test_packed_mode_passes_without_timing(inputs):
     assert "timing verdict skipped" in result.stdout
     assert "PASS  eth_rxc: packed at" in result.stdout
     assert "PASS  spi_miso: packed with DIR=OUTPUT, T from a flip-flop" in result.stdout
+    assert "PASS  eth_mdio: packed with DIR=BIDIR, T from a flip-flop" in result.stdout
 
 
 def test_packed_mode_still_needs_every_clock(inputs):
@@ -150,7 +151,7 @@ def test_packed_mode_rejects_timing_figures(inputs):
 
 
 @pytest.mark.parametrize("fault", ["site", "standard", "missing", "extra", "unnamed", "direction", "no_enable",
-                                   "enable_logic", "enable_on_output"])
+                                   "inout_no_enable", "enable_logic", "enable_on_output"])
 def test_packed_io_fault_fails(inputs, fault):
     write_packed(inputs)
     cells = packed_cells(inputs)
@@ -175,6 +176,9 @@ def test_packed_io_fault_fails(inputs, fault):
     elif fault == "no_enable":
         cells["spi_miso$tr_io"]["connections"] = {}
         expect = "spi_miso: tristate port packed without an output enable on T"
+    elif fault == "inout_no_enable":
+        cells["eth_mdio$tr_io"]["connections"] = {}
+        expect = "eth_mdio: inout port packed without an output enable on T"
     elif fault == "enable_logic":
         cells["enable_invert"]["connections"]["B"] = [902]
         expect = "spi_miso: output enable T is not driven by a flip-flop"
