@@ -324,6 +324,26 @@ class Run:
         route = self.wire(driver, (pad, pin))
         return driver[0], (clock_to_out[0] + route[0], clock_to_out[1] + route[1])
 
+    def enable_register(self, port):
+        """Flip-flop behind the output enable of a pad, through at most one one-input LUT, and its delay."""
+        pad = self.netlist.pad(port)
+        driver = self.netlist.driver_of(pad, "T")
+        route = self.wire(driver, (pad, "T"))
+        low, high = route
+        if self.netlist.type_of(driver[0]) == "TRELLIS_COMB" and driver[1] == "F":
+            inputs = [pin for pin in "ABCD" if (driver[0], pin) in self.netlist.pin_net]
+            if len(inputs) != 1:
+                raise BudgetError(f"{port} output enable passes a LUT with {len(inputs)} inputs")
+            through = self.sdf.cell(driver[0], "TRELLIS_COMB", inputs[0], "F")
+            step = (driver[0], inputs[0])
+            driver = self.netlist.driver_of(*step)
+            route = self.wire(driver, step)
+            low, high = low + through[0] + route[0], high + through[1] + route[1]
+        if self.netlist.type_of(driver[0]) != "TRELLIS_FF" or driver[1] != "Q":
+            raise BudgetError(f"{port} output enable does not come from a flip-flop ({driver[0]}/{driver[1]})")
+        clock_to_out = self.sdf.cell(driver[0], "TRELLIS_FF", "CLK", "Q")
+        return driver[0], (low + clock_to_out[0], high + clock_to_out[1])
+
     def iologic(self, port):
         name = f"{port}$tr_io$IOL"
         if self.netlist.type_of(name) not in ("IOLOGIC", "SIOLOGIC"):
@@ -447,6 +467,32 @@ def routed_figures(run):
     add("spi.clock.miso", "ctrl clock to the ``spi_miso`` flip-flop", clock, "global")
     add("spi.out", "``spi_miso`` flip-flop clock to pad", path, "clock-to-out and route")
 
+    # MDC and MDIO on the ctrl clock
+    def ctrl_clock(register, what):
+        clock, origin = run.clock_arrival(register, "CLK")
+        if origin != ctrl_origin:
+            raise BudgetError(f"{what} is not on the ctrl clock")
+        return clock
+
+    for port, key in (("eth_mdc", "mdc"), ("eth_mdio", "mdio")):
+        register, path = run.output_register(port)
+        add(f"mdio.clock.{key}", f"ctrl clock to the ``{port}`` flip-flop", ctrl_clock(register, f"{port} register"),
+            "global")
+        add(f"mdio.out.{key}", f"``{port}`` flip-flop clock to pad", path, "clock-to-out and route")
+    register, path = run.enable_register("eth_mdio")
+    add("mdio.clock.enable", "ctrl clock to the ``eth_mdio`` enable flip-flop",
+        ctrl_clock(register, "eth_mdio enable register"), "global")
+    add("mdio.enable", "``eth_mdio`` enable flip-flop clock to the pad enable", path, "clock-to-out and route")
+    registers = run.first_registers("eth_mdio")
+    if len(registers) != 1 or registers[0][1] not in ("M", "DI"):
+        raise BudgetError(f"eth_mdio must reach exactly one input flip-flop, found {len(registers)}")
+    register, pin, arrival = registers[0]
+    add("mdio.in", "``eth_mdio`` pin to its input flip-flop", arrival, "pad to flip-flop")
+    add("mdio.clock.in", "ctrl clock to that flip-flop", ctrl_clock(register, "eth_mdio input register"), "global")
+    setup, hold = sdf.check(register, pin, "CLK")
+    add("mdio.setup", f"setup of that flip-flop ({pin})", setup, "cell")
+    add("mdio.hold", f"hold of that flip-flop ({pin})", hold, "cell")
+
     # Board reset
     registers = run.first_registers("rst_n")
     lsr = [entry for entry in registers if entry[1] == "LSR"]
@@ -537,6 +583,7 @@ def pll_rows(run):
 
 DATA_SHEET = "ECP5 and ECP5-5G Family Data Sheet"
 RGMII = "RGMII specification version 2.0"
+CLAUSE_22 = "IEEE 802.3, clause 22"
 ASSUMED = ", assumed"
 
 # Each term is (label, setup or first column, hold or second column, source).
@@ -646,7 +693,44 @@ def budget_tables(figures):
     ]
     spi = [row[:3] + ((row[1] - row[2]) if "earliest" in row[0] else (row[2] - row[1]),) + row[3:] for row in spi]
     tables.append(("spi", "SPI at the pins, ctrl clock 50 MHz", ("Figure", "Limit", "Margin"), spi))
-    assumptions = [("LVCMOS33 input buffer", input_buffer), ("LVCMOS33 output buffer, slow slew", output_buffer)]
+    adders = f"{DATA_SHEET}, Family Timing Adders" + ASSUMED
+    assumptions = [("LVCMOS33 input buffer", input_buffer, adders),
+                   ("LVCMOS33 output buffer, slow slew", output_buffer, adders)]
+
+    # MDIO. MDC, MDIO and its enable leave their registers on the ctrl edge
+    # at which MDC falls, and MDC rises 10 ctrl periods later. The PHY
+    # launches a read bit on an MDC rise, and the input register takes it 19
+    # ctrl periods after the edge that raised MDC. Periods are taken at the
+    # fast end of the board oscillator's tolerance.
+    cycle = period / (1.0 + 50e-6)
+    mdio_input, mdio_output, trace = (0.5, 1.5), (1.0, 5.0), (0.1, 1.0)
+
+    def at_phy(key):
+        clock, out = routed(f"mdio.clock.{key}"), routed(f"mdio.out.{key}")
+        return (clock.low + out.low + mdio_output[0] + trace[0], clock.high + out.high + mdio_output[1] + trace[1])
+
+    mdc, data = at_phy("mdc"), at_phy("mdio")
+    enable = routed("mdio.clock.enable").high + routed("mdio.enable").high + mdio_output[1]
+    back = (trace[0] + mdio_input[0] + routed("mdio.in").low, trace[1] + mdio_input[1] + routed("mdio.in").high)
+    capture = (19 * cycle + routed("mdio.clock.in").low - routed("mdio.setup").high,
+               19 * cycle + routed("mdio.clock.in").high + routed("mdio.hold").high)
+    terms = [
+        ("MDC high or low time at the PHY", 10 * cycle - (mdc[1] - mdc[0]), 160.0, f"{CLAUSE_22}, minimum"),
+        ("MDC period at the PHY, ctrl clock 50 ppm fast", 20 * cycle, 400.0, f"{CLAUSE_22}, minimum"),
+        ("MDIO setup at the PHY before the MDC rise", 10 * cycle - (data[1] - mdc[0]), 10.0, f"{CLAUSE_22}, minimum"),
+        ("MDIO hold at the PHY after the MDC rise", 10 * cycle + data[0] - mdc[1], 10.0, f"{CLAUSE_22}, minimum"),
+        ("PHY clock-to-output that the input register allows", capture[0] - mdc[1] - back[1], 300.0,
+         f"{CLAUSE_22}, PHY maximum"),
+        ("next read bit after the input register's hold", 20 * cycle + mdc[0] + back[0] - capture[1], 0.0,
+         f"{CLAUSE_22}, PHY output delay 0"),
+        ("MDIO released before the PHY may drive the turnaround", 10 * cycle + mdc[0] + trace[0] - enable, 0.0,
+         "design"),
+    ]
+    mdio = [(label, figure, limit, figure - limit, source) for label, figure, limit, source in terms]
+    tables.append(("mdio", "MDIO at the pins, MDC 2.5 MHz", ("Figure", "Limit", "Margin"), mdio))
+    assumptions += [("LVCMOS25 input buffer", mdio_input, adders),
+                    ("LVCMOS25 output buffer and enable, slow slew", mdio_output, adders),
+                    ("board trace of MDC or MDIO, each way", trace, "board" + ASSUMED)]
 
     # Board reset
     stage = routed("reset.stage")
@@ -697,10 +781,9 @@ def render(run_label, figures, clocks, plls, tables, assumptions):
         if total is not None:
             body.append(["**margin**"] + [f"**{number(value)}**" for value in total] + [""])
         text += rst_table(["Term"] + list(columns) + ["Source"], body)
-    text += ["", "The buffer delays assumed in the SPI budget are listed below in ns.", ""]
-    text += rst_table(["Buffer", "Min", "Max", "Source"],
-                      [[name, f"{low:.3f}", f"{high:.3f}", f"{DATA_SHEET}, Family Timing Adders"
-                        + ASSUMED] for name, (low, high) in assumptions])
+    text += ["", "The buffer and board delays assumed in the SPI and MDIO budgets are listed below in ns.", ""]
+    text += rst_table(["Delay", "Min", "Max", "Source"],
+                      [[name, f"{low:.3f}", f"{high:.3f}", source] for name, (low, high), source in assumptions])
     return "\n".join(text) + "\n"
 
 

@@ -6,6 +6,7 @@
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -19,6 +20,11 @@ CASE = ROOT / "tests" / "cases" / "flow" / "io_budget"
 SCRIPT = ROOT / "flow" / "io_budget.py"
 
 BAD_CASES = json.loads((CASE / "cases.json").read_text())["cases"]
+
+# Listed miss: MDC is 20 ctrl periods, 400 ns at 50 MHz, so with the board
+# oscillator 50 ppm fast it is 20 ps short of the clause 22 minimum, and no
+# run can pass the MDIO budget
+MDC_PERIOD_MISS = "MDC period 399.980 ns against the clause 22 minimum of 400 ns (known issue)"
 
 
 @pytest.fixture
@@ -41,7 +47,8 @@ def test_good_run_prints_every_table(run_folder, tmp_path):
     assert "u_pll_a  EHXPLL_LR  CLKI   clk_ref           general routing, 19 of 27 wires" in text
     assert "u_pll_b  EHXPLL_UR  CLKI   clk_ref           dedicated" in text
     assert "``link_clk`` pin to the ``link_data[3]`` IDDRX2F edge clock" in text
-    for title in ("LVDS link", "RGMII transmit", "RGMII receive", "SPI at the pins", "``rst_n`` release"):
+    for title in ("LVDS link", "RGMII transmit", "RGMII receive", "SPI at the pins", "MDIO at the pins",
+                  "``rst_n`` release"):
         assert f"The budget of the {title}" in text
     assert text.count("**margin**") == 4
 
@@ -75,9 +82,11 @@ def test_verdict_fails_without_the_receive_delay(run_folder, tmp_path):
     verdict = tmp_path / "verdict.txt"
     result = budget(run_folder, "--verdict", str(verdict))
     assert result.returncode == 1
-    assert verdict.read_text().strip().splitlines()[-1] == "FAIL: negative margin in RGMII receive at the IDDRX1F cells"
+    assert verdict.read_text().strip().splitlines()[-1] == ("FAIL: negative margin in RGMII receive at the IDDRX1F "
+                                                            "cells, MDIO at the pins, MDC 2.5 MHz")
 
 
+@pytest.mark.xfail(strict=True, reason=MDC_PERIOD_MISS)
 def test_verdict_passes_with_the_centred_delays(run_folder, tmp_path):
     set_taps(run_folder, {"link_": 11, "eth_rx": 39})
     verdict = tmp_path / "verdict.txt"
@@ -95,3 +104,41 @@ def test_missing_delay_setting_fails(run_folder):
     result = budget(run_folder)
     assert result.returncode == 1
     assert "eth_rxd[2]: I/O register has no delay setting" in result.stderr
+
+
+def mdio_margins(text):
+    """Margin of each row of the MDIO budget table, by its term."""
+    lines = text.split("The budget of the MDIO at the pins")[1].strip().splitlines()[2:]
+    border = lines[0]
+    starts = [match.start() for match in re.finditer(r"=+", border)] + [None]
+    body = lines[3:lines.index(border, 3)]
+    rows = [[line[start:end].strip() for start, end in zip(starts, starts[1:])] for line in body]
+    return {row[0]: float(row[3]) for row in rows}
+
+
+def test_mdio_budget_misses_only_the_mdc_period(run_folder):
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    result = budget(run_folder)
+    assert result.returncode == 0, result.stderr
+    margins = mdio_margins(result.stdout)
+    assert len(margins) == 7
+    assert margins.pop("MDC period at the PHY, ctrl clock 50 ppm fast") == -0.020
+    assert min(margins.values()) > 20.0, margins
+
+
+@pytest.mark.parametrize("route, term", [
+    ("eth_mdio\\$tr_io/O u_ctrl.u_mdio.mdio_sample_TRELLIS_FF_Q/DI (1210:1302:1394) (1210:1302:1394)",
+     "PHY clock-to-output that the input register allows"),
+    ("u_ctrl.u_mdio.eth_mdio_out_TRELLIS_FF_Q/Q eth_mdio\\$tr_io/I (1187:1274:1361) (1187:1274:1361)",
+     "MDIO setup at the PHY before the MDC rise"),
+])
+def test_mdio_budget_fails_on_a_late_route(run_folder, tmp_path, route, term):
+    slow = route.rsplit(" (", 2)[0] + " (190000:190000:190000) (190000:190000:190000)"
+    apply_edit(run_folder, {"file": "routed.sdf", "replace": [f"        (INTERCONNECT {route})\n",
+                                                               f"        (INTERCONNECT {slow})\n"]})
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    verdict = tmp_path / "verdict.txt"
+    result = budget(run_folder, "--verdict", str(verdict))
+    assert result.returncode == 1
+    assert mdio_margins(result.stdout)[term] < 0
+    assert verdict.read_text().strip().splitlines()[-1] == "FAIL: negative margin in MDIO at the pins, MDC 2.5 MHz"

@@ -30,6 +30,15 @@
         (INTERCONNECT spi_mosi\$tr_io/O u_ctrl.u_spi.u_pins.meta_TRELLIS_FF_Q_1/M (3030:3171:3312) (3030:3171:3312))
         (INTERCONNECT spi_miso_TRELLIS_FF_Q_DI_LUT4_Z/F spi_miso_TRELLIS_FF_Q/DI (98:108:118) (98:108:118))
         (INTERCONNECT spi_miso_TRELLIS_FF_Q/Q spi_miso\$tr_io/I (3575:3769:3963) (3575:3769:3963))
+        (INTERCONNECT \$gbuf\$ctrl_clk/CLKO eth_mdc_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$ctrl_clk/CLKO u_ctrl.u_mdio.eth_mdio_out_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$ctrl_clk/CLKO u_ctrl.u_mdio.eth_mdio_oe_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$ctrl_clk/CLKO u_ctrl.u_mdio.mdio_sample_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT eth_mdc_TRELLIS_FF_Q/Q eth_mdc\$tr_io/I (1043:1121:1199) (1043:1121:1199))
+        (INTERCONNECT u_ctrl.u_mdio.eth_mdio_out_TRELLIS_FF_Q/Q eth_mdio\$tr_io/I (1187:1274:1361) (1187:1274:1361))
+        (INTERCONNECT u_ctrl.u_mdio.eth_mdio_oe_TRELLIS_FF_Q/Q eth_mdio\$tr_io\$invert_T/A (261:285:310) (261:285:310))
+        (INTERCONNECT eth_mdio\$tr_io\$invert_T/F eth_mdio\$tr_io/T (905:978:1052) (905:978:1052))
+        (INTERCONNECT eth_mdio\$tr_io/O u_ctrl.u_mdio.mdio_sample_TRELLIS_FF_Q/DI (1210:1302:1394) (1210:1302:1394))
         (INTERCONNECT spi_cs_n\$tr_io/O u_ctrl.u_spi.u_pins.meta_TRELLIS_FF_Q_2/M (3076:3207:3338) (3076:3207:3338))
         (INTERCONNECT rst_n\$tr_io/O u_resets.u_ctrl.arst_LUT4_Z/C (2040:2236:2432) (2040:2236:2432))
         (INTERCONNECT link_frame\$tr_io/O link_frame\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
@@ -810,6 +819,57 @@
   (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE eth_rst_n\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE eth_mdc_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_ctrl.u_mdio.eth_mdio_out_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_ctrl.u_mdio.eth_mdio_oe_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_ctrl.u_mdio.mdio_sample_TRELLIS_FF_Q)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+      (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (213:222:232))
+      (SETUPHOLD (posedge CE) (posedge CLK) (0:0:0) (113:114:116))
+      (SETUPHOLD (negedge CE) (posedge CLK) (0:0:0) (113:114:116))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE eth_mdio\$tr_io\$invert_T)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (153:166:180) (153:166:180))
+      )
+    )
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
