@@ -98,18 +98,19 @@ in the table, and the domains are described in its section 3.
    * - ``eth_mdc``
      - out
      - LVCMOS25, slow
-     - none
-     - held low
+     - ctrl
+     - management clock, 2.5 MHz during a frame and low otherwise
+       (section 4.5)
    * - ``eth_mdio``
      - inout
      - LVCMOS25, pull-up
-     - none
-     - never driven
+     - ctrl
+     - management data, driven only for the station's bits of a frame
    * - ``eth_rst_n``
      - out
      - LVCMOS25, slow
      - ctrl
-     - PHY reset, low active
+     - PHY reset, low active, at least 10 ms
    * - ``spi_sck``
      - in
      - LVCMOS33
@@ -201,17 +202,17 @@ so it acts on the link pins like a link reset.
      - a frame whose start delimiter has passed is discarded, the next one is
        received from its preamble or start delimiter
    * - ``eth_mdc``
-     - none
-     - low
-     - low
+     - ctrl
+     - low from the assertion
+     - low, and no frame for at least 60 ms (section 4.5)
    * - ``eth_mdio``
-     - none
-     - high impedance
-     - high impedance
+     - ctrl
+     - high impedance from the assertion
+     - high impedance until the first frame
    * - ``eth_rst_n``
      - ctrl
      - low
-     - low, high from the second ctrl cycle
+     - low for 500,000 ctrl cycles (10 ms), then high
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - ctrl
      - ignored
@@ -478,12 +479,84 @@ request that ends less than 150 ns before the commitment the order is free.
 4.5 PHY management and reset
 ----------------------------
 
-The management interface is not used. ``eth_mdc`` is held low and
-``eth_mdio`` is never driven, so the PHY must be strapped for 1000 Mb/s full
-duplex RGMII with the receive delay on and the transmit delay off.
-``eth_rst_n`` is low while ctrl is in reset and goes high at the end of the
-first ctrl cycle after it, so the PHY reset lasts as long as the board reset
-and the PLL B lock time. No other reset acts on ``eth_rst_n``.
+The PHY is managed with the frames of IEEE 802.3, clause 22, on ``eth_mdc``
+and ``eth_mdio``. The design writes no PHY register by itself, so the PHY must
+be strapped for 1000 Mb/s full duplex RGMII with the receive delay on and the
+transmit delay off. The host reads and writes PHY registers through
+``MDIO_COMMAND`` and ``MDIO_STATUS``, and the controller can poll one PHY
+register on its own (section 7.2). The frame layout and the rules are given
+in specification section 11.4.
+
+4.5.1 Pins
+^^^^^^^^^^
+
+MDC runs only during frames and is low between them. Its timing at the FPGA
+pins, before board delays, is listed below for the nominal 50 MHz ctrl clock.
+The budget of specification section 17 adds the buffer and board delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Parameter
+     - Value
+     - Note
+   * - MDC period, high time, low time
+     - 400, 200, 200 ns
+     - 20, 10 and 10 ctrl cycles
+   * - MDIO change after the MDC fall
+     - 0 ns
+     - same ctrl edge
+   * - MDIO from the station, setup and hold to the MDC rise
+     - 200 ns each
+     -
+   * - MDIO from the PHY, sampled after the MDC rise that launched it
+     - 380 ns
+     - one ctrl cycle before the next rise
+   * - Frame, 64 MDC periods
+     - 25.6 µs
+     - 1,280 ctrl cycles
+   * - Poll interval
+     - 1.31 ms
+     - 65,536 ctrl cycles
+
+The station drives MDIO for all 64 bits of a write frame and for bits 0 to 45
+of a read frame, and it releases MDIO at the MDC fall that starts the
+turnaround. The PHY may then drive from the next MDC rise, 200 ns later. The
+pull-up holds MDIO high while it is released. Clause 22 gives no time for the
+PHY to release MDIO after the last data bit of a read. A PHY that releases it
+as late as its 300 ns output delay after the last MDC rise of the frame can
+drive against the first preamble bit of a frame that follows straight away,
+for up to 100 ns. That bit has settled high long before the PHY samples it at
+the next MDC rise.
+
+4.5.2 Commands and poll
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A host command is one write of ``MDIO_COMMAND`` with bit 31 set, answered
+0xA0. ``MDIO_STATUS`` bit 31 reads 1 from that write until the end of the
+command's frame. A command written while no frame runs starts in the next
+ctrl cycle and ends 1,281 ctrl cycles (25.62 µs) after its write. Its results
+are in ``MDIO_STATUS`` once bit 31 reads 0: bit 30 tells a read from a write,
+and for a read bit 29 is 0 with the data in bits 15..0, or 1 if no PHY drove
+the second turnaround bit low, with bits 15..0 unchanged.
+
+With the poll enabled, the controller reads one PHY register every 1.31 ms,
+and the value and a count of answered polls appear in ``PHY_STATUS``. A change
+of bit 2 of the value sets ``IRQ_STATUS`` bit 4 at the end of the poll's
+frame. A poll without an answer sets ``MDIO_STATUS`` bit 27 and changes
+nothing else.
+
+4.5.3 PHY reset
+^^^^^^^^^^^^^^^
+
+``eth_rst_n`` is low during every ctrl reset, whatever its length, and for
+500,000 ctrl cycles (10 ms) after it. It is also low while ``PHY_CONTROL`` bit
+0 is set, from the ctrl cycle after the write, and for 10 ms after the write
+that clears it. The PHY then gets 2,500,000 ctrl cycles (50 ms) before the
+first frame, and ``MDIO_STATUS`` bit 28 reads 1 throughout the reset and the
+wait. A PHY that needs a longer reset or wait than these assumed figures is
+not supported. No other reset acts on ``eth_rst_n``.
 
 5 Host SPI
 ==========
@@ -598,9 +671,11 @@ Value  Meaning                                                              Effe
 =====  ===================================================================  =========
 0xA0   access done, also a write to a read-only register, which has no      as asked
        effect
-0xA1   unused address, command other than 0x80 or 0x00, or network          none
-       register write without both Ethernet soft resets (section 7.2)
-0xA3   domain in reset                                                      none
+0xA1   unused address, command other than 0x80 or 0x00, network register    none
+       write without both Ethernet soft resets (section 7.2), or
+       ``MDIO_COMMAND`` write while busy
+0xA3   domain in reset, or MDIO command while the PHY is in reset or in     none
+       its wait (section 4.5)
 0xA5   domain without a clock                                               none
 0xA7   domain in reset and without a clock                                  none
 0xA9   no answer by the time the outcome was taken                          open
@@ -616,8 +691,9 @@ Read data are zero with every status other than 0xA0.
 ``irq_n`` is low while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE``
 bit is set, one ctrl cycle after the bits change. An event in its source
 domain sets its status bit within 8 ctrl cycles, so ``irq_n`` falls within
-about 200 ns. ``irq_n`` is driven in both states and cannot be wired with
-other interrupt lines.
+about 200 ns. A PHY link change sets bit 4 in the ctrl cycle after the end of
+the poll frame that read it. ``irq_n`` is driven in both states and cannot be
+wired with other interrupt lines.
 
 The LEDs are driven high to light. Each stays lit for 64 to 65 periods of a
 prescaler of 65,536 ctrl cycles (84 to 85 ms) after its last event, as listed
@@ -731,14 +807,46 @@ The ctrl registers are listed below. They are cleared by the ctrl reset only.
      - bit 0 frame output (a pass has ended and its map is posted), bit 1
        frame dropped (a status descriptor is posted, even if the queue loses
        it), bit 2 link
-       restart (any cause, section 3.3), bit 3 ARP request dropped.
+       restart (any cause, section 3.3), bit 3 ARP request dropped, bit 4
+       PHY link change (bit 2 of the polled value changed, section 4.5).
        Bits are sticky, and writing a 1 clears a bit. An event in the cycle
        of the clearing write leaves its bit set.
    * - 0x0005
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 3..0, one per ``IRQ_STATUS`` bit
+     - bits 4..0, one per ``IRQ_STATUS`` bit
+   * - 0x0006
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - bit 31 start, bit 30 read (1) or write (0), bits 25..21 PHY address,
+       bits 20..16 register address, bits 15..0 write data. A write with bit
+       31 set starts a command and one with bit 31 clear only stores the
+       fields. Refused with 0xA1 while ``MDIO_STATUS`` bit 31 is set, and a
+       write with bit 31 set with 0xA3 while bit 28 is set, with no effect.
+       Reads return the fields of the last write accepted, bit 31 clear.
+   * - 0x0007
+     - MDIO_STATUS
+     - RO
+     - 0x10000000
+     - bit 31 busy (a command waiting or running), bit 30 the last command
+       was a read, bit 29 the last host read had no answer, bit 28 the PHY is
+       in reset or in its wait, bit 27 the last poll had no answer, bits
+       15..0 data of the last answered host read
+   * - 0x0008
+     - PHY_CONTROL
+     - RW
+     - 0x00010000
+     - bit 0 holds the PHY in reset, bit 1 enables the poll, bits 12..8 poll
+       PHY address, bits 20..16 poll register (1, the basic mode status
+       register, after a reset)
+   * - 0x0009
+     - PHY_STATUS
+     - RO
+     - 0
+     - bits 15..0 value of the last answered poll, bits 31..16 count of
+       answered polls, wrapping
    * - 0x0010
      - DEV_MAC_HI
      - RW
@@ -1264,3 +1372,36 @@ both are correct.
        crossing and is dropped at the release without a count. While it
        waits, every further request is counted in ``ARP_DROPPED`` and sets
        ``IRQ_STATUS`` bit 3.
+   * - MDIO command while a poll frame runs
+     - Accepted with 0xA0 and busy at once. The command's frame starts right
+       after the poll's frame, so it waits at most one frame, 1,280 ctrl
+       cycles (25.6 µs), which is the wait of a command written in the
+       cycle in which the poll starts. A command written one cycle earlier
+       goes first, and the poll follows it.
+   * - MDIO command in the cycle in which a poll becomes due
+     - The command goes first, and the poll runs right after its frame.
+   * - MDIO command while the PHY is in reset or in its wait, the first
+       60 ms after a ctrl reset included
+     - Refused with 0xA3 and no effect, up to and including the last ctrl
+       cycle of the wait. A command in the first cycle after the wait is
+       accepted and starts in the next cycle. A write with bit 31 clear is
+       accepted in the reset and the wait and only stores the fields.
+   * - ``MDIO_COMMAND`` written while busy
+     - Refused with 0xA1 and no effect, with bit 31 set or clear. The
+       command under way runs on.
+   * - ``PHY_CONTROL`` bit 0 set during a frame or with a command waiting
+     - ``eth_rst_n`` falls in the next ctrl cycle, and the frame stops one
+       cycle later with MDC low and MDIO released. A waiting or running
+       command ends with busy clear, a read with ``MDIO_STATUS`` bit 29 set
+       and a poll with bit 27 set. The PHY is in reset, so the cut frame has
+       no effect on it.
+   * - ctrl reset during a frame, of any length
+     - MDC goes low and MDIO is released at the assertion, every MDIO and
+       PHY register returns to its reset value, ``IRQ_STATUS`` bit 4
+       included, and ``eth_rst_n`` stays low for 10 ms after the release, so
+       the PHY never completes the cut frame. The next frame can start
+       60 ms after the release.
+   * - PHY link change while ``IRQ_STATUS`` bit 4 is set
+     - The bit stays set, and the count in ``PHY_STATUS`` shows how many
+       polls were answered. A change and its return between two polls are
+       not seen.

@@ -89,10 +89,30 @@ first stage has one ctrl period, less the clock to output, route and setup
 of the second stage, to settle. Any low pulse that reaches the synchronizer
 resets ctrl, and so every domain.
 
-**Other pins.** The PHY management interface is not used: ``eth_mdc`` is held
-low and ``eth_mdio`` is never driven. ``eth_rst_n``, ``irq_n`` and the LEDs
-are levels that change at most once per ctrl cycle and have no timing
-relation at the far end, so they need no budget.
+**MDIO.** MDC, the MDIO output and its enable leave ctrl registers on the
+same ctrl edge, the one at which MDC falls, and MDC rises 10 ctrl periods
+later. The PHY therefore sees each station bit for about 200 ns before and
+after the MDC rise, less the difference between the two output paths, against
+the 10 ns of setup and hold of IEEE 802.3, clause 22. A read bit leaves the
+PHY 0 to 300 ns after an MDC rise (clause 22), and the input register takes
+it 19 ctrl periods (380 ns) after the edge that raised MDC, so 80 ns remain
+beyond the PHY's limit for the buffers, the board and the routed paths. The
+next bit follows the next MDC rise, one ctrl period after the sample, so it
+cannot arrive before the register's hold ends, and the input needs no
+synchronizer. The station releases MDIO at the MDC fall that starts the
+turnaround, 200 ns before the PHY may drive it. The budget takes the ctrl
+period at the fast end of the board oscillator's tolerance (section 3.1), the
+slow-slew LVCMOS25 buffer delays and a board trace of 0.1 to 1.0 ns each way,
+all assumed, and it counts the whole spread of the MDC path against the high
+and low times. MDC is 20 ctrl periods, exactly the 400 ns minimum period of
+clause 22 at 50 MHz, so with the oscillator 50 ppm fast the period is
+399.98 ns and that row has a margin of −0.020 ns. The MDIO budget therefore
+fails on every run, which is a known issue. On the reduced run of the flow
+tests every other row clears by 24 ns or more.
+
+**Other pins.** ``eth_rst_n``, ``irq_n`` and the LEDs are levels that change
+at most once per ctrl cycle and have no timing relation at the far end, so
+they need no budget.
 
 17.3 Figures of a run
 ---------------------
@@ -102,5 +122,10 @@ from the forward run on the committed seed of the release run
 ``runs/release-1`` (commit cf4a7be). The proximity run of the same seed gives
 the same margins except in the SPI budget, whose smallest margin is 3.495 ns
 against 3.072 ns.
+
+That run predates the PHY management, so its tables have no MDIO figures
+and no MDIO budget. ``flow/io_budget.py`` adds them for every run of the
+present design, and no routed run of it has been made yet. The MDIO rows
+have been checked only on the reduced run of the flow tests.
 
 .. include:: io_budget.rst

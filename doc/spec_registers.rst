@@ -19,8 +19,21 @@ Address  Name             Domain  Acc  Content
                                        bit 12 PLL A locked, bit 13 PLL B locked
 0x0004   IRQ_STATUS       ctrl    W1C  bit 0 frame output (map posted), 1 frame dropped (status
                                        posted or lost), 2 link restart (any cause, power-up
-                                       included), 3 ARP request dropped
-0x0005   IRQ_ENABLE       ctrl    RW   bits 3..0 enable the ``IRQ_STATUS`` bits (section 11.4)
+                                       included), 3 ARP request dropped, 4 PHY link change
+                                       (bit 2 of the polled value changed)
+0x0005   IRQ_ENABLE       ctrl    RW   bits 4..0 enable the ``IRQ_STATUS`` bits (section 11.4)
+0x0006   MDIO_COMMAND     ctrl    RW   bit 31 start (write 1, reads 0), bit 30 read (1) or write
+                                       (0), bits 25..21 PHY address, 20..16 register address,
+                                       15..0 write data
+0x0007   MDIO_STATUS      ctrl    RO   bit 31 busy, 30 last command a read, 29 last host read
+                                       not answered, 28 PHY in reset or in its wait, 27 last
+                                       poll not answered, bits 15..0 data of the last answered
+                                       host read
+0x0008   PHY_CONTROL      ctrl    RW   bit 0 hold the PHY in reset, bit 1 poll enable, bits
+                                       12..8 poll PHY address, 20..16 poll register, default
+                                       0x00010000
+0x0009   PHY_STATUS       ctrl    RO   bits 15..0 value of the last answered poll, bits 31..16
+                                       count of answered polls
 0x0010   DEV_MAC_HI       ctrl    RW   device MAC bytes 0 and 1 in bits 15..0, byte 0 (sent
                                        first) in bits 15..8, default 0x0200
 0x0011   DEV_MAC_LO       ctrl    RW   device MAC bytes 2 to 5, default 0x00000001
@@ -72,3 +85,6 @@ The ``IRQ_STATUS`` bits are sticky, and a write of 1 clears a bit. An event in
 the cycle of the clearing write leaves its bit set. Each event crosses into
 ctrl as a toggle, so events of one source that arrive within two ctrl cycles
 set their bit once, and the bit cannot count events.
+
+The PHY management registers 0x0006 to 0x0009 and their access rules are
+described in section 11.4.

@@ -257,7 +257,9 @@ Domain      Sources                        Effect of that reset alone
 ==========  =============================  ==========================================================
 ctrl        ``rst_n``, PLL B lock          Every register returns to its default, including the
                                            engine's threshold, shadow registers and window page
-                                           select. Every other domain is held in reset.
+                                           select. Every other domain is held in reset. A PHY
+                                           management frame is abandoned, and the PHY reset lasts
+                                           beyond the ctrl reset (section 11.4).
 proc        PLL A lock, soft reset         The frame in progress is dropped and flagged, the pass is
                                            aborted, the scheduler returns to HUNT and a link restart
                                            runs. The engine's configuration (pending and shadow
@@ -943,9 +945,11 @@ value other than 0xA0.
 Value  Meaning
 =====  =====================================================================
 0xA0   done, including a write to a read-only register, which has no effect
-0xA1   unused address, command other than 0x80 or 0x00, or a network
-       register write refused (section 11.2)
-0xA3   domain in reset
+0xA1   unused address, command other than 0x80 or 0x00, a network
+       register write refused (section 11.2) or an ``MDIO_COMMAND`` write
+       while busy (section 11.4)
+0xA3   domain in reset, or an MDIO command while the PHY is in reset or in
+       its wait (section 11.4)
 0xA5   domain without a clock
 0xA7   domain in reset and without a clock
 0xA9   time-out
@@ -1007,11 +1011,13 @@ is stored as 131,071. A read of COMMIT returns zero. An offset that the
 engine does not decode, including a window offset of ``N_d`` or more, is
 refused with the engine refusal bit.
 
-11.4 Interrupt, LEDs and PHY pins
----------------------------------
+11.4 Interrupt, LEDs and PHY management
+----------------------------------------
 
 ``irq_n`` is driven low while an ``IRQ_STATUS`` bit and its ``IRQ_ENABLE`` bit
 are both set, one ctrl cycle after they change, and is driven high otherwise.
+Bits 3..0 come from the events of the other domains and bit 4 from the PHY
+poll described below.
 
 The LEDs are driven high to light. Each stays lit for 64 to 65 periods of a
 prescaler of 65,536 ctrl cycles (84 ms) after its last event. ``led[0]`` is
@@ -1020,10 +1026,91 @@ has ended within that time. ``led[1]`` is lit after each datagram sent. It
 watches the low bit of ``DATAGRAMS_SENT``, so an eth_tx reset after an odd
 count lights it too.
 
-The PHY management interface is not used. ``eth_mdc`` is held low and
-``eth_mdio`` is never driven, so the PHY is configured by its straps for
-1000 Mb/s and the RGMII delays of section 9.4. ``eth_rst_n`` is low while ctrl
-is in reset and goes high at the end of the first ctrl cycle after it.
+The PHY is managed over ``eth_mdc`` and ``eth_mdio`` with the frames of IEEE
+802.3, clause 22, by a controller in the ctrl domain (``rdp_mdio``). The PHY
+must still be strapped for 1000 Mb/s and the RGMII delays of section 9.4,
+because the design writes no PHY register by itself. MDC is a register that
+divides the ctrl clock by 20. It is high for 10 ctrl cycles and low for 10
+(200 ns each, 2.5 MHz), and it is low whenever no frame runs. The frame is 64
+MDC periods long (1,280 ctrl cycles, 25.6 µs), most significant bit first, and
+its bits are listed below. Frames may follow each other without a gap.
+
+=======  ========  ===================================  ===================================
+Bits     Field     Read frame                           Write frame
+=======  ========  ===================================  ===================================
+0–31     preamble  ones, from the station               ones, from the station
+32–33    ST        01                                   01
+34–35    OP        10                                   01
+36–40    PHYAD     PHY address                          PHY address
+41–45    REGAD     register address                     register address
+46–47    TA        released, PHY drives bit 47 low      10, from the station
+48–63    data      from the PHY                         from the station
+=======  ========  ===================================  ===================================
+
+The MDIO output register and its output enable register change in the ctrl
+cycle in which MDC falls, so each bit that the station drives is stable for
+200 ns before and after the MDC rise. A write frame is driven for all 64 bits,
+and a read frame for bits 0 to 45, after which MDIO is released for the
+turnaround and the data. The PHY launches each of its bits on an MDC rise, and
+one input register samples MDIO in the last ctrl cycle before the next rise,
+380 ns later. The pad has no synchronizer in front of that register, because
+the budget of section 17 shows that the bit is stable at the sample. A read
+is answered only if the second turnaround bit (bit 47) is low. A read without
+it sets the no-answer bit in ``MDIO_STATUS`` (bit 29 for a host read, bit 27
+for a poll) and updates neither the read data, ``PHY_STATUS`` nor
+``IRQ_STATUS`` bit 4, so a PHY held in reset or a wrong address is never
+taken for data. The input register, MDC and the output registers are cleared
+asynchronously by the ctrl reset.
+
+A host command is written to ``MDIO_COMMAND`` with bit 31 set. Busy
+(``MDIO_STATUS`` bit 31) is set in the cycle of the write and cleared at the
+end of the command's frame, when bits 30 and 29 and the read data are also
+updated. The frame starts in the next ctrl cycle if no frame runs, and
+otherwise right after the frame under way, which can only be a poll, so a
+command waits at most one frame (1,280 ctrl cycles, 25.6 µs). A write to
+``MDIO_COMMAND`` while busy is refused with status 0xA1 and no effect. A write
+with bit 31 set while the PHY is in reset or in its post-reset wait is refused
+with 0xA3 and no effect. A write with bit 31 clear stores the fields and starts
+nothing. A read returns the fields of the last write accepted, with bit 31
+clear.
+
+The poll reads one PHY register at a fixed interval. A free-running 16-bit
+counter of ctrl cycles makes a poll due at each wrap (every 65,536 cycles,
+1.31 ms) if ``PHY_CONTROL`` bit 1 is set and the PHY is out of its reset and
+wait. A due poll runs when no host command is waiting, and it reads register
+``PHY_CONTROL[20:16]`` of PHY ``PHY_CONTROL[12:8]``. An answered poll writes
+the value to ``PHY_STATUS[15:0]`` and adds one to the count in
+``PHY_STATUS[31:16]``. If bit 2 of the value (link status of the basic mode
+status register) differs from bit 2 of the value it replaces, ``IRQ_STATUS``
+bit 4 is set at the end of the frame. The first answered poll after a ctrl
+reset compares with zero.
+
+``eth_rst_n`` is low while ctrl is in reset or ``PHY_CONTROL`` bit 0 is set,
+and for ``PHY_RESET_CYCLES`` ctrl cycles after both have ended. A wait of
+``PHY_WAIT_CYCLES`` ctrl cycles follows, during which ``eth_rst_n`` is high,
+no frame starts, no poll becomes due, ``MDIO_STATUS`` bit 28 reads 1 and
+commands are refused as above. The ctrl reset holds the counter at its loaded
+value, so a ctrl reset of any length, a PLL B lock glitch included, is
+followed by the full reset width, and a frame that it cut is cleared in the
+PHY. The counts come from the PHY figures below, which are assumed, and are
+parameters of ``rdp_ctrl`` and ``rdp_top``. Synthesis uses the defaults. The
+top-level testbench uses 400 and 600 cycles (8 and 12 µs) with a PHY model of
+the same figures.
+
+===============================  =============  ======================  =====================
+PHY figure                       Assumed value  Parameter               Default at 50 MHz
+===============================  =============  ======================  =====================
+Minimum reset width              10 ms          ``PHY_RESET_CYCLES``    500,000 ctrl cycles
+Wait before the first frame      50 ms          ``PHY_WAIT_CYCLES``     2,500,000 ctrl cycles
+===============================  =============  ======================  =====================
+
+One 22-bit counter serves both phases. Setting ``PHY_CONTROL`` bit 0 pulls
+``eth_rst_n`` low in the next ctrl cycle and abandons a frame under way in
+the cycle after that, with MDC low and MDIO released. A host command that is
+waiting or running then ends with busy clear, and a read so ended sets bit
+29, while a poll so ended sets bit 27. A ctrl reset abandons a frame at once
+in the same way, clears every register of this section, ``PHY_STATUS`` and
+``IRQ_STATUS`` bit 4 included, and starts the PHY reset.
 
 12 Clock domain crossings
 =========================
