@@ -451,3 +451,18 @@ issues.
      - Moderate
      - Engine testbench ``meet`` case on all three geometries, every pass compared with the model.
      - Engine ``meet`` case; a build into the active page planted in the engine self-test, caught only by the pass beside the build.
+   * - S1
+     - A ctrl reset in the middle of an MDIO write could power the PHY down. A short ctrl reset, such as a PLL B lock glitch, that cut a write of 0x1140 to the PHY's control register after its first data bit left a PHY that kept its frame state to clock in pull-up ones and write 0x7FFF (loopback, power-down and isolate), and the same reset cleared the poll that would have shown it. A pulse that reset the PHY instead put the next command inside the PHY's post-reset wait, where it read 0xFFFF as data.
+     - Serious
+     - A ctrl reset of any length and ``PHY_CONTROL`` bit 0 hold ``eth_rst_n`` low for ``PHY_RESET_CYCLES`` ctrl cycles after they end (10 ms, assumed), then no frame starts for ``PHY_WAIT_CYCLES`` (50 ms, assumed), and an MDIO command in that time is refused with 0xA3. The ctrl reset abandons a frame at once with MDC low and MDIO released (specification, section 11.4).
+     - Control testbench at the default counts: a PHY reset of exactly 500,000 ctrl cycles after power-up, after a 300 ns ctrl reset that cuts a write frame (MDC low, MDIO released and ``eth_rst_n`` low at the assertion) and after ``PHY_CONTROL`` bit 0, a wait of exactly 2,500,000 cycles, commands refused in the reset, in the wait and in its last cycle and accepted in the first cycle after it. A planted reset count of one cycle fails 16 of its checks.
+   * - S4
+     - A read that no PHY answered was taken as good data. With the PHY held in reset or a poll address that no PHY has, every read returned the pull-up's 0xFFFF, ``PHY_STATUS`` bit 2 read link up and the link change interrupt never fired.
+     - Moderate
+     - A read counts only if the second turnaround bit is low. Without it ``MDIO_STATUS`` bit 29 (host read) or bit 27 (poll) is set, and the read data, ``PHY_STATUS`` and ``IRQ_STATUS`` bit 4 are left unchanged. Commands are refused and no poll runs while the PHY is in reset or in its wait, and ``PHY_CONTROL`` bit 0 stops a frame under way.
+     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 379 and 381 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught.
+   * - S8
+     - With 32 released MDC periods before the first frame, a host command could wait 38.4 µs behind a poll.
+     - Minor
+     - The PHY reset of S1 makes those periods unnecessary. Frames follow each other without a gap, so a command waits at most one frame, 1,280 ctrl cycles (25.6 µs).
+     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,280 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it.
