@@ -1063,9 +1063,9 @@ taken for data. The input register, MDC and the output registers are cleared
 asynchronously by the ctrl reset.
 
 A host command is written to ``MDIO_COMMAND`` with bit 31 set. Busy
-(``MDIO_STATUS`` bit 31) is set in the cycle of the write and cleared at the
-end of the command's frame, when bits 30 and 29 and the read data are also
-updated. The frame starts in the next ctrl cycle if no frame runs, and
+(``MDIO_STATUS`` bit 31) and bit 30, which tells a read from a write, are set
+in the cycle of the write. Busy is cleared at the end of the command's frame,
+when bit 29 and the read data of a read are also updated. The frame starts in the next ctrl cycle if no frame runs, and
 otherwise right after the frame under way, which can only be a poll, so a
 command waits at most one frame (1,280 ctrl cycles, 25.6 µs). A write to
 ``MDIO_COMMAND`` while busy is refused with status 0xA1 and no effect. A write
