@@ -460,7 +460,7 @@ issues.
      - A read that no PHY answered was taken as good data. With the PHY held in reset or a poll address that no PHY has, every read returned the pull-up's 0xFFFF, ``PHY_STATUS`` bit 2 read link up and the link change interrupt never fired.
      - Moderate
      - A read counts only if the second turnaround bit is low. Without it ``MDIO_STATUS`` bit 29 (host read) or bit 27 (poll) is set, and the read data, ``PHY_STATUS`` and ``IRQ_STATUS`` bit 4 are left unchanged. Commands are refused and no poll runs while the PHY is in reset or in its wait, and ``PHY_CONTROL`` bit 0 stops a frame under way.
-     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 379 and 381 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught.
+     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 399 and 401 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught.
    * - S6
      - Toggles that survive a ctrl reset met ctrl synchronizers that the ctrl reset cleared to 0, so a toggle left at 1 could look like an event after a PLL B lock loss.
      - Minor
@@ -474,8 +474,8 @@ issues.
    * - S8
      - With 32 released MDC periods before the first frame, a host command could wait 38.4 µs behind a poll.
      - Minor
-     - The PHY reset of S1 makes those periods unnecessary. Frames follow each other without a gap, so a command waits at most one frame, 1,280 ctrl cycles (25.6 µs).
-     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,280 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it.
+     - The PHY reset of S1 makes those periods unnecessary. Frames follow each other without a gap, so a command waits at most one frame, 1,344 ctrl cycles (26.88 µs). MDC is the ctrl clock divided by 21, not 20, because 20 ctrl cycles are exactly the 400 ns minimum period of clause 22 and fall short of it when the board oscillator runs 50 ppm fast.
+     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,344 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it.
    * - R65
      - A frame-dropped toggle flipped at each status written into the queue would flip twice in two proc cycles when one operation posts two statuses, and ctrl, sampling every 20 ns, could then see no change.
      - Moderate

@@ -99,7 +99,7 @@ in the table, and the domains are described in its section 3.
      - out
      - LVCMOS25, slow
      - ctrl
-     - management clock, 2.5 MHz during a frame and low otherwise
+     - management clock, 2.38 MHz during a frame and low otherwise
        (section 4.5)
    * - ``eth_mdio``
      - inout
@@ -503,27 +503,27 @@ The budget of specification section 17 adds the buffer and board delays.
      - Value
      - Note
    * - MDC period, high time, low time
-     - 400, 200, 200 ns
-     - 20, 10 and 10 ctrl cycles
+     - 420, 200, 220 ns
+     - 21, 10 and 11 ctrl cycles
    * - MDIO change after the MDC fall
      - 0 ns
      - same ctrl edge
    * - MDIO from the station, setup and hold to the MDC rise
-     - 200 ns each
+     - 220 and 200 ns
      -
    * - MDIO from the PHY, sampled after the MDC rise that launched it
-     - 380 ns
+     - 400 ns
      - one ctrl cycle before the next rise
    * - Frame, 64 MDC periods
-     - 25.6 µs
-     - 1,280 ctrl cycles
+     - 26.88 µs
+     - 1,344 ctrl cycles
    * - Poll interval
      - 1.31 ms
      - 65,536 ctrl cycles
 
 The station drives MDIO for all 64 bits of a write frame and for bits 0 to 45
 of a read frame, and it releases MDIO at the MDC fall that starts the
-turnaround. The PHY may then drive from the next MDC rise, 200 ns later. The
+turnaround. The PHY may then drive from the next MDC rise, 220 ns later. The
 pull-up holds MDIO high while it is released. Clause 22 gives no time for the
 PHY to release MDIO after the last data bit of a read. A PHY that releases it
 as late as its 300 ns output delay after the last MDC rise of the frame can
@@ -537,7 +537,7 @@ the next MDC rise.
 A host command is one write of ``MDIO_COMMAND`` with bit 31 set, answered
 0xA0. ``MDIO_STATUS`` bit 31 reads 1 from that write until the end of the
 command's frame. A command written while no frame runs starts in the next
-ctrl cycle and ends 1,281 ctrl cycles (25.62 µs) after its write. Its results
+ctrl cycle and ends 1,345 ctrl cycles (26.9 µs) after its write. Its results
 are in ``MDIO_STATUS`` once bit 31 reads 0: bit 30 tells a read from a write,
 and for a read bit 29 is 0 with the data in bits 15..0, or 1 if no PHY drove
 the second turnaround bit low, with bits 15..0 unchanged.
@@ -1375,8 +1375,8 @@ both are correct.
        ``IRQ_STATUS`` bit 3.
    * - MDIO command while a poll frame runs
      - Accepted with 0xA0 and busy at once. The command's frame starts right
-       after the poll's frame, so it waits at most one frame, 1,280 ctrl
-       cycles (25.6 µs), which is the wait of a command written in the
+       after the poll's frame, so it waits at most one frame, 1,344 ctrl
+       cycles (26.88 µs), which is the wait of a command written in the
        cycle in which the poll starts. A command written one cycle earlier
        goes first, and the poll follows it.
    * - MDIO command in the cycle in which a poll becomes due

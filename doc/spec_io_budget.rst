@@ -90,25 +90,26 @@ of the second stage, to settle. Any low pulse that reaches the synchronizer
 resets ctrl, and so every domain.
 
 **MDIO.** MDC, the MDIO output and its enable leave ctrl registers on the
-same ctrl edge, the one at which MDC falls, and MDC rises 10 ctrl periods
-later. The PHY therefore sees each station bit for about 200 ns before and
-after the MDC rise, less the difference between the two output paths, against
-the 10 ns of setup and hold of IEEE 802.3, clause 22. A read bit leaves the
-PHY 0 to 300 ns after an MDC rise (clause 22), and the input register takes
-it 19 ctrl periods (380 ns) after the edge that raised MDC, so 80 ns remain
-beyond the PHY's limit for the buffers, the board and the routed paths. The
-next bit follows the next MDC rise, one ctrl period after the sample, so it
-cannot arrive before the register's hold ends, and the input needs no
-synchronizer. The station releases MDIO at the MDC fall that starts the
-turnaround, 200 ns before the PHY may drive it. The budget takes the ctrl
-period at the fast end of the board oscillator's tolerance (section 3.1), the
-slow-slew LVCMOS25 buffer delays and a board trace of 0.1 to 1.0 ns each way,
-all assumed, and it counts the whole spread of the MDC path against the high
-and low times. MDC is 20 ctrl periods, exactly the 400 ns minimum period of
-clause 22 at 50 MHz, so with the oscillator 50 ppm fast the period is
-399.98 ns and that row has a margin of −0.020 ns. The MDIO budget therefore
-fails on every run, which is a known issue. On the reduced run of the flow
-tests every other row clears by 24 ns or more.
+same ctrl edge, the one at which MDC falls. MDC rises 11 ctrl periods later
+and falls again 10 periods after the rise. The PHY therefore sees each
+station bit for about 220 ns before the MDC rise and 200 ns after it, less
+the difference between the two output paths, against the 10 ns of setup and
+hold of IEEE 802.3, clause 22. A read bit leaves the PHY 0 to 300 ns after an
+MDC rise (clause 22), and the input register takes it 20 ctrl periods
+(400 ns) after the edge that raised MDC, so 100 ns remain beyond the PHY's
+limit for the buffers, the board and the routed paths. The next bit follows
+the next MDC rise, one ctrl period after the sample, so it cannot arrive
+before the register's hold ends, and the input needs no synchronizer. The
+station releases MDIO at the MDC fall that starts the turnaround, 220 ns
+before the PHY may drive it. The budget takes the ctrl period at the fast end
+of the board oscillator's tolerance (section 3.1), the slow-slew LVCMOS25
+buffer delays and a board trace of 0.1 to 1.0 ns each way, all assumed, and
+it counts the whole spread of the MDC path against the high time, the
+shorter phase. The MDC period of 21 ctrl periods is then 419.979 ns against
+the 400 ns minimum of clause 22. Twenty ctrl periods would give 399.980 ns,
+below the minimum, which is why the low phase has the extra period. On the
+reduced run of the flow tests the period row clears by 19.979 ns and every
+other row by 24 ns or more.
 
 **Other pins.** ``eth_rst_n``, ``irq_n`` and the LEDs are levels that change
 at most once per ctrl cycle and have no timing relation at the far end, so

@@ -1031,10 +1031,12 @@ The PHY is managed over ``eth_mdc`` and ``eth_mdio`` with the frames of IEEE
 802.3, clause 22, by a controller in the ctrl domain (``rdp_mdio``). The PHY
 must still be strapped for 1000 Mb/s and the RGMII delays of section 9.4,
 because the design writes no PHY register by itself. MDC is a register that
-divides the ctrl clock by 20. It is high for 10 ctrl cycles and low for 10
-(200 ns each, 2.5 MHz), and it is low whenever no frame runs. The frame is 64
-MDC periods long (1,280 ctrl cycles, 25.6 µs), most significant bit first, and
-its bits are listed below. Frames may follow each other without a gap.
+divides the ctrl clock by 21, and it is low whenever no frame runs. A
+division by 20 would give exactly the 400 ns minimum period of clause 22,
+which the board oscillator's tolerance of section 3.1 can shorten, so the low
+phase is one ctrl cycle longer than the high phase. A frame is 64 MDC periods
+long, most significant bit first, and its bits are listed below. Frames may
+follow each other without a gap.
 
 =======  ========  ===================================  ===================================
 Bits     Field     Read frame                           Write frame
@@ -1049,13 +1051,27 @@ Bits     Field     Read frame                           Write frame
 =======  ========  ===================================  ===================================
 
 The MDIO output register and its output enable register change in the ctrl
-cycle in which MDC falls, so each bit that the station drives is stable for
-200 ns before and after the MDC rise. A write frame is driven for all 64 bits,
-and a read frame for bits 0 to 45, after which MDIO is released for the
-turnaround and the data. The PHY launches each of its bits on an MDC rise, and
-one input register samples MDIO in the last ctrl cycle before the next rise,
-380 ns later. The pad has no synchronizer in front of that register, because
-the budget of section 17 shows that the bit is stable at the sample. A read
+cycle in which MDC falls. A write frame is driven for all 64 bits, and a read
+frame for bits 0 to 45, after which MDIO is released for the turnaround and
+the data. The PHY launches each of its bits on an MDC rise, and one input
+register samples MDIO in the last ctrl cycle before the next rise. The frame
+timing at the FPGA pins is listed below for the nominal 50 MHz ctrl clock,
+counted from the ctrl edge at which each register changes.
+
+=====================================================  ===========  ========
+Interval                                               ctrl cycles  Time
+=====================================================  ===========  ========
+MDC low, from the fall or the frame's first edge       11           220 ns
+MDC high                                               10           200 ns
+MDC period                                             21           420 ns
+Station bit before the MDC rise (setup)                11           220 ns
+Station bit after the MDC rise (hold)                  10           200 ns
+MDC rise to the sample of the bit that it launched     20           400 ns
+Frame                                                  1,344        26.88 µs
+=====================================================  ===========  ========
+
+The pad has no synchronizer in front of the input register, because the
+budget of section 17 shows that the bit is stable at the sample. A read
 is answered only if the second turnaround bit (bit 47) is low. A read without
 it sets the no-answer bit in ``MDIO_STATUS`` (bit 29 for a host read, bit 27
 for a poll) and updates neither the read data, ``PHY_STATUS`` nor
@@ -1066,14 +1082,14 @@ asynchronously by the ctrl reset.
 A host command is written to ``MDIO_COMMAND`` with bit 31 set. Busy
 (``MDIO_STATUS`` bit 31) and bit 30, which tells a read from a write, are set
 in the cycle of the write. Busy is cleared at the end of the command's frame,
-when bit 29 and the read data of a read are also updated. The frame starts in the next ctrl cycle if no frame runs, and
-otherwise right after the frame under way, which can only be a poll, so a
-command waits at most one frame (1,280 ctrl cycles, 25.6 µs). A write to
-``MDIO_COMMAND`` while busy is refused with status 0xA1 and no effect. A write
-with bit 31 set while the PHY is in reset or in its post-reset wait is refused
-with 0xA3 and no effect. A write with bit 31 clear stores the fields and starts
-nothing. A read returns the fields of the last write accepted, with bit 31
-clear.
+when bit 29 and the read data of a read are also updated. The frame starts in
+the next ctrl cycle if no frame runs, and otherwise right after the frame
+under way, which can only be a poll, so a command waits at most one frame.
+A write to ``MDIO_COMMAND`` while busy is refused with status 0xA1 and no
+effect. A write with bit 31 set while the PHY is in reset or in its
+post-reset wait is refused with 0xA3 and no effect. A write with bit 31 clear
+stores the fields and starts nothing. A read returns the fields of the last
+write accepted, with bit 31 clear.
 
 The poll reads one PHY register at a fixed interval. A free-running 16-bit
 counter of ctrl cycles makes a poll due at each wrap (every 65,536 cycles,

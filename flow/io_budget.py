@@ -586,6 +586,10 @@ RGMII = "RGMII specification version 2.0"
 CLAUSE_22 = "IEEE 802.3, clause 22"
 ASSUMED = ", assumed"
 
+# MDC low and high phases in ctrl cycles, as rdp_mdio makes them
+MDC_LOW_CYCLES = 11
+MDC_HIGH_CYCLES = 10
+
 # Each term is (label, setup or first column, hold or second column, source).
 # Values in ns; a routed term names a routed figure and which end of it counts.
 
@@ -698,11 +702,13 @@ def budget_tables(figures):
                    ("LVCMOS33 output buffer, slow slew", output_buffer, adders)]
 
     # MDIO. MDC, MDIO and its enable leave their registers on the ctrl edge
-    # at which MDC falls, and MDC rises 10 ctrl periods later. The PHY
-    # launches a read bit on an MDC rise, and the input register takes it 19
-    # ctrl periods after the edge that raised MDC. Periods are taken at the
-    # fast end of the board oscillator's tolerance.
+    # at which MDC falls, and MDC rises after the low phase. The PHY launches
+    # a read bit on an MDC rise, and the input register takes it one ctrl
+    # period before the next rise. Periods are taken at the fast end of the
+    # board oscillator's tolerance.
     cycle = period / (1.0 + 50e-6)
+    low, high = MDC_LOW_CYCLES * cycle, MDC_HIGH_CYCLES * cycle
+    mdc_period = low + high
     mdio_input, mdio_output, trace = (0.5, 1.5), (1.0, 5.0), (0.1, 1.0)
 
     def at_phy(key):
@@ -712,22 +718,23 @@ def budget_tables(figures):
     mdc, data = at_phy("mdc"), at_phy("mdio")
     enable = routed("mdio.clock.enable").high + routed("mdio.enable").high + mdio_output[1]
     back = (trace[0] + mdio_input[0] + routed("mdio.in").low, trace[1] + mdio_input[1] + routed("mdio.in").high)
-    capture = (19 * cycle + routed("mdio.clock.in").low - routed("mdio.setup").high,
-               19 * cycle + routed("mdio.clock.in").high + routed("mdio.hold").high)
+    capture = (mdc_period - cycle + routed("mdio.clock.in").low - routed("mdio.setup").high,
+               mdc_period - cycle + routed("mdio.clock.in").high + routed("mdio.hold").high)
     terms = [
-        ("MDC high or low time at the PHY", 10 * cycle - (mdc[1] - mdc[0]), 160.0, f"{CLAUSE_22}, minimum"),
-        ("MDC period at the PHY, ctrl clock 50 ppm fast", 20 * cycle, 400.0, f"{CLAUSE_22}, minimum"),
-        ("MDIO setup at the PHY before the MDC rise", 10 * cycle - (data[1] - mdc[0]), 10.0, f"{CLAUSE_22}, minimum"),
-        ("MDIO hold at the PHY after the MDC rise", 10 * cycle + data[0] - mdc[1], 10.0, f"{CLAUSE_22}, minimum"),
+        ("MDC high or low time at the PHY", min(low, high) - (mdc[1] - mdc[0]), 160.0, f"{CLAUSE_22}, minimum"),
+        ("MDC period at the PHY, ctrl clock 50 ppm fast", mdc_period, 400.0, f"{CLAUSE_22}, minimum"),
+        ("MDIO setup at the PHY before the MDC rise", low - (data[1] - mdc[0]), 10.0, f"{CLAUSE_22}, minimum"),
+        ("MDIO hold at the PHY after the MDC rise", high + data[0] - mdc[1], 10.0, f"{CLAUSE_22}, minimum"),
         ("PHY clock-to-output that the input register allows", capture[0] - mdc[1] - back[1], 300.0,
          f"{CLAUSE_22}, PHY maximum"),
-        ("next read bit after the input register's hold", 20 * cycle + mdc[0] + back[0] - capture[1], 0.0,
+        ("next read bit after the input register's hold", mdc_period + mdc[0] + back[0] - capture[1], 0.0,
          f"{CLAUSE_22}, PHY output delay 0"),
-        ("MDIO released before the PHY may drive the turnaround", 10 * cycle + mdc[0] + trace[0] - enable, 0.0,
+        ("MDIO released before the PHY may drive the turnaround", low + mdc[0] + trace[0] - enable, 0.0,
          "design"),
     ]
     mdio = [(label, figure, limit, figure - limit, source) for label, figure, limit, source in terms]
-    tables.append(("mdio", "MDIO at the pins, MDC 2.5 MHz", ("Figure", "Limit", "Margin"), mdio))
+    frequency = 1000.0 / ((MDC_LOW_CYCLES + MDC_HIGH_CYCLES) * period)
+    tables.append(("mdio", f"MDIO at the pins, MDC {frequency:.2f} MHz", ("Figure", "Limit", "Margin"), mdio))
     assumptions += [("LVCMOS25 input buffer", mdio_input, adders),
                     ("LVCMOS25 output buffer and enable, slow slew", mdio_output, adders),
                     ("board trace of MDC or MDIO, each way", trace, "board" + ASSUMED)]

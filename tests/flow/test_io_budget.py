@@ -19,12 +19,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "flow" / "io_budget"
 SCRIPT = ROOT / "flow" / "io_budget.py"
 
-BAD_CASES = json.loads((CASE / "cases.json").read_text())["cases"]
+sys.path.insert(0, str(ROOT / "flow"))
+import io_budget  # noqa: E402
 
-# Listed miss: MDC is 20 ctrl periods, 400 ns at 50 MHz, so with the board
-# oscillator 50 ppm fast it is 20 ps short of the clause 22 minimum, and no
-# run can pass the MDIO budget
-MDC_PERIOD_MISS = "MDC period 399.980 ns against the clause 22 minimum of 400 ns (known issue)"
+BAD_CASES = json.loads((CASE / "cases.json").read_text())["cases"]
+MDIO_TITLE = "MDIO at the pins, MDC 2.38 MHz"
+MDC_PERIOD = "MDC period at the PHY, ctrl clock 50 ppm fast"
 
 
 @pytest.fixture
@@ -82,11 +82,9 @@ def test_verdict_fails_without_the_receive_delay(run_folder, tmp_path):
     verdict = tmp_path / "verdict.txt"
     result = budget(run_folder, "--verdict", str(verdict))
     assert result.returncode == 1
-    assert verdict.read_text().strip().splitlines()[-1] == ("FAIL: negative margin in RGMII receive at the IDDRX1F "
-                                                            "cells, MDIO at the pins, MDC 2.5 MHz")
+    assert verdict.read_text().strip().splitlines()[-1] == "FAIL: negative margin in RGMII receive at the IDDRX1F cells"
 
 
-@pytest.mark.xfail(strict=True, reason=MDC_PERIOD_MISS)
 def test_verdict_passes_with_the_centred_delays(run_folder, tmp_path):
     set_taps(run_folder, {"link_": 11, "eth_rx": 39})
     verdict = tmp_path / "verdict.txt"
@@ -116,14 +114,27 @@ def mdio_margins(text):
     return {row[0]: float(row[3]) for row in rows}
 
 
-def test_mdio_budget_misses_only_the_mdc_period(run_folder):
+def test_mdio_budget_margins(run_folder):
     set_taps(run_folder, {"link_": 11, "eth_rx": 39})
     result = budget(run_folder)
     assert result.returncode == 0, result.stderr
     margins = mdio_margins(result.stdout)
     assert len(margins) == 7
-    assert margins.pop("MDC period at the PHY, ctrl clock 50 ppm fast") == -0.020
+    assert margins.pop(MDC_PERIOD) == 19.979
     assert min(margins.values()) > 20.0, margins
+
+
+# MDC of 20 ctrl cycles is exactly 400 ns, 20 ps short with the clock 50 ppm fast
+def test_mdio_budget_fails_on_a_short_mdc_period(run_folder, tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(io_budget, "MDC_LOW_CYCLES", 10)
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    verdict = tmp_path / "verdict.txt"
+    assert io_budget.main(["--run", str(run_folder), "--verdict", str(verdict)]) == 1
+    margins = mdio_margins(capsys.readouterr().out)
+    assert margins.pop(MDC_PERIOD) == -0.020
+    assert min(margins.values()) > 20.0, margins
+    last = verdict.read_text().strip().splitlines()[-1]
+    assert last == "FAIL: negative margin in MDIO at the pins, MDC 2.50 MHz"
 
 
 @pytest.mark.parametrize("route, term", [
@@ -133,7 +144,7 @@ def test_mdio_budget_misses_only_the_mdc_period(run_folder):
      "MDIO setup at the PHY before the MDC rise"),
 ])
 def test_mdio_budget_fails_on_a_late_route(run_folder, tmp_path, route, term):
-    slow = route.rsplit(" (", 2)[0] + " (190000:190000:190000) (190000:190000:190000)"
+    slow = route.rsplit(" (", 2)[0] + " (230000:230000:230000) (230000:230000:230000)"
     apply_edit(run_folder, {"file": "routed.sdf", "replace": [f"        (INTERCONNECT {route})\n",
                                                                f"        (INTERCONNECT {slow})\n"]})
     set_taps(run_folder, {"link_": 11, "eth_rx": 39})
@@ -141,4 +152,4 @@ def test_mdio_budget_fails_on_a_late_route(run_folder, tmp_path, route, term):
     result = budget(run_folder, "--verdict", str(verdict))
     assert result.returncode == 1
     assert mdio_margins(result.stdout)[term] < 0
-    assert verdict.read_text().strip().splitlines()[-1] == "FAIL: negative margin in MDIO at the pins, MDC 2.5 MHz"
+    assert verdict.read_text().strip().splitlines()[-1] == f"FAIL: negative margin in {MDIO_TITLE}"

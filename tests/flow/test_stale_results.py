@@ -13,7 +13,7 @@ import pytest
 
 from test_cdc_check import case_spec
 from test_check_constraints import BAD_CASES, apply_edit, run_check
-from test_io_budget import MDC_PERIOD_MISS, set_taps
+from test_io_budget import set_taps
 from test_release_figures import hold_reports, make_run  # noqa: F401
 from test_shell_flow import PLANTED, cells_of, with_tables
 
@@ -147,12 +147,7 @@ SCRIPTS = [seed_verdict, hold_summary, release, cdc_check, check_constraints, sh
 # Tests
 # ----------------------------------------------------------------------------
 
-# No run passes the interface budgets while the MDC period is short
-GOOD_RUNS = [pytest.param(script, marks=pytest.mark.xfail(strict=True, reason=MDC_PERIOD_MISS))
-             if script is io_budget else script for script in SCRIPTS]
-
-
-@pytest.mark.parametrize("script", GOOD_RUNS, ids=[script.__name__ for script in SCRIPTS])
+@pytest.mark.parametrize("script", SCRIPTS, ids=[script.__name__ for script in SCRIPTS])
 def test_good_run_replaces_stale_result(tmp_path, hold_reports, script):  # noqa: F811
     result, outs = script(tmp_path, "good", hold_reports)
     assert result.returncode == 0, result.stdout + result.stderr

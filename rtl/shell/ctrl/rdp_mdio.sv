@@ -32,10 +32,12 @@ module rdp_mdio #(
     localparam int TIMER_MAX  = PHY_RESET_CYCLES > PHY_WAIT_CYCLES ? PHY_RESET_CYCLES : PHY_WAIT_CYCLES;
     localparam int TIMER_BITS = $clog2(TIMER_MAX + 1);
 
-    // MDC period of 20 ctrl cycles: low in phases 0 to 9, high in 10 to 19
-    localparam logic [4:0] SAMPLE_PHASE = 5'd8;
-    localparam logic [4:0] RISE_PHASE   = 5'd9;
-    localparam logic [4:0] LAST_PHASE   = 5'd19;
+    // MDC is low in phases 0 to 10 and high in 11 to 20. Twenty cycles would
+    // give exactly the 400 ns minimum period, which a ctrl clock at the fast
+    // end of its tolerance breaks, so the low phase has one cycle more.
+    localparam logic [4:0] SAMPLE_PHASE = 5'd9;
+    localparam logic [4:0] RISE_PHASE   = 5'd10;
+    localparam logic [4:0] LAST_PHASE   = 5'd20;
 
     // ---------------------------------------------------------------------------
     // Registers

@@ -450,7 +450,8 @@ module tb_ctrl;
 
     // Rises are numbered within a frame, which starts at the first rise after
     // MDC has been low for more than 300 ns. Frames sent back to back follow
-    // every 64 rises. Frame bit b is kept in bit 63 - b.
+    // every 64 rises. Frame bit b is kept in bit 63 - b. The first rise of a
+    // frame comes 11 ctrl cycles after the edge at which the frame starts.
     int          rise_index   = 0;
     logic [63:0] frame_seen   = '0;
     logic [63:0] frame_driven = '0;
@@ -460,14 +461,23 @@ module tb_ctrl;
     bit          phy_reading  = 1'b0;
     realtime     mdc_rose_at  = 0.0;
     realtime     mdc_fell_at  = 0.0;
+    realtime     frame_began  = 0.0;
     int          mdc_errors   = 0;
 
+    function automatic bit differs(input realtime interval, input realtime expected);
+        return interval - expected > 0.001 || interval - expected < -0.001;
+    endfunction
+
+    always @(posedge ctrl_clk)
+        if (dut.u_mdio.start_host || dut.u_mdio.start_poll)
+            frame_began = $realtime;
+
+    // Low 220 ns and period 420 ns within a frame
     always @(posedge eth_mdc) begin
         if ($realtime - mdc_fell_at > 300.0)
             rise_index = 0;
-        if ($realtime - mdc_fell_at < 199.999 ||
-            (rise_index != 0 ? $realtime - mdc_rose_at - 400.0 > 0.001 || $realtime - mdc_rose_at - 400.0 < -0.001
-                             : $realtime - mdc_rose_at < 399.999))
+        if (rise_index != 0 ? differs($realtime - mdc_fell_at, 220.0) || differs($realtime - mdc_rose_at, 420.0)
+                            : differs($realtime - frame_began, 220.0) || $realtime - mdc_fell_at < 219.999)
             mdc_errors++;
         mdc_rose_at = $realtime;
 
@@ -500,8 +510,7 @@ module tb_ctrl;
 
     // High exactly 200 ns, except where a ctrl or PHY reset cuts the frame
     always @(negedge eth_mdc) begin
-        if (!ctrl_rst && eth_rst_n === 1'b1 &&
-            ($realtime - mdc_rose_at - 200.0 > 0.001 || $realtime - mdc_rose_at - 200.0 < -0.001))
+        if (!ctrl_rst && eth_rst_n === 1'b1 && differs($realtime - mdc_rose_at, 200.0))
             mdc_errors++;
         mdc_fell_at = $realtime;
     end
@@ -1223,18 +1232,18 @@ module tb_ctrl;
         expect_read(MDIO_STATUS, 32'h6000_0141, ST_OK, "no answer, read data kept");
         check(last_frame[17:0] == 18'h3FFFF && last_driven == {{46{1'b1}}, 18'd0}, "frame of the unanswered read");
 
-        // The input register takes MDIO 380 ns after the MDC rise that
+        // The input register takes MDIO 400 ns after the MDC rise that
         // launched the bit
         phy_regs[3] = 16'hA5C3;
-        phy_tco = 379.0;
-        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 379 ns");
-        wait_mdio_idle("read at 379 ns");
-        expect_read(MDIO_STATUS, 32'h4000_A5C3, ST_OK, "bits launched 379 ns after the rise are taken");
-        phy_tco = 381.0;
+        phy_tco = 399.0;
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 399 ns");
+        wait_mdio_idle("read at 399 ns");
+        expect_read(MDIO_STATUS, 32'h4000_A5C3, ST_OK, "bits launched 399 ns after the rise are taken");
+        phy_tco = 401.0;
         phy_regs[3] = 16'h5A3C;
-        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 381 ns");
-        wait_mdio_idle("read at 381 ns");
-        expect_read(MDIO_STATUS, 32'h6000_A5C3, ST_OK, "bits launched 381 ns after the rise come too late");
+        expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 401 ns");
+        wait_mdio_idle("read at 401 ns");
+        expect_read(MDIO_STATUS, 32'h6000_A5C3, ST_OK, "bits launched 401 ns after the rise come too late");
         phy_tco = 0.0;
         expect_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), ST_OK, "read, PHY at 0 ns");
         wait_mdio_idle("read at 0 ns");
@@ -1293,9 +1302,9 @@ module tb_ctrl;
               $sformatf("command in the poll's first cycle: accept %0d, poll %0d", accept_cycle - count_before,
                         poll_start_cycle - count_before));
         wait_mdio_idle("command behind a poll");
-        check(host_start_cycle - count_before == 1280, $sformatf("command waited %0d ctrl cycles behind the poll",
+        check(host_start_cycle - count_before == 1344, $sformatf("command waited %0d ctrl cycles behind the poll",
                                                                  host_start_cycle - count_before));
-        $display("note  command behind a poll waited %0d ctrl cycles, %0.1f us", host_start_cycle - count_before,
+        $display("note  command behind a poll waited %0d ctrl cycles, %0.2f us", host_start_cycle - count_before,
                  (host_start_cycle - count_before) * 0.02);
         expect_read(MDIO_STATUS, 32'h4000_0141, ST_OK, "command behind a poll answered");
 
@@ -1303,7 +1312,7 @@ module tb_ctrl;
         timed_write(MDIO_COMMAND, mdio_word(1, 1, PHY_ADDRESS, 5'd3, 16'h0000), count_before, status);
         check(status == ST_OK && accept_cycle == count_before, "command in the cycle before a poll");
         wait_mdio_idle("command before a poll");
-        check(host_start_cycle == count_before + 1 && poll_start_cycle == count_before + 1281,
+        check(host_start_cycle == count_before + 1 && poll_start_cycle == count_before + 1345,
               $sformatf("command first at %0d, poll after it at %0d", host_start_cycle - count_before,
                         poll_start_cycle - count_before));
         expect_read(MDIO_STATUS, 32'h4000_5A3C, ST_OK, "command before a poll answered");
