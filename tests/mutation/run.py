@@ -24,8 +24,8 @@ BUILD = os.path.join(ROOT, "build", "mutation")
 TIMEOUT = 900
 
 # Variables that would point a check at the working tree instead of the copy
-CLEARED = ("ENGINE_RTL_DIR", "ENGINE_VECTOR_DIR", "CTRL_RTL_DIR", "ECP5_MODEL_DIR", "PYTHONPATH", "MAKEFLAGS",
-           "MAKELEVEL", "MFLAGS")
+CLEARED = ("ENGINE_RTL_DIR", "ENGINE_VECTOR_DIR", "CTRL_RTL_DIR", "CTRL_SHORT_PHY", "ECP5_MODEL_DIR", "PYTHONPATH",
+           "MAKEFLAGS", "MAKELEVEL", "MFLAGS")
 
 # Areas whose faults sit in constraints or flow settings
 SETTINGS_AREAS = ("constraints", "clocking", "flow")
@@ -96,6 +96,9 @@ def command_for(spec, tree, vectors):
     if name == "ecp5":
         return ["bash", "tests/unit/ecp5/run.sh", *arguments], extra
     if name == "ctrl":
+        # Short PHY reset and wait in tb_ctrl. make shell-test runs the
+        # default counts.
+        extra["CTRL_SHORT_PHY"] = "1"
         return ["bash", "tests/shell/ctrl/run.sh", *arguments], extra
     if name == "link":
         return ["bash", "tests/shell/link/run.sh", *arguments], extra

@@ -5,7 +5,9 @@
 # ============================================================================
 #
 # CTRL_RTL_DIR selects another copy of rtl/, for example a deliberately
-# broken one. Its results go next to it.
+# broken one. Its results go next to it. CTRL_SHORT_PHY=1 runs tb_ctrl with
+# a PHY reset and wait of 200,000 and 5,000 ctrl cycles instead of the
+# defaults.
 
 set -u
 
@@ -74,7 +76,12 @@ done
 # Testbenches
 # ----------------------------------------------------------------------------
 
-step icarus_ctrl iverilog -g2012 -o "$OUT/tb_ctrl.vvp" -s tb_ctrl "${CTRL[@]}" "$TESTS/tb_ctrl.sv"
+defines=()
+if [ -n "${CTRL_SHORT_PHY:-}" ]; then
+    defines=(-DSHORT_PHY_COUNTS)
+fi
+
+step icarus_ctrl iverilog -g2012 "${defines[@]}" -o "$OUT/tb_ctrl.vvp" -s tb_ctrl "${CTRL[@]}" "$TESTS/tb_ctrl.sv"
 step icarus_clocks iverilog -g2012 -o "$OUT/tb_clocks.vvp" -s tb_clocks "${CLOCKS[@]}" "$TESTS/tb_clocks.sv"
 
 bench tb_ctrl vvp -n "$OUT/tb_ctrl.vvp"

@@ -426,8 +426,21 @@ module tb_ctrl;
     // PHY stand-in and MDIO monitors
     // ---------------------------------------------------------------------------
 
+    // The planted-fault run defines SHORT_PHY_COUNTS, because the default
+    // counts take most of the simulated time. Every other run checks the
+    // defaults. The short reset must still outlast the checks ahead of the
+    // MDIO section (2.3 ms), and the wait the accesses made in it.
+`ifdef SHORT_PHY_COUNTS
+    localparam int          PHY_RESET_CYCLES = 200_000;
+    localparam int          PHY_WAIT_CYCLES  = 5_000;
+
+    defparam dut.PHY_RESET_CYCLES = PHY_RESET_CYCLES;
+    defparam dut.PHY_WAIT_CYCLES  = PHY_WAIT_CYCLES;
+`else
     localparam int          PHY_RESET_CYCLES = 500_000;
     localparam int          PHY_WAIT_CYCLES  = 2_500_000;
+`endif
+
     localparam logic [4:0]  PHY_ADDRESS      = 5'd3;
     localparam logic [15:0] MDIO_COMMAND     = 16'h0006;
     localparam logic [15:0] MDIO_STATUS      = 16'h0007;
@@ -1575,6 +1588,7 @@ module tb_ctrl;
         $display("note  longest answered access in ctrl cycles: proc %0d, link %0d, eth_tx %0d, eth_rx %0d",
                  longest[PROC], longest[LINK], longest[ETH_TX], longest[ETH_RX]);
         $display("note  least slack between a write result and its status bit: %0d ctrl cycles", write_slack);
+        $display("note  PHY reset %0d and wait %0d ctrl cycles", PHY_RESET_CYCLES, PHY_WAIT_CYCLES);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
