@@ -451,6 +451,16 @@ issues.
      - Moderate
      - Engine testbench ``meet`` case on all three geometries, every pass compared with the model.
      - Engine ``meet`` case; a build into the active page planted in the engine self-test, caught only by the pass beside the build.
+   * - S1
+     - A ctrl reset in the middle of an MDIO write could power the PHY down. A short ctrl reset, such as a PLL B lock glitch, that cut a write of 0x1140 to the PHY's control register after its first data bit left a PHY that kept its frame state to clock in pull-up ones and write 0x7FFF (loopback, power-down and isolate), and the same reset cleared the poll that would have shown it. A pulse that reset the PHY instead put the next command inside the PHY's post-reset wait, where it read 0xFFFF as data.
+     - Serious
+     - A ctrl reset of any length and ``PHY_CONTROL`` bit 0 hold ``eth_rst_n`` low for ``PHY_RESET_CYCLES`` ctrl cycles after they end (10 ms, assumed), then no frame starts for ``PHY_WAIT_CYCLES`` (50 ms, assumed), and an MDIO command in that time is refused with 0xA3. The ctrl reset abandons a frame at once with MDC low and MDIO released (specification, section 11.4).
+     - Control testbench at the default counts: a PHY reset of exactly 500,000 ctrl cycles after power-up, after a 300 ns ctrl reset that cuts a write frame (MDC low, MDIO released and ``eth_rst_n`` low at the assertion) and after ``PHY_CONTROL`` bit 0, a wait of exactly 2,500,000 cycles, commands refused in the reset, in the wait and in its last cycle and accepted in the first cycle after it. A planted reset count of one cycle fails 16 of its checks.
+   * - S4
+     - A read that no PHY answered was taken as good data. With the PHY held in reset or a poll address that no PHY has, every read returned the pull-up's 0xFFFF, ``PHY_STATUS`` bit 2 read link up and the link change interrupt never fired.
+     - Moderate
+     - A read counts only if the second turnaround bit is low. Without it ``MDIO_STATUS`` bit 29 (host read) or bit 27 (poll) is set, and the read data, ``PHY_STATUS`` and ``IRQ_STATUS`` bit 4 are left unchanged. Commands are refused and no poll runs while the PHY is in reset or in its wait, and ``PHY_CONTROL`` bit 0 stops a frame under way.
+     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 399 and 401 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught.
    * - S6
      - Toggles that survive a ctrl reset met ctrl synchronizers that the ctrl reset cleared to 0, so a toggle left at 1 could look like an event after a PLL B lock loss.
      - Minor
@@ -461,6 +471,11 @@ issues.
      - Minor
      - Each toggle flips in the edge of its event's effect, from the same terms, and no reset clears it (specification, section 12.1).
      - Top-level case ``proc_reset_output_irq``, no longer a listed miss, and the top-level cases of each event source reset alone in the cycle of its event; toggle assertions in the scheduler, link path and Ethernet testbenches. A toggle flipped one edge late fails each of them (scheduler self-test, and by hand for the other two).
+   * - S8
+     - With 32 released MDC periods before the first frame, a host command could wait 38.4 µs behind a poll.
+     - Minor
+     - The PHY reset of S1 makes those periods unnecessary. Frames follow each other without a gap, so a command waits at most one frame, 1,344 ctrl cycles (26.88 µs). MDC is the ctrl clock divided by 21, not 20, because 20 ctrl cycles are exactly the 400 ns minimum period of clause 22 and fall short of it when the board oscillator runs 50 ppm fast.
+     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,344 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it.
    * - R65
      - A frame-dropped toggle flipped at each status written into the queue would flip twice in two proc cycles when one operation posts two statuses, and ctrl, sampling every 20 ns, could then see no change.
      - Moderate

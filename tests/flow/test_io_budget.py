@@ -6,6 +6,7 @@
 import json
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -18,7 +19,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "flow" / "io_budget"
 SCRIPT = ROOT / "flow" / "io_budget.py"
 
+sys.path.insert(0, str(ROOT / "flow"))
+import io_budget  # noqa: E402
+
 BAD_CASES = json.loads((CASE / "cases.json").read_text())["cases"]
+MDIO_TITLE = "MDIO at the pins, MDC 2.38 MHz"
+MDC_PERIOD = "MDC period at the PHY, ctrl clock 50 ppm fast"
 
 
 @pytest.fixture
@@ -41,7 +47,8 @@ def test_good_run_prints_every_table(run_folder, tmp_path):
     assert "u_pll_a  EHXPLL_LR  CLKI   clk_ref           general routing, 19 of 27 wires" in text
     assert "u_pll_b  EHXPLL_UR  CLKI   clk_ref           dedicated" in text
     assert "``link_clk`` pin to the ``link_data[3]`` IDDRX2F edge clock" in text
-    for title in ("LVDS link", "RGMII transmit", "RGMII receive", "SPI at the pins", "``rst_n`` release"):
+    for title in ("LVDS link", "RGMII transmit", "RGMII receive", "SPI at the pins", "MDIO at the pins",
+                  "``rst_n`` release"):
         assert f"The budget of the {title}" in text
     assert text.count("**margin**") == 4
 
@@ -95,3 +102,54 @@ def test_missing_delay_setting_fails(run_folder):
     result = budget(run_folder)
     assert result.returncode == 1
     assert "eth_rxd[2]: I/O register has no delay setting" in result.stderr
+
+
+def mdio_margins(text):
+    """Margin of each row of the MDIO budget table, by its term."""
+    lines = text.split("The budget of the MDIO at the pins")[1].strip().splitlines()[2:]
+    border = lines[0]
+    starts = [match.start() for match in re.finditer(r"=+", border)] + [None]
+    body = lines[3:lines.index(border, 3)]
+    rows = [[line[start:end].strip() for start, end in zip(starts, starts[1:])] for line in body]
+    return {row[0]: float(row[3]) for row in rows}
+
+
+def test_mdio_budget_margins(run_folder):
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    result = budget(run_folder)
+    assert result.returncode == 0, result.stderr
+    margins = mdio_margins(result.stdout)
+    assert len(margins) == 7
+    assert margins.pop(MDC_PERIOD) == 19.979
+    assert min(margins.values()) > 20.0, margins
+
+
+# MDC of 20 ctrl cycles is exactly 400 ns, 20 ps short with the clock 50 ppm fast
+def test_mdio_budget_fails_on_a_short_mdc_period(run_folder, tmp_path, monkeypatch, capsys):
+    monkeypatch.setattr(io_budget, "MDC_LOW_CYCLES", 10)
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    verdict = tmp_path / "verdict.txt"
+    assert io_budget.main(["--run", str(run_folder), "--verdict", str(verdict)]) == 1
+    margins = mdio_margins(capsys.readouterr().out)
+    assert margins.pop(MDC_PERIOD) == -0.020
+    assert min(margins.values()) > 20.0, margins
+    last = verdict.read_text().strip().splitlines()[-1]
+    assert last == "FAIL: negative margin in MDIO at the pins, MDC 2.50 MHz"
+
+
+@pytest.mark.parametrize("route, term", [
+    ("eth_mdio\\$tr_io/O u_ctrl.u_mdio.mdio_sample_TRELLIS_FF_Q/DI (1210:1302:1394) (1210:1302:1394)",
+     "PHY clock-to-output that the input register allows"),
+    ("u_ctrl.u_mdio.eth_mdio_out_TRELLIS_FF_Q/Q eth_mdio\\$tr_io/I (1187:1274:1361) (1187:1274:1361)",
+     "MDIO setup at the PHY before the MDC rise"),
+])
+def test_mdio_budget_fails_on_a_late_route(run_folder, tmp_path, route, term):
+    slow = route.rsplit(" (", 2)[0] + " (230000:230000:230000) (230000:230000:230000)"
+    apply_edit(run_folder, {"file": "routed.sdf", "replace": [f"        (INTERCONNECT {route})\n",
+                                                               f"        (INTERCONNECT {slow})\n"]})
+    set_taps(run_folder, {"link_": 11, "eth_rx": 39})
+    verdict = tmp_path / "verdict.txt"
+    result = budget(run_folder, "--verdict", str(verdict))
+    assert result.returncode == 1
+    assert mdio_margins(result.stdout)[term] < 0
+    assert verdict.read_text().strip().splitlines()[-1] == f"FAIL: negative margin in {MDIO_TITLE}"
