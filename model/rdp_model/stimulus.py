@@ -57,6 +57,10 @@ REGISTERS = {
     'DOMAIN_STATUS':    0x0003,
     'IRQ_STATUS':       0x0004,
     'IRQ_ENABLE':       0x0005,
+    'MDIO_COMMAND':     0x0006,
+    'MDIO_STATUS':      0x0007,
+    'PHY_CONTROL':      0x0008,
+    'PHY_STATUS':       0x0009,
     'DEV_MAC_HI':       0x0010,
     'DEV_MAC_LO':       0x0011,
     'HOST_MAC_HI':      0x0012,
@@ -612,6 +616,8 @@ def host_lines(case, geom, positions, context):
             lines.append('fill_race_check %d' % args[0])
         elif op == 'written_in_pass':
             lines.append('written_in_pass %04x %d' % (register(args[0]), 1 if args[1] else 0))
+        elif op in PHY_STEPS:
+            lines.append(phy_line(op, args))
         elif op == 'phase_reads':
             spec = args[0]
             for phase in range(spec.get('phases', 8)):
@@ -654,6 +660,66 @@ def host_lines(case, geom, positions, context):
             raise ValueError('unknown host step %r' % (step,))
     lines.append('end')
     return lines
+
+
+# ---------------------------------------------------------------------------
+# PHY model and shell revision steps
+# ---------------------------------------------------------------------------
+
+# Step name and the format of its arguments: "status" is expanded to the
+# three status fields, "domain" to the domain's number, "access" to 1 for a
+# read and 0 for a write, and "outcome" to the sum of the outcomes allowed
+PHY_STEPS = {
+    'phy_set':            '%d %04x',
+    'phy_link':           '%d',
+    'phy_delay':          '%d',
+    'phy_address':        '%d',
+    'phy_expect':         '%d %04x %04x',
+    'phy_mark':           '',
+    'phy_count':          '%s %d',
+    'phy_wait_burst':     '',
+    'phy_wait_ready':     '',
+    'finish_write_timed': 'status',
+    'mdio_wait':          'access %d %d %d %d',
+    'mdio_cut':           '%d %s %d %d',
+    'ctrl_reset':         '%s %d',
+    'pll_b_loss':         '%d %d',
+    'arm_event_reset':    'domain %s %d %d',
+    'wait_reset':         '',
+    'in_reset':           'domain %d',
+    'ctrl_race':          'access %04x %08x %d outcome %08x %08x',
+    'finish_stated':      'access domain %d outcome %08x %08x',
+}
+
+# Outcomes of a stated access: ignored (a frame begun in the ctrl reset,
+# status 0x00), reset (0xA3), error (0xA1) and done (0xA0, read data equal
+# under the mask)
+OUTCOMES = {'ignored': 1, 'reset': 2, 'done': 4, 'error': 8}
+
+
+def phy_line(op, args):
+    formats = PHY_STEPS[op].split()
+    if op == 'phy_expect' and len(args) == 2:
+        args = list(args) + [0xFFFF]
+    if op == 'finish_write_timed' and not args:
+        args = ['ok']
+    if len(args) != len(formats):
+        raise ValueError('step %s needs %d arguments: %r' % (op, len(formats), args))
+    fields = []
+    for form, value in zip(formats, args):
+        if form == 'status':
+            fields.append('%02x %02x %02x' % status_of(value))
+        elif form == 'domain':
+            fields.append('%d' % DOMAINS[value])
+        elif form == 'access':
+            fields.append({'read': '1', 'write': '0'}[value])
+        elif form == 'outcome':
+            fields.append('%d' % sum(OUTCOMES[name] for name in value.split('|')))
+        elif form == '%s':
+            fields.append(str(value))
+        else:
+            fields.append(form % (register(value) if isinstance(value, str) else round(value)))
+    return ' '.join([op] + fields)
 
 
 # ---------------------------------------------------------------------------

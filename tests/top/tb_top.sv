@@ -32,7 +32,7 @@ module tb_top;
     wire        spi_miso;
     wire        irq_n;
 
-    rdp_top dut (
+    rdp_top #(.PHY_RESET_CYCLES(400), .PHY_WAIT_CYCLES(600)) dut (
         .clk_ref    (clk_ref),
         .rst_n      (rst_n),
         .led        (led),
@@ -624,6 +624,8 @@ module tb_top;
         end
     end
 
+    `include "tb_phy.svh"
+
     // ---------------------------------------------------------------------------
     // Host script
     // ---------------------------------------------------------------------------
@@ -789,6 +791,7 @@ module tb_top;
         string op;
         logic [31:0] data;
         logic [7:0]  status, turnaround;
+        bit          known;
 
         fd = $fopen({case_dir, "/host.txt"}, "r");
         if (fd == 0) $fatal(1, "cannot open %s/host.txt", case_dir);
@@ -1019,7 +1022,10 @@ module tb_top;
                     count = $fscanf(fd, "%d %d %d", a, b, c);
                     do_sweep_check(a, b, c);
                 end
-                default: $fatal(1, "host.txt: unknown step %s", op);
+                default: begin
+                    phy_step(op, fd, known);
+                    if (!known) $fatal(1, "host.txt: unknown step %s", op);
+                end
             endcase
         end
         $fclose(fd);
