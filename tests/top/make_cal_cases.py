@@ -748,12 +748,12 @@ def cases():
     return result
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+def write_cases(written, generator, description, argv=None):
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--check', action='store_true', help='compare instead of writing')
     args = parser.parse_args(argv)
     stale = []
-    for name, case in cases().items():
+    for name, case in written.items():
         path = os.path.join(CASES, name + '.json')
         text = dump(case)
         if args.check:
@@ -763,9 +763,13 @@ def main(argv=None):
             with open(path, 'w') as handle:
                 handle.write(text)
     if stale:
-        print('not as written by %s: %s' % (GENERATOR, ' '.join(stale)))
+        print('not as written by %s: %s' % (generator, ' '.join(stale)))
         return 1
     return 0
+
+
+def main(argv=None):
+    return write_cases(cases(), GENERATOR, __doc__, argv)
 
 
 if __name__ == '__main__':
