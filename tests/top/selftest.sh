@@ -7,7 +7,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/tb/selftest
-bases=(good_frames crc_error arp_during_output eth_tx_reset_output reset_access numbering_restart_zero)
+bases=(good_frames crc_error arp_during_output eth_tx_reset_output reset_access numbering_restart_zero
+       mdio_host_read_write mdio_poll_command)
 
 # Clean runs of the base cases, which also build the test variant
 bash tests/top/run.sh "${bases[@]}" > "$out.log" 2>&1
@@ -58,6 +59,12 @@ faults=(
   "mutate_release_gap|good_frames|+release_gap||eth_tx cycles after a reset"
   "mutate_geometry|good_frames|+geometry||out of reset with geometry"
   "mutate_buffer_write|good_frames|+buffer_write||writes the output buffers"
+  "mutate_mdc_short|mdio_host_read_write|+mdc_short||MDC high for"
+  "mutate_mdio_setup|mdio_host_read_write|+mdio_setup||MDIO changed .* before MDC rose"
+  "mutate_mdio_drive_read|mdio_host_read_write|+mdio_drive_read||station drives MDIO in bit 47"
+  "mutate_phy_reset_short|mdio_host_read_write|+phy_reset_short||eth_rst_n low for 1\\.[0-9]+ us"
+  "phy_register|mdio_host_read_write|host.txt|lines = [l.replace('phy_expect 16 a5c3', 'phy_expect 16 a5c2') for l in lines]|PHY register 16 is 0xa5c3"
+  "command_wait|mdio_poll_command|host.txt|i = [n for n, l in enumerate(lines) if l.startswith('mdio_wait 1 1 2 ')][0]; f = lines[i].split(' '); f[5] = '20000'; lines[i] = ' '.join(f)|command waited .* expected"
 )
 
 caught=0

@@ -307,6 +307,45 @@ always @(posedge eth_mdc) begin
 end
 
 // ---------------------------------------------------------------------------
+// Planted faults
+// ---------------------------------------------------------------------------
+
+// Deliberate faults at the MDIO pins once the PHY is ready: an MDC high
+// time cut short, an MDIO change 5 ns before MDC rises in a write's data,
+// the station driving through a read's turnaround and data, and a PHY
+// reset of 1 us
+initial begin
+    #1;
+    if (mutation == "mdc_short" || mutation == "mdio_setup" || mutation == "mdio_drive_read"
+        || mutation == "phy_reset_short") begin
+        while (!phy_active()) #100;
+        case (mutation)
+            "mdc_short": begin
+                @(posedge eth_mdc);
+                #100 force eth_mdc = 1'b0;
+                #40  release eth_mdc;
+            end
+            "mdio_setup": begin
+                do @(phy_sampled); while (!(phy_position > 16 && !phy_read && phy_addressed));
+                #395 force dut.eth_mdio_out = !dut.eth_mdio_out;
+                #15  release dut.eth_mdio_out;
+            end
+            "mdio_drive_read": begin
+                do @(phy_sampled); while (!(phy_position == 15 && phy_read && phy_addressed));
+                force dut.eth_mdio_oe = 1'b1;
+                wait (phy_position < 0);
+                release dut.eth_mdio_oe;
+            end
+            "phy_reset_short": begin
+                #1000 force eth_rst_n = 1'b0;
+                #1000 release eth_rst_n;
+            end
+            default: ;
+        endcase
+    end
+end
+
+// ---------------------------------------------------------------------------
 // Resets, lock loss and command timing
 // ---------------------------------------------------------------------------
 
