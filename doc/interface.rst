@@ -331,8 +331,9 @@ as listed below. Times are at 112.5 MHz proc and 120 MHz link clocks.
      - packets are recognised again after 1,056 proc cycles of steady clock
        (9.4 µs), plus three words for word alignment
    * - proc reset ends, power-up included
-     - same as a returning clock, counted in ``LINK_RESTARTS`` with
-       ``IRQ_STATUS`` bit 2
+     - same as a returning clock, counted in ``LINK_RESTARTS``. ``IRQ_STATUS``
+       bit 2 is set unless the ctrl reset took part in the proc reset
+       (specification, section 12.1)
    * - ``link_clk`` runs but no word is the idle word on all four pairs for
        4,096 link cycles (34.1 µs), or four packets in a row end with a
        header error
@@ -1223,7 +1224,7 @@ both are correct.
        for a reset during a pass is normally the aborted frame. The link
        restarts, and a link gap datagram precedes that flag. A report
        decided in the last cycles before the assertion is still queued and
-       sent, but its ``IRQ_STATUS`` bit may not be set.
+       sent, and sets its ``IRQ_STATUS`` bit (specification, section 12.1).
    * - Frame complete while the framer still owns the output buffers
      - The frame is not passed and is flagged with reason 9.
    * - Frame whose number is not newer than the last reported

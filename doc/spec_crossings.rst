@@ -89,6 +89,11 @@ release report checks on the routed design.
      - network configuration
      - static, written only while both Ethernet domains are held in soft reset
      - static
+   * - proc, eth_tx, eth_rx → ctrl
+     - interrupt event toggles, bit 0 of ``DATAGRAMS_SENT``
+     - toggle register in the source domain that no reset clears, two-flop synchronizer that the ctrl
+       reset does not clear (section 12.1)
+     - single bit
    * - all → ctrl
      - reset state, clock watchdogs, PLL lock
      - two-flop synchronizers
@@ -167,3 +172,93 @@ interrupt registers, which cross only through synchronizers.
    * - ``rtl/shell/ctrl/rdp_ctrl.sv``
      - ``dev_mac_hi``, ``dev_mac_lo``, ``host_mac_hi``, ``host_mac_lo``, ``dev_ip``, ``host_ip``, ``udp_ports``
      - ctrl → eth_tx, eth_rx, network configuration
+
+12.1 Interrupt events
+---------------------
+
+Each interrupt event reaches ctrl as a toggle register in its source domain.
+The toggle flips in the clock edge that makes the event's effect and is
+computed from the same terms, so no later reset or stopped clock can part the
+effect from the event. No reset clears a toggle, and each is 0 at
+configuration. The toggles and the edges in which they flip are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Bit
+     - Event
+     - Domain
+     - The toggle flips in the edge that
+   * - 0
+     - frame output
+     - proc
+     - sets ``post_output``, which queues the map descriptor of a pass
+   * - 1
+     - frame dropped
+     - proc
+     - sets any of ``post_restart``, ``post_pending``, ``post_flag`` and ``post_second``, which queue
+       status descriptors or count them in ``STATUS_LOST``. An operation flips it once, whatever the
+       number of statuses it posts.
+   * - 2
+     - link restart
+     - proc
+     - sets the link hold from the run state of the restart sequencer, and the first edge after a
+       proc reset in which the ctrl reset took no part, which counts that restart in ``LINK_RESTARTS``
+   * - 3
+     - ARP request dropped
+     - eth_rx
+     - counts the request in ``ARP_DROPPED``
+
+The post registers, the posting stage and the descriptor queue are cleared by
+the ctrl reset only, so a descriptor decided in that edge is queued even if a
+proc reset follows. The edges that flip one toggle are at least three proc
+cycles (26.7 ns) apart, more than a ctrl period, so ctrl sees every change.
+Bit 0 of ``DATAGRAMS_SENT`` starts the ``led[1]`` hold time through the same
+crossing. It changes with every datagram sent and is cleared by the eth_tx
+reset.
+
+In ctrl each toggle passes a two-flop synchronizer, and a last-seen register
+holds the synchronizer output of the cycle before. A difference between the
+two sets the event's ``IRQ_STATUS`` bit. The synchronizer and the last-seen
+register are not cleared by the ctrl reset and follow the toggle through it.
+A settle count, cleared by the ctrl reset, ignores differences in the first 3
+ctrl cycles after the reset ends. ctrl therefore takes its copy of each toggle
+at the first ctrl edge after its reset ends. A change before that edge sets no
+bit, a change after it sets the bit, and a toggle left at 1 by earlier events
+raises nothing.
+
+The outcome at each kind of reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Outcome
+   * - ctrl reset with the ctrl clock running (``rst_n``, PLL B lock loss)
+     - The synchronizers follow the toggles through the reset, and ``IRQ_STATUS`` reads 0 after it
+       whatever the toggles hold.
+   * - PLL B lock loss with the ctrl clock stopped
+     - The synchronizers keep their last values while the toggles change. The clock returns no later
+       than the lock, and the reset then lasts at least 2 more ctrl edges, followed by the 3 settle
+       cycles, so the synchronizer and the last-seen register hold the present toggle value before a
+       difference counts. Changes made while ctrl was stopped set no bit.
+   * - end of a ctrl reset, power-up included
+     - The domains that the ctrl reset holds leave their resets after it, and none can make an event
+       before ctrl's copy. The scheduler posts only after link packets, which follow a link restart
+       of 9.4 µs, and eth_rx drops a request only at the end of a frame received after its release.
+       The link restart that the proc release starts is no event, because the ctrl reset took part in
+       that proc reset. ``IRQ_STATUS`` therefore reads 0 after every ctrl reset, whatever the order in
+       which the PLLs lock.
+   * - source domain reset alone in the cycle of its event (``SOFT_RESET``, PLL A lock loss,
+       ``eth_rxc`` loss)
+     - The toggle has flipped in the event's edge and keeps its value, so ctrl sets the bit, even
+       when the source clock stops right after that edge. A reset that asserts before the edge
+       prevents the effect and the flip alike, because both are computed from registers that the
+       reset clears. A proc reset that the ctrl reset takes no part in also sets bit 2 at its release.
+   * - source domain reset that asserts within the setup and hold window of the event's edge
+     - The effect register and the toggle sample the same terms while the reset clears them, and
+       they can resolve differently. The bit can then be set without the effect, or the effect made
+       without the bit. The window is a fraction of a nanosecond per reset, and simulation cannot
+       show it.

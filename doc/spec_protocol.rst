@@ -231,7 +231,7 @@ Step  Action                                                        Step ends
       realignment request, clear the FIFO read side, its pointer
       synchronizers and the scheduler's read pipeline, flag the
       frame in FILL (reason 6), mark a link gap pending, count
-      ``LINK_RESTARTS``, set ``IRQ_STATUS`` bit 2
+      ``LINK_RESTARTS``, set ``IRQ_STATUS`` bit 2 (section 12.1)
 2     wait for a steady link clock                                  the loss detector has stayed clear
                                                                     for 1,024 consecutive proc cycles,
                                                                     and the link soft reset bit is clear

@@ -120,7 +120,7 @@ module rdp_top (
     logic [31:0]  link_status, packets_ok, crc_errors, length_errors, header_errors, fifo_overflows;
     logic [31:0]  datagrams_sent, frames_sent, output_dropped, arp_replies;
     logic [31:0]  rx_frames, rx_fcs_errors, arp_requests, arp_dropped;
-    logic         ev_frame_output, ev_frame_dropped, ev_link_restart, ev_arp_dropped;
+    logic         frame_output_toggle, frame_dropped_toggle, link_restart_toggle, arp_dropped_toggle;
 
     // ---------------------------------------------------------------------------
     // Control
@@ -166,9 +166,9 @@ module rdp_top (
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped),
-        .ev_link_restart  (ev_link_restart),
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle),
+        .link_restart_toggle  (link_restart_toggle),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
         .reg_write        (reg_write),
@@ -196,7 +196,7 @@ module rdp_top (
         .rx_fcs_errors    (rx_fcs_errors),
         .arp_requests     (arp_requests),
         .arp_dropped      (arp_dropped),
-        .ev_arp_dropped   (ev_arp_dropped)
+        .arp_dropped_toggle   (arp_dropped_toggle)
     );
 
     // MDIO and MISO output buffers, released while ctrl does not enable them
@@ -249,9 +249,9 @@ module rdp_top (
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped),
-        .ev_link_restart  (ev_link_restart),
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle),
+        .link_restart_toggle  (link_restart_toggle),
         .link_status      (link_status),
         .packets_ok       (packets_ok),
         .crc_errors       (crc_errors),
@@ -311,7 +311,7 @@ module rdp_top (
         .rx_fcs_errors    (rx_fcs_errors),
         .arp_requests     (arp_requests),
         .arp_dropped      (arp_dropped),
-        .ev_arp_dropped   (ev_arp_dropped)
+        .arp_dropped_toggle   (arp_dropped_toggle)
     );
 
     // ---------------------------------------------------------------------------

@@ -69,12 +69,12 @@ module rdp_top (
     // Frame control, engine register window and events
     // ---------------------------------------------------------------------------
 
-    wire       fill_start      = gates.fill_start;
-    wire       pass_start      = gates.pass_start;
-    wire       pass_done       = gates.pass_done;
-    wire       reg_write       = gates.reg_write;
-    wire [9:0] reg_addr        = gates.reg_addr;
-    wire       ev_frame_output = gates.ev_frame_output;
+    wire       fill_start          = gates.fill_start;
+    wire       pass_start          = gates.pass_start;
+    wire       pass_done           = gates.pass_done;
+    wire       reg_write           = gates.reg_write;
+    wire [9:0] reg_addr            = gates.reg_addr;
+    wire       frame_output_toggle = gates.frame_output_toggle;
 
     // ---------------------------------------------------------------------------
     // Sub-blocks

@@ -462,8 +462,8 @@ module tb_top;
 
     // A reset armed on an event (COMMIT write, FILL entry, pass start, frame
     // output) asserts the given number of proc cycles and picoseconds after
-    // the edge that takes the event. A frame output event is the rise of the
-    // event register that feeds IRQ_STATUS bit 0.
+    // the edge that takes the event. A frame output event is a change of the
+    // toggle that feeds IRQ_STATUS bit 0.
     bit armed_busy = 1'b0;
 
     task automatic armed_reset(input int domain, input string event_name, input int cycles,
@@ -473,7 +473,7 @@ module tb_top;
             "commit": do @(posedge dut.proc_clk); while (!(dut.reg_write && dut.reg_addr == 10'h004));
             "fill":   do @(posedge dut.proc_clk); while (!dut.fill_start);
             "pass":   do @(posedge dut.proc_clk); while (!dut.pass_start);
-            "output": @(posedge dut.ev_frame_output);
+            "output": @(dut.frame_output_toggle);
             "now":    ;
             default:  $fatal(1, "host.txt: no reset event %s", event_name);
         endcase

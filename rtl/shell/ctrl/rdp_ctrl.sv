@@ -55,9 +55,9 @@ module rdp_ctrl #(
     input  logic [31:0]  status_lost,
     input  logic [31:0]  link_gap,
     input  logic [31:0]  number_restarts,
-    input  logic         ev_frame_output,
-    input  logic         ev_frame_dropped,
-    input  logic         ev_link_restart,
+    input  logic         frame_output_toggle,
+    input  logic         frame_dropped_toggle,
+    input  logic         link_restart_toggle,
 
     // engine register window, proc domain
     output logic [9:0]   reg_addr,
@@ -93,7 +93,7 @@ module rdp_ctrl #(
     input  logic [31:0]  rx_fcs_errors,
     input  logic [31:0]  arp_requests,
     input  logic [31:0]  arp_dropped,
-    input  logic         ev_arp_dropped
+    input  logic         arp_dropped_toggle
 );
 
     localparam logic [31:0] DEVICE_ID = 32'h5244_5001;
@@ -161,44 +161,39 @@ module rdp_ctrl #(
     logic       datagram_pulse;
 
     rdp_event_sync u_event_output (
-        .src_clk  (proc_clk),
-        .event_in (ev_frame_output),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[0])
+        .toggle (frame_output_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[0])
     );
 
     rdp_event_sync u_event_dropped (
-        .src_clk  (proc_clk),
-        .event_in (ev_frame_dropped),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[1])
+        .toggle (frame_dropped_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[1])
     );
 
     rdp_event_sync u_event_restart (
-        .src_clk  (proc_clk),
-        .event_in (ev_link_restart),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[2])
+        .toggle (link_restart_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[2])
     );
 
     rdp_event_sync u_event_arp (
-        .src_clk  (rx_clk),
-        .event_in (ev_arp_dropped),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[3])
+        .toggle (arp_dropped_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[3])
     );
 
     // Bit 0 of the datagram counter changes with every datagram sent
-    rdp_event_sync #(.LEVEL(1'b1)) u_event_datagram (
-        .src_clk  (tx_clk),
-        .event_in (datagrams_sent[0]),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (datagram_pulse)
+    rdp_event_sync u_event_datagram (
+        .toggle (datagrams_sent[0]),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (datagram_pulse)
     );
 
     // ---------------------------------------------------------------------------

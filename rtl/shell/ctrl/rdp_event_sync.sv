@@ -1,14 +1,11 @@
 // ============================================================================
 // rdp_event_sync.sv
-// Event pulse crossing into ctrl by toggle
+// Event toggle crossing into ctrl
 // ============================================================================
 
-module rdp_event_sync #(
-    parameter bit LEVEL = 1'b0
-) (
-    // one-cycle pulse, or with LEVEL set a level that changes per event
-    input  logic src_clk,
-    input  logic event_in,
+module rdp_event_sync (
+    // changes once per event, from any clock
+    input  logic toggle,
 
     input  logic clk,
     input  logic rst,
@@ -16,58 +13,37 @@ module rdp_event_sync #(
 );
 
     // ---------------------------------------------------------------------------
-    // Source toggle
+    // Synchronizer and last value seen
     // ---------------------------------------------------------------------------
 
-    logic toggle;
-
-    generate
-        if (LEVEL) begin : g_level
-            assign toggle = event_in;
-
-            /* verilator lint_off UNUSEDSIGNAL */
-            logic unused_clock;
-            assign unused_clock = src_clk;
-            /* verilator lint_on UNUSEDSIGNAL */
-        end else begin : g_pulse
-            // No reset, so a reset of the source domain never looks like an
-            // event in ctrl. The initial value is the configuration state.
-            /* verilator lint_off PROCASSINIT */
-            logic state = 1'b0;
-            /* verilator lint_on PROCASSINIT */
-
-            always_ff @(posedge src_clk)
-                if (event_in)
-                    state <= !state;
-
-            assign toggle = state;
-        end
-    endgenerate
-
-    // ---------------------------------------------------------------------------
-    // Change detection in ctrl
-    // ---------------------------------------------------------------------------
-
-    logic       toggle_sync;
-    logic       toggle_last;
-    logic [1:0] settle;
+    // Neither is cleared by the ctrl reset. Both follow the toggle through
+    // the reset, so a toggle left at 1 by earlier events is no event after it.
+    logic toggle_sync;
+    logic toggle_last;
 
     rdp_sync_bit u_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (1'b0),
         .d   (toggle),
         .q   (toggle_sync)
     );
 
-    // The synchronizer leaves reset at zero while the toggle may be one, so
-    // changes are ignored until its output has settled.
+    always_ff @(posedge clk)
+        toggle_last <= toggle_sync;
+
+    // ---------------------------------------------------------------------------
+    // Change detection
+    // ---------------------------------------------------------------------------
+
+    // Changes are ignored for three cycles after the reset, so a synchronizer
+    // that stood still while the ctrl clock was stopped has caught up first.
+    logic [1:0] settle;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            toggle_last <= 1'b0;
-            settle      <= 2'd0;
-            pulse       <= 1'b0;
+            settle <= 2'd0;
+            pulse  <= 1'b0;
         end else begin
-            toggle_last <= toggle_sync;
             if (settle != 2'd3)
                 settle <= settle + 2'd1;
             pulse <= settle == 2'd3 && toggle_sync != toggle_last;

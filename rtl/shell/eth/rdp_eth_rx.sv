@@ -26,7 +26,7 @@ module rdp_eth_rx (
     output logic [31:0] rx_fcs_errors,
     output logic [31:0] arp_requests,
     output logic [31:0] arp_dropped,
-    output logic        ev_arp_dropped
+    output logic        arp_dropped_toggle
 );
 
     // CRC register after a frame and its own FCS
@@ -298,17 +298,20 @@ module rdp_eth_rx (
         end
     end
 
+    logic request_dropped;
+
+    assign request_dropped = ended && ended_addressed && ended_good && ended_request
+                          && (reply_busy || !reply_ready);
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rx_frames      <= '0;
-            rx_fcs_errors  <= '0;
-            arp_requests   <= '0;
-            arp_dropped    <= '0;
-            ev_arp_dropped <= 1'b0;
-            reply_request  <= 1'b0;
+            rx_frames     <= '0;
+            rx_fcs_errors <= '0;
+            arp_requests  <= '0;
+            arp_dropped   <= '0;
+            reply_request <= 1'b0;
         end else begin
-            ev_arp_dropped <= 1'b0;
-            reply_request  <= 1'b0;
+            reply_request <= 1'b0;
             if (ended && ended_addressed) begin
                 if (!ended_good) begin
                     rx_fcs_errors <= rx_fcs_errors + 32'd1;
@@ -316,16 +319,26 @@ module rdp_eth_rx (
                     rx_frames <= rx_frames + 32'd1;
                     if (ended_request) begin
                         arp_requests <= arp_requests + 32'd1;
-                        if (reply_busy || !reply_ready) begin
-                            arp_dropped    <= arp_dropped + 32'd1;
-                            ev_arp_dropped <= 1'b1;
-                        end else begin
+                        if (request_dropped)
+                            arp_dropped <= arp_dropped + 32'd1;
+                        else
                             reply_request <= 1'b1;
-                        end
                     end
                 end
             end
         end
     end
+
+    // Event toggle, flipped in the edge that counts the drop and never
+    // reset, so an eth_rx reset or a stopped eth_rxc after it cannot lose it
+    /* verilator lint_off PROCASSINIT */
+    logic dropped_state = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk)
+        if (request_dropped)
+            dropped_state <= !dropped_state;
+
+    assign arp_dropped_toggle = dropped_state;
 
 endmodule

@@ -69,7 +69,7 @@ module rdp_ethernet (
     output logic [31:0]  rx_fcs_errors,
     output logic [31:0]  arp_requests,
     output logic [31:0]  arp_dropped,
-    output logic         ev_arp_dropped
+    output logic         arp_dropped_toggle
 );
 
     // The map size arrives ready-made, so N_d and N_r are not needed here.
@@ -389,7 +389,7 @@ module rdp_ethernet (
         .rx_fcs_errors  (rx_fcs_errors),
         .arp_requests   (arp_requests),
         .arp_dropped    (arp_dropped),
-        .ev_arp_dropped (ev_arp_dropped)
+        .arp_dropped_toggle (arp_dropped_toggle)
     );
 
 endmodule

@@ -50,8 +50,8 @@ module rdp_frame_sched (
     output logic [31:0]  status_lost,
     output logic [31:0]  link_gap,
     output logic [31:0]  number_restarts,
-    output logic         ev_frame_output,
-    output logic         ev_frame_dropped
+    output logic         frame_output_toggle,
+    output logic         frame_dropped_toggle
 );
 
     localparam logic [1:0] ENTRY_HEADER = 2'd1;
@@ -715,6 +715,25 @@ module rdp_frame_sched (
         end
     end
 
+    // Event toggles flip in the edge that decides the posts and have no
+    // reset, so a proc reset or a stopped clock after that edge cannot lose
+    // the event. An operation flips the dropped toggle once for all its
+    // statuses, because two flips within a ctrl cycle would cancel.
+    /* verilator lint_off PROCASSINIT */
+    logic frame_output_state  = 1'b0;
+    logic frame_dropped_state = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        if (act && act_post_output)
+            frame_output_state <= !frame_output_state;
+        if (act && (act_post_restart || act_post_pending || act_post_flag || act_post_second))
+            frame_dropped_state <= !frame_dropped_state;
+    end
+
+    assign frame_output_toggle  = frame_output_state;
+    assign frame_dropped_toggle = frame_dropped_state;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state               <= HUNT;
@@ -974,7 +993,7 @@ module rdp_frame_sched (
                       && queue_count != 2'd2;
 
     // ---------------------------------------------------------------------------
-    // Registers and events
+    // Registers
     // ---------------------------------------------------------------------------
 
     assign sched_status = {4'd0, last_frame, 14'd0, state};
@@ -988,12 +1007,7 @@ module rdp_frame_sched (
             cell_count_last  <= '0;
             link_gap         <= '0;
             number_restarts  <= '0;
-            ev_frame_output  <= 1'b0;
-            ev_frame_dropped <= 1'b0;
         end else begin
-            ev_frame_output  <= post_output;
-            ev_frame_dropped <= post_restart || post_pending || post_flag || post_second;
-
             if (post_output) begin
                 frames_passed   <= frames_passed + 32'd1;
                 sat_count_last  <= {16'd0, output_sats};

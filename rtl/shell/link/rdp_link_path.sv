@@ -56,9 +56,9 @@ module rdp_link_path (
     output logic [31:0]  status_lost,
     output logic [31:0]  link_gap,
     output logic [31:0]  number_restarts,
-    output logic         ev_frame_output,
-    output logic         ev_frame_dropped,
-    output logic         ev_link_restart,
+    output logic         frame_output_toggle,
+    output logic         frame_dropped_toggle,
+    output logic         link_restart_toggle,
 
     // link registers, link_sclk domain
     output logic [31:0]  link_status,
@@ -79,17 +79,19 @@ module rdp_link_path (
     logic fifo_read_rst;
 
     rdp_link_restart u_restart (
-        .clk           (proc_clk),
-        .rst           (proc_rst),
-        .activity      (activity),
-        .realign       (realign),
-        .soft_reset    (link_soft_reset),
-        .link_hold     (link_hold),
-        .eclk_stop     (eclk_stop),
-        .gear_rst      (gear_rst),
-        .link_run      (link_run),
-        .restart_begin (restart_begin),
-        .alive         (link_alive)
+        .clk            (proc_clk),
+        .rst            (proc_rst),
+        .cfg_rst        (cfg_rst),
+        .activity       (activity),
+        .realign        (realign),
+        .soft_reset     (link_soft_reset),
+        .link_hold      (link_hold),
+        .eclk_stop      (eclk_stop),
+        .gear_rst       (gear_rst),
+        .link_run       (link_run),
+        .restart_begin  (restart_begin),
+        .restart_toggle (link_restart_toggle),
+        .alive          (link_alive)
     );
 
     rdp_reset_sync u_link_rst (
@@ -109,14 +111,10 @@ module rdp_link_path (
     assign fifo_read_rst = proc_rst | link_hold;
 
     always_ff @(posedge proc_clk or posedge proc_rst) begin
-        if (proc_rst) begin
-            link_restarts   <= '0;
-            ev_link_restart <= 1'b0;
-        end else begin
-            ev_link_restart <= restart_begin;
-            if (restart_begin)
-                link_restarts <= link_restarts + 32'd1;
-        end
+        if (proc_rst)
+            link_restarts <= '0;
+        else if (restart_begin)
+            link_restarts <= link_restarts + 32'd1;
     end
 
     // ---------------------------------------------------------------------------
@@ -213,8 +211,8 @@ module rdp_link_path (
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped)
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle)
     );
 
     // ---------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 module rdp_link_restart (
     input  logic clk,
     input  logic rst,
+    input  logic cfg_rst,
 
     input  logic activity,
     input  logic realign,
@@ -16,6 +17,7 @@ module rdp_link_restart (
     output logic gear_rst,
     output logic link_run,
     output logic restart_begin,
+    output logic restart_toggle,
     output logic alive
 );
 
@@ -73,8 +75,11 @@ module rdp_link_restart (
     seq_state_t  state;
     logic [10:0] count;
     logic        step_done;
+    logic        run_lost;
+    logic        reset_restart;
 
     assign step_done = count == 11'(STEP_CYCLES - 1);
+    assign run_lost  = !alive || soft_reset || realign_sync;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -87,6 +92,7 @@ module rdp_link_restart (
             gear_rst      <= 1'b0;
             link_run      <= 1'b0;
             restart_begin <= 1'b1;      // the release of a proc reset is a restart too
+            reset_restart <= 1'b1;
         end else begin
             activity_last <= activity_sync;
             if (activity_sync != activity_last)
@@ -95,6 +101,7 @@ module rdp_link_restart (
                 quiet <= quiet + 7'd1;
 
             restart_begin <= 1'b0;
+            reset_restart <= 1'b0;
             count         <= count + 11'd1;
 
             case (state)
@@ -143,7 +150,7 @@ module rdp_link_restart (
 
                 default: begin
                     count <= '0;
-                    if (!alive || soft_reset || realign_sync) begin
+                    if (run_lost) begin
                         state         <= SEQ_WAIT;
                         link_hold     <= 1'b1;
                         link_run      <= 1'b0;
@@ -153,5 +160,33 @@ module rdp_link_restart (
             endcase
         end
     end
+
+    // ---------------------------------------------------------------------------
+    // Restart event toggle
+    // ---------------------------------------------------------------------------
+
+    // The restart that ends a proc reset is no event when the ctrl reset took
+    // part in that reset. Its flip would reach ctrl about when ctrl takes its
+    // copy of the toggle, and a ctrl reset must leave IRQ_STATUS clear.
+    logic ctrl_reset_seen;
+
+    always_ff @(posedge clk or posedge cfg_rst) begin
+        if (cfg_rst)
+            ctrl_reset_seen <= 1'b1;
+        else if (!rst)
+            ctrl_reset_seen <= 1'b0;
+    end
+
+    // No reset, and a run restart flips it in the edge that sets the link
+    // hold, so a proc reset or a stopped clock after that edge cannot lose it
+    /* verilator lint_off PROCASSINIT */
+    logic restart_state = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk)
+        if ((state == SEQ_RUN && run_lost) || (reset_restart && !rst && !ctrl_reset_seen))
+            restart_state <= !restart_state;
+
+    assign restart_toggle = restart_state;
 
 endmodule

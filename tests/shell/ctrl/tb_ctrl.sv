@@ -66,7 +66,9 @@ module tb_ctrl;
     realtime link_started = 0.0;
     realtime rx_started   = 0.0;
 
-    initial forever #(ctrl_half) ctrl_clk = !ctrl_clk;
+    bit ctrl_run = 1'b1;
+
+    initial forever begin #(ctrl_half); ctrl_clk = ctrl_run ? !ctrl_clk : 1'b0; end
     initial begin #1.3; forever #(tx_half) tx_clk = !tx_clk; end
     initial begin #2.7; forever begin #(proc_half); proc_clk = proc_run ? !proc_clk : 1'b0; end end
     initial begin #0.9; forever begin #(link_half); link_sclk = link_run ? !link_sclk : 1'b0; end end
@@ -133,10 +135,10 @@ module tb_ctrl;
     logic [31:0] link_regs [6];
     logic [31:0] tx_regs   [4];
     logic [31:0] rx_regs   [4];
-    logic        ev_frame_output  = 1'b0;
-    logic        ev_frame_dropped = 1'b0;
-    logic        ev_link_restart  = 1'b0;
-    logic        ev_arp_dropped   = 1'b0;
+    logic        frame_output_toggle  = 1'b0;
+    logic        frame_dropped_toggle = 1'b0;
+    logic        link_restart_toggle  = 1'b0;
+    logic        arp_dropped_toggle   = 1'b0;
 
     initial begin
         for (int i = 0; i < 11; i++) proc_regs[i] = 32'h1100_0000 + i * 32'h0001_0203;
@@ -288,9 +290,9 @@ module tb_ctrl;
         .status_lost      (proc_regs[8]),
         .link_gap         (proc_regs[9]),
         .number_restarts  (proc_regs[10]),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped),
-        .ev_link_restart  (ev_link_restart),
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle),
+        .link_restart_toggle  (link_restart_toggle),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
         .reg_write        (reg_write),
@@ -318,7 +320,7 @@ module tb_ctrl;
         .rx_fcs_errors    (rx_regs[1]),
         .arp_requests     (rx_regs[2]),
         .arp_dropped      (rx_regs[3]),
-        .ev_arp_dropped   (ev_arp_dropped)
+        .arp_dropped_toggle   (arp_dropped_toggle)
     );
 
     // ---------------------------------------------------------------------------
@@ -495,25 +497,26 @@ module tb_ctrl;
         #(delay);
     endtask
 
-    // One-cycle event pulse in a domain clock
+    // One event, a toggle flip in its domain clock
     task automatic pulse_proc(input int which);
         @(negedge proc_clk);
         case (which)
-            0: ev_frame_output  = 1'b1;
-            1: ev_frame_dropped = 1'b1;
-            default: ev_link_restart = 1'b1;
+            0: frame_output_toggle  = !frame_output_toggle;
+            1: frame_dropped_toggle = !frame_dropped_toggle;
+            default: link_restart_toggle = !link_restart_toggle;
         endcase
-        @(negedge proc_clk);
-        ev_frame_output  = 1'b0;
-        ev_frame_dropped = 1'b0;
-        ev_link_restart  = 1'b0;
     endtask
 
     task automatic pulse_arp();
         @(negedge rx_clk);
-        ev_arp_dropped = 1'b1;
-        @(negedge rx_clk);
-        ev_arp_dropped = 1'b0;
+        arp_dropped_toggle = !arp_dropped_toggle;
+    endtask
+
+    task automatic flip_every_toggle();
+        frame_output_toggle  = !frame_output_toggle;
+        frame_dropped_toggle = !frame_dropped_toggle;
+        link_restart_toggle  = !link_restart_toggle;
+        arp_dropped_toggle   = !arp_dropped_toggle;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1038,6 +1041,66 @@ module tb_ctrl;
         pll_b_locked = 1'b1;
         #1500;
         expect_read(16'h0001, 32'h0000_0000, ST_OK, "SCRATCH default after PLL B loss");
+
+        // -----------------------------------------------------------------------
+        // Event toggles across ctrl resets
+        // -----------------------------------------------------------------------
+
+        // Toggles left at 1 by earlier events are no event after a ctrl reset
+        if (!frame_output_toggle)
+            pulse_proc(0);
+        if (!frame_dropped_toggle)
+            pulse_proc(1);
+        if (!link_restart_toggle)
+            pulse_proc(2);
+        if (!arp_dropped_toggle)
+            pulse_arp();
+        #200;
+        expect_write(16'h0004, 32'h0000_000F, ST_OK, "IRQ_STATUS cleared with every toggle at 1");
+        pll_b_locked = 1'b0;
+        #400;
+        pll_b_locked = 1'b1;
+        #1500;
+        expect_read(16'h0004, 32'h0000_0000, ST_OK, "no interrupt status after PLL B loss, toggles at 1");
+
+        // Toggles that change while the ctrl clock is stopped in a PLL B loss.
+        // The clock returns with the lock, so the synchronizers are stale
+        // when the reset ends two edges later.
+        pll_b_locked = 1'b0;
+        #100;
+        ctrl_run = 1'b0;
+        #300;
+        flip_every_toggle();
+        #300;
+        ctrl_run     = 1'b1;
+        pll_b_locked = 1'b1;
+        #1500;
+        expect_read(16'h0004, 32'h0000_0000, ST_OK, "no interrupt status from toggles moved while stopped");
+
+        // Changes while the reset is held with the clock running, and just
+        // before the first ctrl edge after its end, are in ctrl's copy
+        rst_n = 1'b0;
+        #200;
+        flip_every_toggle();
+        #200;
+        rst_n = 1'b1;
+        @(negedge ctrl_rst);
+        #(2.0 * ctrl_half - 1.0);
+        flip_every_toggle();
+        #1500;
+        expect_read(16'h0004, 32'h0000_0000, ST_OK, "no interrupt status from toggles moved in the reset");
+
+        // A change just after the first ctrl edge after the reset is an event
+        rst_n = 1'b0;
+        #200;
+        rst_n = 1'b1;
+        @(negedge ctrl_rst);
+        @(posedge ctrl_clk);
+        #1;
+        flip_every_toggle();
+        #400;
+        expect_read(16'h0004, 32'h0000_000F, ST_OK, "every event just after the first edge after the reset");
+        expect_write(16'h0004, 32'h0000_000F, ST_OK, "IRQ_STATUS cleared after the toggle tests");
 
         // -----------------------------------------------------------------------
         // Summary

@@ -71,7 +71,7 @@ module tb_ethernet;
     logic [3:0]   eth_rxd = '0;
     logic [31:0]  datagrams_sent, frames_sent, output_dropped, arp_replies;
     logic [31:0]  rx_frames, rx_fcs_errors, arp_requests, arp_dropped;
-    logic         ev_arp_dropped;
+    logic         arp_dropped_toggle;
 
     rdp_ethernet dut (.*);
 
@@ -209,9 +209,19 @@ module tb_ethernet;
             $fdisplay(log_file, "BUSY %0d %0d %0d", out_busy, frames_done + (in_frame && reset_in_frame),
                       in_frame && !reset_in_frame);
 
-    always @(posedge rx_clk)
-        if (ev_arp_dropped === 1'b1)
+    // The drop toggle flips in exactly the edges that count a drop
+    logic        toggle_before  = 1'b0;
+    logic [31:0] dropped_before = '0;
+
+    always @(posedge rx_clk) begin
+        if ((arp_dropped_toggle !== toggle_before) != (arp_dropped === dropped_before + 32'd1))
+            report_error($sformatf("ARP drop toggle %b after %b while ARP_DROPPED went from %0d to %0d",
+                                   arp_dropped_toggle, toggle_before, dropped_before, arp_dropped));
+        if (arp_dropped_toggle !== toggle_before)
             arp_dropped_events++;
+        toggle_before  = arp_dropped_toggle;
+        dropped_before = arp_dropped;
+    end
 
     // ---------------------------------------------------------------------------
     // RGMII receive driver, data centred between the clock edges

@@ -68,7 +68,7 @@ module tb_link_path #(
     logic [31:0]  sched_status, frames_passed, frames_dropped, last_drop, pass_cycles;
     logic [31:0]  sat_count_last, cell_count_last, link_restarts, status_lost, link_gap;
     logic [31:0]  number_restarts;
-    logic         ev_frame_output, ev_frame_dropped, ev_link_restart;
+    logic         frame_output_toggle, frame_dropped_toggle, link_restart_toggle;
     logic [31:0]  link_status, packets_ok, crc_errors, length_errors, header_errors, fifo_overflows;
 
     rdp_link_path dut (
@@ -111,9 +111,9 @@ module tb_link_path #(
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped),
-        .ev_link_restart  (ev_link_restart),
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle),
+        .link_restart_toggle  (link_restart_toggle),
         .link_status      (link_status),
         .packets_ok       (packets_ok),
         .crc_errors       (crc_errors),
@@ -134,6 +134,36 @@ module tb_link_path #(
         if (errors <= 20)
             $display("ERROR %0t ps: %s", $time, message);
     endtask
+
+    // ---------------------------------------------------------------------------
+    // Link restart event
+    // ---------------------------------------------------------------------------
+
+    // Read 100 ps after each proc edge. The toggle flips in the edge that
+    // raises restart_begin outside a proc reset, and in the first edge after
+    // a proc reset that the ctrl reset took no part in.
+    logic toggle_last   = 1'b0;
+    logic begin_last    = 1'b1;
+    logic proc_rst_last = 1'b1;
+    logic just_released = 1'b0;
+    logic ctrl_part     = 1'b1;
+
+    always @(posedge proc_clk) begin
+        logic flipped, expected;
+        #100;
+        flipped  = link_restart_toggle !== toggle_last;
+        expected = (!proc_rst && dut.restart_begin && !begin_last) || (just_released && !ctrl_part);
+        if (flipped != expected)
+            fail($sformatf("link restart toggle flipped %0d, expected %0d", flipped, expected));
+        just_released = proc_rst_last && !proc_rst;
+        if (ctrl_rst)
+            ctrl_part = 1'b1;
+        else if (!proc_rst && !just_released)
+            ctrl_part = 1'b0;
+        toggle_last   = link_restart_toggle;
+        begin_last    = dut.restart_begin;
+        proc_rst_last = proc_rst;
+    end
 
     // ---------------------------------------------------------------------------
     // Packet words from the model

@@ -53,7 +53,7 @@ module timing_top (
     logic [31:0]  sched_status, frames_passed, frames_dropped, last_drop, pass_cycles;
     logic [31:0]  sat_count_last, cell_count_last, link_restarts, status_lost, link_gap;
     logic [31:0]  number_restarts;
-    logic         ev_frame_output, ev_frame_dropped, ev_link_restart;
+    logic         frame_output_toggle, frame_dropped_toggle, link_restart_toggle;
     logic [31:0]  link_status, packets_ok, crc_errors, length_errors, header_errors, fifo_overflows;
 
     rdp_link_path u_link (
@@ -96,9 +96,9 @@ module timing_top (
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped),
-        .ev_link_restart  (ev_link_restart),
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle),
+        .link_restart_toggle  (link_restart_toggle),
         .link_status      (link_status),
         .packets_ok       (packets_ok),
         .crc_errors       (crc_errors),
@@ -118,7 +118,7 @@ module timing_top (
 
     always_ff @(posedge proc_clk) begin
         proc_capture <= {89'd0, link_alive, fill_start, pass_start, desc_valid,
-                         ev_frame_output, ev_frame_dropped, ev_link_restart,
+                         frame_output_toggle, frame_dropped_toggle, link_restart_toggle,
                          cube_rdata, desc_data,
                          sched_status, frames_passed, frames_dropped, last_drop, pass_cycles,
                          sat_count_last, cell_count_last, link_restarts, status_lost, link_gap,

@@ -25,6 +25,8 @@ faults=(
   "last_not_moved|s/act_last_next {9}= SRC_CANDIDATE;/act_last_next         = SRC_KEEP;/|restart_zero"
   "no_count|s/number_restarts <= number_restarts \+ 32'd1;/number_restarts <= number_restarts;/|restart_older"
   "gap_from_last|s/: act_post_restart \? candidate : last_frame;/: last_frame;/|restart_link_gap"
+  "output_toggle_late|s/if \(act && act_post_output\)/if (post_output)/|restart_zero"
+  "dropped_toggle_stuck|s/frame_dropped_state <= !frame_dropped_state;/frame_dropped_state <= frame_dropped_state;/|restart_zero"
   "gap_before_restart|s/post_gap, post_restart, post_output\}/post_restart, post_gap, post_output}/; s/post_data\[1\] = \{DESC_STATUS/post_data[9] = {DESC_STATUS/; s/post_data\[2\] = \{DESC_GAP/post_data[1] = {DESC_GAP/; s/post_data\[9\]/post_data[2]/|restart_link_gap"
 )
 

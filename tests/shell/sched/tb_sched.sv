@@ -72,7 +72,7 @@ module tb_sched;
     logic [31:0]  sched_status, frames_passed, frames_dropped, last_drop, pass_cycles;
     logic [31:0]  sat_count_last, cell_count_last, status_lost, link_gap;
     logic [31:0]  number_restarts;
-    logic         ev_frame_output, ev_frame_dropped;
+    logic         frame_output_toggle, frame_dropped_toggle;
 
     rdp_frame_sched u_sched (
         .clk              (proc_clk),
@@ -108,8 +108,8 @@ module tb_sched;
         .status_lost      (status_lost),
         .link_gap         (link_gap),
         .number_restarts  (number_restarts),
-        .ev_frame_output  (ev_frame_output),
-        .ev_frame_dropped (ev_frame_dropped)
+        .frame_output_toggle  (frame_output_toggle),
+        .frame_dropped_toggle (frame_dropped_toggle)
     );
 
     // ---------------------------------------------------------------------------
@@ -144,7 +144,7 @@ module tb_sched;
     logic [3:0]   eth_rxd = '0;
     logic [31:0]  datagrams_sent, frames_sent, output_dropped, arp_replies;
     logic [31:0]  rx_frames, rx_fcs_errors, arp_requests, arp_dropped;
-    logic         ev_arp_dropped;
+    logic         arp_dropped_toggle;
 
     assign desc_valid       = direct ? direct_valid : sched_desc_valid;
     assign desc_data        = direct ? direct_data : sched_desc_data;
@@ -286,11 +286,27 @@ module tb_sched;
         end
     end
 
-    int dropped_events = 0;
+    // Each event toggle flips in exactly the edges that set its posts. The
+    // posts are read one edge later, unless the ctrl reset has cleared them.
+    int   dropped_events = 0;
+    logic output_before  = 1'b0;
+    logic dropped_before = 1'b0;
 
-    always @(posedge proc_clk)
-        if (ev_frame_dropped)
+    always @(posedge proc_clk) begin
+        logic status_posted;
+        status_posted = u_sched.post_restart || u_sched.post_pending || u_sched.post_flag
+                     || u_sched.post_second;
+        if (!cfg_rst && (frame_output_toggle != output_before) != u_sched.post_output)
+            fail($sformatf("frame output toggle %b after %b with the map post at %b", frame_output_toggle,
+                           output_before, u_sched.post_output));
+        if (!cfg_rst && (frame_dropped_toggle != dropped_before) != status_posted)
+            fail($sformatf("frame dropped toggle %b after %b with a status post at %b", frame_dropped_toggle,
+                           dropped_before, status_posted));
+        if (frame_dropped_toggle != dropped_before)
             dropped_events++;
+        output_before  = frame_output_toggle;
+        dropped_before = frame_dropped_toggle;
+    end
 
     // ---------------------------------------------------------------------------
     // Output monitors
