@@ -683,10 +683,11 @@ PHY_STEPS = {
     'mdio_wait':          'access %d %d %d %d',
     'mdio_cut':           '%d %s %d %d',
     'ctrl_reset':         '%s %d',
-    'pll_b_loss':         '%d %d',
+    'pll_b_loss':         '%d',
     'arm_event_reset':    'domain %s %d %d',
     'wait_reset':         '',
     'in_reset':           'domain %d',
+    'toggles':            '%x',
     'ctrl_race':          'access %04x %08x %d outcome %08x %08x',
     'finish_stated':      'access domain %d outcome %08x %08x',
 }

@@ -469,36 +469,45 @@ def event_reset_same_cycle():
 
 def pll_b_loss_toggles():
     host = [
+        ['read', 'IRQ_STATUS', 0],
+        ['toggles', 0],
         ['go', 1],
         ['wait_pass', 1],
         ['rx', 0], ['rx', 1],
         ['wait_idle', 20000],
+        ['write', 'SOFT_RESET', 2],
+        ['write', 'SOFT_RESET', 0],
+        ['poll', 'LINK_STATUS', 1, 1],
         ['read', 'FRAMES_PASSED', 1],
         ['read', 'FRAMES_DROPPED', 1],
-        ['read', 'LINK_RESTARTS', 1],
+        ['read', 'LINK_RESTARTS', 2],
         ['read', 'ARP_DROPPED', 1],
         ['read', 'IRQ_STATUS', IRQ_BITS & ~LINK_CHANGE],
+        ['toggles', 0xF],
         ['write', 'IRQ_STATUS', IRQ_BITS],
         ['read', 'IRQ_STATUS', 0],
         None,
 
-        # Lock loss with every toggle at 1, proc held until IRQ_STATUS is read
-        ['pll_b_loss', 100, 60000],
+        # Lock loss with every toggle at 1, read at once and after the link restart
+        ['pll_b_loss', 100],
         ['poll', 'ID', ID_VALUE],
         ['read', 'IRQ_STATUS', 0],
-        ['wait_us', 10],
+        ['poll', 'LINK_STATUS', 1, 1],
+        ['read', 'LINK_RESTARTS', 1],
         ['read', 'IRQ_STATUS', 0],
-        ['in_reset', 'proc', 1],
+        ['toggles', 0xF],
         None,
 
         # Later events set their bits
-        ['poll', 'IRQ_STATUS', LINK_RESTART, LINK_RESTART],
+        ['write', 'SOFT_RESET', 2],
+        ['write', 'SOFT_RESET', 0],
         ['read', 'IRQ_STATUS', LINK_RESTART],
         ['poll', 'LINK_STATUS', 1, 1],
         ['go', 2],
         ['wait_pass', 2],
         ['rx', 2], ['rx', 3],
         ['wait_idle', 20000],
+        ['read', 'LINK_RESTARTS', 2],
         ['read', 'FRAMES_PASSED', 1],
         ['read', 'FRAMES_DROPPED', 1],
         ['read', 'ARP_DROPPED', 1],
@@ -512,11 +521,12 @@ def pll_b_loss_toggles():
               {'seq_reset': True}, {'gap': [2, None]}, {'frame': 2}, {'status': 3, 'reason': 'crc'},
               {'arp': 2, 'deadline_us': 20}]
     case = make_case(
-        'One map posted, one status posted for a CRC error, the power-up link restart and one ARP '
-        'request dropped leave the toggles of IRQ_STATUS bits 0 to 3 at 1. A PLL B lock loss of '
-        '100 ns then resets ctrl with the proc clock held low for 60 us after it, so that no proc '
-        'event follows until IRQ_STATUS has been read as zero twice. The link restart after the '
-        'proc release, a map, a status and a dropped ARP request then set bits 2, 0, 1 and 3.',
+        'One map posted, one status posted for a CRC error, a link restart by a link soft reset and '
+        'one ARP request dropped leave the toggles of IRQ_STATUS bits 0 to 3 at 1, where IRQ_STATUS '
+        'reads zero after the power-up. After a PLL B lock loss '
+        'of 100 ns IRQ_STATUS reads zero at once and after the link restart that the proc release '
+        'starts, which is no event. A link soft reset, a map, a status and a dropped ARP request '
+        'then set bits 2, 0, 1 and 3.',
         frames, host, output, 1500, rx=[{'kind': 'arp_request'}] * 4)
     case['events'] = events
     return case

@@ -349,31 +349,17 @@ end
 // Resets, lock loss and command timing
 // ---------------------------------------------------------------------------
 
-// PLL B lock lost for the given time. The proc clock can be held low from
-// then until a while after it, so that no proc event follows the ctrl reset
-// until the host has read IRQ_STATUS. The host goes on during that hold.
-task automatic pll_b_loss(input int loss_ns, input int proc_hold_ns);
+task automatic pll_b_loss(input int loss_ns);
     $display("[%0t] PLL B lock lost for %0d ns", $time, loss_ns);
-    if (proc_hold_ns > 0)
-        force dut.proc_clk = 1'b0;
     force dut.pll_b_locked = 1'b0;
     #(1.0 * loss_ns);
     release dut.pll_b_locked;
     trigger_time[0] = $realtime;
-    if (proc_hold_ns > 0) begin
-        fork
-            begin
-                #(1.0 * proc_hold_ns);
-                release dut.proc_clk;
-                $display("[%0t] proc clock runs again", $time);
-            end
-        join_none
-    end
 endtask
 
 task automatic ctrl_reset_pulse(input string kind, input int hold_ns);
     if (kind == "pll_b") begin
-        pll_b_loss(hold_ns, 0);
+        pll_b_loss(hold_ns);
     end else if (kind == "board") begin
         $display("[%0t] board reset for %0d ns", $time, hold_ns);
         rst_n = 1'b0;
@@ -396,16 +382,16 @@ task automatic mdio_cut(input int position, input string kind, input int delay_n
     ctrl_reset_pulse(kind, hold_ns);
 endtask
 
-// A reset armed on the count that an event's effect changes, in the
-// source clock edge of that effect
+// A reset armed on the toggle of an event, which flips in the source clock
+// edge of the event's effect
 task automatic event_reset(input int domain, input string event_name, input int delay_ps,
                            input int hold_ns);
     armed_busy = 1'b1;
     case (event_name)
-        "output":      @(dut.frames_passed);
-        "dropped":     @(dut.frames_dropped);
-        "restart":     @(dut.link_restarts);
-        "arp_dropped": @(dut.arp_dropped);
+        "output":      @(dut.frame_output_toggle);
+        "dropped":     @(dut.frame_dropped_toggle);
+        "restart":     @(dut.link_restart_toggle);
+        "arp_dropped": @(dut.arp_dropped_toggle);
         default:       $fatal(1, "host.txt: no event %s", event_name);
     endcase
     $display("[%0t] %s event, %s reset in %0d ps", $time, event_name, domain_name[domain], delay_ps);
@@ -610,8 +596,8 @@ task automatic phy_step(input string op, input int fd, output bit known);
             ctrl_reset_pulse(name, a);
         end
         "pll_b_loss": begin
-            count = $fscanf(fd, "%d %d", a, b);
-            pll_b_loss(a, b);
+            count = $fscanf(fd, "%d", a);
+            pll_b_loss(a);
         end
         "arm_event_reset": begin
             count = $fscanf(fd, "%d %s %d %d", a, name, b, c);
@@ -631,6 +617,12 @@ task automatic phy_step(input string op, input int fd, output bit known);
         "finish_stated": begin
             count = $fscanf(fd, "%d %d %d %d %h %h", a, b, c, d, e, f);
             finish_stated(a != 0, b, c, d, e, f);
+        end
+        "toggles": begin
+            count = $fscanf(fd, "%h", a);
+            b = {dut.arp_dropped_toggle, dut.link_restart_toggle, dut.frame_dropped_toggle,
+                 dut.frame_output_toggle};
+            check(a == b, $sformatf("event toggles of IRQ_STATUS bits 3 to 0 are %04b, expected %04b", b, a));
         end
         "in_reset": begin
             count = $fscanf(fd, "%d %d", a, b);
