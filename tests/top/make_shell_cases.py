@@ -24,11 +24,10 @@ THRESHOLD_RESET = 0x1FFFFF
 
 # MDIO_STATUS bits
 BUSY, LAST_READ, READ_UNANSWERED, PHY_RESET, POLL_UNANSWERED = (1 << bit for bit in (31, 30, 29, 28, 27))
-STATUS_FLAGS = BUSY | LAST_READ | READ_UNANSWERED | PHY_RESET | POLL_UNANSWERED
 
-# PHY_CONTROL fields
+# PHY_CONTROL fields, poll register 1 after a reset
 HOLD, POLL = 1 << 0, 1 << 1
-PHY_CONTROL_RESET = HOLD
+PHY_CONTROL_RESET = 1 << 16
 
 # IRQ_STATUS bits
 FRAME_OUTPUT, FRAME_DROPPED, LINK_RESTART, ARP_DROPPED, LINK_CHANGE = (1 << bit for bit in range(5))
@@ -46,9 +45,10 @@ PHY_ID = (0x2000, 0x5C90)
 POLL_NS = 65536 * 20
 FRAME_NS = 64 * 400
 
-# Start of a host command's frame after its SPI request when the
-# controller is idle
-START_LATENCY_NS = 1000
+# First MDC rise of a command's frame after the SCLK edge of its request
+# with the controller idle: up to 4 ctrl cycles to the write of
+# MDIO_COMMAND, 1 to the frame start and 10 to the rise
+START_LATENCY_NS = 15 * 20
 
 
 def command(read, address, register, data=0, start=True):
@@ -87,9 +87,9 @@ def release_phy(control=0):
             ['phy_wait_ready']]
 
 
-def run_command(word, status=0):
+def run_command(value, status=0):
     """A host command written and waited for, with MDIO_STATUS after it."""
-    return [['write', 'MDIO_COMMAND', word],
+    return [['write', 'MDIO_COMMAND', value],
             ['poll', 'MDIO_STATUS', 0, BUSY],
             ['read', 'MDIO_STATUS', status]]
 
@@ -104,18 +104,12 @@ def read_answered(register, value):
 
 def host_read_write():
     host = [
-        ['read', 'MDIO_STATUS', PHY_RESET],
+        ['read', 'MDIO_STATUS', 0],
         ['read', 'PHY_CONTROL', PHY_CONTROL_RESET],
         ['read', 'PHY_STATUS', 0],
         ['read', 'MDIO_COMMAND', 0],
-        ['pin', 'eth_rst_n', 0],
-        ['pin', 'eth_mdc', 0],
-        ['phy_mark'],
-        None,
-    ] + release_phy() + [
         ['pin', 'eth_rst_n', 1],
-        ['read', 'MDIO_STATUS', 0],
-        ['phy_count', 'resets', 1],
+        ['pin', 'eth_mdc', 0],
         ['phy_set', 0, 0x3100],
         ['phy_set', 16, 0x0000],
         ['phy_mark'],
@@ -167,8 +161,8 @@ def host_read_write():
     ]
     return make_case(
         'Host writes and reads of PHY registers with the PHY answering 0, 150 and 300 ns after MDC '
-        'rises: MDIO_STATUS shows the PHY in reset after the ctrl reset and busy while a command '
-        'runs, a second command while busy is refused with the error bit, the read data of every '
+        'rises: the four registers hold their defaults after the PHY\'s wait, MDIO_STATUS shows busy '
+        'while a command runs, a second command while busy is refused with the error bit, the read data of every '
         'read and the PHY register file after every write are exact, and a write with bit 31 clear '
         'stores its fields and starts no frame.',
         [frame(0)], host, [{'gap': [0, None]}, {'frame': 0}], 1500)
@@ -277,20 +271,29 @@ def link_change():
 
 def phy_reset_held():
     command_word = command(1, PHY, 1)
+    stored = command(1, PHY, 1, start=False)
     host = [
         ['phy_link', 1],
         ['phy_mark'],
+
+        # A host read cut by the hold
+        ['write', 'MDIO_COMMAND', command_word],
         ['write', 'PHY_CONTROL', phy_control(poll=True, hold=True)],
+        ['read', 'MDIO_STATUS', LAST_READ | READ_UNANSWERED | PHY_RESET],
+        ['phy_count', 'reads', 0],
+        None,
+
+        # Held: commands refused and no poll
         ['read', 'PHY_CONTROL', phy_control(poll=True, hold=True)],
-        ['write', 'MDIO_COMMAND', command_word, 'reset'],
-        ['read', 'MDIO_COMMAND', 0],
-        ['read', 'MDIO_STATUS', PHY_RESET],
+        ['write', 'MDIO_COMMAND', command(0, PHY, 0, 0x0800), 'reset'],
+        ['read', 'MDIO_COMMAND', stored],
+        ['phy_mark'],
         ['wait_us', 2 * POLL_NS / 1000.0 + 100],
         ['phy_count', 'rises', 0],
         ['pin', 'eth_rst_n', 0],
         ['pin', 'eth_mdc', 0],
         ['read', 'PHY_STATUS', 0],
-        ['read', 'MDIO_STATUS', PHY_RESET],
+        ['read', 'MDIO_STATUS', LAST_READ | READ_UNANSWERED | PHY_RESET],
         ['read', 'IRQ_STATUS', 0, LINK_CHANGE],
         None,
 
@@ -301,7 +304,7 @@ def phy_reset_held():
         ['wait_us', 3],
         ['write', 'MDIO_COMMAND', command_word, 'reset'],
         ['pin', 'eth_rst_n', 1],
-        ['read', 'MDIO_STATUS', PHY_RESET],
+        ['read', 'MDIO_STATUS', LAST_READ | READ_UNANSWERED | PHY_RESET],
         ['poll', 'MDIO_STATUS', 0, PHY_RESET],
         ['phy_count', 'rises', 0],
         ['phy_count', 'resets', 1],
@@ -309,14 +312,23 @@ def phy_reset_held():
         ['poll', 'PHY_STATUS', 1 << 16, 0xFFFF0000],
         ['read', 'PHY_STATUS', (1 << 16) | BMSR_LINK],
         ['read', 'IRQ_STATUS', LINK_CHANGE, LINK_CHANGE],
+        None,
+
+        # A poll cut by the hold
+        ['phy_wait_burst'],
+        ['write', 'PHY_CONTROL', phy_control(poll=True, hold=True)],
+        ['read', 'MDIO_STATUS', LAST_READ | POLL_UNANSWERED | PHY_RESET | BMSR_LINK],
+        ['read', 'PHY_STATUS', (1 << 16) | BMSR_LINK],
     ]
     return make_case(
-        'PHY_CONTROL bit 0 holds eth_rst_n low with poll enabled and the PHY\'s link up: commands '
-        'are refused with 0xA3 and stored nowhere, MDIO_STATUS bit 28 is set, and over two poll '
-        'intervals MDC never rises, PHY_STATUS stays zero and IRQ_STATUS bit 4 stays clear. After '
-        'the bit is cleared, commands are refused through the reset count and the post-reset wait, '
-        'then a read is answered and the next poll sets bit 4.',
-        [frame(0)], host, [{'gap': [0, None]}, {'frame': 0}], 5000)
+        'PHY_CONTROL bit 0 set during a host read ends it with busy clear and the no-answer bit, '
+        'then holds eth_rst_n low with poll enabled and the PHY\'s link up: commands are refused '
+        'with 0xA3 and stored nowhere, MDIO_STATUS bit 28 is set, and over two poll intervals MDC '
+        'never rises, PHY_STATUS stays zero and IRQ_STATUS bit 4 stays clear. After the bit is '
+        'cleared, commands are refused through the reset count and the post-reset wait, then a '
+        'read is answered and the next poll sets bit 4. The bit set during a later poll ends it '
+        'with MDIO_STATUS bit 27 and PHY_STATUS unchanged.',
+        [frame(0)], host, [{'gap': [0, None]}, {'frame': 0}], 8000)
 
 
 def wrong_address():
@@ -371,29 +383,26 @@ def ctrl_reset_write():
             ['phy_mark'],
             ['write', 'MDIO_COMMAND', command(0, PHY, 0, value)],
             ['mdio_cut', position, kind, 50, hold_ns],
-            ['poll', 'ID', ID_VALUE],
+            ['wait_ns', 200],
+            ['write', 'MDIO_COMMAND', command(1, PHY, 0), 'reset'],
             ['pin', 'eth_rst_n', 0],
             ['phy_expect', 0, BMCR_RESET],
-            ['read', 'PHY_CONTROL', PHY_CONTROL_RESET],
-            ['read', 'MDIO_STATUS', PHY_RESET],
-            ['read', 'MDIO_COMMAND', 0],
             ['write', 'MDIO_COMMAND', command(1, PHY, 0), 'reset'],
-            ['write', 'PHY_CONTROL', 0],
-            ['write', 'MDIO_COMMAND', command(1, PHY, 0), 'reset'],
-            ['wait_us', 3],
-            ['write', 'MDIO_COMMAND', command(1, PHY, 0), 'reset'],
+            ['pin', 'eth_rst_n', 1],
             ['read', 'MDIO_STATUS', PHY_RESET],
             ['poll', 'MDIO_STATUS', 0, PHY_RESET],
+            ['read', 'MDIO_COMMAND', 0],
+            ['read', 'PHY_CONTROL', PHY_CONTROL_RESET],
             ['phy_count', 'resets', 1],
             ['phy_count', 'writes', 0],
         ] + read_answered(0, BMCR_RESET) + [
             ['phy_expect', 0, BMCR_RESET],
             ['phy_count', 'writes', 0],
+            ['phy_count', 'reads', 1],
         ]
 
-    host = [['wait_pass', 1], ['wait_idle', 5000]] + release_phy() + cut(BMCR_RESET, 16, 'board', 100) + [
+    host = [['wait_pass', 1], ['wait_idle', 5000]] + cut(BMCR_RESET, 16, 'board', 100) + [
         None,
-        ['phy_wait_ready'],
     ] + cut(0x0100, 19, 'pll_b', 60) + [
         None,
         ['poll', 'LINK_STATUS', 1, 1],
@@ -408,8 +417,8 @@ def ctrl_reset_write():
         '0x1140 to its register 0, and a PLL B lock loss of 60 ns after the fourth data bit of a '
         'write of 0x0100, each over 0x3100: the PHY is reset, so its register 0 holds its reset '
         'value 0x1140 and the frame is never completed with the pull-up\'s ones (0x7FFF or 0x0FFF). '
-        'After each reset PHY_CONTROL holds the PHY in reset, and commands are refused with 0xA3 '
-        'in the hold, the reset count and the post-reset wait, then a read of register 0 is '
+        'The first command after each reset is refused with 0xA3 in the PHY\'s reset and the next '
+        'one in its wait, with eth_rst_n low and high, and after the wait a read of register 0 is '
         'answered with 0x1140. A frame after the resets is output as the model gives it.',
         frames, host, output, 1500)
 
@@ -571,7 +580,7 @@ def first_cycle_after_reset():
     host += [['phy_count', 'writes', len(stops) * len(offsets)], ['phy_count', 'resets', 0]]
 
     # Board resets: a frame begun in the reset is ignored, then commands are
-    # refused while the PHY is held and factor reads return 1.0
+    # refused in the PHY's reset and factor reads return 1.0
     host += [None, ['phy_mark']]
     for offset in ctrl_offsets:
         late = 'reset' if offset >= 100 else 'ignored|reset' if offset > 0 else 'ignored'
@@ -581,9 +590,10 @@ def first_cycle_after_reset():
                  ['write', 'CAL_FACTOR+5', factor],
                  ['ctrl_race', 'read', 'CAL_FACTOR+5', 0, offset, read, FACTOR_ONE, 0xFFFFFFFF],
                  ['read', 'CAL_FACTOR+5', FACTOR_ONE]]
-    host += [['phy_count', 'rises', 0], ['phy_expect', 16, 0x0000]] + release_phy() + [
-        ['phy_count', 'resets', 1],
-    ] + run_command(command(0, PHY, 16, 0x5555)) + [
+    host += [['phy_count', 'rises', 0], ['phy_expect', 16, 0x0000],
+             ['poll', 'MDIO_STATUS', 0, PHY_RESET],
+             ['phy_count', 'resets', 2 * len(ctrl_offsets)],
+             ] + run_command(command(0, PHY, 16, 0x5555)) + [
         ['phy_expect', 16, 0x5555],
         None,
         ['poll', 'LINK_STATUS', 1, 1],
@@ -599,9 +609,9 @@ def first_cycle_after_reset():
         'reset returns the pending factor, and a read after the proc release is refused with 0xA3 '
         'at 150 ns before it, done from the release on and either in between. Frames begun from '
         '150 ns before to 400 ns after the end of a board reset are ignored up to its end, and from '
-        '100 ns after it a command is refused with 0xA3 because PHY_CONTROL holds the PHY in reset, '
-        'and a factor read returns 1.0 (0x40000000), either in between. The PHY sees no frame until '
-        'it is released.',
+        '100 ns after it a command is refused with 0xA3 because the PHY is in its reset, and a '
+        'factor read returns 1.0 (0x40000000), either in between. The PHY sees no frame until its '
+        'wait after the last reset has ended.',
         frames, host, output, 5000, settings={'threshold': 20000, 'calibration': g})
 
 

@@ -19,7 +19,6 @@ logic phy_drive_enable = 1'b0;
 logic phy_drive_value  = 1'b1;
 
 assign eth_mdio = phy_drive_enable ? phy_drive_value : 1'bz;
-pullup (eth_mdio);
 
 // ---------------------------------------------------------------------------
 // Register file
