@@ -312,7 +312,8 @@ end
 // Deliberate faults at the MDIO pins once the PHY is ready: an MDC high
 // time cut short, an MDIO change 5 ns before MDC rises in a write's data,
 // the station driving through a read's turnaround and data, and a PHY
-// reset of 1 us
+// reset of 1 us. A released pin keeps the forced level until its driver
+// changes in this simulator, so the reset pulse ends with a forced high.
 initial begin
     #1;
     if (mutation == "mdc_short" || mutation == "mdio_setup" || mutation == "mdio_drive_read"
@@ -337,7 +338,8 @@ initial begin
             end
             "phy_reset_short": begin
                 #1000 force eth_rst_n = 1'b0;
-                #1000 release eth_rst_n;
+                #1000 force eth_rst_n = 1'b1;
+                #1    release eth_rst_n;
             end
             default: ;
         endcase
