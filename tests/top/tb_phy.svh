@@ -253,14 +253,16 @@ task automatic phy_sample(input logic sample);
         phy_data = phy_read_value(int'(phy_frame_register));
     end
 
-    // Read: second turnaround bit low, then the data from bit 15 down
+    // Read: second turnaround bit low, then the data from bit 15 down. The
+    // release after the last bit takes the same delay, so with a late PHY
+    // it overlaps the first preamble bit of a frame that follows at once.
     if (phy_read && phy_addressed) begin
         if (phy_position == 14)
             phy_launch(1'b1, 1'b0, phy_delay_ns);
         else if (phy_position >= 15 && phy_position < 31)
             phy_launch(1'b1, phy_data[30 - phy_position], phy_delay_ns);
         else if (phy_position == 31)
-            phy_launch(1'b0, 1'b1, phy_delay_ns < MDC_HALF_MIN_NS ? phy_delay_ns : MDC_HALF_MIN_NS);
+            phy_launch(1'b0, 1'b1, phy_delay_ns);
     end
 
     if (phy_position == 31)
