@@ -7,13 +7,14 @@
 // PHY figures and pins
 // ---------------------------------------------------------------------------
 
-localparam real PHY_RESET_MIN_NS = 8000.0;
-localparam real PHY_WAIT_NS      = 12000.0;
-localparam real MDC_HALF_MIN_NS  = 160.0;
-localparam real MDIO_SETUP_NS    = 10.0;
-localparam real MDIO_HOLD_NS     = 10.0;
-localparam real PHY_DELAY_MAX_NS = 300.0;
-localparam real MDC_IDLE_NS      = 1000.0;     // MDC low this long ends a run of frames
+localparam real PHY_RESET_MIN_NS  = 8000.0;
+localparam real PHY_WAIT_NS       = 12000.0;
+localparam real MDC_HALF_MIN_NS   = 160.0;
+localparam real MDIO_SETUP_NS     = 10.0;
+localparam real MDIO_HOLD_NS      = 10.0;
+localparam real PHY_DELAY_MAX_NS  = 300.0;
+localparam real MDC_IDLE_NS       = 1000.0;     // MDC low this long ends a run of frames
+localparam real MDC_IDLE_DRIVE_NS = 220.0;      // one MDC low time and a ctrl cycle
 
 logic phy_drive_enable = 1'b0;
 logic phy_drive_value  = 1'b1;
@@ -162,6 +163,23 @@ always @(eth_mdio) begin
             check(1'b0, $sformatf("MDIO changed %0.1f ns after MDC rose, hold %0.0f ns",
                                   $realtime - mdc_rise_time, MDIO_HOLD_NS));
         mdio_change_time = $realtime;
+    end
+end
+
+// The station drives MDIO only in a frame. Outside one MDC stays low, so
+// an enable that has been set for longer than an MDC low time while MDC has
+// been low for as long is a drive outside a frame, the ctrl reset included.
+real mdio_enable_time = 0.0;
+bit  idle_drive_seen  = 1'b0;
+
+always @(posedge dut.eth_mdio_oe) mdio_enable_time = $realtime;
+
+always @(negedge clk_ref) begin
+    if (dut.eth_mdio_oe === 1'b1 && eth_mdc !== 1'b1 && !idle_drive_seen
+        && $realtime - mdc_fall_time > MDC_IDLE_DRIVE_NS && $realtime - mdio_enable_time > MDC_IDLE_DRIVE_NS) begin
+        idle_drive_seen = 1'b1;
+        check(1'b0, $sformatf("station drives MDIO with no frame running (%s)",
+                              dut.ctrl_rst === 1'b1 ? "in the ctrl reset" : "out of reset"));
     end
 end
 
