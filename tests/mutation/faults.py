@@ -591,6 +591,12 @@ AREAS = {
         "operators": SV_OPERATORS,
         "checks": "engine-unit:cordic_mag_verilator",
     },
+    "mdio": {
+        "files": ["rtl/shell/ctrl/rdp_mdio.sv"],
+        "operators": SV_OPERATORS,
+        "checks": "top:mdio_host_read_write,mdio_poll_command,mdio_link_change,mdio_phy_reset_held,"
+                  "mdio_wrong_address,mdio_ctrl_reset_write",
+    },
     "calibration": {
         "files": ["rtl/engine/rdp_cal_build.sv", "rtl/engine/rdp_lane.sv"],
         "sections": {"rtl/engine/rdp_lane.sv": ["Coefficient table"]},
