@@ -210,10 +210,12 @@ def poll_command():
         ['phy_count', 'writes', 1],
     ]
     return make_case(
-        'A host read written 250 ns after a poll frame starts waits for that poll frame only and '
-        'starts within one frame (25.6 us) and the start latency of its request, a command with '
-        'the controller idle starts within the start latency, and a write in the middle of a later '
-        'poll frame also waits for it. The first poll finds the link up, counts one answered poll '
+        'A host read whose request is made 50 ns after the first MDC rise of a poll frame waits '
+        'for that poll frame only, and its first MDC rise comes at least 24.6 us and at most one '
+        'frame (25.6 us) and 15 ctrl cycles after the SCLK edge of its request. A command with the '
+        'controller idle starts within the 15 ctrl cycles (4 to the write of MDIO_COMMAND, 1 to the '
+        'frame start, 10 to the first MDC rise), and a write in the middle of a later poll frame '
+        'waits for it. The first poll finds the link up, counts one answered poll '
         'in PHY_STATUS and sets IRQ_STATUS bit 4, and the read data are exact with the PHY '
         'answering 300 ns after MDC rises.',
         [frame(0)], host, [{'gap': [0, None]}, {'frame': 0}], 4000)
@@ -465,12 +467,12 @@ def event_reset_same_cycle():
     output = [{'gap': [0, None]}, {'frame': 0}, {'gap': [1, 0]}, {'status': 1, 'reason': 'crc'},
               {'arp': 0, 'deadline_us': 20}, {'arp': 2, 'deadline_us': 20}, {'gap': [2, 1]}, {'frame': 2}]
     case = make_case(
-        'Each event source reset alone by its SOFT_RESET bit 0.5 ns after the source clock edge of '
-        'its event, the edge at which the count that the event changes is written: a map posted, '
-        'a status posted for a CRC error and a link restart by a link soft reset, each with a proc '
-        'reset, and an ARP request dropped behind the reply to the request before it, with an '
-        'eth_rx reset. Each event\'s IRQ_STATUS bit is set when it is read while the domain is '
-        'still in reset, and the map, the status and the reply are sent.',
+        'Each event source reset alone by its SOFT_RESET bit 0.5 ns after the source clock edge that '
+        'makes its event\'s effect and flips its toggle: a map posted, a status posted for a CRC '
+        'error and a link restart by a link soft reset, each with a proc reset held 12 us, and an '
+        'ARP request dropped behind the reply to the request before it, with an eth_rx reset. Each '
+        'event\'s IRQ_STATUS bit is set when it is read while the domain is still in reset, and the '
+        'map, the status and the reply are sent.',
         frames, host, output, 1500, rx=[{'kind': 'arp_request'}] * 3)
     case['events'] = events
     return case
