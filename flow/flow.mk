@@ -24,7 +24,7 @@ ALL_VARIANTS      := test forward proximity
 
 .PHONY: pins pins-check synth pnr release-pnr ci-pack flow-test flow-force
 .PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.json $(SYNTH_DIR)/linked-%.hash \
-    $(SYNTH_DIR)/linked-%.json
+    $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary-%.txt
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,7 @@ SHELL_LIST   ?= rtl/shell.f
 ENGINE_LIST  ?= rtl/engine.f
 RTL_HEADERS  := $(sort $(wildcard rtl/*.svh rtl/*/*.svh rtl/*/*/*.svh))
 
-synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json)
+synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json $(SYNTH_DIR)/boundary-$(variant).txt)
 
 $(SYNTH_DIR)/shell.hash: flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(SHELL_LIST) --list $(ENGINE_LIST) $(RTL_HEADERS) \
@@ -64,12 +64,29 @@ $(SYNTH_DIR)/engine-%.hash: flow-force
 $(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/engine-$*.log -p "tcl $(FLOW)/synth_engine.tcl $(VARIANT_$*) $(ENGINE_LIST) $@"
 
+# The engine stub is synthesized like a variant. It reads no variant macro,
+# and the variant number only satisfies synth_engine.tcl.
+STUB_LIST := $(FLOW)/engine_stub.f
+
+$(SYNTH_DIR)/engine-stub.hash: flow-force
+	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(STUB_LIST) $(FLOW)/synth_engine.tcl
+
+$(SYNTH_DIR)/engine-stub.json: $(SYNTH_DIR)/engine-stub.hash
+	$(YOSYS) -q -l $(SYNTH_DIR)/engine-stub.log -p "tcl $(FLOW)/synth_engine.tcl 0 $(STUB_LIST) $@"
+
 $(SYNTH_DIR)/linked-%.hash: $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-%.json flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-$*.json $(FLOW)/link.tcl
 
 $(SYNTH_DIR)/linked-%.json: $(SYNTH_DIR)/linked-%.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/linked-$*.log -p "tcl $(FLOW)/link.tcl $(SYNTH_DIR)/shell.json \
 	    $(SYNTH_DIR)/engine-$*.json $@"
+
+# Engine boundary rule of every linked netlist, written only when it holds
+$(SYNTH_DIR)/boundary.hash: flow-force
+	@$(STAMP) $@ $(FLOW)/boundary_check.py
+
+$(SYNTH_DIR)/boundary-%.txt: $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary.hash
+	$(PYTHON) $(FLOW)/boundary_check.py $< --out $@
 
 # ----------------------------------------------------------------------------
 # Place, route and pack
@@ -190,7 +207,7 @@ $(1)/cdc.txt: $(1)/routed.sdf $(1)/scripts.hash
 	$$(PYTHON) $$(FLOW)/cdc_check.py --placed $(1)/placed.json --sdf $(1)/routed.sdf --report $(1)/report.json \
 	    --out $$@
 
-$(1)/done: $(1)/$(2).bit $(1)/check.txt $(1)/summary.txt $(1)/placement.png \
+$(1)/done: $(1)/$(2).bit $(1)/check.txt $(1)/summary.txt $(1)/placement.png $(SYNTH_DIR)/boundary-$(2).txt \
     $(if $(5),$(1)/floorplan.txt $(1)/lock-check.txt)
 	@cat $(1)/summary.txt
 	@touch $$@
@@ -252,7 +269,32 @@ endef
 
 $(foreach variant,$(ALL_VARIANTS),$(eval $(call pack_run,$(variant))))
 
-ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt)
+# Both variants and the engine stub are packed with the shell bound to the
+# lock as in a run of make pnr: the floorplan's pre-pack step, the packer and
+# its pre-place step, which binds the lock. nextpnr runs the pre-place hook
+# only before placement, so the steps run as scripts, and locked_pack.py
+# also records the BEL of every bound cell for the comparison.
+COMPARED    := forward proximity stub
+LOCKED_PACK := --run $(FLOORPLAN) --run $(FLOW)/locked_pack.py --run $(FLOORPLAN) --run $(FLOW)/locked_pack.py
+
+define locked_pack
+$(CI_DIR)/$(1)/locked.hash: $(SYNTH_DIR)/linked-$(1).json $(LPF_FILES) $(SHELL_LOCK) flow-force
+	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" --text "$$(DEVICE_OPTIONS) $$(LOCKED_PACK)" \
+	    $(SYNTH_DIR)/linked-$(1).json $$(LPF_FILES) $$(SHELL_LOCK) $$(FLOORPLAN) $$(FLOW)/locked_pack.py
+
+$(CI_DIR)/$(1)/locked.json: $(CI_DIR)/$(1)/locked.hash
+	SHELL_LOCK=$$(SHELL_LOCK) $$(NEXTPNR) $$(DEVICE_OPTIONS) --json $(SYNTH_DIR)/linked-$(1).json \
+	    $$(addprefix --lpf ,$$(LPF_FILES)) $$(LOCKED_PACK) --write $$@.partial -q -l $(CI_DIR)/$(1)/locked.log
+	mv $$@.partial $$@
+endef
+
+$(foreach variant,$(COMPARED),$(eval $(call locked_pack,$(variant))))
+
+$(CI_DIR)/shell-compare.txt: $(foreach variant,$(COMPARED),$(CI_DIR)/$(variant)/locked.json) $(FLOW)/shell_compare.py
+	$(PYTHON) $(FLOW)/shell_compare.py $(filter %.json,$^) --labels $(COMPARED) --out $@
+
+ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt) \
+    $(SYNTH_DIR)/boundary-stub.txt $(CI_DIR)/shell-compare.txt
 	@for check in $^; do echo "$$check: $$(tail -n 1 $$check)"; done
 
 # ----------------------------------------------------------------------------
@@ -311,7 +353,8 @@ $(RELEASE_DIR)/$(1).txt:
 	else echo "FAIL: exit status $$$$status, see $(RELEASE_DIR)/$(1).log" >> $$@; fi
 endef
 
-RELEASE_STEPS := fullrate calibration coverage netlist-smoke-forward netlist-smoke-proximity four-state
+RELEASE_STEPS := fullrate calibration settings-cases coverage netlist-smoke-forward netlist-smoke-proximity \
+    four-state
 
 # The calibration figure is the last line that the model tool prints
 CALIBRATION_TESTS  = $(PYTHON) -m pytest -q model/tests -k calibration
@@ -320,6 +363,13 @@ CALIBRATION_FIGURE = $(PYTHON) model/tools/snr_report.py --calibration --variant
 $(eval $(call release_step,fullrate,$(MAKE) --no-print-directory fullrate))
 $(eval $(call release_step,calibration,\
     ($(CALIBRATION_TESTS) && $(CALIBRATION_FIGURE) > $(RELEASE_DIR)/calibration-figure.txt)))
+# Every top-level case of the calibration and the threshold profile, full
+# geometries included, and the engine testbench at both full geometries
+SETTINGS_CASES = $(basename $(notdir $(wildcard tests/cases/top/cal_*.json tests/cases/top/profile_*.json)))
+$(eval $(call release_step,settings-cases,\
+    (bash tests/top/run.sh $(SETTINGS_CASES) && bash tests/engine/run.sh forward && \
+     bash tests/engine/run.sh proximity && \
+     echo "$(words $(SETTINGS_CASES)) top-level cases and the engine testbench at both full geometries pass")))
 $(eval $(call release_step,coverage,$(MAKE) --no-print-directory coverage))
 $(eval $(call release_step,netlist-smoke-forward,bash tests/netlist/run.sh forward))
 $(eval $(call release_step,netlist-smoke-proximity,bash tests/netlist/run.sh proximity))
@@ -331,7 +381,8 @@ $(RELEASE_DIR)/io-budget-%.txt: $(PNR_DIR)/%-s$(SEED)/done
 	    --rst $(RELEASE_DIR)/io-budget-$*.rst --verdict $@ > /dev/null
 
 RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_PNR_TARGETS) \
-    $(foreach variant,$(VARIANTS),$(RELEASE_DIR)/io-budget-$(variant).txt)
+    $(foreach variant,$(VARIANTS),$(RELEASE_DIR)/io-budget-$(variant).txt) \
+    $(foreach variant,$(COMPARED),$(SYNTH_DIR)/boundary-$(variant).txt) $(CI_DIR)/shell-compare.txt
 
 # Every check runs even when another fails, and the verdict is pass only if
 # every row passes. Synthesis comes first, because the netlist smoke test runs
@@ -340,7 +391,8 @@ RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(
 release:
 	rm -f $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_DIR)/calibration-figure.txt \
 	    $(RELEASE_DIR)/seeds.txt $(RELEASE_DIR)/hold.txt $(RELEASE_DIR)/io-budget-*.txt \
-	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/verdict.md
+	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/verdict.md $(SYNTH_DIR)/boundary-*.txt \
+	    $(CI_DIR)/shell-compare.txt
 	$(MAKE) synth
 	-$(MAKE) -k $(RELEASE_TARGETS)
 	-$(SEED_VERDICT) --out $(RELEASE_DIR)/seeds.txt
@@ -358,6 +410,9 @@ release:
 	    --figure "Full-length runs=$(RELEASE_DIR)/fullrate-figure.txt" \
 	    --row "Calibration acceptance tests=$(RELEASE_DIR)/calibration.txt" \
 	    --figure "Calibration acceptance tests=$(RELEASE_DIR)/calibration-figure.txt" \
+	    --row "Calibration and threshold profile cases, full geometries included=$(RELEASE_DIR)/settings-cases.txt" \
+	    --row "Engine boundary rule, both variants and the engine stub=$(call file_list,$(foreach variant,$(COMPARED),$(SYNTH_DIR)/boundary-$(variant).txt))" \
+	    --row "Packed shell equal with both engines and the stub=$(CI_DIR)/shell-compare.txt" \
 	    --row "Committed seed and one other meet every clock, setup and hold=$(RELEASE_DIR)/seeds.txt" \
 	    --row "Hold with clock skew, every run=$(RELEASE_DIR)/hold.txt" \
 	    --row "Clock domain crossings, every run=$(call file_list,$(addsuffix /cdc.txt,$(RELEASE_RUNS)))" \
