@@ -67,7 +67,7 @@ module tb_ctrl;
     realtime link_started = 0.0;
     realtime rx_started   = 0.0;
 
-    bit ctrl_run = 1'b1;
+    bit  ctrl_run = 1'b1;
 
     initial forever begin #(ctrl_half); ctrl_clk = ctrl_run ? !ctrl_clk : 1'b0; end
     initial begin #1.3; forever begin #(tx_half); tx_clk = tx_run ? !tx_clk : 1'b0; end end
