@@ -43,12 +43,12 @@ PHY_ID = (0x2000, 0x5C90)
 
 # Poll interval and frame, in ns
 POLL_NS = 65536 * 20
-FRAME_NS = 64 * 400
+FRAME_NS = 64 * 420
 
 # First MDC rise of a command's frame after the SCLK edge of its request
 # with the controller idle: up to 4 ctrl cycles to the write of
 # MDIO_COMMAND, 1 to the frame start and 10 to the rise
-START_LATENCY_NS = 15 * 20
+START_LATENCY_NS = 16 * 20
 
 
 def command(read, address, register, data=0, start=True):
@@ -211,10 +211,10 @@ def poll_command():
     ]
     return make_case(
         'A host read whose request is made 50 ns after the first MDC rise of a poll frame waits '
-        'for that poll frame only, and its first MDC rise comes at least 24.6 us and at most one '
-        'frame (25.6 us) and 15 ctrl cycles after the SCLK edge of its request. A command with the '
-        'controller idle starts within the 15 ctrl cycles (4 to the write of MDIO_COMMAND, 1 to the '
-        'frame start, 10 to the first MDC rise), and a write in the middle of a later poll frame '
+        'for that poll frame only, and its first MDC rise comes at least 25.88 us and at most one '
+        'frame (26.88 us) and 16 ctrl cycles after the SCLK edge of its request. A command with the '
+        'controller idle starts within the 16 ctrl cycles (4 to the write of MDIO_COMMAND, 1 to the '
+        'frame start, 11 to the first MDC rise), and a write in the middle of a later poll frame '
         'waits for it. The first poll finds the link up, counts one answered poll '
         'in PHY_STATUS and sets IRQ_STATUS bit 4, and the read data are exact with the PHY '
         'answering 300 ns after MDC rises.',

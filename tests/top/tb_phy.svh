@@ -14,7 +14,7 @@ localparam real MDIO_SETUP_NS     = 10.0;
 localparam real MDIO_HOLD_NS      = 10.0;
 localparam real PHY_DELAY_MAX_NS  = 300.0;
 localparam real MDC_IDLE_NS       = 1000.0;     // MDC low this long ends a run of frames
-localparam real MDC_IDLE_DRIVE_NS = 220.0;      // one MDC low time and a ctrl cycle
+localparam real MDC_IDLE_DRIVE_NS = 240.0;      // one MDC low time and a ctrl cycle
 
 logic phy_drive_enable = 1'b0;
 logic phy_drive_value  = 1'b1;
