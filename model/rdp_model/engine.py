@@ -33,7 +33,7 @@ class PassResult:
     cycles:       dict = field(default_factory=dict)
     fft:          Optional[np.ndarray] = None
     channel_sum:  Optional[np.ndarray] = None
-    threshold:    int = fixed.THRESHOLD_RESET
+    threshold:    object = fixed.THRESHOLD_RESET
 
 
 # ---------------------------------------------------------------------------
@@ -122,11 +122,25 @@ def streams(geom, samples):
     return cube[..., 0], cube[..., 1]
 
 
+def range_thresholds(geom, threshold):
+    """Threshold of every range bin, from one scalar or from N_r profile entries."""
+    values = np.asarray(threshold, dtype=np.int64)
+    if values.ndim == 0:
+        return np.full(geom.nr, int(values), dtype=np.int64)
+    if values.shape != (geom.nr,):
+        raise ValueError('a threshold profile needs %d entries' % geom.nr)
+    if values.min() < 0 or values.max() > fixed.THRESHOLD_RESET:
+        raise ValueError('profile entries must lie in 0 to 0x%X' % fixed.THRESHOLD_RESET)
+    return values
+
+
 def list_cells(geom, acc, threshold):
-    """Cells above the threshold in pass order, and the saturated total."""
+    """Cells above the threshold of their range bin in pass order, and the
+    saturated total. The threshold is a scalar or N_r profile entries."""
     order = fixed.bitrev_table(geom.nd)
     pairs = acc.reshape(geom.nr // 2, 2, geom.nd)[:, :, order]
-    p, j, parity = np.nonzero((pairs > threshold).transpose(0, 2, 1))
+    limits = range_thresholds(geom, threshold).reshape(geom.nr // 2, 2, 1)
+    p, j, parity = np.nonzero((pairs > limits).transpose(0, 2, 1))
     total = len(p)
     cells = []
     for pair, position, odd in zip(p[:fixed.CELL_LIST_SIZE], j[:fixed.CELL_LIST_SIZE],
@@ -199,7 +213,8 @@ def doppler_pass(geom, samples, window=None, threshold=fixed.THRESHOLD_RESET, ca
                       cycles=cycles,
                       fft=np.ascontiguousarray(fft_bins),
                       channel_sum=np.ascontiguousarray(channel_sum.transpose(0, 2, 1)),
-                      threshold=int(threshold))
+                      threshold=int(threshold) if np.ndim(threshold) == 0
+                      else tuple(int(v) for v in threshold))
 
 
 # ---------------------------------------------------------------------------

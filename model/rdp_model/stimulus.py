@@ -95,8 +95,10 @@ REGISTERS = {
     'ENGINE_STATUS':    0x0802,
     'THRESHOLD_ACTIVE': 0x0803,
     'COMMIT':           0x0804,
+    'THRESHOLD_MODE':   0x0805,
     'CAL_FACTOR':       0x0840,
     'WINDOW':           0x0900,
+    'PROFILE':          0x0A00,
 }
 
 ID_VALUE        = 0x52445001
@@ -140,10 +142,9 @@ PASS_LIMIT_NS   = 80000.0
 def register(name):
     if isinstance(name, int):
         return name
-    if name.startswith('WINDOW+'):
-        return REGISTERS['WINDOW'] + int(name.split('+')[1], 0)
-    if name.startswith('CAL_FACTOR+'):
-        return REGISTERS['CAL_FACTOR'] + int(name.split('+')[1], 0)
+    for base in ('WINDOW', 'CAL_FACTOR', 'PROFILE'):
+        if name.startswith(base + '+'):
+            return REGISTERS[base] + int(name.split('+')[1], 0)
     if name in REGISTERS:
         return REGISTERS[name]
     return int(name, 0)
@@ -317,8 +318,28 @@ def resolve_position(ref, positions, geom):
 # Expected output
 # ---------------------------------------------------------------------------
 
-def frame_result(geom, frame, samples, settings):
+def profile_entries(geom, spec):
+    """The N_r entries of a profile setting, given as a list or as one value
+    for every range bin."""
+    entries = spec.get('entries')
+    if entries is None:
+        raise ValueError('profile setting without entries')
+    if isinstance(entries, int):
+        entries = [entries] * geom.nr
+    return [int(v) for v in engine.range_thresholds(geom, entries)]
+
+
+def frame_threshold(geom, frame, settings):
+    """Scalar threshold, or N_r entries while the profile's mode is set."""
     threshold = frame.get('threshold', settings['threshold'])
+    profile = frame.get('profile', settings['profile'])
+    if profile is None or not profile.get('mode', 1):
+        return threshold
+    return profile_entries(geom, profile)
+
+
+def frame_result(geom, frame, samples, settings):
+    threshold = frame_threshold(geom, frame, settings)
     window = window_values(geom, frame.get('window', settings['window']))
     calibration = frame.get('calibration', settings['calibration'])
     return engine.doppler_pass(geom, samples, window=window, threshold=threshold,
@@ -432,7 +453,8 @@ def case_settings(case):
     settings = case.get('settings', {})
     return {'threshold': settings.get('threshold', fixed.THRESHOLD_RESET),
             'window': settings.get('window', 'hann'),
-            'calibration': settings.get('calibration')}
+            'calibration': settings.get('calibration'),
+            'profile': settings.get('profile')}
 
 
 def status_of(name):
@@ -444,6 +466,20 @@ def status_of(name):
 def factor_lines(geom, factors):
     return ['spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['CAL_FACTOR'] + v, word) + STATUS['ok'])
             for v, word in enumerate(fixed.factor_words(geom, factors))]
+
+
+def profile_lines(geom, spec):
+    """Entries 0 to count - 1 of the inactive page, then the mode if given."""
+    lines = []
+    if 'entries' in spec:
+        entries = profile_entries(geom, spec)
+        for r in range(spec.get('count', geom.nr)):
+            lines.append('spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['PROFILE'] + r, entries[r])
+                                                             + STATUS['ok']))
+    if 'mode' in spec:
+        lines.append('spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['THRESHOLD_MODE'], spec['mode'])
+                                                         + STATUS['ok']))
+    return lines
 
 
 def configure_lines(geom, spec):
@@ -459,6 +495,8 @@ def configure_lines(geom, spec):
                                                          + STATUS['ok']))
     if 'calibration' in spec:
         lines += factor_lines(geom, spec['calibration'])
+    if 'profile' in spec:
+        lines += profile_lines(geom, spec['profile'])
     if spec.get('commit', True):
         lines.append('spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['COMMIT'], 1) + STATUS['ok']))
     return lines
@@ -489,6 +527,8 @@ def host_lines(case, geom, positions, context):
             spec['threshold'] = settings['threshold']
         if 'calibration' in settings:
             spec['calibration'] = settings['calibration']
+        if 'profile' in settings:
+            spec['profile'] = settings['profile']
         lines += configure_lines(geom, spec)
     lines.append('poll %04x 00000001 00000001 400' % REGISTERS['LINK_STATUS'])
     lines.append('go 0')

@@ -21,6 +21,16 @@ def cell_tuples(result):
     return [cell_tuple(cell) for cell in result.cells]
 
 
+def same_pass(got, expected):
+    """Every output word of two passes is equal."""
+    assert np.array_equal(got.corrected, expected.corrected)
+    assert np.array_equal(got.map, expected.map)
+    assert got.cells == expected.cells
+    assert got.cell_count == expected.cell_count
+    assert np.array_equal(got.cell_vectors, expected.cell_vectors)
+    assert got.sat_count == expected.sat_count
+
+
 def lane_set(lanes):
     if isinstance(lanes, (int, np.integer)):
         return [lane for lane in range(8) if (int(lanes) >> lane) & 1]

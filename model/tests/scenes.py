@@ -57,6 +57,20 @@ def samples_of(name, kind):
     raise KeyError(kind)
 
 
+def expected_cells(geom, acc, threshold):
+    """Cells in pass order against a scalar threshold or one per range bin."""
+    limits = np.broadcast_to(np.asarray(threshold), (geom.nr,))
+    cells = []
+    for p in range(geom.nr // 2):
+        for j in range(geom.nd):
+            n = ref.bit_reverse(j, geom.log2nd)
+            for r in (2 * p, 2 * p + 1):
+                if acc[r, n] > limits[r]:
+                    k = n - geom.nd if n >= geom.nd // 2 else n
+                    cells.append((r, n, k, int(acc[r, n])))
+    return cells
+
+
 def window_of(name, kind):
     return rect_window(geometry.get(name).nd) if kind == "overrange" else None
 

@@ -12,6 +12,7 @@ import pytest
 from rdp_model import engine, fixed, geometry, scene, stimulus
 
 import spec_reference as ref
+from adapters import same_pass
 from scenes import model_pass, samples_of, threshold_for, window_of
 
 NAMES = ["test", "forward", "proximity"]
@@ -37,15 +38,6 @@ def half_parts(nv, shift):
 
 def words_of(parts):
     return [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in parts]
-
-
-def same_pass(got, expected):
-    assert np.array_equal(got.corrected, expected.corrected)
-    assert np.array_equal(got.map, expected.map)
-    assert got.cells == expected.cells
-    assert got.cell_count == expected.cell_count
-    assert np.array_equal(got.cell_vectors, expected.cell_vectors)
-    assert got.sat_count == expected.sat_count
 
 
 # ---------------------------------------------------------------------------

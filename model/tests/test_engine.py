@@ -10,7 +10,7 @@ from rdp_model import engine, geometry, reference, scene
 
 import spec_reference as ref
 from adapters import cell_tuples, complex_of
-from scenes import model_pass, reference_pass, samples_of, threshold_for
+from scenes import expected_cells, model_pass, reference_pass, samples_of, threshold_for
 
 NAMES = ["test", "forward", "proximity"]
 KINDS = ["mixed", "random", "overrange"]
@@ -126,18 +126,6 @@ def test_default_threshold_lists_nothing(name):
 # ---------------------------------------------------------------------------
 # Threshold and cell list
 # ---------------------------------------------------------------------------
-
-def expected_cells(geom, acc, threshold):
-    cells = []
-    for p in range(geom.nr // 2):
-        for j in range(geom.nd):
-            n = ref.bit_reverse(j, geom.log2nd)
-            for r in (2 * p, 2 * p + 1):
-                if acc[r, n] > threshold:
-                    k = n - geom.nd if n >= geom.nd // 2 else n
-                    cells.append((r, n, k, int(acc[r, n])))
-    return cells
-
 
 @pytest.mark.parametrize("name", NAMES)
 def test_threshold_is_strictly_greater(name):
