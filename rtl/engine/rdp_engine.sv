@@ -178,8 +178,10 @@ module rdp_engine #(
     localparam logic [9:0] ADDR_STATUS    = 10'h002;
     localparam logic [9:0] ADDR_ACTIVE    = 10'h003;
     localparam logic [9:0] ADDR_COMMIT    = 10'h004;
+    localparam logic [9:0] ADDR_MODE      = 10'h005;
     localparam logic [9:0] ADDR_FACTOR    = 10'h040;
     localparam logic [9:0] ADDR_WINDOW    = 10'h100;
+    localparam logic [9:0] ADDR_PROFILE   = 10'h200;
 
     logic [20:0]    threshold_pending;
     logic [20:0]    threshold_active;
@@ -197,40 +199,60 @@ module rdp_engine #(
     logic           table_page;
     logic [1:0]     table_calibrated;
 
-    logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_factor, sel_window;
+    localparam int  PROFILE_INDEX = $clog2(NR);
+
+    logic           mode_pending;
+    logic           mode_commit;
+    logic           mode_active;
+    logic           profile_page;
+    logic           profile_swap_pending;
+    logic           profile_active_complete;
+    logic [NR-1:0]  profile_written;
+
+    logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_mode, sel_factor,
+                    sel_window, sel_profile;
     logic           access, refused, unused;
-    logic           commit, table_busy;
-    logic           window_we, factor_we;
+    logic           commit, table_busy, mode_refused;
+    logic           window_we, factor_we, profile_we;
     logic [16:0]    window_wdata;
     logic [$clog2(CHANNELS)-1:0] factor_index;
     logic           fill_taken, swap_now, table_swap_now, page_complete;
+    logic           profile_swap_now, profile_complete;
 
     assign sel_id        = reg_addr == ADDR_ID;
     assign sel_threshold = reg_addr == ADDR_THRESHOLD;
     assign sel_status    = reg_addr == ADDR_STATUS;
     assign sel_active    = reg_addr == ADDR_ACTIVE;
     assign sel_commit    = reg_addr == ADDR_COMMIT;
+    assign sel_mode      = reg_addr == ADDR_MODE;
     assign sel_factor    = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
     assign sel_window    = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
+    assign sel_profile   = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
     assign unused        = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
-                             || sel_factor || sel_window);
+                             || sel_mode || sel_factor || sel_window || sel_profile);
     assign access        = reg_write || reg_read;
     assign table_busy    = build_owed || table_swap_pending;
-    assign commit        = reg_write && sel_commit && !table_busy;
-    assign refused       = reg_write && ((sel_window && swap_pending) || (sel_commit && table_busy));
+    assign mode_refused  = mode_pending && !profile_active_complete && !profile_complete;
+    assign commit        = reg_write && sel_commit && !table_busy && !mode_refused;
+    assign refused       = reg_write && ((sel_window && swap_pending)
+                                         || (sel_profile && profile_swap_pending)
+                                         || (sel_commit && (table_busy || mode_refused)));
     assign window_we     = reg_write && sel_window && !swap_pending;
     assign factor_we     = reg_write && sel_factor;
+    assign profile_we    = reg_write && sel_profile && !profile_swap_pending;
     assign factor_index  = reg_addr[$clog2(CHANNELS)-1:0];
 
     // Coefficients above 131,071 are stored as 131,071
     assign window_wdata  = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
 
     // A FILL entry waits for an owed build, which holds back the threshold,
-    // the window swap and the table swap together
-    assign fill_taken     = fill_start && !build_owed;
-    assign swap_now       = fill_taken && swap_pending;
-    assign table_swap_now = fill_taken && table_swap_pending;
-    assign page_complete  = &written;
+    // the mode, both swaps and the table swap together
+    assign fill_taken       = fill_start && !build_owed;
+    assign swap_now         = fill_taken && swap_pending;
+    assign table_swap_now   = fill_taken && table_swap_pending;
+    assign profile_swap_now = fill_taken && profile_swap_pending;
+    assign page_complete    = &written;
+    assign profile_complete = &profile_written;
 
     // Settings, reset by the ctrl reset only
     always_ff @(posedge clk) begin
@@ -264,6 +286,42 @@ module rdp_engine #(
                 threshold_load <= 1'b1;
                 if (page_complete && !swap_now)
                     swap_pending <= 1'b1;
+            end
+        end
+    end
+
+    // Profile settings, reset by the ctrl reset only. The mode is taken at
+    // the commit, not at the FILL entry, because the commit's check of a
+    // complete page holds only for the mode it saw.
+    always_ff @(posedge clk) begin
+        if (cfg_rst) begin
+            mode_pending            <= 1'b0;
+            mode_commit             <= 1'b0;
+            mode_active             <= 1'b0;
+            profile_page            <= 1'b0;
+            profile_swap_pending    <= 1'b0;
+            profile_active_complete <= 1'b0;
+            profile_written         <= '0;
+        end else begin
+            if (reg_write && sel_mode)
+                mode_pending <= reg_wdata[0];
+
+            if (fill_taken && threshold_load)
+                mode_active <= mode_commit;
+            if (profile_swap_now) begin
+                profile_page            <= !profile_page;
+                profile_swap_pending    <= 1'b0;
+                profile_active_complete <= 1'b1;
+                profile_written         <= '0;
+            end
+
+            if (profile_we)
+                profile_written[reg_addr[PROFILE_INDEX-1:0]] <= 1'b1;
+
+            if (commit) begin
+                mode_commit <= mode_pending;
+                if (profile_complete && !profile_swap_now)
+                    profile_swap_pending <= 1'b1;
             end
         end
     end
@@ -339,17 +397,20 @@ module rdp_engine #(
     // Access pipeline, done two cycles after the strobe
     logic           access_1;
     logic           error_1;
-    logic [2:0]     select_1;
+    logic [3:0]     select_1;
 
-    localparam logic [2:0] SELECT_ZERO      = 3'd0;
-    localparam logic [2:0] SELECT_ID        = 3'd1;
-    localparam logic [2:0] SELECT_THRESHOLD = 3'd2;
-    localparam logic [2:0] SELECT_STATUS    = 3'd3;
-    localparam logic [2:0] SELECT_ACTIVE    = 3'd4;
-    localparam logic [2:0] SELECT_WINDOW    = 3'd5;
-    localparam logic [2:0] SELECT_FACTOR    = 3'd6;
+    localparam logic [3:0] SELECT_ZERO      = 4'd0;
+    localparam logic [3:0] SELECT_ID        = 4'd1;
+    localparam logic [3:0] SELECT_THRESHOLD = 4'd2;
+    localparam logic [3:0] SELECT_STATUS    = 4'd3;
+    localparam logic [3:0] SELECT_ACTIVE    = 4'd4;
+    localparam logic [3:0] SELECT_WINDOW    = 4'd5;
+    localparam logic [3:0] SELECT_FACTOR    = 4'd6;
+    localparam logic [3:0] SELECT_MODE      = 4'd7;
+    localparam logic [3:0] SELECT_PROFILE   = 4'd8;
 
     logic [31:0]    factor_host;
+    logic [20:0]    profile_host;
 
     always_ff @(posedge clk)
         factor_host <= factor_pending[factor_index];
@@ -379,6 +440,10 @@ module rdp_engine #(
                 select_1 <= SELECT_WINDOW;
             else if (sel_factor)
                 select_1 <= SELECT_FACTOR;
+            else if (sel_mode)
+                select_1 <= SELECT_MODE;
+            else if (sel_profile)
+                select_1 <= SELECT_PROFILE;
             else
                 select_1 <= SELECT_ZERO;
 
@@ -387,12 +452,16 @@ module rdp_engine #(
             case (select_1)
                 SELECT_ID:        reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
                 SELECT_THRESHOLD: reg_rdata <= {11'd0, threshold_pending};
-                SELECT_STATUS:    reg_rdata <= {25'd0, factor_written, table_calibrated[table_page],
+                SELECT_STATUS:    reg_rdata <= {20'd0, mode_active, profile_active_complete,
+                                                profile_page, profile_complete, profile_swap_pending,
+                                                factor_written, table_calibrated[table_page],
                                                 table_swap_pending, build_owed, page_complete,
                                                 swap_pending, page};
                 SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
                 SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
                 SELECT_FACTOR:    reg_rdata <= factor_host;
+                SELECT_MODE:      reg_rdata <= {31'd0, mode_pending};
+                SELECT_PROFILE:   reg_rdata <= {11'd0, profile_host};
                 default:          reg_rdata <= '0;
             endcase
         end
@@ -907,15 +976,50 @@ module rdp_engine #(
     logic [7:0]  check_index;
     logic [20:0] check_sum;
 
+    // Thresholds of both range bins of a pair, read in its first round. The
+    // previous pair's last check is then done and its own first check is
+    // (N_tx - 1) N_d cycles away.
+    logic        profile_load;
+    logic [20:0] profile_even, profile_odd;
+    // The busy flag only serves the testbench, which checks that the reads
+    // end before the pair's first check
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        profile_loading;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [20:0] threshold_even, threshold_odd;
+
+    assign profile_load = check_slot.valid && check_slot.first_tx && check_slot.pos == '0;
+
+    rdp_profile #(
+        .NR             (NR)
+    ) u_profile (
+        .clk            (clk),
+        .rst            (rst),
+        .page           (profile_page),
+        .host_write     (profile_we),
+        .host_read      (reg_read && sel_profile),
+        .host_index     (reg_addr[PROFILE_INDEX-1:0]),
+        .host_wdata     (reg_wdata[20:0]),
+        .host_rdata     (profile_host),
+        .load           (profile_load),
+        .pair           (check_slot.pair[PROFILE_INDEX-2:0]),
+        .loading        (profile_loading),
+        .threshold_even (profile_even),
+        .threshold_odd  (profile_odd)
+    );
+
+    assign threshold_even = mode_active ? profile_even : threshold_active;
+    assign threshold_odd  = mode_active ? profile_odd : threshold_active;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             above_even <= 1'b0;
             above_odd  <= 1'b0;
         end else begin
             above_even <= check_slot.valid && check_slot.last_tx
-                          && total_even > threshold_active;
+                          && total_even > threshold_even;
             above_odd  <= check_slot.valid && check_slot.last_tx
-                          && total_odd > threshold_active;
+                          && total_odd > threshold_odd;
         end
         check_even   <= total_even;
         check_odd    <= total_odd;

@@ -24,9 +24,11 @@ THRESHOLD  = 0x001
 STATUS     = 0x002
 ACTIVE     = 0x003
 COMMIT     = 0x004
+MODE       = 0x005
 FACTOR     = 0x040
 FACTOR_END = 0x050
 WINDOW     = 0x100
+PROFILE    = 0x200
 
 # ENGINE_STATUS bits
 PAGE       = 0x01
@@ -37,6 +39,13 @@ TABLE_SWAP = 0x10
 CALIBRATED = 0x20
 WRITTEN    = 0x40
 
+# ENGINE_STATUS bits of the threshold profile
+PROFILE_SWAP     = 0x080
+PROFILE_COMPLETE = 0x100
+PROFILE_PAGE     = 0x200
+PROFILE_ACTIVE   = 0x400
+TABLE_MODE       = 0x800
+
 FACTOR_ONE = fixed.FACTOR_IDENTITY
 
 # Cycles allowed beyond 4 N_tx N_d from the commit's strobe edge to the
@@ -45,7 +54,7 @@ BUILD_LATENCY = 10
 
 
 class Settings(NamedTuple):
-    threshold: int
+    threshold: object       # scalar, or N_r profile entries in table mode
     window:    tuple
     factors:   Optional[tuple]
 
@@ -112,6 +121,14 @@ class Script:
         for d, w in enumerate(window):
             self.write(WINDOW + d, int(w))
 
+    def write_profile(self, entries):
+        for r, value in enumerate(entries):
+            self.write(PROFILE + r, int(value))
+
+    def read_profile(self, entries):
+        for r, value in enumerate(entries):
+            self.read(PROFILE + r, int(value))
+
     def fill(self):
         self.lines.append('fill')
 
@@ -139,6 +156,10 @@ class Script:
     def pass_commit(self, name, settings, count, refused=False):
         self.passes[name] = settings
         self.lines.append('pass_commit %s %d %d' % (name, count, int(refused)))
+
+    def pass_reads(self, name, settings, addr, value, count):
+        self.passes[name] = settings
+        self.lines.append('pass_reads %s %x %x %d' % (name, addr, value, count))
 
     def fill_commit(self, refused=False):
         self.lines.append('fill_commit %d' % int(refused))
@@ -236,8 +257,10 @@ def register_prologue(s, geom):
     s.status(0)
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
     s.read(COMMIT, 0)
-    s.read(0x005, error=True)
+    s.read(MODE, 0)
+    s.read(0x006, error=True)
     s.read(0x0FF, error=True)
+    s.read(PROFILE + geom.nr, error=True)
     s.read(WINDOW + geom.nd, error=True)
     s.write(0x3FF, 1, error=True)
     s.write(ENGINE_ID, 1)
@@ -730,6 +753,134 @@ def meet_case(geom, rng, seed):
     return Case(samples, s, exercised)
 
 
+def per_range(acc):
+    """Profile that lists the largest sum of every range bin, and its ties."""
+    return tuple(max(int(v) - 1, 0) for v in acc.max(axis=1))
+
+
+def profile_case(geom, rng, seed):
+    """Threshold profile over every range bin: configuration contents, the
+    commit refusals, a profile swap held for a build, host reads beside the
+    pass reads, and the scalar output with the mode clear or a flat profile."""
+    samples, model, hann = target_setup(geom, rng, seed)
+    factors = random_factors(geom, rng)
+    threshold = model.threshold(hann, None, 40)
+    scalar = Settings(threshold, hann, None)
+    entries = per_range(model.run(Settings(fixed.THRESHOLD_RESET, hann, None)).acc)
+    held_entries = per_range(model.run(Settings(fixed.THRESHOLD_RESET, hann, factors)).acc)
+    profiled = Settings(entries, hann, None)
+    held = Settings(held_entries, hann, factors)
+    unwritten = [fixed.THRESHOLD_RESET] * geom.nr
+    last = PROFILE + geom.nr - 1
+
+    s = Script(geom)
+
+    # Both pages at the largest threshold; table mode refused without a
+    # complete page, also with all but one entry written
+    s.status(0)
+    s.read(MODE, 0)
+    s.read_profile(unwritten)
+    s.write(MODE, 1)
+    s.read(MODE, 1)
+    s.commit(error=True)
+    s.write_profile(entries[:-1])
+    s.status(0)
+    s.commit(error=True)
+    s.write(last, entries[-1])
+    s.status(PROFILE_COMPLETE)
+    s.read_profile(entries)
+
+    # Accepted commit; later writes refused and without effect
+    s.write(THRESHOLD, threshold)
+    s.commit()
+    s.status(PROFILE_SWAP | PROFILE_COMPLETE)
+    s.write(PROFILE, 5, error=True)
+    s.write(last, 5, error=True)
+    s.read(PROFILE, entries[0])
+    s.read(last, entries[-1])
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+    s.read(ACTIVE, threshold)
+    s.read_profile(unwritten)
+
+    # Host reads of the inactive page all through the pass
+    s.pass_reads('profile', profiled, last, fixed.THRESHOLD_RESET, (geom.read_cycles + 200) // 4)
+
+    # Mode clear with the profile still active
+    s.write(MODE, 0)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE)
+    s.run_pass('mode_clear', scalar)
+
+    # Table mode again on the complete active page, without a swap
+    s.write(MODE, 1)
+    s.commit()
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+
+    # Every entry equal to THRESHOLD
+    s.write_profile([threshold] * geom.nr)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(PROFILE_ACTIVE | TABLE_MODE)
+    s.run_pass('flat', scalar)
+
+    # Profile and factors in one commit: the swap waits for the build
+    s.write_profile(held_entries)
+    s.write_factors(factors)
+    s.commit()
+    base = PROFILE_ACTIVE | TABLE_MODE | PROFILE_SWAP | PROFILE_COMPLETE
+    s.status(base | BUILD)
+    s.fill()
+    s.status(base | BUILD)
+    s.write(PROFILE, 5, error=True)
+    s.watch('build', BUILD, 0)
+    s.status(base | TABLE_SWAP)
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | CALIBRATED)
+    s.run_pass('held', held)
+
+    # Proc reset keeps the settings, ctrl reset clears all but the pages
+    s.reset('proc', 1)
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | CALIBRATED)
+    s.reset('ctrl', 1)
+    s.status(0)
+    s.read(MODE, 0)
+    s.read_profile(held_entries)
+    s.write(MODE, 1)
+    s.commit(error=True)
+    s.status(0)
+
+    # A mode written after an accepted commit does not join its record
+    s.write(MODE, 0)
+    s.commit()
+    s.write(MODE, 1)
+    s.fill()
+    s.status(0)
+    s.read(MODE, 1)
+
+    def exercised(check, tb, results):
+        check_build_time(check, geom, tb, 'build')
+        for name in ('profile', 'held'):
+            ranges = {cell.r for cell in results[name].cells}
+            if geom.nr <= 256 and ranges != set(range(geom.nr)):
+                check.fail('%s pass lists cells in %d of %d range bins' % (name, len(ranges), geom.nr))
+        listed = results['profile'].cells
+        if results['mode_clear'].cells == listed:
+            check.fail('profile and scalar passes list the same cells')
+        pairs_swapped = tuple(entries[r ^ 1] for r in range(geom.nr))
+        pair_late = tuple(entries[max(r - 2, r % 2)] for r in range(geom.nr))
+        for other, fault in ((pairs_swapped, 'even and odd entries swapped'),
+                             (pair_late, 'entries of the previous pair')):
+            if model.run(Settings(other, hann, None)).cells == listed:
+                check.fail('a pass with %s lists the same cells' % fault)
+
+    return Case(samples, s, exercised)
+
+
 CASES = {
     'targets':     lambda geom, rng, seed: scene_case(geom, 'targets', rng, seed),
     'dense':       lambda geom, rng, seed: scene_case(geom, 'dense', rng, seed),
@@ -741,6 +892,7 @@ CASES = {
     'reset':       reset_case,
     'meet':        meet_case,
     'ctrl':        ctrl_case,
+    'profile':     profile_case,
 }
 
 

@@ -34,7 +34,7 @@ judge() {
 }
 
 # The unplanted design must pass the cases that judge the faults
-if ! ENGINE_CASES="targets calibration halves commit ctrl meet" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
+if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
     cat "$root/baseline.log"
     echo "baseline fails, so no fault can be judged"
     exit 1
@@ -132,6 +132,46 @@ for fault in factor_keep factor_alias build_active; do
     fi
     log=$root/$fault.log
     ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
+    judge $fault "$pattern" "$log"
+done
+
+# -----------------------------------------------------------------------------
+# Threshold profile, in a copy of the RTL
+# -----------------------------------------------------------------------------
+
+# profile_swap: each range bin of a pair takes its neighbour's entry
+# profile_late: the entries are read in the pair's last round, too late for
+# its first check
+# profile_unguarded: a profile write after a commit lands in the page whose
+# swap is pending, though it is still refused
+# profile_mode: table mode committed without a complete page
+for fault in profile_swap profile_late profile_unguarded profile_mode; do
+    copy_tree $fault
+    engine=$copy/rtl/engine/rdp_engine.sv
+    profile=$copy/rtl/engine/rdp_profile.sv
+    case $fault in
+        profile_swap)
+            sed -i 's/{page, pair_held, !want_even};$/{page, pair_held, want_even};/' "$profile"
+            pattern='profile: cell' ;;
+        profile_late)
+            sed -i 's/^\( *assign profile_load = check_slot.valid && check_slot.\)first_tx/\1last_tx/' "$engine"
+            pattern='ERROR profile entries of pair [0-9]+ not loaded' ;;
+        profile_unguarded)
+            sed -i 's/^\( *assign profile_we *= reg_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
+            pattern='ERROR read 200 at cycle' ;;
+        profile_mode)
+            sed -i 's/^\( *assign mode_refused *= \).*;$/\11'"'"'b0;/' "$engine"
+            pattern='ERROR write 004 at cycle [0-9]+: error 0, expected 1' ;;
+    esac
+    if cmp -s rtl/engine/rdp_engine.sv "$engine" && cmp -s rtl/engine/rdp_profile.sv "$profile"; then
+        echo "MISSED $fault: the fault could not be planted"
+        missed=$((missed + 1))
+        continue
+    fi
+    log=$root/$fault.log
+    ENGINE_CASES=profile bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
+    mkdir -p "${log%.log}"
+    cp "$copy/build/engine/tb_test/profile/sim.log" "${log%.log}/" 2>/dev/null || true
     judge $fault "$pattern" "$log"
 done
 

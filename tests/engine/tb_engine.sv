@@ -192,6 +192,20 @@ module tb_engine;
     end
 `endif
 
+    // Both profile entries of a pair are read in its first round, and must
+    // be in place at the pair's first check, whatever the host reads
+`ifndef NETLIST
+    always @(posedge clk) begin
+        if (!rst && dut.check_slot.valid && dut.check_slot.last_tx
+            && (dut.profile_loading
+                || dut.u_profile.pair_held != dut.check_slot.pair[dut.PROFILE_INDEX-2:0])) begin
+            errors++;
+            $display("ERROR profile entries of pair %0d not loaded at its check, cycle %0d",
+                     dut.check_slot.pair, cycle);
+        end
+    end
+`endif
+
     // ---------------------------------------------------------------------------
     // Write strobes and pass_done are registered levels
     // ---------------------------------------------------------------------------
@@ -634,6 +648,14 @@ module tb_engine;
                             repeat (count) @(negedge clk);
                             expect_write(ADDR_COMMIT, 0, error[0]);
                         end
+                    join
+                end
+                "pass_reads": begin
+                    fields = $fscanf(f, "%s %h %h %d", name, addr, value, count);
+                    fork
+                        run_pass(name);
+                        repeat (count)
+                            expect_read(10'(addr), value, 1'b0);
                     join
                 end
                 "idle": begin
