@@ -14,6 +14,7 @@ GEOMETRY_PORTS = ('geom_variant', 'geom_ntx', 'geom_nd', 'geom_nr', 'geom_nc', '
 REPORTED = ('LUT4', 'CCU2C', 'TRELLIS_FF', 'TRELLIS_DPR16X4', 'MULT18X18D', 'DP16KD', 'PDPW16KD')
 LANES = 8
 TABLE_RAM = re.compile(r'g_lane\[(\d)\]\.u_lane\.table_ram\.')
+PROFILE = 'u_profile.'
 
 
 def main():
@@ -23,6 +24,8 @@ def main():
     parser.add_argument('--multipliers', type=int, help='expected MULT18X18D count')
     parser.add_argument('--tables', action='store_true',
                         help='expect one coefficient table block RAM in every lane')
+    parser.add_argument('--profile', action='store_true',
+                        help='expect the threshold profile in one block RAM and no LUT RAM')
     args = parser.parse_args()
 
     with open(args.netlist) as f:
@@ -87,6 +90,17 @@ def main():
                 failures.append('lane %d has %d table block RAMs, expected 1'
                                 % (lane, table_lanes[str(lane)]))
 
+    # Both profile pages share one block RAM
+    profile_cells = Counter(cell['type'] for name, cell in module['cells'].items()
+                            if name.startswith(PROFILE))
+    profile_rams = profile_cells['DP16KD'] + profile_cells['PDPW16KD']
+    if args.profile:
+        if profile_rams != 1:
+            failures.append('threshold profile has %d block RAMs, expected 1' % profile_rams)
+        if profile_cells['TRELLIS_DPR16X4']:
+            failures.append('threshold profile has %d LUT RAMs, expected none'
+                            % profile_cells['TRELLIS_DPR16X4'])
+
     counts = Counter(cell['type'] for cell in module['cells'].values())
     print(' '.join('%s %d' % (kind, counts.get(kind, 0)) for kind in REPORTED))
     if args.multipliers is not None and counts.get('MULT18X18D', 0) != args.multipliers:
@@ -100,6 +114,8 @@ def main():
         print('pass every LUT RAM address pin is driven by logic')
         if args.tables:
             print('pass every lane has its own table block RAM, fed by its own registers')
+        if args.profile:
+            print('pass the threshold profile is one block RAM without LUT RAM')
     return 1 if failures else 0
 
 

@@ -21,4 +21,4 @@ yosys -p "read_slang -D RDP_VARIANT=$variant ${engine[*]} --top rdp_engine; \
           synth_ecp5 -nowidelut -top rdp_engine -json $build/rdp_engine.json" \
     > "$build/yosys.log" 2>&1 || { tail -n 30 "$build/yosys.log"; exit 1; }
 
-python3 tests/engine/check_netlist.py "$build/rdp_engine.json" --multipliers $multipliers --tables
+python3 tests/engine/check_netlist.py "$build/rdp_engine.json" --multipliers $multipliers --tables --profile
