@@ -207,7 +207,7 @@ module rdp_engine #(
     logic           profile_page;
     logic           profile_swap_pending;
     logic           profile_active_complete;
-    logic [NR-1:0]  profile_written;
+    logic [NR-1:0]  profile_written, profile_written_next;
 
     logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_mode, sel_factor,
                     sel_window, sel_profile;
@@ -252,7 +252,6 @@ module rdp_engine #(
     assign table_swap_now   = fill_taken && table_swap_pending;
     assign profile_swap_now = fill_taken && profile_swap_pending;
     assign page_complete    = &written;
-    assign profile_complete = &profile_written;
 
     // Settings, reset by the ctrl reset only
     always_ff @(posedge clk) begin
@@ -290,6 +289,17 @@ module rdp_engine #(
         end
     end
 
+    // Written-entry record. The complete flag is registered from the next
+    // record, because a 192-input AND ahead of the commit decode would be
+    // the engine's longest path.
+    always_comb begin
+        profile_written_next = profile_written;
+        if (profile_swap_now)
+            profile_written_next = '0;
+        if (profile_we)
+            profile_written_next[reg_addr[PROFILE_INDEX-1:0]] = 1'b1;
+    end
+
     // Profile settings, reset by the ctrl reset only. The mode is taken at
     // the commit, not at the FILL entry, because the commit's check of a
     // complete page holds only for the mode it saw.
@@ -302,6 +312,7 @@ module rdp_engine #(
             profile_swap_pending    <= 1'b0;
             profile_active_complete <= 1'b0;
             profile_written         <= '0;
+            profile_complete        <= 1'b0;
         end else begin
             if (reg_write && sel_mode)
                 mode_pending <= reg_wdata[0];
@@ -312,11 +323,10 @@ module rdp_engine #(
                 profile_page            <= !profile_page;
                 profile_swap_pending    <= 1'b0;
                 profile_active_complete <= 1'b1;
-                profile_written         <= '0;
             end
 
-            if (profile_we)
-                profile_written[reg_addr[PROFILE_INDEX-1:0]] <= 1'b1;
+            profile_written  <= profile_written_next;
+            profile_complete <= &profile_written_next;
 
             if (commit) begin
                 mode_commit <= mode_pending;
