@@ -4,7 +4,7 @@
 # ============================================================================
 
 OOC_DIR     := $(BUILD)/ooc
-OOC_OPTIONS := --out-of-context --placer static --timing-allow-fail --lpf-allow-unconstrained
+OOC_OPTIONS := --out-of-context --timing-allow-fail --lpf-allow-unconstrained
 OOC_SCRIPTS := $(FLOW)/ooc/synth_unit.tcl $(FLOW)/ooc/cut_io.py
 
 # Each seed is a run of its own, and nextpnr takes one core, so seeds can run
@@ -17,13 +17,16 @@ OOC_SEEDS   ?= 1
 # Units
 # ----------------------------------------------------------------------------
 
-OOC_UNITS        := lane-forward lane-proximity cal-build-forward cal-build-proximity cube link sched eth
+OOC_UNITS        := lane-forward lane-proximity cal-build-forward cal-build-proximity profile-forward \
+    profile-proximity cube link sched eth
 OOC_ENGINE_UNITS := engine-forward engine-proximity
 
 OOC_TOP_lane-forward                := rdp_lane
 OOC_TOP_lane-proximity              := rdp_lane
 OOC_TOP_cal-build-forward           := rdp_cal_build
 OOC_TOP_cal-build-proximity         := rdp_cal_build
+OOC_TOP_profile-forward             := rdp_profile
+OOC_TOP_profile-proximity           := rdp_profile
 OOC_TOP_cube                        := rdp_cube
 OOC_TOP_link                        := rdp_link_path
 OOC_TOP_sched                       := rdp_frame_sched
@@ -35,6 +38,8 @@ OOC_PARAMETERS_lane-forward         := LOG2N=5,NTX=2
 OOC_PARAMETERS_lane-proximity       := LOG2N=6,NTX=3
 OOC_PARAMETERS_cal-build-forward    := LOG2N=5,NTX=2
 OOC_PARAMETERS_cal-build-proximity  := LOG2N=6,NTX=3
+OOC_PARAMETERS_profile-forward      := NR=192
+OOC_PARAMETERS_profile-proximity    := NR=64
 OOC_PARAMETERS_engine-forward       := VARIANT=1
 OOC_PARAMETERS_engine-proximity     := VARIANT=2
 
@@ -42,6 +47,15 @@ OOC_LPF_lane-forward                := $(FLOW)/ooc/proc.lpf
 OOC_LPF_lane-proximity              := $(FLOW)/ooc/proc.lpf
 OOC_LPF_cal-build-forward           := $(FLOW)/ooc/proc.lpf
 OOC_LPF_cal-build-proximity         := $(FLOW)/ooc/proc.lpf
+OOC_LPF_profile-forward             := $(FLOW)/ooc/proc.lpf
+OOC_LPF_profile-proximity           := $(FLOW)/ooc/proc.lpf
+
+# The static placer did not converge on the profile's 70 cells on two of six
+# seeds (a third of the flip-flops still overlapping after 8,900 iterations),
+# so those units are placed by the heap placer.
+OOC_PLACER                          := static
+OOC_PLACER_profile-forward          := heap
+OOC_PLACER_profile-proximity        := heap
 OOC_LPF_cube                        := $(FLOW)/ooc/proc.lpf
 OOC_LPF_link                        := $(FLOW)/ooc/link.lpf
 OOC_LPF_sched                       := $(FLOW)/ooc/proc.lpf
@@ -73,13 +87,15 @@ $(foreach unit,$(OOC_UNITS) $(OOC_ENGINE_UNITS),$(eval $(call ooc_unit,$(unit)))
 define ooc_run
 $(OOC_DIR)/$(1)/s$(2)/pnr.hash: $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1)) flow-force
 	@mkdir -p $$(dir $$@)
-	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" --text "$$(DEVICE_OPTIONS) $$(OOC_OPTIONS) --seed $(2)" \
+	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" \
+	    --text "$$(DEVICE_OPTIONS) $$(OOC_OPTIONS) --placer $$(or $$(OOC_PLACER_$(1)),$$(OOC_PLACER)) --seed $(2)" \
 	    $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1))
 
 $(OOC_DIR)/$(1)/s$(2)/report.json: $(OOC_DIR)/$(1)/s$(2)/pnr.hash
 	@rm -f $$@ $(OOC_DIR)/$(1)/s$(2)/pnr.log
 	$$(NEXTPNR) $$(DEVICE_OPTIONS) --json $(OOC_DIR)/$(1)/netlist.json --lpf $$(OOC_LPF_$(1)) \
-	    $$(OOC_OPTIONS) --seed $(2) --report $$@.partial -q -l $(OOC_DIR)/$(1)/s$(2)/pnr.log \
+	    $$(OOC_OPTIONS) --placer $$(or $$(OOC_PLACER_$(1)),$$(OOC_PLACER)) --seed $(2) --report $$@.partial \
+	    -q -l $(OOC_DIR)/$(1)/s$(2)/pnr.log \
 	    > $(OOC_DIR)/$(1)/s$(2)/pnr.out 2>&1 || { tail -n 5 $(OOC_DIR)/$(1)/s$(2)/pnr.log; exit 1; }
 	mv $$@.partial $$@
 endef
