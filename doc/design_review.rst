@@ -451,3 +451,28 @@ issues.
      - Moderate
      - Engine testbench ``meet`` case on all three geometries, every pass compared with the model.
      - Engine ``meet`` case; a build into the active page planted in the engine self-test, caught only by the pass beside the build.
+   * - S3
+     - A profile write after a commit changed the committed profile. Profile B was written to page 1 and committed, and the host began writing profile C before the next FILL entry, so frame N ran with a mix of B and C.
+     - Moderate
+     - The profile follows the window's rules. A ``PROFILE`` write is refused with the engine refusal bit while a profile swap is pending, including one held for a build, and a commit marks a swap only of a page written completely since the last swap (specification, section 11.3).
+     - Engine testbench ``profile`` case on all three geometries (writes after an accepted commit and during the build refused, the entries read back unchanged, the next pass compared with the model); the write let through in the engine self-test (caught).
+   * - S5
+     - Table mode with a page never written listed almost every cell. After configuration the host selected table mode and committed without writing the whole profile, so the block RAM's zeros listed 256 near-range cells.
+     - Minor
+     - Both pages start at 0x1FFFFF, and a commit with ``THRESHOLD_MODE`` 1 is refused unless the active profile page is complete or the inactive one is complete and is marked for the swap by that commit.
+     - Engine testbench ``profile`` case (every entry reads 0x1FFFFF after configuration, table-mode commits refused with no entry written, with all but one written and after a ctrl reset); the refusal left out in the engine self-test (caught).
+   * - S9
+     - LUT RAM for the profile. Two forward pages of 192 × 21 bits need about 126 LUT RAM blocks and a wide read multiplexer, about 1,000 LUTs.
+     - Minor
+     - One block RAM in 512 × 36 mode holds both pages. Its read port serves a host read in the strobe cycle and the pass's two reads per range pair in the cycles between.
+     - Engine synthesis report of both variants: 21 DP16KD forward and 39 proximity, one more each, with the profile's block RAM as its only RAM cell and no added LUT RAM (170 and 144 TRELLIS_DPR16X4 as before), checked by the engine netlist check; ``runs/ooc-4``.
+   * - R65
+     - A mode loaded at the FILL entry, like the threshold, would let a ``THRESHOLD_MODE`` write after an accepted scalar commit put table mode into effect with no complete page, past the check of S5.
+     - Minor
+     - The commit takes the pending mode into its record, and the FILL entry loads that value. A mode written later needs a commit of its own.
+     - Engine testbench ``profile`` case (mode 1 written after a commit of mode 0 with no complete page, ``ENGINE_STATUS`` bit 11 clear after the FILL entry).
+   * - R66
+     - The profile RAM has one read port for the host and the pass. A ``PROFILE`` read's answer is due two cycles after its strobe, so it cannot wait, and a pass read that lost the port would leave a pair without its thresholds.
+     - Minor
+     - A host read takes the port in its strobe cycle and the pass reads wait for a cycle without one. They start when the pair's first value reaches the compare, at least 8 cycles before the pair's first compare, and end within 6 cycles when a host read falls in every other cycle. The shell passes one access per bridge handshake, so host reads are never in consecutive cycles.
+     - Engine testbench assertion at every compare of a pair's last round, the ``profile`` case with ``PROFILE`` reads in every fourth cycle through a pass, and reads one round late planted in the engine self-test (caught).

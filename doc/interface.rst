@@ -604,8 +604,8 @@ Value  Meaning                                                              Effe
 0xA5   domain without a clock                                               none
 0xA7   domain in reset and without a clock                                  none
 0xA9   no answer by the time the outcome was taken                          open
-0xB1   refused by the engine: unused engine offset, or window write while   none
-       a swap is pending
+0xB1   refused by the engine: unused engine offset, window or profile       none
+       write while its swap is pending, or a commit refused in section 7.6
 =====  ===================================================================  =========
 
 Read data are zero with every status other than 0xA0.
@@ -953,7 +953,10 @@ listed below with their bus addresses.
        accepted commit with factors until its build has written the last
        entry, through any proc reset), bit 4 table swap pending, bit 5
        active table page calibrated, bit 6 a factor written since the last
-       accepted commit
+       accepted commit, bit 7 profile swap pending, bit 8 every entry of the
+       inactive profile page written since the last profile swap, bit 9
+       active profile page, bit 10 active profile page complete, bit 11
+       table mode used by the current or last pass
    * - 0x0803
      - THRESHOLD_ACTIVE
      - RO
@@ -965,10 +968,20 @@ listed below with their bus addresses.
      - WO
      - —
      - refused with 0xB1 and no effect while bit 3 or bit 4 of
-       ``ENGINE_STATUS`` is set. An accepted write marks the pending
-       threshold for loading and, if bit 2 is set and no swap is being made
-       in the same cycle, a page swap. If bit 6 is set it also starts a
-       build of the factors written so far. Reads return zero.
+       ``ENGINE_STATUS`` is set, and while ``THRESHOLD_MODE`` is 1 with
+       bits 8 and 10 clear. An accepted write marks the pending
+       threshold for loading, takes the pending mode and, if bit 2 is set
+       and no swap is being made in the same cycle, a page swap. Bit 8
+       marks a profile swap by the same rule. If bit 6 is set it also starts
+       a build of the factors written so far. Reads return zero.
+   * - 0x0805
+     - THRESHOLD_MODE
+     - RW
+     - 0
+     - pending mode in bit 0: 0 compares every cell with
+       ``THRESHOLD_ACTIVE``, 1 with the entry of its range bin in the
+       active profile page. The mode in effect is the one taken by the last
+       accepted commit and loaded by a FILL entry (bit 11).
    * - 0x0840 + ``v``
      - CAL_FACTOR
      - RW
@@ -987,6 +1000,15 @@ listed below with their bus addresses.
        value above 131,071 is stored as 131,071. A write is refused with 0xB1
        while a swap is pending. The window RAM is never reset and both pages
        hold the periodic Hann window after configuration.
+   * - 0x0A00 + ``r``
+     - PROFILE
+     - RW
+     - 0x1FFFFF
+     - threshold of range bin ``r`` in the inactive profile page, bits
+       20..0, ``r < N_r``. A write is refused with 0xB1 while a profile
+       swap is pending (bit 7). The profile is never reset and every entry
+       of both pages holds 0x1FFFFF after configuration. Addresses from
+       0x0A00 + ``N_r`` to 0x0AFF are refused with 0xB1.
 
 A FILL entry is made when the scheduler reads the header of a chirp 0 in any
 state but PASS, less than 0.5 µs after that header word has ended on the
@@ -1000,19 +1022,28 @@ so after a swap the host reads the window that was active before it. A
 commit that finds the page incomplete loads the threshold only, and the
 record is kept for a later commit.
 
+The threshold profile has pages, a swap and a written-entry record of its
+own, kept by the same rules as the window's, and the FILL entry that loads
+the threshold also loads the mode that the commit took. A mode written after
+a commit therefore needs a commit of its own. A profile swap sets bit 10,
+which stays set until a ctrl reset. After a ctrl reset both complete flags
+are clear, so table mode needs a complete page written again, and the pages
+keep their contents.
+
 A commit is one record, so everything it carries takes effect at one FILL
 entry. A commit that finds a factor written (bit 6) copies the pending factors
 into the build set, clears bit 6, sets bit 3 and builds the inactive table
 page in ``4 N_tx N_d + 7`` proc cycles (2.3 µs forward, 6.9 µs proximity). When
 the build ends, bit 3 clears and bit 4 is set, and the next FILL entry swaps
-the table page, sets bit 5 and makes the commit's threshold load and window
-swap. Such a commit counts for a frame if its request is made at least
-1 µs plus the build time before the header of that frame's chirp 0 starts on
-the link pins: 3.3 µs forward and 7.9 µs proximity. Otherwise the factors,
-threshold and window all count from a later frame. While bit 5 is clear the
-engine multiplies by the uncalibrated correction phasor (specification
-section 7.11), which is the state after configuration and after every ctrl
-reset.
+the table page, sets bit 5 and makes the commit's threshold and mode load
+and its window and profile swaps. Such a commit counts for a frame if its
+request is made at least 1 µs plus the build time before the header of that
+frame's chirp 0 starts on the link pins: 3.3 µs forward and 7.9 µs
+proximity. Otherwise the factors,
+threshold, mode, window and profile all count from a later frame. While bit 5
+is clear the engine multiplies by the uncalibrated correction phasor
+(specification section 7.11), which is the state after configuration and
+after every ctrl reset.
 
 8 Requests that meet
 ====================
@@ -1035,11 +1066,29 @@ both are correct.
      - Refused with 0xB1 and no effect, up to and including the cycle of the
        FILL entry that makes the swap. Writes are accepted again from the
        next cycle and go to the new inactive page.
+   * - Profile write while a profile swap is pending (``ENGINE_STATUS``
+       bit 7), including a swap held for a build
+     - Refused with 0xB1 and no effect, up to and including the cycle of the
+       FILL entry that makes the profile swap. Writes are accepted again
+       from the next cycle and go to the new inactive page.
+   * - Profile write in the same cycle as a FILL entry
+     - Refused if that entry makes a profile swap. Otherwise accepted into
+       the inactive page, which that entry leaves inactive.
    * - Commit in the same cycle as a FILL entry
      - That FILL entry loads what was committed before it. The commit's
-       threshold is loaded at the following FILL entry. If that FILL entry
-       makes a swap, the commit requests none. Otherwise a complete page is
+       threshold and mode are loaded at the following FILL entry. If that
+       FILL entry makes a window or profile swap, the commit requests no
+       second swap of that kind. Otherwise a complete page of either kind is
        swapped at the following FILL entry.
+   * - Commit with ``THRESHOLD_MODE`` 1 and neither profile page complete
+       (bits 8 and 10 clear)
+     - Refused with 0xB1 and no effect, threshold, window and factors
+       included. The host writes every entry of the inactive page and
+       commits again.
+   * - ``THRESHOLD_MODE`` written after a commit, before the FILL entry
+     - The FILL entry loads the mode taken at the commit. The new value
+       needs a commit of its own, which is checked against the profile
+       pages at that time.
    * - Commit while a window swap is pending, with no build owed and no
        table swap pending
      - Marks the threshold only, and the pending swap is made once.
@@ -1064,6 +1113,11 @@ both are correct.
      - One commit with a complete window page and a factor written: the
        window swap, the threshold and the table swap are made at the same
        FILL entry, after the build.
+   * - Profile and calibration committed together, or a profile swap
+       pending when a commit with factors is accepted
+     - The profile swap and the mode wait for the build with the threshold
+       and the window, and are made with the table swap at the first FILL
+       entry after the build ends. Profile writes stay refused until then.
    * - Window and calibration committed apart
      - A commit with factors made while an earlier commit's window swap is
        still pending is accepted. The window swap and the earlier threshold
@@ -1101,6 +1155,18 @@ both are correct.
        starts on the link pins counts for that frame, and one made after the
        end of that chirp's packet counts from a later frame. In between, the
        order is free. ``THRESHOLD_ACTIVE`` shows the value loaded.
+   * - Profile write or commit of a profile during a pass
+     - The pass keeps its mode and profile page. A write lands in the
+       inactive page, and a commit marks the mode and, with a complete page,
+       a profile swap, both made by the next FILL entry.
+   * - ``PROFILE`` read during a pass
+     - Served in 2 proc cycles with the inactive page's entry. The pass's
+       own profile reads wait one cycle behind it, with no effect on the
+       pass.
+   * - ctrl reset in table mode
+     - Mode 0, profile page 0 and both complete flags clear from the first
+       cycle after the reset, so the next pass compares with
+       ``THRESHOLD_ACTIVE``. The profile pages keep their contents.
    * - Engine window read during a pass
      - Served in 2 proc cycles with no effect on the pass.
        ``THRESHOLD_ACTIVE`` gives the threshold of the pass, and ``WINDOW``

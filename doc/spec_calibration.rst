@@ -66,20 +66,22 @@ the same correction ROM as the lanes' phasors.
 A commit is one record: whatever it carries takes effect at one FILL entry.
 
 * A commit is refused with the engine refusal bit, and has no effect, while a
-  build is owed (``ENGINE_STATUS`` bit 3) or a table swap is pending (bit 4).
+  build is owed (``ENGINE_STATUS`` bit 3) or a table swap is pending (bit 4),
+  and in table mode without a complete profile page (section 11.3).
 * An accepted commit that finds the written record clear keeps the rule of
-  section 11.3 for the threshold and the window.
+  section 11.3 for the threshold, the mode, the window and the profile.
 * An accepted commit that finds the written record set copies the pending
   factors into the build set, clears the written record, sets bit 3 and starts
-  a build of the inactive page. It marks the threshold load and the window
-  swap as in section 11.3. While bit 3 is set a FILL entry loads no threshold
-  and makes no window swap. When the build ends, bit 3 is cleared and bit 4
-  set. The next FILL entry makes the table swap: the active table page changes,
-  its calibrated flag is set and bit 4 is cleared. The same FILL entry loads
-  the threshold and makes the window swap if they are marked. As at every
+  a build of the inactive page. It marks the threshold load, the mode, the
+  window swap and the profile swap as in section 11.3. While bit 3 is set a
+  FILL entry loads no threshold or mode and makes no window or profile swap.
+  When the build ends, bit 3 is cleared and bit 4 set. The next FILL entry
+  makes the table swap: the active table page changes, its calibrated flag is
+  set and bit 4 is cleared. The same FILL entry loads the threshold and the
+  mode and makes the window and profile swaps if they are marked. As at every
   FILL entry, the threshold loaded is ``THRESHOLD`` as written up to the
   cycle before that entry, so a threshold written during the build is the
-  one that takes effect.
+  one that takes effect. The mode is the one taken at the commit.
 
 Bit 4 stays set until a FILL entry, so while no frame arrives every commit is
 refused until the next chirp-0 header or a ctrl reset.
@@ -87,8 +89,8 @@ refused until the next chirp-0 header or a ctrl reset.
 A commit with factors therefore counts for a frame if it is accepted at least
 ``4 N_tx N_d`` cycles plus 1 µs ahead of that frame's chirp-0 header: 3.3 µs
 forward and 7.9 µs proximity at 112.5 MHz. A host that commits later finds
-the new factors, threshold and window used from the next frame on, all
-together.
+the new factors, threshold, mode, window and profile used from the next frame
+on, all together.
 
 The factors, the written record, the build set, bits 3 and 4, the active
 table page and both calibrated flags are engine settings, cleared by the ctrl
@@ -97,8 +99,8 @@ record, bits 3 and 4 and both calibrated flags, selects table page 0 and
 starts no build, so the lanes return to the phasor at once. A proc reset
 during a build abandons it. Bit 3 stays set, and the build starts again from
 its first entry in the first cycle after the proc reset ends, with the held
-threshold and window still waiting for its swap. The table RAMs are never
-reset.
+threshold, mode, window and profile still waiting for its swap. The table
+RAMs are never reset.
 
 7.11.5 Usable factor range
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -109,6 +109,12 @@ build's copy of the correction ROM and the build's four multipliers. The
 synthesized proximity netlist has 153 EBRs and 108 multipliers, the forward
 one 135 EBRs (``runs/pnr-8``).
 
+The threshold profile adds one EBR to the engine's common logic. Two forward
+pages of 192 entries of 21 bits fit one EBR of 512 words of 36 bits, where
+LUT RAM of 16 × 4 bits would take 126 blocks and a 192-way read multiplexer.
+The engine syntheses have 21 EBRs forward and 39 proximity, one more each,
+and no more LUT RAM (``runs/ooc-4``).
+
 The EBR estimate is two more than the customer's table because the
 cell-vector buffer needs 8 EBRs, not 6. The gather writes four 32-bit channel
 values per cycle, four EBRs wide, and the proximity list needs 768 such words,

@@ -25,12 +25,16 @@ Engine                  passes of the test geometry with a behavioural cube, eve
                         map, cell and cube word against the model, calibrated and
                         not, through the commit rules and proc and ctrl resets
                         during a pass and a table build, a build beside a pass
-                        and commits in the cycle of a FILL entry. A build must end
-                        within ``4 N_tx N_d + 10`` cycles of its commit. A
-                        self-test plants a late table read, table entries rounded
-                        at exact halves other than up, a build into the active
-                        page, faults in the pending factors and strobes that
-                        change with the proc reset.
+                        and commits in the cycle of a FILL entry, and a threshold
+                        profile over every range bin with host reads beside the
+                        pass. A build must end within ``4 N_tx N_d + 10`` cycles
+                        of its commit, and the profile entries of a pair must be
+                        in place at its first compare. A self-test plants a late
+                        table read, table entries rounded at exact halves other
+                        than up, a build into the active page, faults in the
+                        pending factors, strobes that change with the proc reset,
+                        swapped or late profile entries and the two profile
+                        refusals left out.
 Shell blocks            link path, scheduler, Ethernet and control testbenches, and
                         the Ethernet buffers on their synthesized netlist
 Top level               the pins of ``rdp_top`` driven from the model's stimulus,

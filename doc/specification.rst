@@ -510,7 +510,7 @@ multiplexer, window, FFT, phase correction, write-back and magnitude. The
 four lanes of each range bin are summed in every cycle. The sums of all
 transmitters of a range pair are accumulated, and in the round of the last
 transmitter the map values of both range bins are written and compared with
-the threshold.
+the threshold of each range bin.
 
 After the last round and the pipeline drain, a gather phase reads the
 corrected vector of every listed cell from the cube. The pass ends when the
@@ -555,6 +555,7 @@ Channel sum             19-bit unsigned               sum of the four receivers
 Accumulated sum         21-bit unsigned               sum over ``N_tx`` transmitters
 Map word                16-bit unsigned               ``R_4`` of the accumulated sum, saturated
 Threshold               21-bit unsigned               a cell is listed if its sum is greater
+Profile entry           21-bit unsigned               threshold of one range bin in table mode
 ======================  ============================  ============================================
 
 The windowed sample carries a gain of two, so the FFT's 18-bit data use the
@@ -652,7 +653,20 @@ channel sums of the ``N_tx`` rounds of a range pair are accumulated per range
 bin and unsigned bin ``n`` in a ``2 × N_d`` accumulator of 21 bits. In the
 round of the last transmitter the accumulated sum ``s`` of each cell is final.
 Its map word ``min(R_4(s), 65535)`` is written to map address ``r N_d + n``,
-and the cell is listed if ``s`` is greater than the active threshold.
+and the cell is listed if ``s`` is greater than the threshold of its range
+bin ``r``. With the active mode clear that is ``THRESHOLD_ACTIVE`` for every
+range bin, and in table mode it is entry ``r`` of the active profile page
+(section 11.3). The map does not depend on the threshold.
+
+The profile entries of range bins ``2p`` and ``2p + 1`` are read once per
+range pair, in either mode, when the first value of the pair's first round
+reaches the compare. The previous pair's last compare is then done, and the
+pair's own first compare follows ``(N_tx − 1) N_d`` cycles later: 8 in the
+test geometry, 32 forward and 128 proximity. The two entries are in place 4
+cycles after that compare, or 6 if a ``PROFILE`` read takes the port in
+every other cycle. The pass time is therefore the same in both modes, and
+with every entry equal to ``THRESHOLD_ACTIVE`` table mode gives the output of
+the scalar threshold word for word.
 
 7.8 Cell list and gather
 ------------------------
@@ -981,12 +995,21 @@ Offset     Name              Acc  Content
                                   bit 2 inactive page complete, bit 3 build
                                   owed, bit 4 table swap pending, bit 5
                                   active table page calibrated, bit 6
-                                  factor written since the last commit
+                                  factor written since the last commit,
+                                  bit 7 profile swap pending, bit 8 inactive
+                                  profile page complete, bit 9 active
+                                  profile page, bit 10 active profile page
+                                  complete, bit 11 active mode
 0x003      THRESHOLD_ACTIVE  RO   threshold used by the current or last pass
 0x004      COMMIT            WO   commit, refused while bit 3 or 4 is set
-                                  (section 7.11.4)
+                                  (section 7.11.4) or in table mode without
+                                  a complete profile page
+0x005      THRESHOLD_MODE    RW   bit 0 pending mode, 0 for ``THRESHOLD`` and
+                                  1 for the profile (table mode)
 0x040+v    CAL_FACTOR        RW   pending factor of channel ``v < 4 N_tx``
 0x100+d    WINDOW            RW   ``w[d]`` of the inactive page, ``d < N_d``
+0x200+r    PROFILE           RW   entry ``r`` of the inactive profile page,
+                                  21 bits, ``r < N_r``
 =========  ================  ===  =============================================
 
 An accepted commit marks the pending threshold for loading. It also marks a
@@ -1006,6 +1029,41 @@ The threshold register holds bits 20 to 0, and a window value above 131,071
 is stored as 131,071. A read of COMMIT returns zero. An offset that the
 engine does not decode, including a window offset of ``N_d`` or more, is
 refused with the engine refusal bit.
+
+The threshold profile holds one threshold per range bin in two pages, like
+the window, and ``THRESHOLD_MODE`` selects whether the pass compares with
+``THRESHOLD_ACTIVE`` or with the active profile page (section 7.7). Both
+pages hold 0x1FFFFF in every entry at configuration, and page 0 is active.
+The host writes and reads the inactive page at ``PROFILE``. The profile
+follows the rules of the window, with its own written-entry record, page
+select and swap.
+
+* A write to ``PROFILE`` is refused with the engine refusal bit, and has no
+  effect, while a profile swap is pending (bit 7), including a swap held for
+  a build. An offset ``r`` of ``N_r`` or more is refused in the same way.
+* A commit is refused with the engine refusal bit, and changes nothing, if
+  the pending mode is 1 and neither the active profile page (bit 10) nor the
+  inactive one (bit 8) is complete. The refusals of section 7.11.4 apply as
+  well.
+* An accepted commit takes the pending mode into the commit record, so a
+  later write of ``THRESHOLD_MODE`` needs a commit of its own. It marks a
+  profile swap if every entry of the inactive page has been written since
+  the last profile swap and no profile swap is made in the same cycle.
+* On entry to FILL the committed mode becomes the active mode (bit 11) with
+  the threshold load, and a pending profile swap is made. The swap sets bit
+  10 and clears the written-entry record. A build that is owed holds both
+  back with the rest of the record (section 7.11.4).
+
+The pending and committed mode, the active mode, the profile page select,
+the pending swap and both complete flags are reset by the ctrl reset only,
+to mode 0, page 0 and clear flags. The profile contents are never reset, so
+after a ctrl reset table mode needs a complete page written again.
+
+A ``PROFILE`` read takes the profile RAM's read port in its strobe cycle,
+because its answer is due two cycles later, and the pass reads of section
+7.7 wait for a cycle without one. The shell passes one window access per
+bridge handshake, so ``PROFILE`` read strobes are never in consecutive
+cycles.
 
 11.4 Interrupt, LEDs and PHY pins
 ---------------------------------
