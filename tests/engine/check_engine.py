@@ -19,23 +19,31 @@ WORDS = 6144
 LANES = 8
 
 # Engine register offsets
-ENGINE_ID  = 0x000
-THRESHOLD  = 0x001
-STATUS     = 0x002
-ACTIVE     = 0x003
-COMMIT     = 0x004
-FACTOR     = 0x040
-FACTOR_END = 0x050
-WINDOW     = 0x100
+ENGINE_ID   = 0x000
+THRESHOLD   = 0x001
+STATUS      = 0x002
+ACTIVE      = 0x003
+COMMIT      = 0x004
+MODE        = 0x005
+FACTOR      = 0x040
+FACTOR_END  = 0x050
+WINDOW      = 0x100
+PROFILE     = 0x200
+PROFILE_END = 0x300
 
 # ENGINE_STATUS bits
-PAGE       = 0x01
-SWAP       = 0x02
-COMPLETE   = 0x04
-BUILD      = 0x08
-TABLE_SWAP = 0x10
-CALIBRATED = 0x20
-WRITTEN    = 0x40
+PAGE             = 0x01
+SWAP             = 0x02
+COMPLETE         = 0x04
+BUILD            = 0x08
+TABLE_SWAP       = 0x10
+CALIBRATED       = 0x20
+WRITTEN          = 0x40
+PROFILE_SWAP     = 0x080
+PROFILE_COMPLETE = 0x100
+PROFILE_PAGE     = 0x200
+PROFILE_ACTIVE   = 0x400
+TABLE_MODE       = 0x800
 
 FACTOR_ONE = fixed.FACTOR_IDENTITY
 
@@ -48,6 +56,7 @@ class Settings(NamedTuple):
     threshold: int
     window:    tuple
     factors:   Optional[tuple]
+    profile:   Optional[tuple] = None
 
 
 def build_cycles(geom):
@@ -162,10 +171,13 @@ class Model:
 
     def run(self, settings):
         if settings not in self.results:
+            options = {}
+            if settings.profile is not None:
+                options['profile'] = list(settings.profile)
             self.results[settings] = engine.doppler_pass(
                 self.geom, self.samples, window=np.array(settings.window, dtype=np.int64),
                 threshold=settings.threshold,
-                calibration=None if settings.factors is None else list(settings.factors))
+                calibration=None if settings.factors is None else list(settings.factors), **options)
         return self.results[settings]
 
     def threshold(self, window, factors, rank):
@@ -175,7 +187,7 @@ class Model:
         return int(values[min(rank, len(values) - 1)])
 
 
-def target_scene(geom, rng, seed):
+def target_scene_targets(geom, rng):
     span = geom.nd // 2
     targets = []
     for _ in range(6):
@@ -186,7 +198,11 @@ def target_scene(geom, rng, seed):
             channel_phase=list(rng.uniform(-np.pi, np.pi, geom.nv))))
     targets.append(scene.Target(range_bin=geom.nr - 1, doppler=-span, amplitude=0.3))
     targets.append(scene.Target(range_bin=0, doppler=span - 1, amplitude=0.3))
-    return scene.make_cube(geom, targets, noise_rms=30.0, seed=seed)
+    return targets
+
+
+def target_scene(geom, rng, seed):
+    return scene.make_cube(geom, target_scene_targets(geom, rng), noise_rms=30.0, seed=seed)
 
 
 def target_setup(geom, rng, seed):
@@ -730,6 +746,270 @@ def meet_case(geom, rng, seed):
     return Case(samples, s, exercised)
 
 
+def listed_cells(acc, entries):
+    return set(map(tuple, np.argwhere(acc > np.asarray(entries, dtype=np.int64)[:, None])))
+
+
+def pair_entries(near, far, allowed, used):
+    """Entry s - 1 for a cell of the near bin and s for a cell of the far bin
+    with a sum no smaller, listing at most the allowed number of cells."""
+    for v in sorted(set(near.tolist()), reverse=True):
+        shown = int(np.count_nonzero(near >= v))
+        if shown > allowed or v < 1:
+            return None
+        if v - 1 in used:
+            continue
+        for u in sorted(set(far.tolist())):
+            total = shown + int(np.count_nonzero(far > u))
+            if u >= v and u not in used and total <= allowed:
+                return v - 1, u, total
+    return None
+
+
+def profile_around(geom, acc, start=0):
+    """Entries at the sums of chosen cells. In each range pair one bin lists
+    its cell by one count (entry s - 1) and the other misses its cell by one
+    count (entry s). The listing bin's sum is no greater than the other's,
+    so a bin that read its neighbour's entry would change both outcomes.
+    The listing bin alternates from pair to pair where the sums allow it,
+    beginning with the given parity."""
+    pairs = geom.nr // 2
+    budget = max(2, fixed.CELL_LIST_SIZE // pairs)
+    used = set()
+    entries = [0] * geom.nr
+    listing = []
+    shown = 0
+    for p in range(pairs):
+
+        # Cells left over by earlier pairs may be spent where entries collide
+        spare = fixed.CELL_LIST_SIZE - shown - budget * (pairs - p - 1)
+        choice = None
+        for allowed in range(budget, max(budget, spare) + 1):
+            for low in ((p + start) % 2, 1 - (p + start) % 2):
+                found = pair_entries(acc[2 * p + low], acc[2 * p + 1 - low], allowed, used)
+                if found:
+                    choice = (low,) + found
+                    break
+            if choice:
+                break
+        if choice is None:
+            raise ValueError('no profile entries around the sums of range pair %d' % p)
+
+        low, listed, missed, count = choice
+        shown += count
+        entries[2 * p + low] = listed
+        entries[2 * p + 1 - low] = missed
+        used.update((listed, missed))
+        listing.append(low)
+    return tuple(entries), listing
+
+
+def write_profile(s, entries):
+    for r, value in enumerate(entries):
+        s.write(PROFILE + r, value)
+
+
+def read_profile(s, entries):
+    for r, value in enumerate(entries):
+        s.read(PROFILE + r, value)
+
+
+def profile_case(geom, rng, seed):
+    """Profiles committed in table mode, the refusals of table mode without a
+    complete page and of writes while a profile swap is pending or held for
+    a build, the status bits where they change, a profile committed during
+    a pass, and proc and ctrl resets."""
+    # Noise well above the targets' sidelobes spreads the sums, so that
+    # every range bin finds distinct entries
+    samples = scene.make_cube(geom, target_scene_targets(geom, rng), noise_rms=2000.0, seed=seed)
+    model = Model(geom, samples)
+    hann = tuple(int(w) for w in fixed.default_window(geom))
+    factors = random_factors(geom, rng)
+    plain = model.run(Settings(fixed.THRESHOLD_RESET, hann, None)).acc
+    calibrated = model.run(Settings(fixed.THRESHOLD_RESET, hann, factors)).acc
+    first, first_listing = profile_around(geom, plain)
+    second, second_listing = profile_around(geom, plain, 1)
+    third, third_listing = profile_around(geom, calibrated)
+    fourth, fourth_listing = profile_around(geom, calibrated, 1)
+    scalar = model.threshold(hann, None, 40)
+    kept_threshold = model.threshold(hann, None, 20)
+    held_threshold = model.threshold(hann, factors, 30)
+    nr = geom.nr
+    blank = (fixed.THRESHOLD_RESET,) * nr
+    flat = (scalar,) * nr
+    table = PROFILE_ACTIVE | TABLE_MODE
+
+    s = Script(geom)
+
+    # Both pages at configuration, offsets beyond the last range bin
+    s.status(0)
+    s.read(MODE, 0)
+    read_profile(s, blank)
+    for offset in (PROFILE + nr, PROFILE + nr + 1, PROFILE_END - 1):
+        s.read(offset, error=True)
+        s.write(offset, first[0], error=True)
+
+    # Table mode without a complete page: refused, nothing loaded
+    s.write(THRESHOLD, scalar)
+    s.write(MODE, 1)
+    s.read(MODE, 1)
+    s.commit(error=True)
+    write_profile(s, first[:-1])
+    s.status(0)
+    s.commit(error=True)
+    s.fill()
+    s.read(ACTIVE, fixed.THRESHOLD_RESET)
+    s.status(0)
+
+    # The last entry completes the page
+    s.write(PROFILE + nr - 1, first[-1])
+    s.status(PROFILE_COMPLETE)
+    for offset in (PROFILE + nr, PROFILE_END - 1):
+        s.write(offset, first[0] ^ 1, error=True)
+    read_profile(s, first)
+    s.commit()
+    s.status(PROFILE_SWAP | PROFILE_COMPLETE)
+
+    # Writes refused while the swap is pending
+    s.write(PROFILE, first[0] + 1, error=True)
+    s.write(PROFILE + nr - 1, 0, error=True)
+    s.read(PROFILE, first[0])
+    s.read(PROFILE + nr - 1, first[-1])
+    s.read(ACTIVE, fixed.THRESHOLD_RESET)
+    s.status(PROFILE_SWAP | PROFILE_COMPLETE)
+
+    # Swap, mode and threshold at one FILL entry
+    s.fill()
+    s.status(PROFILE_PAGE | table)
+    s.read(ACTIVE, scalar)
+    read_profile(s, blank)
+    s.run_pass('table', Settings(scalar, hann, None, first))
+
+    s.reset('proc', 1)
+    s.status(PROFILE_PAGE | table)
+    s.read(MODE, 1)
+    s.read(ACTIVE, scalar)
+
+    # Mode clear, then every entry equal to THRESHOLD
+    scalar_settings = Settings(scalar, hann, None)
+    s.write(MODE, 0)
+    s.commit()
+    s.status(PROFILE_PAGE | table)
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE)
+    s.run_pass('scalar', scalar_settings)
+
+    write_profile(s, flat)
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | PROFILE_COMPLETE)
+    s.write(MODE, 1)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(table)
+    read_profile(s, first)
+    s.run_pass('flat', scalar_settings)
+
+    # Table mode kept with the active page complete, while a page written
+    # in part waits for its last entry
+    write_profile(s, second[:-1])
+    s.write(THRESHOLD, kept_threshold)
+    s.commit()
+    s.status(table)
+    s.fill()
+    s.status(table)
+    s.read(ACTIVE, kept_threshold)
+    s.run_pass('kept', Settings(kept_threshold, hann, None, flat))
+    s.write(PROFILE + nr - 1, second[-1])
+    s.status(table | PROFILE_COMPLETE)
+    read_profile(s, second)
+    s.commit()
+    s.status(table | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(PROFILE_PAGE | table)
+    s.run_pass('second', Settings(kept_threshold, hann, None, second))
+
+    # A profile swap held with a calibration build
+    write_profile(s, third)
+    s.write_factors(factors)
+    s.write(THRESHOLD, held_threshold)
+    s.status(PROFILE_PAGE | table | PROFILE_COMPLETE | WRITTEN)
+    s.commit()
+    held = PROFILE_PAGE | table | PROFILE_SWAP | PROFILE_COMPLETE
+    s.status(held | BUILD)
+    s.write(PROFILE + 1, first[1], error=True)
+    s.fill()
+    s.status(held | BUILD)
+    s.read(ACTIVE, kept_threshold)
+    s.watch('build', BUILD, 0)
+    s.status(held | TABLE_SWAP)
+    s.write(PROFILE + nr - 2, first[nr - 2], error=True)
+    s.read(PROFILE + 1, third[1])
+    s.read(PROFILE + nr - 2, third[nr - 2])
+    s.fill()
+    s.status(table | CALIBRATED)
+    s.read(ACTIVE, held_threshold)
+    held_settings = Settings(held_threshold, hann, factors, third)
+    s.run_pass('held', held_settings)
+
+    # A profile committed during a pass counts from the next FILL entry
+    write_profile(s, fourth)
+    s.status(table | CALIBRATED | PROFILE_COMPLETE)
+    s.pass_commit('during', held_settings, 20)
+    s.status(table | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(PROFILE_PAGE | table | CALIBRATED)
+    s.run_pass('next', Settings(held_threshold, hann, factors, fourth))
+
+    # Ctrl reset with page 1 active and a swap pending: mode, flags and the
+    # swap cleared, page 0 active, the contents of both pages kept
+    write_profile(s, first)
+    s.commit()
+    s.status(PROFILE_PAGE | table | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.reset('ctrl', 1)
+    s.status(0)
+    s.read(MODE, 0)
+    s.read(THRESHOLD, fixed.THRESHOLD_RESET)
+    s.read(ACTIVE, fixed.THRESHOLD_RESET)
+    read_profile(s, fourth)
+    s.write(MODE, 1)
+    s.commit(error=True)
+    s.fill()
+    s.status(0)
+    s.read(ACTIVE, fixed.THRESHOLD_RESET)
+    s.run_pass('after_ctrl', Settings(fixed.THRESHOLD_RESET, hann, None))
+
+    write_profile(s, second)
+    s.write(THRESHOLD, scalar)
+    s.status(PROFILE_COMPLETE)
+    s.commit()
+    s.status(PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(PROFILE_PAGE | table)
+    read_profile(s, first)
+    s.run_pass('after_ctrl_table', Settings(scalar, hann, None, second))
+
+    def exercised(check, tb, results):
+        check_build_time(check, geom, tb, 'build')
+        if tb.get('cycles.flat') != tb.get('cycles.scalar'):
+            check.fail('pass time with every entry at THRESHOLD %s, scalar %s'
+                       % (tb.get('cycles.flat'), tb.get('cycles.scalar')))
+        flat_model = engine.doppler_pass(geom, samples, window=np.array(hann, dtype=np.int64),
+                                         threshold=fixed.THRESHOLD_RESET, profile=list(flat))
+        if flat_model.cells != results['scalar'].cells:
+            check.fail('model: every entry at THRESHOLD lists other cells than the scalar')
+        for one, other in (('table', 'scalar'), ('kept', 'second'), ('during', 'next'),
+                           ('after_ctrl', 'after_ctrl_table')):
+            if results[one].cells == results[other].cells:
+                check.fail('%s and %s passes list the same cells' % (one, other))
+        for name, entries, listing, acc in (('table', first, first_listing, plain),
+                                            ('second', second, second_listing, plain),
+                                            ('held', third, third_listing, calibrated),
+                                            ('next', fourth, fourth_listing, calibrated)):
+            check_profile_discrimination(check, geom, name, acc, entries, listing, results[name])
+
+    return Case(samples, s, exercised)
+
+
 CASES = {
     'targets':     lambda geom, rng, seed: scene_case(geom, 'targets', rng, seed),
     'dense':       lambda geom, rng, seed: scene_case(geom, 'dense', rng, seed),
@@ -741,6 +1021,7 @@ CASES = {
     'reset':       reset_case,
     'meet':        meet_case,
     'ctrl':        ctrl_case,
+    'profile':     profile_case,
 }
 
 
@@ -820,6 +1101,38 @@ def check_half_discrimination(check, geom, samples, factors):
             check.fail('a table that rounds %s changes the output at %d of its %d entries'
                        % (rounding, np.count_nonzero(changed & seen), np.count_nonzero(changed)))
 
+
+
+def check_profile_discrimination(check, geom, name, acc, entries, listing, result):
+    """The pass lists exactly the cells above their bin's entry. Entries read
+    from the other bin of the pair would change the list in every range bin,
+    a comparison of greater or equal in every bin that misses its cell, and
+    entries of the next pair somewhere."""
+    entries = np.asarray(entries, dtype=np.int64)
+    cells = listed_cells(acc, entries)
+    if len(cells) > fixed.CELL_LIST_SIZE:
+        check.fail('%s: %d cells listed, more than the cell list holds' % (name, len(cells)))
+    if {(c.r, c.n) for c in result.cells} != cells:
+        check.fail('%s: the model lists other cells than the sums above their entries' % name)
+
+    def changed(other):
+        return {r for r in range(geom.nr)
+                if listed_cells(acc[r:r + 1], other[r:r + 1]) != listed_cells(acc[r:r + 1], entries[r:r + 1])}
+
+    missing = set(range(geom.nr)) - changed(entries.reshape(-1, 2)[:, ::-1].reshape(-1))
+    if missing:
+        check.fail('%s: entries of the other bin of the pair go unseen in range bins %s'
+                   % (name, sorted(missing)))
+    missing = {2 * p + 1 - low for p, low in enumerate(listing)} - changed(entries - 1)
+    if missing:
+        check.fail('%s: greater or equal goes unseen in range bins %s' % (name, sorted(missing)))
+    if not changed(np.roll(entries, -2)):
+        check.fail('%s: entries of the next pair list the same cells' % name)
+    if sorted(set(listing)) != [0, 1]:
+        check.fail('%s: the listing bin is %s in every range pair'
+                   % (name, 'odd' if listing[0] else 'even'))
+    if len(set(entries.tolist())) != geom.nr:
+        check.fail('%s: profile entries are not distinct' % name)
 
 # ---------------------------------------------------------------------------
 # Files
