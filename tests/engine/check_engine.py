@@ -19,26 +19,27 @@ WORDS = 6144
 LANES = 8
 
 # Engine register offsets
-ENGINE_ID   = 0x000
-THRESHOLD   = 0x001
-STATUS      = 0x002
-ACTIVE      = 0x003
-COMMIT      = 0x004
-MODE        = 0x005
-FACTOR      = 0x040
-FACTOR_END  = 0x050
-WINDOW      = 0x100
-PROFILE     = 0x200
-PROFILE_END = 0x300
+ENGINE_ID  = 0x000
+THRESHOLD  = 0x001
+STATUS     = 0x002
+ACTIVE     = 0x003
+COMMIT     = 0x004
+MODE       = 0x005
+FACTOR     = 0x040
+FACTOR_END = 0x050
+WINDOW     = 0x100
+PROFILE    = 0x200
 
 # ENGINE_STATUS bits
-PAGE             = 0x01
-SWAP             = 0x02
-COMPLETE         = 0x04
-BUILD            = 0x08
-TABLE_SWAP       = 0x10
-CALIBRATED       = 0x20
-WRITTEN          = 0x40
+PAGE       = 0x01
+SWAP       = 0x02
+COMPLETE   = 0x04
+BUILD      = 0x08
+TABLE_SWAP = 0x10
+CALIBRATED = 0x20
+WRITTEN    = 0x40
+
+# ENGINE_STATUS bits of the threshold profile
 PROFILE_SWAP     = 0x080
 PROFILE_COMPLETE = 0x100
 PROFILE_PAGE     = 0x200
@@ -53,10 +54,9 @@ BUILD_LATENCY = 10
 
 
 class Settings(NamedTuple):
-    threshold: int
+    threshold: object       # scalar, or N_r profile entries in table mode
     window:    tuple
     factors:   Optional[tuple]
-    profile:   Optional[tuple] = None
 
 
 def build_cycles(geom):
@@ -121,6 +121,14 @@ class Script:
         for d, w in enumerate(window):
             self.write(WINDOW + d, int(w))
 
+    def write_profile(self, entries):
+        for r, value in enumerate(entries):
+            self.write(PROFILE + r, int(value))
+
+    def read_profile(self, entries):
+        for r, value in enumerate(entries):
+            self.read(PROFILE + r, int(value))
+
     def fill(self):
         self.lines.append('fill')
 
@@ -171,13 +179,10 @@ class Model:
 
     def run(self, settings):
         if settings not in self.results:
-            options = {}
-            if settings.profile is not None:
-                options['profile'] = list(settings.profile)
             self.results[settings] = engine.doppler_pass(
                 self.geom, self.samples, window=np.array(settings.window, dtype=np.int64),
                 threshold=settings.threshold,
-                calibration=None if settings.factors is None else list(settings.factors), **options)
+                calibration=None if settings.factors is None else list(settings.factors))
         return self.results[settings]
 
     def threshold(self, window, factors, rank):
@@ -804,17 +809,7 @@ def profile_around(geom, acc, start=0):
     return tuple(entries), listing
 
 
-def write_profile(s, entries):
-    for r, value in enumerate(entries):
-        s.write(PROFILE + r, value)
-
-
-def read_profile(s, entries):
-    for r, value in enumerate(entries):
-        s.read(PROFILE + r, value)
-
-
-def profile_case(geom, rng, seed):
+def profile_bins_case(geom, rng, seed):
     """Profiles committed in table mode, the refusals of table mode without a
     complete page and of writes while a profile swap is pending or held for
     a build, the status bits where they change, a profile committed during
@@ -844,8 +839,8 @@ def profile_case(geom, rng, seed):
     # Both pages at configuration, offsets beyond the last range bin
     s.status(0)
     s.read(MODE, 0)
-    read_profile(s, blank)
-    for offset in (PROFILE + nr, PROFILE + nr + 1, PROFILE_END - 1):
+    s.read_profile(blank)
+    for offset in (PROFILE + nr, PROFILE + nr + 1, PROFILE + 0xFF):
         s.read(offset, error=True)
         s.write(offset, first[0], error=True)
 
@@ -854,7 +849,7 @@ def profile_case(geom, rng, seed):
     s.write(MODE, 1)
     s.read(MODE, 1)
     s.commit(error=True)
-    write_profile(s, first[:-1])
+    s.write_profile(first[:-1])
     s.status(0)
     s.commit(error=True)
     s.fill()
@@ -864,9 +859,9 @@ def profile_case(geom, rng, seed):
     # The last entry completes the page
     s.write(PROFILE + nr - 1, first[-1])
     s.status(PROFILE_COMPLETE)
-    for offset in (PROFILE + nr, PROFILE_END - 1):
+    for offset in (PROFILE + nr, PROFILE + 0xFF):
         s.write(offset, first[0] ^ 1, error=True)
-    read_profile(s, first)
+    s.read_profile(first)
     s.commit()
     s.status(PROFILE_SWAP | PROFILE_COMPLETE)
 
@@ -882,8 +877,8 @@ def profile_case(geom, rng, seed):
     s.fill()
     s.status(PROFILE_PAGE | table)
     s.read(ACTIVE, scalar)
-    read_profile(s, blank)
-    s.run_pass('table', Settings(scalar, hann, None, first))
+    s.read_profile(blank)
+    s.run_pass('table', Settings(first, hann, None))
 
     s.reset('proc', 1)
     s.status(PROFILE_PAGE | table)
@@ -899,37 +894,37 @@ def profile_case(geom, rng, seed):
     s.status(PROFILE_PAGE | PROFILE_ACTIVE)
     s.run_pass('scalar', scalar_settings)
 
-    write_profile(s, flat)
+    s.write_profile(flat)
     s.status(PROFILE_PAGE | PROFILE_ACTIVE | PROFILE_COMPLETE)
     s.write(MODE, 1)
     s.commit()
     s.status(PROFILE_PAGE | PROFILE_ACTIVE | PROFILE_SWAP | PROFILE_COMPLETE)
     s.fill()
     s.status(table)
-    read_profile(s, first)
+    s.read_profile(first)
     s.run_pass('flat', scalar_settings)
 
     # Table mode kept with the active page complete, while a page written
     # in part waits for its last entry
-    write_profile(s, second[:-1])
+    s.write_profile(second[:-1])
     s.write(THRESHOLD, kept_threshold)
     s.commit()
     s.status(table)
     s.fill()
     s.status(table)
     s.read(ACTIVE, kept_threshold)
-    s.run_pass('kept', Settings(kept_threshold, hann, None, flat))
+    s.run_pass('kept', Settings(flat, hann, None))
     s.write(PROFILE + nr - 1, second[-1])
     s.status(table | PROFILE_COMPLETE)
-    read_profile(s, second)
+    s.read_profile(second)
     s.commit()
     s.status(table | PROFILE_SWAP | PROFILE_COMPLETE)
     s.fill()
     s.status(PROFILE_PAGE | table)
-    s.run_pass('second', Settings(kept_threshold, hann, None, second))
+    s.run_pass('second', Settings(second, hann, None))
 
     # A profile swap held with a calibration build
-    write_profile(s, third)
+    s.write_profile(third)
     s.write_factors(factors)
     s.write(THRESHOLD, held_threshold)
     s.status(PROFILE_PAGE | table | PROFILE_COMPLETE | WRITTEN)
@@ -948,21 +943,21 @@ def profile_case(geom, rng, seed):
     s.fill()
     s.status(table | CALIBRATED)
     s.read(ACTIVE, held_threshold)
-    held_settings = Settings(held_threshold, hann, factors, third)
+    held_settings = Settings(third, hann, factors)
     s.run_pass('held', held_settings)
 
     # A profile committed during a pass counts from the next FILL entry
-    write_profile(s, fourth)
+    s.write_profile(fourth)
     s.status(table | CALIBRATED | PROFILE_COMPLETE)
     s.pass_commit('during', held_settings, 20)
     s.status(table | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
     s.fill()
     s.status(PROFILE_PAGE | table | CALIBRATED)
-    s.run_pass('next', Settings(held_threshold, hann, factors, fourth))
+    s.run_pass('next', Settings(fourth, hann, factors))
 
     # Ctrl reset with page 1 active and a swap pending: mode, flags and the
     # swap cleared, page 0 active, the contents of both pages kept
-    write_profile(s, first)
+    s.write_profile(first)
     s.commit()
     s.status(PROFILE_PAGE | table | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
     s.reset('ctrl', 1)
@@ -970,7 +965,7 @@ def profile_case(geom, rng, seed):
     s.read(MODE, 0)
     s.read(THRESHOLD, fixed.THRESHOLD_RESET)
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
-    read_profile(s, fourth)
+    s.read_profile(fourth)
     s.write(MODE, 1)
     s.commit(error=True)
     s.fill()
@@ -978,15 +973,15 @@ def profile_case(geom, rng, seed):
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
     s.run_pass('after_ctrl', Settings(fixed.THRESHOLD_RESET, hann, None))
 
-    write_profile(s, second)
+    s.write_profile(second)
     s.write(THRESHOLD, scalar)
     s.status(PROFILE_COMPLETE)
     s.commit()
     s.status(PROFILE_SWAP | PROFILE_COMPLETE)
     s.fill()
     s.status(PROFILE_PAGE | table)
-    read_profile(s, first)
-    s.run_pass('after_ctrl_table', Settings(scalar, hann, None, second))
+    s.read_profile(first)
+    s.run_pass('after_ctrl_table', Settings(second, hann, None))
 
     def exercised(check, tb, results):
         check_build_time(check, geom, tb, 'build')
@@ -994,7 +989,7 @@ def profile_case(geom, rng, seed):
             check.fail('pass time with every entry at THRESHOLD %s, scalar %s'
                        % (tb.get('cycles.flat'), tb.get('cycles.scalar')))
         flat_model = engine.doppler_pass(geom, samples, window=np.array(hann, dtype=np.int64),
-                                         threshold=fixed.THRESHOLD_RESET, profile=list(flat))
+                                         threshold=list(flat))
         if flat_model.cells != results['scalar'].cells:
             check.fail('model: every entry at THRESHOLD lists other cells than the scalar')
         for one, other in (('table', 'scalar'), ('kept', 'second'), ('during', 'next'),
@@ -1021,7 +1016,7 @@ CASES = {
     'reset':       reset_case,
     'meet':        meet_case,
     'ctrl':        ctrl_case,
-    'profile':     profile_case,
+    'profile_bins': profile_bins_case,
 }
 
 
