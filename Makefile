@@ -43,6 +43,7 @@ shell-test:
 	bash tests/shell/ctrl/run.sh
 
 tb:
+	$(PYTHON) tests/top/make_profile_cases.py --check
 	bash tests/top/run.sh
 
 tb-selftest: tb

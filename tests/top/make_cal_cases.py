@@ -103,8 +103,9 @@ def dump(case):
     return '{\n' + ',\n'.join(parts) + '\n}\n'
 
 
-def make_case(description, name, settings, frames, host, output, timeout_us, ci=None):
-    case = {'description': description + ' Written by %s.' % GENERATOR, 'geometry': name}
+def make_case(description, name, settings, frames, host, output, timeout_us, ci=None,
+              generator=GENERATOR):
+    case = {'description': description + ' Written by %s.' % generator, 'geometry': name}
     if ci is not None:
         case['ci'] = ci
     case.update({'settings': settings, 'frames': frames, 'host': host, 'output': output,
@@ -748,12 +749,13 @@ def cases():
     return result
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+def write_cases(make_cases, generator, description, argv=None):
+    """Writes or, with --check, compares every case file of a generator."""
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--check', action='store_true', help='compare instead of writing')
     args = parser.parse_args(argv)
     stale = []
-    for name, case in cases().items():
+    for name, case in make_cases().items():
         path = os.path.join(CASES, name + '.json')
         text = dump(case)
         if args.check:
@@ -763,9 +765,13 @@ def main(argv=None):
             with open(path, 'w') as handle:
                 handle.write(text)
     if stale:
-        print('not as written by %s: %s' % (GENERATOR, ' '.join(stale)))
+        print('not as written by %s: %s' % (generator, ' '.join(stale)))
         return 1
     return 0
+
+
+def main(argv=None):
+    return write_cases(cases, GENERATOR, __doc__, argv)
 
 
 if __name__ == '__main__':
