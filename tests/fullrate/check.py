@@ -28,7 +28,9 @@ PROC_MHZ            = 112.5
 COMMIT_LEAD_NS      = 1000.0
 SPI_OK              = 0xA0
 COMMIT_ADDRESS      = 0x0804
+MODE_ADDRESS        = 0x0805
 FACTOR_ADDRESS      = 0x0840
+PROFILE_ADDRESS     = 0x0A00
 FACTOR_IDENTITY     = 0x40000000
 TYPE_MAP            = 1
 TYPE_CELL           = 2
@@ -462,6 +464,16 @@ def calibration_writes(words, writes):
     return writes[commits[0]], factor_writes
 
 
+def numbers(values):
+    return ','.join(str(value) for value in values) or 'none'
+
+
+def commit_window(waveform, timing, commit):
+    """The pass in which the commit's SPI frame lies, or None."""
+    return next((window for window in pass_windows(waveform, timing).values()
+                 if window and window[0] < commit['start'] and commit['end'] < window[1]), None)
+
+
 def check_calibration(results, waveform, timing):
     words = waveform['calibration']['words']
     frames = waveform['frames']
@@ -473,8 +485,7 @@ def check_calibration(results, waveform, timing):
 
     # The commit and the table build it starts must lie inside one pass,
     # with factor writes in it too
-    window = next((window for window in pass_windows(waveform, timing).values()
-                   if window and window[0] < commit['start'] and commit['end'] < window[1]), None)
+    window = commit_window(waveform, timing, commit)
 
     def inside(start, end):
         return window is not None and window[0] < start and end < window[1]
@@ -505,9 +516,6 @@ def check_calibration(results, waveform, timing):
     swap_ok = (header is not None and len(swaps) == 1
                and header <= swaps[0] < mark_time(timing, 'f%dc1' % first))
 
-    def numbers(values):
-        return ','.join(str(value) for value in values) or 'none'
-
     ok = (factors_ok and not identity and commit['status'] == SPI_OK and window is not None
           and bool(in_pass) and build_ok and swap_ok and not mismatched and bool(calibrated)
           and not unchanged)
@@ -524,6 +532,36 @@ def check_calibration(results, waveform, timing):
                 calibrated_frames=numbers(frame['number'] for frame in calibrated),
                 changed_datagrams=numbers(frame['calibration_changes'] for frame in calibrated),
                 mismatched=numbers(mismatched), unchanged=numbers(unchanged))
+
+
+def check_profile(results, waveform, timing):
+    """Every profile entry and table mode written before the calibration's
+    commit, which takes them in a pass, and the profile used from the same
+    frame as the factors, changing every profiled frame that passes."""
+    entries = waveform['profile']['entries']
+    frames = waveform['frames']
+    commit, _ = calibration_writes(waveform['calibration']['words'], timing['writes'])
+    written = {}
+    modes = []
+    for write in timing['writes']:
+        if write['end'] >= commit['start']:
+            break
+        if 0 <= write['address'] - PROFILE_ADDRESS < len(entries):
+            written[write['address'] - PROFILE_ADDRESS] = write
+        elif write['address'] == MODE_ADDRESS:
+            modes.append(write)
+    entries_ok = all(r in written and written[r]['data'] == value and written[r]['status'] == SPI_OK
+                     for r, value in enumerate(entries))
+    mode_ok = bool(modes) and modes[-1]['data'] == 1 and modes[-1]['status'] == SPI_OK
+    in_pass = commit_window(waveform, timing, commit) is not None
+    apart = [frame['number'] for frame in frames if frame['profiled'] != frame['calibrated']]
+    profiled = [frame for frame in frames if frame['profiled'] and frame['outcome'] == 'passed']
+    unchanged = [frame['number'] for frame in profiled if frame['profile_changes'] == 0]
+    ok = entries_ok and mode_ok and in_pass and not apart and bool(profiled) and not unchanged
+    results.add('profile', ok, entries=len(written), entries_ok=entries_ok, mode_ok=mode_ok,
+                commit_in_pass=in_pass, profiled_frames=numbers(frame['number'] for frame in profiled),
+                changed_datagrams=numbers(frame['profile_changes'] for frame in profiled),
+                apart_from_calibration=numbers(apart), unchanged=numbers(unchanged))
 
 
 # -----------------------------------------------------------------------------
@@ -559,6 +597,7 @@ def main(argv=None):
             ('pass',         lambda: check_passes(results, waveform, timing, args.pass_limit_us)),
             ('output',       lambda: check_output(results, waveform, timing)),
             ('calibration',  lambda: check_calibration(results, waveform, timing)),
+            ('profile',      lambda: check_profile(results, waveform, timing)),
         ]
         for name, step in steps:
             try:

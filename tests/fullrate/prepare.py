@@ -153,6 +153,29 @@ def commit_calibration(case, geom):
             'build_cycles': 4 * geom.ntx * geom.nd}
 
 
+# -----------------------------------------------------------------------------
+# Profile commit
+# -----------------------------------------------------------------------------
+
+def commit_profile(case, geom):
+    """Host steps that write a profile and select table mode ahead of the
+    calibration's commit, which takes both, and the frames that the case
+    expects to use the profile. The entries join the case's points
+    (range bin, entry) by straight lines."""
+    spec = case.pop('profile_commit')
+    bins, values = zip(*spec['points'])
+    entries = [int(round(value)) for value in np.interp(np.arange(geom.nr), bins, values)]
+    case['host'] = ([['wait_word', spec['writes_from']]]
+                    + [['write', 'PROFILE+%d' % r, value] for r, value in enumerate(entries)]
+                    + [['write', 'THRESHOLD_MODE', 1]] + case['host'])
+    for index, frame in enumerate(case['frames']):
+        if 'profile' in frame:
+            raise ValueError('frame %d sets its own profile' % index)
+        if index >= spec['first_frame']:
+            frame['profile'] = {'entries': entries}
+    return {'entries': entries, 'first_frame': spec['first_frame']}
+
+
 def expected_datagrams(path, info):
     """Bytes of every expected datagram, by frame number, type and sequence."""
     with open(path) as handle:
@@ -161,24 +184,23 @@ def expected_datagrams(path, info):
             for item, line in zip(info['expected'], lines) if item['kind'] == 'D'}
 
 
-def calibration_changes(case, geom, out, info):
-    """Datagrams of each frame that differ from the uncalibrated model's.
-
-    The uncalibrated expectation is kept as expect_uncalibrated.txt."""
+def changes_without(case, geom, out, info, setting, name):
+    """Datagrams of each frame that differ from the model's without the
+    frames' setting. That expectation is kept as expect_<name>.txt."""
     plain = copy.deepcopy(case)
     for frame in plain['frames']:
-        frame.pop('calibration', None)
-    reference = os.path.join(out, 'uncalibrated')
+        frame.pop(setting, None)
+    reference = os.path.join(out, name)
     plain_info = stimulus.generate(plain, geom, reference)
-    kept = os.path.join(out, 'expect_uncalibrated.txt')
+    kept = os.path.join(out, 'expect_%s.txt' % name)
     shutil.move(os.path.join(reference, 'expect.txt'), kept)
     shutil.rmtree(reference)
-    calibrated = expected_datagrams(os.path.join(out, 'expect.txt'), info)
-    uncalibrated = expected_datagrams(kept, plain_info)
+    own = expected_datagrams(os.path.join(out, 'expect.txt'), info)
+    other = expected_datagrams(kept, plain_info)
 
     changes = {}
-    for key in set(calibrated) | set(uncalibrated):
-        if calibrated.get(key) != uncalibrated.get(key):
+    for key in set(own) | set(other):
+        if own.get(key) != other.get(key):
             changes[key[0]] = changes.get(key[0], 0) + 1
     return changes
 
@@ -202,10 +224,12 @@ def main(argv=None):
     case['clocks'] = clocking_plan(args.clocks, args.clocking)
     geom = geometry.get(case['geometry'])
     calibration = commit_calibration(case, geom)
+    profile = commit_profile(case, geom)
     expanded, period_words, gap_words, packet_words = expand(case, geom)
 
     info = stimulus.generate(expanded, geom, args.out)
-    changes = calibration_changes(expanded, geom, args.out, info)
+    changes = changes_without(expanded, geom, args.out, info, 'calibration', 'uncalibrated')
+    profile_changes = changes_without(expanded, geom, args.out, info, 'profile', 'scalar')
     positions = stream_positions(expanded, geom)
     for frame, position in zip(info['frames'], positions):
         if frame['last_sample'] != position['last_sample']:
@@ -233,9 +257,12 @@ def main(argv=None):
                     'outcome': outcomes.get(index, 'none'),
                     'calibrated': 'calibration' in frame,
                     'calibration_changes': changes.get(frame['number'], 0),
+                    'profiled': 'profile' in frame,
+                    'profile_changes': profile_changes.get(frame['number'], 0),
                     'cells': summary['cells'], 'saturated': summary['sat']}
                    for index, (frame, summary) in enumerate(zip(case['frames'], info['frames']))],
         'calibration': calibration,
+        'profile': profile,
         'events': event_summary(expanded, positions, geom),
     }
     with open(os.path.join(args.out, 'waveform.json'), 'w') as handle:
