@@ -7,7 +7,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/tb/selftest
-bases=(good_frames crc_error arp_during_output eth_tx_reset_output reset_access numbering_restart_zero)
+bases=(good_frames crc_error arp_during_output eth_tx_reset_output reset_access numbering_restart_zero
+       profile_near_far)
 
 # Clean runs of the base cases, which also build the test variant
 bash tests/top/run.sh "${bases[@]}" > "$out.log" 2>&1
@@ -58,6 +59,7 @@ faults=(
   "mutate_release_gap|good_frames|+release_gap||eth_tx cycles after a reset"
   "mutate_geometry|good_frames|+geometry||out of reset with geometry"
   "mutate_buffer_write|good_frames|+buffer_write||writes the output buffers"
+  "profile_ignored|profile_near_far|expect.txt|lines = scalar_expectation('profile_near_far', path)|differs from expected"
 )
 
 caught=0
@@ -81,6 +83,19 @@ def flip(line, index):
     fields = line.split(' ')
     fields[4 + index] = '%02x' % (int(fields[4 + index], 16) ^ 0x01)
     return ' '.join(fields)
+
+# Expected frames of a case with every frame's profile taken out, as if the
+# engine compared with THRESHOLD in table mode
+def scalar_expectation(name, path):
+    import os
+    sys.path.insert(0, 'model')
+    from rdp_model import stimulus
+    case = stimulus.load_case(name)
+    for frame in case['frames']:
+        frame.pop('profile', None)
+    folder = os.path.join(os.path.dirname(path), 'scalar')
+    stimulus.generate(case, stimulus.geometry.get(case['geometry']), folder)
+    return open(os.path.join(folder, 'expect.txt')).read().splitlines()
 
 exec(edit)
 open(path, 'w').write('\n'.join(lines) + '\n')
