@@ -85,7 +85,10 @@ Every run has five frames (chirps every 40 or 20 µs, 100 µs between frames),
 a link stop mid-frame, a second one during a pass and a CRC error. The
 calibration factors are written over the first frame's last chirps and its
 pass and committed during that pass, so that the first frame is compared with
-the uncalibrated model and the later frames with the calibrated one. A run
+the uncalibrated model and the later frames with the calibrated one. A
+threshold profile, high in the near range bins and low beyond, is written over
+the first frame's chirps and taken by the same commit, so the later frames are
+also compared in table mode. A run
 fails on a link FIFO fill above its depth or a counted overflow. Line coverage of the RTL over every testbench (``make coverage``, at least
 90 %), the linked netlist of each variant in the top-level testbench on its
 full-geometry case (``make netlist-smoke``) and the four-state Icarus run of
