@@ -157,6 +157,10 @@ class Script:
         self.passes[name] = settings
         self.lines.append('pass_commit %s %d %d' % (name, count, int(refused)))
 
+    def pass_reads(self, name, settings, addr, value, count):
+        self.passes[name] = settings
+        self.lines.append('pass_reads %s %x %x %d' % (name, addr, value, count))
+
     def fill_commit(self, refused=False):
         self.lines.append('fill_commit %d' % int(refused))
 
@@ -257,8 +261,10 @@ def register_prologue(s, geom):
     s.status(0)
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
     s.read(COMMIT, 0)
-    s.read(0x005, error=True)
+    s.read(MODE, 0)
+    s.read(0x006, error=True)
     s.read(0x0FF, error=True)
+    s.read(PROFILE + geom.nr, error=True)
     s.read(WINDOW + geom.nd, error=True)
     s.write(0x3FF, 1, error=True)
     s.write(ENGINE_ID, 1)
@@ -751,6 +757,134 @@ def meet_case(geom, rng, seed):
     return Case(samples, s, exercised)
 
 
+def per_range(acc):
+    """Profile that lists the largest sum of every range bin, and its ties."""
+    return tuple(max(int(v) - 1, 0) for v in acc.max(axis=1))
+
+
+def profile_case(geom, rng, seed):
+    """Threshold profile over every range bin: configuration contents, the
+    commit refusals, a profile swap held for a build, host reads beside the
+    pass reads, and the scalar output with the mode clear or a flat profile."""
+    samples, model, hann = target_setup(geom, rng, seed)
+    factors = random_factors(geom, rng)
+    threshold = model.threshold(hann, None, 40)
+    scalar = Settings(threshold, hann, None)
+    entries = per_range(model.run(Settings(fixed.THRESHOLD_RESET, hann, None)).acc)
+    held_entries = per_range(model.run(Settings(fixed.THRESHOLD_RESET, hann, factors)).acc)
+    profiled = Settings(entries, hann, None)
+    held = Settings(held_entries, hann, factors)
+    unwritten = [fixed.THRESHOLD_RESET] * geom.nr
+    last = PROFILE + geom.nr - 1
+
+    s = Script(geom)
+
+    # Both pages at the largest threshold; table mode refused without a
+    # complete page, also with all but one entry written
+    s.status(0)
+    s.read(MODE, 0)
+    s.read_profile(unwritten)
+    s.write(MODE, 1)
+    s.read(MODE, 1)
+    s.commit(error=True)
+    s.write_profile(entries[:-1])
+    s.status(0)
+    s.commit(error=True)
+    s.write(last, entries[-1])
+    s.status(PROFILE_COMPLETE)
+    s.read_profile(entries)
+
+    # Accepted commit; later writes refused and without effect
+    s.write(THRESHOLD, threshold)
+    s.commit()
+    s.status(PROFILE_SWAP | PROFILE_COMPLETE)
+    s.write(PROFILE, 5, error=True)
+    s.write(last, 5, error=True)
+    s.read(PROFILE, entries[0])
+    s.read(last, entries[-1])
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+    s.read(ACTIVE, threshold)
+    s.read_profile(unwritten)
+
+    # Host reads of the inactive page all through the pass
+    s.pass_reads('profile', profiled, last, fixed.THRESHOLD_RESET, (geom.read_cycles + 200) // 4)
+
+    # Mode clear with the profile still active
+    s.write(MODE, 0)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE)
+    s.run_pass('mode_clear', scalar)
+
+    # Table mode again on the complete active page, without a swap
+    s.write(MODE, 1)
+    s.commit()
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE)
+
+    # Every entry equal to THRESHOLD
+    s.write_profile([threshold] * geom.nr)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill()
+    s.status(PROFILE_ACTIVE | TABLE_MODE)
+    s.run_pass('flat', scalar)
+
+    # Profile and factors in one commit: the swap waits for the build
+    s.write_profile(held_entries)
+    s.write_factors(factors)
+    s.commit()
+    base = PROFILE_ACTIVE | TABLE_MODE | PROFILE_SWAP | PROFILE_COMPLETE
+    s.status(base | BUILD)
+    s.fill()
+    s.status(base | BUILD)
+    s.write(PROFILE, 5, error=True)
+    s.watch('build', BUILD, 0)
+    s.status(base | TABLE_SWAP)
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | CALIBRATED)
+    s.run_pass('held', held)
+
+    # Proc reset keeps the settings, ctrl reset clears all but the pages
+    s.reset('proc', 1)
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | TABLE_MODE | CALIBRATED)
+    s.reset('ctrl', 1)
+    s.status(0)
+    s.read(MODE, 0)
+    s.read_profile(held_entries)
+    s.write(MODE, 1)
+    s.commit(error=True)
+    s.status(0)
+
+    # A mode written after an accepted commit does not join its record
+    s.write(MODE, 0)
+    s.commit()
+    s.write(MODE, 1)
+    s.fill()
+    s.status(0)
+    s.read(MODE, 1)
+
+    def exercised(check, tb, results):
+        check_build_time(check, geom, tb, 'build')
+        for name in ('profile', 'held'):
+            ranges = {cell.r for cell in results[name].cells}
+            if geom.nr <= 256 and ranges != set(range(geom.nr)):
+                check.fail('%s pass lists cells in %d of %d range bins' % (name, len(ranges), geom.nr))
+        listed = results['profile'].cells
+        if results['mode_clear'].cells == listed:
+            check.fail('profile and scalar passes list the same cells')
+        pairs_swapped = tuple(entries[r ^ 1] for r in range(geom.nr))
+        pair_late = tuple(entries[max(r - 2, r % 2)] for r in range(geom.nr))
+        for other, fault in ((pairs_swapped, 'even and odd entries swapped'),
+                             (pair_late, 'entries of the previous pair')):
+            if model.run(Settings(other, hann, None)).cells == listed:
+                check.fail('a pass with %s lists the same cells' % fault)
+
+    return Case(samples, s, exercised)
+
+
 def listed_cells(acc, entries):
     return set(map(tuple, np.argwhere(acc > np.asarray(entries, dtype=np.int64)[:, None])))
 
@@ -1016,6 +1150,7 @@ CASES = {
     'reset':       reset_case,
     'meet':        meet_case,
     'ctrl':        ctrl_case,
+    'profile':     profile_case,
     'profile_bins': profile_bins_case,
 }
 
