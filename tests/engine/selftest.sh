@@ -34,7 +34,7 @@ judge() {
 }
 
 # The unplanted design must pass the cases that judge the faults
-if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
+if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile profile_bins" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
     cat "$root/baseline.log"
     echo "baseline fails, so no fault can be judged"
     exit 1
@@ -145,10 +145,16 @@ done
 # profile_unguarded: a profile write after a commit lands in the page whose
 # swap is pending, though it is still refused
 # profile_mode: table mode committed without a complete page
-for fault in profile_swap profile_late profile_unguarded profile_mode; do
+# The profile_bins case judges three more, each in the pass or access that
+# it aims at:
+# profile_odd: the odd range bin compares with the even bin's entry
+# profile_pending: a profile write taken while the profile swap is pending
+# profile_equal: a cell listed when its sum equals its bin's entry
+for fault in profile_swap profile_late profile_unguarded profile_mode profile_odd profile_pending profile_equal; do
     copy_tree $fault
     engine=$copy/rtl/engine/rdp_engine.sv
     profile=$copy/rtl/engine/rdp_profile.sv
+    cases=profile
     case $fault in
         profile_swap)
             sed -i 's/{page, pair_held, !want_even};$/{page, pair_held, want_even};/' "$profile"
@@ -162,6 +168,16 @@ for fault in profile_swap profile_late profile_unguarded profile_mode; do
         profile_mode)
             sed -i 's/^\( *assign mode_refused *= \).*;$/\11'"'"'b0;/' "$engine"
             pattern='ERROR write 004 at cycle [0-9]+: error 0, expected 1' ;;
+        profile_odd)
+            sed -i 's/^\( *assign threshold_odd *= mode_active ? \)profile_odd/\1profile_even/' "$engine"
+            cases=profile_bins pattern='table: cell entries: [0-9]+ of' ;;
+        profile_pending)
+            sed -i -e '/^ *|| (sel_profile && profile_swap_pending)$/d' \
+                   -e 's/^\( *assign profile_we *= reg_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
+            cases=profile_bins pattern='ERROR write 2[0-9a-f]{2} at cycle [0-9]+: error 0, expected 1' ;;
+        profile_equal)
+            sed -i 's/&& total_\(even\|odd\) > threshold_/\&\& total_\1 >= threshold_/' "$engine"
+            cases=profile_bins pattern='table: cell entries: [0-9]+ of' ;;
     esac
     if cmp -s rtl/engine/rdp_engine.sv "$engine" && cmp -s rtl/engine/rdp_profile.sv "$profile"; then
         echo "MISSED $fault: the fault could not be planted"
@@ -169,9 +185,9 @@ for fault in profile_swap profile_late profile_unguarded profile_mode; do
         continue
     fi
     log=$root/$fault.log
-    ENGINE_CASES=profile bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
+    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
     mkdir -p "${log%.log}"
-    cp "$copy/build/engine/tb_test/profile/sim.log" "${log%.log}/" 2>/dev/null || true
+    cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
     judge $fault "$pattern" "$log"
 done
 
