@@ -29,7 +29,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Werror-USERFAT
     tests/engine/tb_engine.sv "$build/rdp_engine_netlist.v" > "$build/verilator.log" 2>&1 \
     || { tail -n 30 "$build/verilator.log"; exit 1; }
 
-cases=(targets dense overrange calibration identity halves commit reset ctrl meet profile)
+cases=(targets dense overrange calibration identity halves commit reset ctrl meet profile profile_bins)
 [ -n "${ENGINE_CASES:-}" ] && read -ra cases <<< "$ENGINE_CASES"
 
 export PYTHONPATH=$PWD/model
