@@ -164,6 +164,9 @@ class Script:
     def fill_commit(self, refused=False):
         self.lines.append('fill_commit %d' % int(refused))
 
+    def fill_write(self, addr, value, error=False):
+        self.lines.append('fill_write %x %x %x' % (addr, value, int(error)))
+
     def abort(self, name, settings, point, count, hold):
         self.aborts[name] = (settings, point)
         self.lines.append('abort %s %s %d %d' % (name, point, count, hold))
@@ -947,7 +950,8 @@ def profile_bins_case(geom, rng, seed):
     """Profiles committed in table mode, the refusals of table mode without a
     complete page and of writes while a profile swap is pending or held for
     a build, the status bits where they change, a profile committed during
-    a pass, and proc and ctrl resets."""
+    a pass, writes and a commit in the cycle of a FILL entry, and proc and
+    ctrl resets."""
     # Noise well above the targets' sidelobes spreads the sums, so that
     # every range bin finds distinct entries
     samples = scene.make_cube(geom, target_scene_targets(geom, rng), noise_rms=2000.0, seed=seed)
@@ -1089,17 +1093,44 @@ def profile_bins_case(geom, rng, seed):
     s.status(PROFILE_PAGE | table | CALIBRATED)
     s.run_pass('next', Settings(fourth, hann, factors))
 
-    # Ctrl reset with page 1 active and a swap pending: mode, flags and the
-    # swap cleared, page 0 active, the contents of both pages kept
-    s.write_profile(first)
+    # Profile writes in the cycle of a FILL entry: refused if it makes the
+    # swap, taken into the inactive page if not
+    s.write_profile(second)
     s.commit()
     s.status(PROFILE_PAGE | table | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
+    s.fill_write(PROFILE + 1, first[1], error=True)
+    s.status(table | CALIBRATED)
+    s.write(PROFILE + 2, first[2])
+    s.read(PROFILE + 1, fourth[1])
+    s.read(PROFILE + 2, first[2])
+    s.fill_write(PROFILE + 3, first[3])
+    s.read(PROFILE + 3, first[3])
+    s.status(table | CALIBRATED)
+
+    # A commit in the cycle of the FILL entry that makes the swap: that
+    # entry keeps the mode committed before, the next one loads the new
+    # mode, and no second swap is made
+    s.write_profile(first)
+    s.commit()
+    s.write(MODE, 0)
+    s.fill_commit()
+    s.status(PROFILE_PAGE | table | CALIBRATED)
+    s.run_pass('fill_swap', Settings(first, hann, factors))
+    s.fill()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | CALIBRATED)
+
+    # Ctrl reset with page 1 active and a swap pending: mode, flags and the
+    # swap cleared, page 0 active, the contents of both pages kept
+    s.write(MODE, 1)
+    s.write_profile(fourth)
+    s.commit()
+    s.status(PROFILE_PAGE | PROFILE_ACTIVE | CALIBRATED | PROFILE_SWAP | PROFILE_COMPLETE)
     s.reset('ctrl', 1)
     s.status(0)
     s.read(MODE, 0)
     s.read(THRESHOLD, fixed.THRESHOLD_RESET)
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
-    s.read_profile(fourth)
+    s.read_profile(first)
     s.write(MODE, 1)
     s.commit(error=True)
     s.fill()
@@ -1114,7 +1145,7 @@ def profile_bins_case(geom, rng, seed):
     s.status(PROFILE_SWAP | PROFILE_COMPLETE)
     s.fill()
     s.status(PROFILE_PAGE | table)
-    s.read_profile(first)
+    s.read_profile(fourth)
     s.run_pass('after_ctrl_table', Settings(second, hann, None))
 
     def exercised(check, tb, results):
@@ -1127,7 +1158,7 @@ def profile_bins_case(geom, rng, seed):
         if flat_model.cells != results['scalar'].cells:
             check.fail('model: every entry at THRESHOLD lists other cells than the scalar')
         for one, other in (('table', 'scalar'), ('kept', 'second'), ('during', 'next'),
-                           ('after_ctrl', 'after_ctrl_table')):
+                           ('next', 'fill_swap'), ('after_ctrl', 'after_ctrl_table')):
             if results[one].cells == results[other].cells:
                 check.fail('%s and %s passes list the same cells' % (one, other))
         for name, entries, listing, acc in (('table', first, first_listing, plain),

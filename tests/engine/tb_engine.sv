@@ -640,6 +640,13 @@ module tb_engine;
                         expect_write(ADDR_COMMIT, 0, error[0]);
                     join
                 end
+                "fill_write": begin
+                    fields = $fscanf(f, "%h %h %h", addr, value, error);
+                    fork
+                        pulse_fill();
+                        expect_write(10'(addr), value, error[0]);
+                    join
+                end
                 "pass_commit": begin
                     fields = $fscanf(f, "%s %d %h", name, count, error);
                     fork
