@@ -35,10 +35,15 @@ value other than 0, 1 or 2 fails to elaborate.
 The design is split into a shell and an engine. The shell holds every I/O
 cell, both PLLs, every clock domain crossing, the cube, the output buffers,
 Ethernet and the host interface, and has no parameter that depends on the
-variant. The engine is a single-clock core in the processing clock domain. It
-drives the frame geometry to the shell from its own kept registers, so that no
-constant crosses into the shell and the shell's placed cells are the same in
-both variants.
+variant. The engine is a single-clock core in the processing clock domain.
+Each engine output, the frame geometry included, is driven by a kept engine
+register and enters the shell only at the data inputs of plain shell
+registers, and each shell signal into the engine comes from a shell register
+that drives nothing else. Only the proc clock, the proc reset and the
+synchronized ctrl reset are shared. The packed shell is therefore the same
+with any engine that keeps this rule, which a flow check enforces on every
+linked netlist and a comparison with a register-only engine stub confirms
+(section 16.6).
 
 2 Geometry
 ==========
@@ -212,9 +217,10 @@ The resets are listed below. Each synchronizer (``rdp_reset_sync``) sets both
 of its flip-flops asynchronously while any source is active and releases
 them in two edges of the named clock. The shell uses the resets as
 asynchronous clears, and the engine samples ``proc_rst`` and ``cfg_rst`` as
-synchronous resets. The RGMII byte register and the ODDRX1F cells have no
-reset (interface description, section 4.1), and neither has the link clock
-activity counter.
+synchronous resets. The RGMII byte register has no reset, the RGMII ODDRX1F
+cells are cleared by a register that takes ``tx_rst`` at each eth_tx edge
+(interface description, section 4.1), and the link clock activity counter
+has no reset.
 
 ==================  =================================  ========================  ======  ======================================
 Reset               Sources                            Synchronizer              Clock   Holds
@@ -310,9 +316,9 @@ ctrl and is not watched.
 The effect on each port during a reset and in the first cycle after it ends
 is given in the interface description. In short, an eth_tx reset ends the
 frame at the pins with whole bytes, so TX_ER is never signalled.
-``eth_tx_ctl`` is low and ``eth_txd`` zero once the bytes already in the
-output cells have left, ``eth_txc`` keeps running, and no frame starts in the
-first 16 eth_tx cycles after release. ``spi_miso`` is
+``eth_tx_ctl`` is low and ``eth_txd`` zero from the byte that starts at the
+first eth_tx edge after the assertion, ``eth_txc`` keeps running, and no frame
+starts in the first 16 eth_tx cycles after release. ``spi_miso`` is
 released while ctrl is in reset. An SPI access to a register of a domain in
 reset or without a clock is refused with the error bit (section 11).
 
@@ -470,18 +476,20 @@ partition serves exactly one read and at most one write in each cycle.
 
 The engine sees the cube through one read port and one write port, both
 common to all lanes. The read data of the address presented in cycle ``n``
-appear in cycle ``n + 4``: one cycle for the registered address broadcast, one
+appear in cycle ``n + 4``: one cycle for the lane's copy of the address, one
 for the EBR, one for the multiplexer register in each EBR row, and one for the
 lane's final 12:1 multiplexer register. A write presented in cycle ``n`` is in
-the EBR at the end of cycle ``n + 2``. The cube writer and the engine never
-own the cube at the same time (section 8).
+the EBR at the end of cycle ``n + 3``, after the cube writer's input register
+and two write stages. The cube writer and the engine never own the cube at
+the same time (section 8).
 
 The cube writer passes engine writes only while the engine owns the cube
-port. The engine's ``cube_we`` is a register that the proc reset clears
-synchronously, at the first proc clock edge of the reset. An engine write
-already registered when the reset asserts is blocked by the cube writer,
-because the port select and both write stages of the cube are cleared
-asynchronously by the same reset. The map, cell and cell-vector write enables
+port, from the second cycle after ``pass_start``. The engine's ``cube_we`` is
+a register that the proc reset clears synchronously, at the first proc clock
+edge of the reset. An engine write already registered when the reset asserts
+is blocked by the cube writer, because the port select, the writer's input
+register and both write stages of the cube are cleared asynchronously by the
+same reset. The map, cell and cell-vector write enables
 and ``pass_done`` are registers cleared in the same way, so each can be high
 in the first cycle of the reset. Such a write lands in the output buffers of
 the aborted pass, whose map is never posted, and the scheduler, held in the

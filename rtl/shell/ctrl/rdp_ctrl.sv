@@ -55,9 +55,9 @@ module rdp_ctrl #(
     input  logic [31:0]  status_lost,
     input  logic [31:0]  link_gap,
     input  logic [31:0]  number_restarts,
-    input  logic         ev_frame_output,
-    input  logic         ev_frame_dropped,
-    input  logic         ev_link_restart,
+    input  logic         frame_output_toggle,
+    input  logic         frame_dropped_toggle,
+    input  logic         link_restart_toggle,
 
     // engine register window, proc domain
     output logic [9:0]   reg_addr,
@@ -93,7 +93,7 @@ module rdp_ctrl #(
     input  logic [31:0]  rx_fcs_errors,
     input  logic [31:0]  arp_requests,
     input  logic [31:0]  arp_dropped,
-    input  logic         ev_arp_dropped
+    input  logic         arp_dropped_toggle
 );
 
     localparam logic [31:0] DEVICE_ID = 32'h5244_5001;
@@ -161,44 +161,39 @@ module rdp_ctrl #(
     logic       datagram_pulse;
 
     rdp_event_sync u_event_output (
-        .src_clk  (proc_clk),
-        .event_in (ev_frame_output),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[0])
+        .toggle (frame_output_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[0])
     );
 
     rdp_event_sync u_event_dropped (
-        .src_clk  (proc_clk),
-        .event_in (ev_frame_dropped),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[1])
+        .toggle (frame_dropped_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[1])
     );
 
     rdp_event_sync u_event_restart (
-        .src_clk  (proc_clk),
-        .event_in (ev_link_restart),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[2])
+        .toggle (link_restart_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[2])
     );
 
     rdp_event_sync u_event_arp (
-        .src_clk  (rx_clk),
-        .event_in (ev_arp_dropped),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (event_pulse[3])
+        .toggle (arp_dropped_toggle),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (event_pulse[3])
     );
 
     // Bit 0 of the datagram counter changes with every datagram sent
-    rdp_event_sync #(.LEVEL(1'b1)) u_event_datagram (
-        .src_clk  (tx_clk),
-        .event_in (datagrams_sent[0]),
-        .clk      (clk),
-        .rst      (rst),
-        .pulse    (datagram_pulse)
+    rdp_event_sync u_event_datagram (
+        .toggle (datagrams_sent[0]),
+        .clk    (clk),
+        .rst    (rst),
+        .pulse  (datagram_pulse)
     );
 
     // ---------------------------------------------------------------------------
@@ -484,9 +479,20 @@ module rdp_ctrl #(
         );
     end
 
+    // The engine's geometry registers are read through plain proc registers
+    logic [1:0]  geom_variant_q, geom_ntx_q;
+    logic [6:0]  geom_nd_q;
+    logic [7:0]  geom_nr_q;
     logic [31:0] geometry;
 
-    assign geometry = {6'd0, geom_variant, 6'd0, geom_ntx, 1'b0, geom_nd, geom_nr};
+    always_ff @(posedge proc_clk) begin
+        geom_variant_q <= geom_variant;
+        geom_ntx_q     <= geom_ntx;
+        geom_nd_q      <= geom_nd;
+        geom_nr_q      <= geom_nr;
+    end
+
+    assign geometry = {6'd0, geom_variant_q, 6'd0, geom_ntx_q, 1'b0, geom_nd_q, geom_nr_q};
 
     rdp_reg_endpoint #(.COUNT(12), .WINDOW(1'b1)) u_proc_page (
         .clk             (proc_clk),
