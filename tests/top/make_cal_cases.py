@@ -103,8 +103,9 @@ def dump(case):
     return '{\n' + ',\n'.join(parts) + '\n}\n'
 
 
-def make_case(description, name, settings, frames, host, output, timeout_us, ci=None):
-    case = {'description': description + ' Written by %s.' % GENERATOR, 'geometry': name}
+def make_case(description, name, settings, frames, host, output, timeout_us, ci=None,
+              generator=GENERATOR):
+    case = {'description': description + ' Written by %s.' % generator, 'geometry': name}
     if ci is not None:
         case['ci'] = ci
     case.update({'settings': settings, 'frames': frames, 'host': host, 'output': output,
