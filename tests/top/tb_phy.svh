@@ -347,7 +347,7 @@ initial begin
             end
             "mdio_setup": begin
                 do @(phy_sampled); while (!(phy_position > 16 && !phy_read && phy_addressed));
-                #395 force dut.eth_mdio_out = !dut.eth_mdio_out;
+                #415 force dut.eth_mdio_out = !dut.eth_mdio_out;
                 #15  release dut.eth_mdio_out;
             end
             "mdio_drive_read": begin
