@@ -79,7 +79,21 @@ module rdp_top #(
     wire       pass_done           = gates.pass_done;
     wire       reg_write           = gates.reg_write;
     wire [9:0] reg_addr            = gates.reg_addr;
-    wire       frame_output_toggle = gates.frame_output_toggle;
+    wire       frame_output_toggle  = gates.frame_output_toggle;
+    wire       frame_dropped_toggle = gates.frame_dropped_toggle;
+    wire       link_restart_toggle  = gates.link_restart_toggle;
+    wire       arp_dropped_toggle   = gates.arp_dropped_toggle;
+
+    // ---------------------------------------------------------------------------
+    // PHY management and PLL B lock
+    // ---------------------------------------------------------------------------
+
+    // Forcing these copies does not reach the netlist, so the PHY model's
+    // planted faults and the PLL B lock loss of the shell cases have no
+    // effect in a netlist run, which takes only the full-geometry cases
+    wire       eth_mdio_oe  = gates.eth_mdio_oe;
+    wire       eth_mdio_out = gates.eth_mdio_out;
+    wire       pll_b_locked = gates.pll_b_locked;
 
     // ---------------------------------------------------------------------------
     // Sub-blocks
