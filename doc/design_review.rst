@@ -16,7 +16,9 @@ none, and the test or run that covers it. Findings made during the design
 itself follow from R19 on. R41 to R48 come from a review of the floorplan
 section and its flow, made by working concrete cases through them. C1 to C6
 come from the same kind of review of the calibration plan before its design
-work, and R58 on from the calibration's design and release checks. Whether
+work, and R58 on from the calibration's design and release checks. S1 to S9
+come from a review of the shell revision and the range threshold profile
+before their design work, and R65 on from that work itself. Whether
 each covering test passes at a given commit is stated in the README's known
 issues.
 
@@ -419,7 +421,7 @@ issues.
    * - R58
      - The first calibration engine failed the lock check of both variants on 12 shell cells, with no cell moved: its ``CAL_FACTOR`` read-back used read data bits 21 to 23 and 26 to 31, which the released engine drove constant and the packer had folded into nine LUTs of the control block's read multiplexer, and its buffer write enables came straight from registers, so the Ethernet block's three input flip-flops took them on M instead of through a LUT.
      - Serious
-     - ``CAL_FACTOR`` is write-only, and ``ENGINE_STATUS`` bit 6 shows that a write was taken. The write enables leave the engine through a LUT with a registered copy of the proc reset, which passes the same strobes as the registers alone.
+     - ``CAL_FACTOR`` is write-only, and ``ENGINE_STATUS`` bit 6 shows that a write was taken. The write enables leave the engine through a LUT with a registered copy of the proc reset, which passes the same strobes as the registers alone. Superseded by S2: with the boundary rule and a new lock the write enables are plain registers and ``CAL_FACTOR`` reads back the pending factor.
      - Lock check of every run (``runs/pnr-7`` failed on the 12 cells).
    * - R59
      - The engine gated the map, cell-list and cell-vector write enables and ``pass_done`` combinationally with the proc reset, the pattern that R40 removed from the cube write enable.
@@ -455,12 +457,12 @@ issues.
      - A ctrl reset in the middle of an MDIO write could power the PHY down. A short ctrl reset, such as a PLL B lock glitch, that cut a write of 0x1140 to the PHY's control register after its first data bit left a PHY that kept its frame state to clock in pull-up ones and write 0x7FFF (loopback, power-down and isolate), and the same reset cleared the poll that would have shown it. A pulse that reset the PHY instead put the next command inside the PHY's post-reset wait, where it read 0xFFFF as data.
      - Serious
      - A ctrl reset of any length and ``PHY_CONTROL`` bit 0 hold ``eth_rst_n`` low for ``PHY_RESET_CYCLES`` ctrl cycles after they end (10 ms, assumed), then no frame starts for ``PHY_WAIT_CYCLES`` (50 ms, assumed), and an MDIO command in that time is refused with 0xA3. The ctrl reset abandons a frame at once with MDC low and MDIO released (specification, section 11.4).
-     - Control testbench at the default counts: a PHY reset of exactly 500,000 ctrl cycles after power-up, after a 300 ns ctrl reset that cuts a write frame (MDC low, MDIO released and ``eth_rst_n`` low at the assertion) and after ``PHY_CONTROL`` bit 0, a wait of exactly 2,500,000 cycles, commands refused in the reset, in the wait and in its last cycle and accepted in the first cycle after it. A planted reset count of one cycle fails 16 of its checks.
+     - Control testbench at the default counts: a PHY reset of exactly 500,000 ctrl cycles after power-up, after a 300 ns ctrl reset that cuts a write frame (MDC low, MDIO released and ``eth_rst_n`` low at the assertion) and after ``PHY_CONTROL`` bit 0, a wait of exactly 2,500,000 cycles, commands refused in the reset, in the wait and in its last cycle and accepted in the first cycle after it. A planted reset count of one cycle fails 16 of its checks. Top-level cases ``mdio_ctrl_reset_write`` (a short board reset and a PLL B lock glitch cut a write of register 0, whose value the PHY model keeps, and the first command is refused until the wait ends) and ``first_cycle_after_reset``.
    * - S4
      - A read that no PHY answered was taken as good data. With the PHY held in reset or a poll address that no PHY has, every read returned the pull-up's 0xFFFF, ``PHY_STATUS`` bit 2 read link up and the link change interrupt never fired.
      - Moderate
      - A read counts only if the second turnaround bit is low. Without it ``MDIO_STATUS`` bit 29 (host read) or bit 27 (poll) is set, and the read data, ``PHY_STATUS`` and ``IRQ_STATUS`` bit 4 are left unchanged. Commands are refused and no poll runs while the PHY is in reset or in its wait, and ``PHY_CONTROL`` bit 0 stops a frame under way.
-     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 399 and 401 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught.
+     - Control testbench: host read and poll of an address without a PHY (no answer, data, ``PHY_STATUS`` and interrupt unchanged), a read cut by ``PHY_CONTROL`` bit 0, and reads whose PHY bits leave 399 and 401 ns after the MDC rise. A planted read without the turnaround check and a sample one ctrl cycle late are each caught. Top-level cases ``mdio_phy_reset_held`` and ``mdio_wrong_address`` (no answer bit, no link up, no interrupt).
    * - S6
      - Toggles that survive a ctrl reset met ctrl synchronizers that the ctrl reset cleared to 0, so a toggle left at 1 could look like an event after a PLL B lock loss.
      - Minor
@@ -475,7 +477,7 @@ issues.
      - With 32 released MDC periods before the first frame, a host command could wait 38.4 µs behind a poll.
      - Minor
      - The PHY reset of S1 makes those periods unnecessary. Frames follow each other without a gap, so a command waits at most one frame, 1,344 ctrl cycles (26.88 µs). MDC is the ctrl clock divided by 21, not 20, because 20 ctrl cycles are exactly the 400 ns minimum period of clause 22 and fall short of it when the board oscillator runs 50 ppm fast.
-     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,344 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it.
+     - Control testbench: a command written in the cycle in which a poll starts waits exactly 1,344 ctrl cycles, and one written a cycle earlier starts in the next cycle with the poll right after it. Top-level case ``mdio_poll_command`` measures the wait against the PHY model's MDC edges.
    * - R65
      - A frame-dropped toggle flipped at each status written into the queue would flip twice in two proc cycles when one operation posts two statuses, and ctrl, sampling every 20 ns, could then see no change.
      - Moderate
@@ -510,12 +512,12 @@ issues.
      - A profile write after a commit changed the committed profile. Profile B was written to page 1 and committed, and the host began writing profile C before the next FILL entry, so frame N ran with a mix of B and C.
      - Moderate
      - The profile follows the window's rules. A ``PROFILE`` write is refused with the engine refusal bit while a profile swap is pending, including one held for a build, and a commit marks a swap only of a page written completely since the last swap (specification, section 11.3).
-     - Engine testbench ``profile`` case on all three geometries (writes after an accepted commit and during the build refused, the entries read back unchanged, the next pass compared with the model); the write let through in the engine self-test (caught).
+     - Engine testbench ``profile`` case on all three geometries (writes after an accepted commit and during the build refused, the entries read back unchanged, the next pass compared with the model); the write let through in the engine self-test (caught). Top-level case ``profile_write_after_commit``, the next frame compared with the model.
    * - S5
      - Table mode with a page never written listed almost every cell. After configuration the host selected table mode and committed without writing the whole profile, so the block RAM's zeros listed 256 near-range cells.
      - Minor
      - Both pages start at 0x1FFFFF, and a commit with ``THRESHOLD_MODE`` 1 is refused unless the active profile page is complete or the inactive one is complete and is marked for the swap by that commit.
-     - Engine testbench ``profile`` case (every entry reads 0x1FFFFF after configuration, table-mode commits refused with no entry written, with all but one written and after a ctrl reset); the refusal left out in the engine self-test (caught).
+     - Engine testbench ``profile`` case (every entry reads 0x1FFFFF after configuration, table-mode commits refused with no entry written, with all but one written and after a ctrl reset); the refusal left out in the engine self-test (caught). Top-level case ``profile_table_incomplete``.
    * - S9
      - LUT RAM for the profile. Two forward pages of 192 × 21 bits need about 126 LUT RAM blocks and a wide read multiplexer, about 1,000 LUTs.
      - Minor

@@ -92,13 +92,13 @@ placer and take free sites inside or outside the bands.
 =====  =====  =====  =========  ==========  =====  =========  ==========
 Band   Sites  Shell  Lane fwd   Lane prox   Table  Free fwd   Free prox
 =====  =====  =====  =========  ==========  =====  =========  ==========
-0      24     15     1          3           1      7          5
-1      24     16     1          3           1      6          4
-2      24     15     1          3           1      7          5
+0      24     14     1          3           1      8          6
+1      24     14     1          3           1      8          6
+2      24     17     1          3           1      5          3
 3      20     14     1          3           1      4          2
 4      24     15     1          3           1      7          5
-5      24     14     1          3           1      8          6
-6      24     12     1          3           1      10         8
+5      24     13     1          3           1      9          7
+6      24     13     1          3           1      9          7
 7      24     12     1          3           1      10         8
 =====  =====  =====  =========  ==========  =====  =========  ==========
 
@@ -117,7 +117,7 @@ digest of its parameters. Its header names the commit of the placed netlist.
 A shell cell is every placed cell that does not come from the engine
 netlist, the I/O cells, clock buffers and PLLs included. The packer's two
 constant drivers belong to neither part and are not locked. The present lock
-holds 20,480 cells placed from commit c5d70c0.
+holds 21,174 cells placed from commit d741d19.
 
 Every place and route run (``make pnr``, ``make release-pnr`` and
 ``make release``, both variants, every seed) binds each shell cell to its
@@ -147,48 +147,48 @@ I/O registers, and the clock buffers, PLLs and edge clock cells, by type).
 ==========  ==========  ========  ======  =====  =====  ===
 Block       Columns     Rows      Cells   LUT4   FF     EBR
 ==========  ==========  ========  ======  =====  =====  ===
-link        4 – 104     39 – 93   6,800   3,637  3,159  4
-lane 0      5 – 24      43 – 84   618     128    478    12
-lane 1      3 – 34      42 – 85   618     128    478    12
-lane 2      28 – 47     41 – 86   618     128    478    12
-lane 3      41 – 58     42 – 85   618     128    478    12
-lane 4      10 – 104    40 – 85   666     160    494    12
-lane 5      10 – 106    39 – 86   694     176    506    12
-lane 6      8 – 107     42 – 85   666     160    494    12
-lane 7      6 – 110     42 – 84   738     208    518    12
-hub         15 – 105    38 – 93   1,073   512    561    0
-ethernet    42 – 109    42 – 93   2,733   1,455  1,278  0
-buffers     16 – 85     60 – 87   1,132   312    805    15
-control     30 – 124    50 – 93   3,449   1,627  1,822  0
+link        10 – 111    38 – 93   6,111   3,062  3,045  4
+lane 0      5 – 27      42 – 83   658     152    494    12
+lane 1      16 – 35     39 – 84   658     152    494    12
+lane 2      30 – 43     37 – 85   658     152    494    12
+lane 3      34 – 56     37 – 87   658     152    494    12
+lane 4      59 – 69     41 – 86   658     152    494    12
+lane 5      67 – 91     39 – 86   658     152    494    12
+lane 6      82 – 97     41 – 86   658     152    494    12
+lane 7      87 – 111    43 – 85   658     152    494    12
+hub         21 – 110    17 – 88   1,199   408    791    0
+ethernet    37 – 114    23 – 93   2,798   1,483  1,315  0
+buffers     15 – 98     22 – 89   1,130   310    805    15
+control     27 – 123    20 – 93   4,615   2,350  2,265  0
 I/O         0 – 126     0 – 95    46      0      0      0
 clocks      0 – 125     0 – 94    11      0      0      0
 ==========  ==========  ========  ======  =====  =====  ===
 
-The shell lies in the lower half of the die, rows 38 to 93, beside the bank
-8 SPI pins. The link block spreads from the bank 6 pins on the left edge
+The shell lies mostly in rows 17 to 93 of the die, beside the bank 8 SPI
+pins. The link block spreads from the bank 6 pins on the left edge
 across most of the die's width, and the Ethernet block lies towards the bank
-2 and 3 pins on the right. The cube partitions of lanes 4 to 7 span from the
-left of the die to their EBRs in their bands. The shell's share of each band
+2 and 3 pins on the right. Each cube partition lies around its own lane's
+EBRs, within a few columns of its band. The shell's share of each band
 is listed below.
 
 =====  ================  =====  ===
 Band   LUT4 / sites      FF     EBR
 =====  ================  =====  ===
-0      497 / 9,520       933    15
-1      1,396 / 9,520     1,774  16
-2      1,296 / 8,840     1,490  15
-3      1,050 / 8,160     1,530  14
-4      866 / 9,520       1,168  15
-5      1,242 / 8,840     1,572  14
-6      1,645 / 9,520     1,809  12
-7      462 / 8,840       823    12
+0      509 / 9,520       782    14
+1      1,534 / 9,520     2,105  14
+2      1,084 / 8,840     1,737  17
+3      991 / 8,160       1,550  14
+4      712 / 9,520       1,034  15
+5      1,167 / 8,840     1,460  13
+6      1,934 / 9,520     2,188  13
+7      585 / 8,840       889    12
 =====  ================  =====  ===
 
 The engine may use every site that the lock leaves free, in every band and
 outside them. The one exclusion is given in section 16.6. The figures are
 written by ``flow/floorplan.py --lock``. The placement of the forward
 variant on the committed seed is shown below (generated by
-``flow/placement_png.py`` from a run of the present lock, ``runs/release-1``).
+``flow/placement_png.py`` from a run of the present lock, ``runs/release-4``).
 
 .. image:: floorplan_forward.png
 

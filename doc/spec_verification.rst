@@ -38,12 +38,20 @@ Engine                  passes of the test geometry with a behavioural cube, eve
 Shell blocks            link path, scheduler, Ethernet and control testbenches, and
                         the Ethernet buffers on their synthesized netlist
 Top level               the pins of ``rdp_top`` driven from the model's stimulus,
-                        every Ethernet frame compared byte for byte
+                        every Ethernet frame compared byte for byte, and a clause 22
+                        PHY model with its own register file, a read delay chosen
+                        per case within 0 to 300 ns, MDC and setup and hold checks,
+                        a minimum reset width of 8 µs and a post-reset wait of
+                        12 µs, matching the top level built with a PHY reset of
+                        400 and a wait of 600 ctrl cycles
 Planted faults          drawn faults in copies of the design and constraints, each
                         of which must be caught
-Pack                    synthesis and link of both variants, packed for the device,
-                        with every port, ball, bank, I/O standard and clock
-                        constraint checked on the packed result
+Pack                    synthesis and link of both variants and a register-only
+                        engine stub, the engine boundary rule on each linked
+                        netlist, each packed for the device with the shell lock
+                        bound and its shell cells compared across the three, and
+                        every port, ball, bank, I/O standard and clock constraint
+                        checked on the packed variants
 ======================  =============================================================
 
 A top-level case that fails on a known design limitation is listed in

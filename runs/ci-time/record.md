@@ -96,3 +96,18 @@ the engine testbench's ten cases and its self-test (8 planted faults), 291
 flow tests, 464 model tests, the testbench self-test (38 plants) and the
 five rows of the planted-fault run, which took 359 s and is still the
 critical path.
+
+## Release 1.2
+
+The shell revision made the control testbench simulate the PHY's full reset
+width and wait (146 ms of ctrl time), which took about 4.5 minutes under
+Icarus, and `make test` ran it three times, so `make -j 6 test` took 16
+minutes. The planted-fault run now builds the control testbench with a
+shortened PHY reset and wait, and only the control block's own run keeps
+the full counts, which brought `make -j 6 test` back to 7.7 minutes on a
+lightly loaded machine. A clean clone of 0a4d0df ran `.ci/run` with an
+empty `HOME` in 572 s (9.5 min) while a release run shared the machine.
+Every step passed: 84 top-level cases with no listed known miss, 45
+self-test plants, 478 control and shell block checks and the six drawn rows
+of the planted-fault run (the seventh is equivalent and not run), which took
+549 s and is still the critical path.
