@@ -132,7 +132,7 @@ release checks. Other rows name the run or test and commit that gave them.
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-4` |
 | Bitstreams | all eight runs packed | `runs/release-4` |
 | Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more on seeds 1 to 3 (`runs/ooc-4`); the link path 161.89 MHz or more and the scheduler 184.67 or more on seeds 1 to 3 (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides on seeds 1 to 3 (`runs/ooc-6`) | run records |
-| CI within twenty minutes | 9.5 min (572 s) on a clean clone of 0a4d0df with `build/` empty and an empty `HOME`, beside a release run on the same machine; no full-size place and route in CI | `runs/ci-time/record.md` |
+| CI within twenty minutes | 9.7 min (584 s) on a clean clone of 55aa6a8 with `build/` empty and an empty `HOME` on an otherwise idle machine; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
 

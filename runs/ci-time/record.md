@@ -111,3 +111,7 @@ Every step passed: 84 top-level cases with no listed known miss, 45
 self-test plants, 478 control and shell block checks and the six drawn rows
 of the planted-fault run (the seventh is equivalent and not run), which took
 549 s and is still the critical path.
+A clean clone of 55aa6a8, the release 1.2 record on top of the release
+commit 193a866, then ran `.ci/run` with an empty `HOME` on an otherwise idle
+machine in 584 s (9.7 min), every step passing; the planted-fault run took
+560 s of it.
