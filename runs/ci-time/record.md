@@ -105,8 +105,12 @@ Icarus, and `make test` ran it three times, so `make -j 6 test` took 16
 minutes. The planted-fault run now builds the control testbench with a
 shortened PHY reset and wait, and only the control block's own run keeps
 the full counts, which brought `make -j 6 test` back to 7.7 minutes on a
-lightly loaded machine. A clean clone of 0a4d0df ran `.ci/run` with an
-empty `HOME` in 572 s (9.5 min) while a release run shared the machine.
+lightly loaded machine. A first clean clone, of a518846, failed in the top-level
+self-test: the plant that moves MDIO 5 ns before an MDC rise was timed for
+the 400 ns period and fell inside the 420 ns one, so no check caught it
+(`MISSED  mutate_mdio_setup`). 0a4d0df times it from the PHY's sample for
+420 ns, and a clean clone of it ran `.ci/run` with an empty `HOME` in 572 s
+(9.5 min) while a release run shared the machine.
 Every step passed: 84 top-level cases with no listed known miss, 45
 self-test plants, 478 control and shell block checks and the six drawn rows
 of the planted-fault run (the seventh is equivalent and not run), which took
