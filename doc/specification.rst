@@ -666,7 +666,9 @@ Its map word ``min(R_4(s), 65535)`` is written to map address ``r N_d + n``,
 and the cell is listed if ``s`` is greater than the threshold of its range
 bin ``r``. With the active mode clear that is ``THRESHOLD_ACTIVE`` for every
 range bin, and in table mode it is entry ``r`` of the active profile page
-(section 11.3). The map does not depend on the threshold.
+(section 11.3). With adaptive detection enabled that comparison is the floor,
+and the cell must also pass the enabled tests of section 7.12. The map does
+not depend on the threshold.
 
 The profile entries of range bins ``2p`` and ``2p + 1`` are read once per
 range pair, in either mode, when the first value of the pair's first round
@@ -721,7 +723,9 @@ Total, cycles                                     6,770      7,046
 Total, µs                                         60.2       62.6
 ================================================  =========  =========  ===========
 
-The final figures are the testbench's measurements (section 15).
+With adaptive detection enabled the evaluation after the last pair adds to
+these figures (section 7.12.5). The final figures are the testbench's
+measurements (section 15).
 
 7.10 Accuracy reference
 -----------------------
@@ -738,6 +742,11 @@ samples are rounded to integers.
 ------------------------
 
 .. include:: spec_calibration.rst
+
+7.12 Adaptive detection
+-----------------------
+
+.. include:: spec_detection.rst
 
 8 Frame scheduling and recovery
 ===============================
@@ -998,31 +1007,37 @@ Addresses 0x0800 to 0x0BFF are passed to the engine as offsets 0x000 to 0x3FF
 through the engine register window, a generic port in the proc domain. The
 engine's registers are listed below.
 
-=========  ================  ===  =============================================
-Offset     Name              Acc  Content
-=========  ================  ===  =============================================
-0x000      ENGINE_ID         RO   ``{VARIANT, N_tx, N_d, N_r}`` in bytes 3..0
-0x001      THRESHOLD         RW   pending threshold, 21 bits, default 0x1FFFFF
-0x002      ENGINE_STATUS     RO   bit 0 active page, bit 1 swap pending,
-                                  bit 2 inactive page complete, bit 3 build
-                                  owed, bit 4 table swap pending, bit 5
-                                  active table page calibrated, bit 6
-                                  factor written since the last commit,
-                                  bit 7 profile swap pending, bit 8 inactive
-                                  profile page complete, bit 9 active
-                                  profile page, bit 10 active profile page
-                                  complete, bit 11 active mode
-0x003      THRESHOLD_ACTIVE  RO   threshold used by the current or last pass
-0x004      COMMIT            WO   commit, refused while bit 3 or 4 is set
-                                  (section 7.11.4) or in table mode without
-                                  a complete profile page
-0x005      THRESHOLD_MODE    RW   bit 0 pending mode, 0 for ``THRESHOLD`` and
-                                  1 for the profile (table mode)
-0x040+v    CAL_FACTOR        RW   pending factor of channel ``v < 4 N_tx``
-0x100+d    WINDOW            RW   ``w[d]`` of the inactive page, ``d < N_d``
-0x200+r    PROFILE           RW   entry ``r`` of the inactive profile page,
-                                  21 bits, ``r < N_r``
-=========  ================  ===  =============================================
+=========  ===================  ===  =============================================
+Offset     Name                 Acc  Content
+=========  ===================  ===  =============================================
+0x000      ENGINE_ID            RO   ``{VARIANT, N_tx, N_d, N_r}`` in bytes 3..0
+0x001      THRESHOLD            RW   pending threshold, 21 bits, default 0x1FFFFF
+0x002      ENGINE_STATUS        RO   bit 0 active page, bit 1 swap pending,
+                                     bit 2 inactive page complete, bit 3 build
+                                     owed, bit 4 table swap pending, bit 5
+                                     active table page calibrated, bit 6
+                                     factor written since the last commit,
+                                     bit 7 profile swap pending, bit 8 inactive
+                                     profile page complete, bit 9 active
+                                     profile page, bit 10 active profile page
+                                     complete, bit 11 active mode
+0x003      THRESHOLD_ACTIVE     RO   threshold used by the current or last pass
+0x004      COMMIT               WO   commit, refused while bit 3 or 4 is set
+                                     (section 7.11.4) or in table mode without
+                                     a complete profile page
+0x005      THRESHOLD_MODE       RW   bit 0 pending mode, 0 for ``THRESHOLD`` and
+                                     1 for the profile (table mode)
+0x006      CFAR_CONTROL         RW   pending detection setting (section 7.12.2),
+                                     refused if not valid for the variant
+0x007      CFAR_SCALE           RW   pending ``a_r`` in bits 27..16 and ``a_d``
+                                     in bits 11..0
+0x008      CFAR_CONTROL_ACTIVE  RO   active ``CFAR_CONTROL``
+0x009      CFAR_SCALE_ACTIVE    RO   active ``CFAR_SCALE``
+0x040+v    CAL_FACTOR           RW   pending factor of channel ``v < 4 N_tx``
+0x100+d    WINDOW               RW   ``w[d]`` of the inactive page, ``d < N_d``
+0x200+r    PROFILE              RW   entry ``r`` of the inactive profile page,
+                                     21 bits, ``r < N_r``
+=========  ===================  ===  =============================================
 
 An accepted commit marks the pending threshold for loading. It also marks a
 page swap if every coefficient of the inactive page has been written since
@@ -1065,6 +1080,11 @@ select and swap.
   the threshold load, and a pending profile swap is made. The swap sets bit
   10 and clears the written-entry record. A build that is owed holds both
   back with the rest of the record (section 7.11.4).
+
+``CFAR_CONTROL`` and ``CFAR_SCALE`` join the same commit record. An accepted
+commit takes both into the record, and the FILL entry that loads the
+threshold makes them active (section 7.12.2). A write of a read-only copy
+has no effect.
 
 The pending and committed mode, the active mode, the profile page select,
 the pending swap and both complete flags are reset by the ctrl reset only,
