@@ -1091,6 +1091,33 @@ listed below with their bus addresses.
        ``THRESHOLD_ACTIVE``, 1 with the entry of its range bin in the
        active profile page. The mode in effect is the one taken by the last
        accepted commit and loaded by a FILL entry (bit 11).
+   * - 0x0806
+     - CFAR_CONTROL
+     - RW
+     - 0
+     - pending detection setting (specification section 7.12): bit 0
+       Doppler test, bit 1 range test, bit 2 greatest of, bit 3 peak test,
+       bits 5..4 and 9..8 the codes of ``T_d`` and ``T_r``
+       (``T = 2^(code + 1)``), bits 7..6 ``G_d`` and bits 11..10 ``G_r``.
+       A write with a code of 3, or with ``2(G + T) + 1`` above ``N_d`` or
+       ``N_r``, is refused with 0xB1 and no effect, whatever the enable
+       bits. Bits 31..12 are ignored and read as zero.
+   * - 0x0807
+     - CFAR_SCALE
+     - RW
+     - 0
+     - pending scales, ``a_r`` in bits 27..16 and ``a_d`` in bits 11..0,
+       16 = 1.0. Other bits are ignored and read as zero.
+   * - 0x0808
+     - CFAR_CONTROL_ACTIVE
+     - RO
+     - 0
+     - detection setting used by the current or last pass
+   * - 0x0809
+     - CFAR_SCALE_ACTIVE
+     - RO
+     - 0
+     - scales used by the current or last pass
    * - 0x0840 + ``v``
      - CAL_FACTOR
      - RW
@@ -1138,6 +1165,14 @@ a commit therefore needs a commit of its own. A profile swap sets bit 10,
 which stays set until a ctrl reset. After a ctrl reset both complete flags
 are clear, so table mode needs a complete page written again, and the pages
 keep their contents.
+
+``CFAR_CONTROL`` and ``CFAR_SCALE`` follow the mode. An accepted commit
+takes both, the FILL entry that loads the threshold makes them active, and a
+value written after the commit needs a commit of its own. After a ctrl reset
+every test is disabled and the pass lists exactly the cells above the
+threshold, as without adaptive detection. With any test enabled the pass
+takes longer, by about 480 proc cycles forward and 940 proximity with the
+largest windows (specification section 7.12.5).
 
 A commit is one record, so everything it carries takes effect at one FILL
 entry. A commit that finds a factor written (bit 6) copies the pending factors
@@ -1284,9 +1319,30 @@ both are correct.
        cycle of a FILL entry
      - The order is free. The read shows the state before or after the load
        and swap.
+   * - ``CFAR_CONTROL`` or ``CFAR_SCALE`` written in the cycle of a FILL
+       entry
+     - The write changes the pending value only. That FILL entry loads the
+       setting of the last accepted commit before it, and the new value
+       needs a commit of its own.
+   * - Commit of a detection setting during a pass, or while a build is
+       owed
+     - During a pass the commit is accepted unless bit 3 or 4 is set, and
+       the pass keeps its setting until the next FILL entry. While a build
+       is owed or a table swap is pending the commit is refused with 0xB1
+       and no effect, as every commit is, and a setting committed before
+       the build waits for the table swap with the rest of the record.
+   * - ``CFAR_CONTROL`` write with a setting that is not valid
+     - Refused with 0xB1 and no effect on the pending, committed or active
+       setting.
+   * - Engine window access during the evaluation after the last pair
+     - Served in 2 proc cycles with no effect on the pass, whose setting,
+       stores and list do not pass through the register window.
+       ``CFAR_CONTROL_ACTIVE`` and ``CFAR_SCALE_ACTIVE`` give the setting of
+       the pass.
    * - Two cells detected in one cycle
-     - The even range bin is numbered first. If it takes list index 255, the
-       odd cell is counted but not listed.
+     - Without adaptive detection, the even range bin is numbered first. If
+       it takes list index 255, the odd cell is counted but not listed. With
+       a test enabled, cells are evaluated one per cycle in the same order.
    * - More than 256 cells in a pass
      - The first 256 in pass order are listed with their vectors, 16 cell
        datagrams are sent, ``CELL_COUNT`` and the total field count every
