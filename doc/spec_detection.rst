@@ -156,10 +156,11 @@ one bank for even rows and one for odd rows, and each bank serves one read per
 cycle.
 
 The window sum of row ``R`` is read last for the lagging side of row
-``R + G_r + 1``, at most 12 rows later, and that row's pair is evaluated
-after the sweep of up to ``E = 6`` pairs beyond it. A row is therefore held
-for at most 14 pair periods, and the stores that live that long have 16 pair
-slots. The stores are listed below with their depth in pair slots.
+``R + G_r + 1``, at most 4 rows later, and that row's pair is evaluated after
+the sweep of up to ``E = 6`` pairs beyond it. A value is therefore held for
+at most 11 pair periods from its capture, and the stores that live that long
+have 16 pair slots. The stores are listed below with their depth in pair
+slots.
 
 ========================  ==================================  =====  ========  =========
 Store                     Contents per column                 Slots  Forward   Proximity
