@@ -3,6 +3,6 @@
 # Bit-exact model of the radar Doppler processor
 # ============================================================================
 
-from . import geometry, scene, fixed, engine, reference, link, output, numbering
+from . import geometry, scene, fixed, detect, engine, reference, link, output, numbering
 
-__all__ = ['geometry', 'scene', 'fixed', 'engine', 'reference', 'link', 'output', 'numbering']
+__all__ = ['geometry', 'scene', 'fixed', 'detect', 'engine', 'reference', 'link', 'output', 'numbering']

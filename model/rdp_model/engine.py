@@ -8,7 +8,7 @@ from typing import NamedTuple, Optional
 
 import numpy as np
 
-from . import fixed
+from . import detect, fixed
 from .geometry import LANES, RECEIVERS
 
 
@@ -34,6 +34,7 @@ class PassResult:
     fft:          Optional[np.ndarray] = None
     channel_sum:  Optional[np.ndarray] = None
     threshold:    object = fixed.THRESHOLD_RESET
+    detection:    Optional[detect.Detection] = None
 
 
 # ---------------------------------------------------------------------------
@@ -134,13 +135,21 @@ def range_thresholds(geom, threshold):
     return values
 
 
-def list_cells(geom, acc, threshold):
-    """Cells above the threshold of their range bin in pass order, and the
-    saturated total. The threshold is a scalar or N_r profile entries."""
+def list_cells(geom, acc, threshold, detection=None):
+    """Listed cells in pass order, and the saturated total. A cell is listed
+    above the threshold of its range bin (a scalar or N_r profile entries)
+    and, when a detection setting has an enable set, if it passes every
+    enabled test."""
+    acc = np.asarray(acc, dtype=np.int64)
+    listed = acc > range_thresholds(geom, threshold)[:, None]
+    if detection is not None:
+        detect.check(geom, detection)
+        if detection.enabled:
+            listed = listed & detect.passing(geom, acc, detection)
+
     order = fixed.bitrev_table(geom.nd)
-    pairs = acc.reshape(geom.nr // 2, 2, geom.nd)[:, :, order]
-    limits = range_thresholds(geom, threshold).reshape(geom.nr // 2, 2, 1)
-    p, j, parity = np.nonzero((pairs > limits).transpose(0, 2, 1))
+    pairs = listed.reshape(geom.nr // 2, 2, geom.nd)[:, :, order]
+    p, j, parity = np.nonzero(pairs.transpose(0, 2, 1))
     total = len(p)
     cells = []
     for pair, position, odd in zip(p[:fixed.CELL_LIST_SIZE], j[:fixed.CELL_LIST_SIZE],
@@ -151,7 +160,8 @@ def list_cells(geom, acc, threshold):
     return cells, min(total, fixed.COUNT_MAX)
 
 
-def doppler_pass(geom, samples, window=None, threshold=fixed.THRESHOLD_RESET, calibration=None):
+def doppler_pass(geom, samples, window=None, threshold=fixed.THRESHOLD_RESET, calibration=None,
+                 detection=None):
     if window is None:
         window = fixed.default_window(geom)
     window = np.asarray(window, dtype=np.int64)
@@ -187,7 +197,7 @@ def doppler_pass(geom, samples, window=None, threshold=fixed.THRESHOLD_RESET, ca
 
     # Map and cell list
     map_words = fixed.map_word(acc).reshape(-1).astype(np.uint16)
-    cells, cell_count = list_cells(geom, acc, threshold)
+    cells, cell_count = list_cells(geom, acc, threshold, detection)
 
     # Results in the documented layouts
     spectra = np.stack([v_re, v_im], axis=-1).transpose(0, 3, 1, 2, 4)
@@ -214,7 +224,8 @@ def doppler_pass(geom, samples, window=None, threshold=fixed.THRESHOLD_RESET, ca
                       fft=np.ascontiguousarray(fft_bins),
                       channel_sum=np.ascontiguousarray(channel_sum.transpose(0, 2, 1)),
                       threshold=int(threshold) if np.ndim(threshold) == 0
-                      else tuple(int(v) for v in threshold))
+                      else tuple(int(v) for v in threshold),
+                      detection=detection)
 
 
 # ---------------------------------------------------------------------------
