@@ -63,6 +63,11 @@ eight 21-bit sums. The left-hand sides are the 21-bit sum shifted by
 ``log2(T) + 5`` or ``log2(T) + 4``, at most 29 bits, and the products of a
 12-bit scale and a 25-bit sum need 37 bits.
 
+The tests are in force when any of bits 3..0 of the active ``CFAR_CONTROL``
+(section 7.12.2) is set. Bit 2 alone selects the evaluation of section 7.12.3
+with no test enabled, so it lists the cells of the floor alone, with that
+evaluation's pass time.
+
 A setting is valid only if ``2(G_d + T_d) + 1 ≤ N_d`` and
 ``2(G_r + T_r) + 1 ≤ N_r``. The Doppler window then never overlaps itself,
 and every range bin has at least one complete side, so the one-sided rule
