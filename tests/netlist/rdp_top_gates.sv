@@ -105,7 +105,11 @@ module rdp_top #(
         if ($test$plusargs("plant_map_bit"))
             force gates.\u_eth.u_buffers.map_data [3] = 1'b0;
 
-    rdp_gates_engine u_engine (.pass_done(gates.\u_engine.pass_done ));
+    rdp_gates_engine u_engine (
+        .pass_done (gates.\u_engine.pass_done ),
+        .reg_read  (gates.reg_read),
+        .reg_write (gates.reg_write)
+    );
     rdp_gates_ctrl   u_ctrl ();
     // The netlist keeps no cube port write enable, so the testbench's check
     // that no engine write reaches the cube in a proc reset is not applied
@@ -120,7 +124,7 @@ module rdp_top #(
 
 endmodule
 
-module rdp_gates_engine (input wire pass_done);
+module rdp_gates_engine (input wire pass_done, input wire reg_read, input wire reg_write);
 endmodule
 
 module rdp_gates_ctrl;

@@ -119,6 +119,56 @@ EOF
 done
 
 # -----------------------------------------------------------------------------
+# Faults planted in a copy of the shell RTL: name, base case, file, pattern.
+# Every FAIL line of the case must match the pattern, so the check named by
+# it catches the fault alone.
+# -----------------------------------------------------------------------------
+
+# window_read_twice: the proc endpoint repeats each engine window read
+# strobe in the next cycle
+plant() {
+    case $1 in
+        window_read_twice)
+            sed -i -e 's/^\( *\)logic        reg_error_q;$/&\n\1logic        read_again;/' \
+                   -e "s/^\( *\)reg_read        <= 1'b0;$/&\n\1read_again      <= 1'b0;/" \
+                   -e 's/^\( *\)reg_read  <= \(access && access_addr\[10\] && !access_write\);$/\1reg_read  <= \2 || read_again;\n\1read_again <= \2;/' \
+                   "$2"
+            [ "$(grep -c read_again "$2")" -eq 4 ] ;;
+        *) false ;;
+    esac
+}
+
+rtl_faults=(
+  "window_read_twice|good_frames|rtl/shell/ctrl/rdp_reg_endpoint.sv|engine window read strobe 1 proc cycle after a read strobe"
+)
+
+for entry in "${rtl_faults[@]}"; do
+    IFS='|' read -r name base file pattern <<< "$entry"
+    copy=$out/$name
+    rm -rf "$copy"; mkdir -p "$copy/tests/cases"
+    cp -r rtl sim model "$copy/"
+    cp -r tests/top "$copy/tests/"
+    cp -r tests/cases/top "$copy/tests/cases/"
+    if ! plant "$name" "$copy/$file"; then
+        missed=$((missed + 1))
+        printf 'MISSED  %-18s the fault could not be planted in %s\n' "$name" "$file"
+        continue
+    fi
+    bash "$copy/tests/top/run.sh" "$base" > "$copy/run.log" 2>&1
+    status=$?
+    log=$copy/build/tb/test/cases/$base/sim.log
+    others=$(grep -E '^\[[0-9]+\] FAIL ' "$log" 2>/dev/null | grep -vE "FAIL .*($pattern)" | head -n 1)
+    if [ $status -ne 0 ] && grep -Eq "FAIL .*($pattern)" "$log" && [ -z "$others" ]; then
+        caught=$((caught + 1))
+        printf 'caught  %-18s %s\n' "$name" "$(grep -Em 1 "FAIL .*($pattern)" "$log" | cut -c1-110)"
+    else
+        missed=$((missed + 1))
+        printf 'MISSED  %-18s exit %d, no failure matching "%s"%s\n' "$name" "$status" "$pattern" \
+            "${others:+, or another failure: $others}"
+    fi
+done
+
+# -----------------------------------------------------------------------------
 # Known-miss list: a listed case that passes, a name without a case file and a
 # listed case that fails otherwise than listed must each fail the run
 # -----------------------------------------------------------------------------

@@ -440,6 +440,49 @@ module tb_top;
     end
 
     // ---------------------------------------------------------------------------
+    // Engine window strobe spacing
+    // ---------------------------------------------------------------------------
+
+    // The profile RAM's one read port serves host reads and the pass, which
+    // takes the cycles between window read strobes. Each window access is one
+    // bridge handshake, whose request the proc side must see fall and rise
+    // again through its synchronizer, so any two strobes, read or write, are
+    // at least six proc cycles apart at every clock ratio.
+    localparam int WINDOW_SPACING_CYCLES = 6;
+
+    longint window_cycle     = 0;
+    longint window_last      = -1;
+    longint window_closest   = -1;
+    string  window_last_kind = "";
+    int     window_strobes   = 0;
+
+    always @(posedge dut.proc_clk) begin
+        bit     read, write;
+        string  kind, unit;
+        longint distance;
+        window_cycle++;
+        read  = dut.u_engine.reg_read;
+        write = dut.u_engine.reg_write;
+        if (read || write) begin
+            kind = read && write ? "read and write" : read ? "read" : "write";
+            window_strobes++;
+            if (read && write)
+                check(1'b0, "engine window read and write strobes in the same proc cycle");
+            if (window_last >= 0) begin
+                distance = window_cycle - window_last;
+                if (window_closest < 0 || distance < window_closest)
+                    window_closest = distance;
+                unit = distance == 1 ? "cycle" : "cycles";
+                check(distance >= WINDOW_SPACING_CYCLES,
+                      $sformatf("engine window %s strobe %0d proc %s after a %s strobe, at least %0d apart",
+                                kind, distance, unit, window_last_kind, WINDOW_SPACING_CYCLES));
+            end
+            window_last      = window_cycle;
+            window_last_kind = kind;
+        end
+    end
+
+    // ---------------------------------------------------------------------------
     // FILL entries, passes and engine window writes
     // ---------------------------------------------------------------------------
 
@@ -1058,6 +1101,9 @@ module tb_top;
         foreach (geometry_cycles[i])
             check(geometry_cycles[i] > 0, $sformatf("%s never left reset, geometry not checked",
                                                     geometry_domain[i]));
+        check(window_strobes > 0, "no engine window strobe seen, their spacing went unchecked");
+        $display("[%0t] %0d engine window strobes, closest two %0d proc cycles apart", $time, window_strobes,
+                 window_closest);
         $display("[%0t] %0d transmit frames, %0d passes, %0d SPI frames", $time, tx_ended, pass_count,
                  spi_frames);
         $display("%0d passed, %0d failed", checks_passed, checks_failed);
