@@ -70,6 +70,15 @@ fullrate:
 	bash tests/fullrate/selftest.sh
 
 # -----------------------------------------------------------------------------
+# PHY reset and wait at rdp_top's own counts, outside CI
+# -----------------------------------------------------------------------------
+
+.PHONY: phy-defaults
+
+phy-defaults:
+	bash tests/top/run_phy_defaults.sh
+
+# -----------------------------------------------------------------------------
 # Coverage, netlist and four-state runs, outside CI
 # -----------------------------------------------------------------------------
 

@@ -719,6 +719,8 @@ PHY_STEPS = {
     'phy_count':          '%s %d',
     'phy_wait_burst':     '',
     'phy_wait_ready':     '',
+    'phy_low_count':      '%d',
+    'phy_wait_count':     '%d',
     'finish_write_timed': 'status',
     'mdio_wait':          'access %d %d %d %d',
     'mdio_cut':           '%d %s %d %d',

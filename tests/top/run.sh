@@ -10,7 +10,7 @@ export PYTHONPATH=$root/model
 
 jobs=${TB_JOBS:-4}
 wall_limit=${TB_WALL_LIMIT:-1800}
-out=build/tb
+out=${TB_OUT:-build/tb}
 case_dir=${TB_CASES:-tests/cases/top}
 
 # -----------------------------------------------------------------------------
@@ -92,7 +92,7 @@ for geometry in "${variants[@]}"; do
     start=$(date +%s)
     if verilator --binary --timing -j "$jobs" --top-module tb_top -Mdir "$build/obj" \
         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-USERFATAL \
-        +define+RDP_VARIANT=$variant +incdir+tests/top \
+        +define+RDP_VARIANT=$variant ${TB_DEFINES:-} +incdir+tests/top \
         sim/ecp5/*.v "${shell_files[@]}" "${engine_files[@]}" tests/top/tb_top.sv \
         > "$build/verilator.log" 2>&1; then
         built[$geometry]=1

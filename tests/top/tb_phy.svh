@@ -7,8 +7,13 @@
 // PHY figures and pins
 // ---------------------------------------------------------------------------
 
+`ifdef RDP_PHY_DEFAULTS
+localparam real PHY_RESET_MIN_NS  = 10.0e6;
+localparam real PHY_WAIT_NS       = 50.0e6;
+`else
 localparam real PHY_RESET_MIN_NS  = 8000.0;
 localparam real PHY_WAIT_NS       = 12000.0;
+`endif
 localparam real MDC_HALF_MIN_NS   = 160.0;
 localparam real MDIO_SETUP_NS     = 10.0;
 localparam real MDIO_HOLD_NS      = 10.0;
@@ -91,6 +96,7 @@ int  mark_resets, mark_reads, mark_writes, mark_other, mark_rises, mark_frames;
 
 bit  phy_in_reset    = 1'b1;
 real phy_reset_start = 0.0;
+real phy_rise_time   = 0.0;
 real phy_ready_time  = 0.0;
 
 function automatic bit phy_active();
@@ -129,6 +135,7 @@ always @(posedge eth_rst_n) begin
     real width;
     width          = $realtime - phy_reset_start;
     phy_in_reset   = 1'b0;
+    phy_rise_time  = $realtime;
     phy_ready_time = $realtime + PHY_WAIT_NS;
     phy_resets++;
     $display("[%0t] PHY reset ends after %0.3f us", $time, width / 1000.0);
@@ -533,6 +540,62 @@ task automatic finish_stated(input bit read, input int domain, input int offset,
 endtask
 
 // ---------------------------------------------------------------------------
+// PHY reset and wait counts
+// ---------------------------------------------------------------------------
+
+// Ctrl cycles with eth_rst_n low since the ctrl reset ended, and cycles of
+// the post-reset wait since eth_rst_n rose, as the ctrl edges sample them.
+// The PHY_CONTROL hold bit is not looked at, so a case that counts leaves
+// it clear. The wait is read from MDIO_STATUS bit 28 inside ctrl, which
+// only the build with rdp_top's own counts probes.
+int phy_low_cycles  = 0;
+int phy_wait_cycles = 0;
+
+function automatic bit phy_waiting();
+`ifdef RDP_PHY_DEFAULTS
+    return dut.u_ctrl.mdio_status[28];
+`else
+    return 1'b0;
+`endif
+endfunction
+
+always @(posedge dut.ctrl_clk) begin
+    if (dut.ctrl_rst !== 1'b0) begin
+        phy_low_cycles  = 0;
+        phy_wait_cycles = 0;
+    end else if (eth_rst_n !== 1'b1) begin
+        phy_low_cycles++;
+        phy_wait_cycles = 0;
+    end else if (phy_waiting()) begin
+        phy_wait_cycles++;
+    end
+end
+
+task automatic phy_low_count(input int expected);
+    while (dut.ctrl_rst !== 1'b0 || eth_rst_n !== 1'b1) @(posedge dut.ctrl_clk);
+    $display("[%0t] eth_rst_n rose %0d ctrl cycles (%0.3f ms) after the ctrl reset ended", $time,
+             phy_low_cycles, (phy_rise_time - reset_changed) / 1.0e6);
+    check(phy_low_cycles == expected,
+          $sformatf("eth_rst_n low for %0d ctrl cycles after the ctrl reset, expected %0d", phy_low_cycles,
+                    expected));
+endtask
+
+task automatic phy_wait_count(input int expected);
+`ifdef RDP_PHY_DEFAULTS
+    while (dut.ctrl_rst !== 1'b0 || eth_rst_n !== 1'b1) @(posedge dut.ctrl_clk);
+    while (dut.ctrl_rst === 1'b0 && eth_rst_n === 1'b1 && phy_waiting()) @(posedge dut.ctrl_clk);
+    $display("[%0t] PHY wait ends %0d ctrl cycles (%0.3f ms) after eth_rst_n rose", $time, phy_wait_cycles,
+             ($realtime - phy_rise_time) / 1.0e6);
+    check(dut.ctrl_rst === 1'b0 && eth_rst_n === 1'b1 && phy_wait_cycles == expected,
+          $sformatf("PHY wait of %0d ctrl cycles after eth_rst_n rose, expected %0d", phy_wait_cycles,
+                    expected));
+`else
+    check(1'b0, $sformatf("PHY wait of %0d ctrl cycles expected, but only the build with rdp_top's counts counts it",
+                          expected));
+`endif
+endtask
+
+// ---------------------------------------------------------------------------
 // Host steps
 // ---------------------------------------------------------------------------
 
@@ -644,6 +707,14 @@ task automatic phy_step(input string op, input int fd, output bit known);
             b = {dut.arp_dropped_toggle, dut.link_restart_toggle, dut.frame_dropped_toggle,
                  dut.frame_output_toggle};
             check(a == b, $sformatf("event toggles of IRQ_STATUS bits 3 to 0 are %04b, expected %04b", b, a));
+        end
+        "phy_low_count": begin
+            count = $fscanf(fd, "%d", a);
+            phy_low_count(a);
+        end
+        "phy_wait_count": begin
+            count = $fscanf(fd, "%d", a);
+            phy_wait_count(a);
         end
         "in_reset": begin
             count = $fscanf(fd, "%d %d", a, b);

@@ -32,11 +32,18 @@ module tb_top;
     wire        spi_miso;
     wire        irq_n;
 
-    // The PHY reset and wait are shortened to 8 and 12 us, and the board
-    // pull-up holds MDIO high while it is released
+    // The PHY reset and wait are shortened to 8 and 12 us unless the build
+    // keeps rdp_top's own counts, and the board pull-up holds MDIO high
+    // while it is released
+`ifdef RDP_PHY_DEFAULTS
+    `define RDP_PHY_COUNTS
+`else
+    `define RDP_PHY_COUNTS #(.PHY_RESET_CYCLES(400), .PHY_WAIT_CYCLES(600))
+`endif
+
     pullup (eth_mdio);
 
-    rdp_top #(.PHY_RESET_CYCLES(400), .PHY_WAIT_CYCLES(600)) dut (
+    rdp_top `RDP_PHY_COUNTS dut (
         .clk_ref    (clk_ref),
         .rst_n      (rst_n),
         .led        (led),

@@ -76,6 +76,7 @@ Other targets, all outside CI:
 | `make fullrate` | both variants at full geometry and the sensor's timing in Verilator, each at both ends of the clock tolerances (link clock and `eth_rxc` 150 ppm fast and slow against the board oscillator's clocks), at nominal clocks and with the link clock and `eth_rxc` drifting from 150 ppm slow to 150 ppm fast; five frames, two link stops and a commit of calibration factors and a threshold profile during a pass per run, checked against the model and with a probe on the link FIFO fill, with its checks' planted-fault self-test (about 6 minutes) |
 | `make coverage` | every testbench rebuilt with Verilator line coverage and all its cases run, the share of RTL lines hit reported per file and in total, failing below 90 % (about 10 minutes on four jobs) |
 | `make four-state` | the top level under Icarus with unknown start values, a board reset and good-frames traffic, failing on any unknown output after the reset (`make four-state-selftest` plants a missing reset) |
+| `make phy-defaults` | the top-level testbench built with `rdp_top`'s own PHY reset and wait counts (500,000 and 2,500,000 ctrl cycles) and a PHY model of 10 and 50 ms, on one case that counts both phases after the board reset, has MDIO commands refused with 0xA3 in each and two reads answered after the wait (60 ms simulated, about 4 minutes) |
 | `make netlist-smoke` | the synthesized, linked netlist of each variant with Yosys's ECP5 cell models in the top-level testbench on its full-geometry case, about 80 minutes with both builds (`make netlist-smoke-selftest` plants a fault) |
 | `make synth` | shell and engine syntheses and the link of both variants |
 | `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound) and writes the committed shell lock `constraints/shell_lock.txt`; no other target writes it |
