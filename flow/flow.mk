@@ -354,7 +354,7 @@ $(RELEASE_DIR)/$(1).txt:
 endef
 
 RELEASE_STEPS := fullrate calibration settings-cases coverage netlist-smoke-forward netlist-smoke-proximity \
-    four-state
+    four-state phy-defaults
 
 # The calibration figure is the last line that the model tool prints
 CALIBRATION_TESTS  = $(PYTHON) -m pytest -q model/tests -k calibration
@@ -374,6 +374,7 @@ $(eval $(call release_step,coverage,$(MAKE) --no-print-directory coverage))
 $(eval $(call release_step,netlist-smoke-forward,bash tests/netlist/run.sh forward))
 $(eval $(call release_step,netlist-smoke-proximity,bash tests/netlist/run.sh proximity))
 $(eval $(call release_step,four-state,$(MAKE) --no-print-directory four-state four-state-selftest))
+$(eval $(call release_step,phy-defaults,$(MAKE) --no-print-directory phy-defaults))
 
 $(RELEASE_DIR)/io-budget-%.txt: $(PNR_DIR)/%-s$(SEED)/done
 	@mkdir -p $(RELEASE_DIR)
@@ -424,4 +425,5 @@ release:
 	    --row "Line coverage of at least 90 %=$(RELEASE_DIR)/coverage.txt" \
 	    --row "Netlist smoke test=$(RELEASE_DIR)/netlist-smoke-forward.txt,$(RELEASE_DIR)/netlist-smoke-proximity.txt" \
 	    --row "Four-state run after reset=$(RELEASE_DIR)/four-state.txt" \
+	    --row "PHY reset and wait at the default counts=$(RELEASE_DIR)/phy-defaults.txt" \
 	    --row "Bitstreams=$(RELEASE_DIR)/bitstreams.txt"

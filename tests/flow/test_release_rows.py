@@ -97,3 +97,58 @@ def test_row_of_several_runs_names_the_run_of_its_figure(tmp_path):
     shown = [run_name for run_name, figure in figures.items() if figure in text]
     assert len(shown) == 1, text
     assert shown[0] in text, f"figure of {shown[0]} without its run name: {text}"
+
+
+# ----------------------------------------------------------------------------
+# PHY reset and wait at the default counts, as make release wires it
+# ----------------------------------------------------------------------------
+
+PHY_ROW = "PHY reset and wait at the default counts"
+
+
+def release_commands(build):
+    """Commands of make release as make -n prints them, continuation lines joined.
+
+    Make runs a recipe line that names $(MAKE) even under -n, so the release
+    folder must not exist yet: the step's redirections then fail and nothing
+    is written there.
+    """
+    assert not (build / "release").exists()
+    result = subprocess.run(["make", "-n", "--no-print-directory", "release", f"BUILD={build}"], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout.replace("\\\n", " ").splitlines()
+
+
+PHY_RESULTS = [
+    (None, False, r"no result: the check did not run"),
+    ("Built test in 15 s\nFAIL: exit status 2, see build/release/phy-defaults.log\n", False, r"exit status 2"),
+    ("FAIL  phy_defaults, exit 1, see build/tb/phy-defaults/run.log\nPASS: bash tests/top/run_phy_defaults.sh\n",
+     False, r"passed without a figure"),
+    ("pass  phy_defaults  300 s  60 passed, 0 failed\n"
+     "PASS: phy_defaults: eth_rst_n low 500000 and wait 2500000 ctrl cycles, 60.512 ms simulated in 300 s\n",
+     True, r"eth_rst_n low 500000 and wait 2500000 ctrl cycles"),
+]
+
+
+@pytest.mark.parametrize("planted, passed, cause", PHY_RESULTS, ids=["missing", "failed", "no figure", "passed"])
+def test_phy_defaults_row(tmp_path, planted, passed, cause):
+    build = tmp_path / "build"
+    commands = release_commands(build)
+    result = build / "release" / "phy-defaults.txt"
+
+    # The step runs the make target, and a stale result is removed first
+    assert any(line.startswith("make --no-print-directory phy-defaults > ") and str(result) in line
+               for line in commands), "no phy-defaults step in make release"
+    assert any(line.startswith("rm -f ") and str(result) in line.split() for line in commands)
+    verdict = [line for line in commands if "flow/release.py" in line]
+    assert len(verdict) == 1 and f'--row "{PHY_ROW}={result}"' in verdict[0], verdict
+
+    result.parent.mkdir(parents=True)
+    if planted is not None:
+        result.write_text(planted)
+    run_verdict = subprocess.run(["bash", "-c", verdict[0]], cwd=ROOT, capture_output=True, text=True)
+    assert run_verdict.returncode == 1, "the other rows have no result, so the verdict must fail"
+    line = row(run_verdict.stdout, PHY_ROW)
+    assert ("| pass   |" if passed else "| FAIL   |") in line, line
+    assert re.search(cause, line.split("|")[3]), line
