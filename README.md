@@ -76,12 +76,13 @@ Other targets, all outside CI:
 | `make fullrate` | both variants at full geometry and the sensor's timing in Verilator, each at both ends of the clock tolerances (link clock and `eth_rxc` 150 ppm fast and slow against the board oscillator's clocks), at nominal clocks and with the link clock and `eth_rxc` drifting from 150 ppm slow to 150 ppm fast; five frames, two link stops and a commit of calibration factors and a threshold profile during a pass per run, checked against the model and with a probe on the link FIFO fill, with its checks' planted-fault self-test (about 6 minutes) |
 | `make coverage` | every testbench rebuilt with Verilator line coverage and all its cases run, the share of RTL lines hit reported per file and in total, failing below 90 % (about 10 minutes on four jobs) |
 | `make four-state` | the top level under Icarus with unknown start values, a board reset and good-frames traffic, failing on any unknown output after the reset (`make four-state-selftest` plants a missing reset) |
+| `make phy-defaults` | the top-level testbench built with `rdp_top`'s own PHY reset and wait counts (500,000 and 2,500,000 ctrl cycles) and a PHY model of 10 and 50 ms, on one case that counts both phases after the board reset, has MDIO commands refused with 0xA3 in each and two reads answered after the wait (60 ms simulated, about 4 minutes) |
 | `make netlist-smoke` | the synthesized, linked netlist of each variant with Yosys's ECP5 cell models in the top-level testbench on its full-geometry case, about 80 minutes with both builds (`make netlist-smoke-selftest` plants a fault) |
 | `make synth` | shell and engine syntheses and the link of both variants |
 | `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound) and writes the committed shell lock `constraints/shell_lock.txt`; no other target writes it |
 | `make pnr` | places and routes both variants with the committed shell lock on the committed seed, checks each run's shell against the lock and the two variants against each other, and writes constraint, floorplan and lock checks, report, picture, SDF and bitstream |
 | `make release-pnr` | the same on seeds 1 to 4, with each run's hold and clock-crossing reports and the seed verdict (committed seed and one other meet every clock, setup and hold) |
-| `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, `release-pnr`, the hold summary of every run, the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
+| `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, PHY reset at the default counts, `release-pnr`, the hold summary of every run, the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
 | `make hold-tiles` | places the launch and capture register of every endpoint of the release runs that misses hold with the assumed clock skew, and counts them by placement, by clock with the skew applied only between tiles, by slack without skew and by capture pin (`build/release/hold-tiles.txt`, every endpoint in `hold-tiles-endpoints.tsv`); figures only, outside the release verdict |
 | `make ooc` | out-of-context place and route of one lane, the calibration build and the threshold profile of each variant, the cube, the link path, the scheduler and the Ethernet block, a third above their clocks, on every seed of `OOC_SEEDS` (default 1); `tests/shell/ctrl/ooc.sh` does the same for the control block |
 | `make pins` | regenerates `constraints/pins.lpf` and `doc/pins.rst` from the Trellis database |
