@@ -1093,9 +1093,14 @@ after a ctrl reset table mode needs a complete page written again.
 
 A ``PROFILE`` read takes the profile RAM's read port in its strobe cycle,
 because its answer is due two cycles later, and the pass reads of section
-7.7 wait for a cycle without one. The shell passes one window access per
-bridge handshake, so ``PROFILE`` read strobes are never in consecutive
-cycles.
+7.7 wait for a cycle without one. Each window access is one four-phase
+handshake of the register bridge, and the proc side raises a strobe only
+after it has seen the previous request fall and rise again through its
+two-register synchronizer. Two window strobes, read or write, are therefore
+at least six proc cycles apart at any ratio of the ctrl and proc clocks, and
+the engine's answer to one comes before the next. A ctrl reset can cut a
+handshake short, but the next access then needs a new SPI frame. The
+top-level testbench fails any case with two strobes closer than six cycles.
 
 11.4 Interrupt, LEDs and PHY management
 ----------------------------------------
@@ -1197,7 +1202,8 @@ followed by the full reset width, and a frame that it cut is cleared in the
 PHY. The counts come from the PHY figures below, which are assumed, and are
 parameters of ``rdp_ctrl`` and ``rdp_top``. Synthesis uses the defaults. The
 top-level testbench uses 400 and 600 cycles (8 and 12 µs) with a PHY model of
-the same figures.
+the same figures. One case outside CI runs the defaults with a PHY model of
+10 and 50 ms and counts both phases after the board reset.
 
 ===============================  =============  ======================  =====================
 PHY figure                       Assumed value  Parameter               Default at 50 MHz
