@@ -173,15 +173,19 @@ module rdp_engine #(
     // Engine registers
     // ---------------------------------------------------------------------------
 
-    localparam logic [9:0] ADDR_ID        = 10'h000;
-    localparam logic [9:0] ADDR_THRESHOLD = 10'h001;
-    localparam logic [9:0] ADDR_STATUS    = 10'h002;
-    localparam logic [9:0] ADDR_ACTIVE    = 10'h003;
-    localparam logic [9:0] ADDR_COMMIT    = 10'h004;
-    localparam logic [9:0] ADDR_MODE      = 10'h005;
-    localparam logic [9:0] ADDR_FACTOR    = 10'h040;
-    localparam logic [9:0] ADDR_WINDOW    = 10'h100;
-    localparam logic [9:0] ADDR_PROFILE   = 10'h200;
+    localparam logic [9:0] ADDR_ID           = 10'h000;
+    localparam logic [9:0] ADDR_THRESHOLD    = 10'h001;
+    localparam logic [9:0] ADDR_STATUS       = 10'h002;
+    localparam logic [9:0] ADDR_ACTIVE       = 10'h003;
+    localparam logic [9:0] ADDR_COMMIT       = 10'h004;
+    localparam logic [9:0] ADDR_MODE         = 10'h005;
+    localparam logic [9:0] ADDR_CFAR         = 10'h006;
+    localparam logic [9:0] ADDR_SCALE        = 10'h007;
+    localparam logic [9:0] ADDR_CFAR_ACTIVE  = 10'h008;
+    localparam logic [9:0] ADDR_SCALE_ACTIVE = 10'h009;
+    localparam logic [9:0] ADDR_FACTOR       = 10'h040;
+    localparam logic [9:0] ADDR_WINDOW       = 10'h100;
+    localparam logic [9:0] ADDR_PROFILE      = 10'h200;
 
     logic [20:0]    threshold_pending;
     logic [20:0]    threshold_active;
@@ -209,8 +213,12 @@ module rdp_engine #(
     logic           profile_active_complete;
     logic [NR-1:0]  profile_written, profile_written_next;
 
+    logic [11:0]    cfar_pending, cfar_commit, cfar_active;
+    logic [23:0]    scale_pending, scale_commit, scale_active;
+    logic           cfar_valid;
+
     logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_mode, sel_factor,
-                    sel_window, sel_profile;
+                    sel_window, sel_profile, sel_cfar, sel_scale, sel_cfar_active, sel_scale_active;
     logic           access, refused, unused;
     logic           commit, table_busy, mode_refused;
     logic           window_we, factor_we, profile_we;
@@ -219,31 +227,37 @@ module rdp_engine #(
     logic           fill_taken, swap_now, table_swap_now, page_complete;
     logic           profile_swap_now, profile_complete;
 
-    assign sel_id        = reg_addr == ADDR_ID;
-    assign sel_threshold = reg_addr == ADDR_THRESHOLD;
-    assign sel_status    = reg_addr == ADDR_STATUS;
-    assign sel_active    = reg_addr == ADDR_ACTIVE;
-    assign sel_commit    = reg_addr == ADDR_COMMIT;
-    assign sel_mode      = reg_addr == ADDR_MODE;
-    assign sel_factor    = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
-    assign sel_window    = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
-    assign sel_profile   = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
-    assign unused        = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
-                             || sel_mode || sel_factor || sel_window || sel_profile);
-    assign access        = reg_write || reg_read;
-    assign table_busy    = build_owed || table_swap_pending;
-    assign mode_refused  = mode_pending && !profile_active_complete && !profile_complete;
-    assign commit        = reg_write && sel_commit && !table_busy && !mode_refused;
-    assign refused       = reg_write && ((sel_window && swap_pending)
-                                         || (sel_profile && profile_swap_pending)
-                                         || (sel_commit && (table_busy || mode_refused)));
-    assign window_we     = reg_write && sel_window && !swap_pending;
-    assign factor_we     = reg_write && sel_factor;
-    assign profile_we    = reg_write && sel_profile && !profile_swap_pending;
-    assign factor_index  = reg_addr[$clog2(CHANNELS)-1:0];
+    assign sel_id           = reg_addr == ADDR_ID;
+    assign sel_threshold    = reg_addr == ADDR_THRESHOLD;
+    assign sel_status       = reg_addr == ADDR_STATUS;
+    assign sel_active       = reg_addr == ADDR_ACTIVE;
+    assign sel_commit       = reg_addr == ADDR_COMMIT;
+    assign sel_mode         = reg_addr == ADDR_MODE;
+    assign sel_factor       = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
+    assign sel_window       = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
+    assign sel_profile      = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
+    assign sel_cfar         = reg_addr == ADDR_CFAR;
+    assign sel_scale        = reg_addr == ADDR_SCALE;
+    assign sel_cfar_active  = reg_addr == ADDR_CFAR_ACTIVE;
+    assign sel_scale_active = reg_addr == ADDR_SCALE_ACTIVE;
+    assign unused           = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
+                                || sel_mode || sel_factor || sel_window || sel_profile || sel_cfar
+                                || sel_scale || sel_cfar_active || sel_scale_active);
+    assign access           = reg_write || reg_read;
+    assign table_busy       = build_owed || table_swap_pending;
+    assign mode_refused     = mode_pending && !profile_active_complete && !profile_complete;
+    assign commit           = reg_write && sel_commit && !table_busy && !mode_refused;
+    assign refused          = reg_write && ((sel_window && swap_pending)
+                                            || (sel_profile && profile_swap_pending)
+                                            || (sel_cfar && !cfar_valid)
+                                            || (sel_commit && (table_busy || mode_refused)));
+    assign window_we        = reg_write && sel_window && !swap_pending;
+    assign factor_we        = reg_write && sel_factor;
+    assign profile_we       = reg_write && sel_profile && !profile_swap_pending;
+    assign factor_index     = reg_addr[$clog2(CHANNELS)-1:0];
 
     // Coefficients above 131,071 are stored as 131,071
-    assign window_wdata  = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
+    assign window_wdata     = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
 
     // A FILL entry waits for an owed build, which holds back the threshold,
     // the mode, both swaps and the table swap together
@@ -336,6 +350,42 @@ module rdp_engine #(
         end
     end
 
+    // Detection settings, reset by the ctrl reset only. Both are taken at
+    // the commit and become active with the threshold load, like the mode.
+    function automatic logic window_fits(input logic [1:0] code, input logic [1:0] guard,
+                                         input int cells);
+        return code != 2'd3 && 2 * (int'(guard) + (2 << code)) + 1 <= cells;
+    endfunction
+
+    assign cfar_valid = window_fits(reg_wdata[5:4], reg_wdata[7:6], ND)
+                        && window_fits(reg_wdata[9:8], reg_wdata[11:10], NR);
+
+    always_ff @(posedge clk) begin
+        if (cfg_rst) begin
+            cfar_pending  <= '0;
+            cfar_commit   <= '0;
+            cfar_active   <= '0;
+            scale_pending <= '0;
+            scale_commit  <= '0;
+            scale_active  <= '0;
+        end else begin
+            if (reg_write && sel_cfar && cfar_valid)
+                cfar_pending <= reg_wdata[11:0];
+            if (reg_write && sel_scale)
+                scale_pending <= {reg_wdata[27:16], reg_wdata[11:0]};
+
+            if (fill_taken && threshold_load) begin
+                cfar_active  <= cfar_commit;
+                scale_active <= scale_commit;
+            end
+
+            if (commit) begin
+                cfar_commit  <= cfar_pending;
+                scale_commit <= scale_pending;
+            end
+        end
+    end
+
     // Calibration settings, reset by the ctrl reset only
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -409,15 +459,19 @@ module rdp_engine #(
     logic           error_1;
     logic [3:0]     select_1;
 
-    localparam logic [3:0] SELECT_ZERO      = 4'd0;
-    localparam logic [3:0] SELECT_ID        = 4'd1;
-    localparam logic [3:0] SELECT_THRESHOLD = 4'd2;
-    localparam logic [3:0] SELECT_STATUS    = 4'd3;
-    localparam logic [3:0] SELECT_ACTIVE    = 4'd4;
-    localparam logic [3:0] SELECT_WINDOW    = 4'd5;
-    localparam logic [3:0] SELECT_FACTOR    = 4'd6;
-    localparam logic [3:0] SELECT_MODE      = 4'd7;
-    localparam logic [3:0] SELECT_PROFILE   = 4'd8;
+    localparam logic [3:0] SELECT_ZERO         = 4'd0;
+    localparam logic [3:0] SELECT_ID           = 4'd1;
+    localparam logic [3:0] SELECT_THRESHOLD    = 4'd2;
+    localparam logic [3:0] SELECT_STATUS       = 4'd3;
+    localparam logic [3:0] SELECT_ACTIVE       = 4'd4;
+    localparam logic [3:0] SELECT_WINDOW       = 4'd5;
+    localparam logic [3:0] SELECT_FACTOR       = 4'd6;
+    localparam logic [3:0] SELECT_MODE         = 4'd7;
+    localparam logic [3:0] SELECT_PROFILE      = 4'd8;
+    localparam logic [3:0] SELECT_CFAR         = 4'd9;
+    localparam logic [3:0] SELECT_SCALE        = 4'd10;
+    localparam logic [3:0] SELECT_CFAR_ACTIVE  = 4'd11;
+    localparam logic [3:0] SELECT_SCALE_ACTIVE = 4'd12;
 
     logic [31:0]    factor_host;
     logic [20:0]    profile_host;
@@ -454,25 +508,37 @@ module rdp_engine #(
                 select_1 <= SELECT_MODE;
             else if (sel_profile)
                 select_1 <= SELECT_PROFILE;
+            else if (sel_cfar)
+                select_1 <= SELECT_CFAR;
+            else if (sel_scale)
+                select_1 <= SELECT_SCALE;
+            else if (sel_cfar_active)
+                select_1 <= SELECT_CFAR_ACTIVE;
+            else if (sel_scale_active)
+                select_1 <= SELECT_SCALE_ACTIVE;
             else
                 select_1 <= SELECT_ZERO;
 
             reg_done  <= access_1;
             reg_error <= error_1;
             case (select_1)
-                SELECT_ID:        reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
-                SELECT_THRESHOLD: reg_rdata <= {11'd0, threshold_pending};
-                SELECT_STATUS:    reg_rdata <= {20'd0, mode_active, profile_active_complete,
-                                                profile_page, profile_complete, profile_swap_pending,
-                                                factor_written, table_calibrated[table_page],
-                                                table_swap_pending, build_owed, page_complete,
-                                                swap_pending, page};
-                SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
-                SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
-                SELECT_FACTOR:    reg_rdata <= factor_host;
-                SELECT_MODE:      reg_rdata <= {31'd0, mode_pending};
-                SELECT_PROFILE:   reg_rdata <= {11'd0, profile_host};
-                default:          reg_rdata <= '0;
+                SELECT_ID:           reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
+                SELECT_THRESHOLD:    reg_rdata <= {11'd0, threshold_pending};
+                SELECT_STATUS:       reg_rdata <= {20'd0, mode_active, profile_active_complete,
+                                                   profile_page, profile_complete, profile_swap_pending,
+                                                   factor_written, table_calibrated[table_page],
+                                                   table_swap_pending, build_owed, page_complete,
+                                                   swap_pending, page};
+                SELECT_ACTIVE:       reg_rdata <= {11'd0, threshold_active};
+                SELECT_WINDOW:       reg_rdata <= {15'd0, window_host};
+                SELECT_FACTOR:       reg_rdata <= factor_host;
+                SELECT_MODE:         reg_rdata <= {31'd0, mode_pending};
+                SELECT_PROFILE:      reg_rdata <= {11'd0, profile_host};
+                SELECT_CFAR:         reg_rdata <= {20'd0, cfar_pending};
+                SELECT_SCALE:        reg_rdata <= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
+                SELECT_CFAR_ACTIVE:  reg_rdata <= {20'd0, cfar_active};
+                SELECT_SCALE_ACTIVE: reg_rdata <= {4'd0, scale_active[23:12], 4'd0, scale_active[11:0]};
+                default:             reg_rdata <= '0;
             endcase
         end
     end

@@ -265,7 +265,7 @@ def register_prologue(s, geom):
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
     s.read(COMMIT, 0)
     s.read(MODE, 0)
-    s.read(0x006, error=True)
+    s.read(0x00A, error=True)
     s.read(0x0FF, error=True)
     s.read(PROFILE + geom.nr, error=True)
     s.read(WINDOW + geom.nd, error=True)
