@@ -18,7 +18,7 @@ OOC_SEEDS   ?= 1
 # ----------------------------------------------------------------------------
 
 OOC_UNITS        := lane-forward lane-proximity cal-build-forward cal-build-proximity profile-forward \
-    profile-proximity cube link sched eth
+    profile-proximity detect-forward detect-proximity cube link sched eth
 OOC_ENGINE_UNITS := engine-forward engine-proximity
 
 OOC_TOP_lane-forward                := rdp_lane
@@ -27,6 +27,8 @@ OOC_TOP_cal-build-forward           := rdp_cal_build
 OOC_TOP_cal-build-proximity         := rdp_cal_build
 OOC_TOP_profile-forward             := rdp_profile
 OOC_TOP_profile-proximity           := rdp_profile
+OOC_TOP_detect-forward              := rdp_detect
+OOC_TOP_detect-proximity            := rdp_detect
 OOC_TOP_cube                        := rdp_cube
 OOC_TOP_link                        := rdp_link_path
 OOC_TOP_sched                       := rdp_frame_sched
@@ -40,6 +42,8 @@ OOC_PARAMETERS_cal-build-forward    := LOG2N=5,NTX=2
 OOC_PARAMETERS_cal-build-proximity  := LOG2N=6,NTX=3
 OOC_PARAMETERS_profile-forward      := NR=192
 OOC_PARAMETERS_profile-proximity    := NR=64
+OOC_PARAMETERS_detect-forward       := NR=192,ND=32
+OOC_PARAMETERS_detect-proximity     := NR=64,ND=64
 OOC_PARAMETERS_engine-forward       := VARIANT=1
 OOC_PARAMETERS_engine-proximity     := VARIANT=2
 
@@ -49,6 +53,8 @@ OOC_LPF_cal-build-forward           := $(FLOW)/ooc/proc.lpf
 OOC_LPF_cal-build-proximity         := $(FLOW)/ooc/proc.lpf
 OOC_LPF_profile-forward             := $(FLOW)/ooc/proc.lpf
 OOC_LPF_profile-proximity           := $(FLOW)/ooc/proc.lpf
+OOC_LPF_detect-forward              := $(FLOW)/ooc/proc.lpf
+OOC_LPF_detect-proximity            := $(FLOW)/ooc/proc.lpf
 
 # The static placer did not converge on the profile's 70 cells on two of six
 # seeds (a third of the flip-flops still overlapping after 8,900 iterations),

@@ -572,6 +572,9 @@ module rdp_engine #(
     logic [15:0]    saturated;
     logic           none_detected;
     logic [7:0]     last_cell;
+    logic           detect_on;      // a test is enabled, taken at the pass start
+    logic           evaluated;      // last cell of the detection is counted
+    logic           close_ready;
 
     logic [7:0]     gather_cell;
     logic [1:0]     gather_tx;
@@ -583,7 +586,8 @@ module rdp_engine #(
 
     assign gather_step  = state == GATHER;
     assign gather_last  = gather_cell == last_cell && gather_tx == 2'(NTX - 1);
-    assign finish       = (state == CLOSE && closed && none_detected) || gather_end;
+    assign close_ready  = detect_on ? evaluated : closed;
+    assign finish       = (state == CLOSE && close_ready && none_detected) || gather_end;
 
     // The count is final N_d cycles before the closing slot leaves the back
     // end, so these registers may trail it
@@ -611,9 +615,9 @@ module rdp_engine #(
                     if (drained == 8'(ND + FFT_LATENCY - 1))
                         state <= CLOSE;
                 CLOSE:
-                    if (closed && none_detected)
+                    if (close_ready && none_detected)
                         state <= IDLE;
-                    else if (closed)
+                    else if (close_ready)
                         state <= GATHER;
                 GATHER:
                     if (gather_last)
@@ -1105,6 +1109,63 @@ module rdp_engine #(
     end
 
     // ---------------------------------------------------------------------------
+    // Adaptive detection
+    // ---------------------------------------------------------------------------
+
+    // With every test off the release path below lists the cells. Otherwise
+    // the detector lists them in the same order after its evaluation, and
+    // the pass waits in CLOSE for its last cell.
+    logic           detect_listed, detect_done, detect_end;
+    logic [7:0]     detect_range;
+    logic [6:0]     detect_bin;
+    logic [20:0]    detect_sum;
+
+    rdp_detect #(
+        .NR             (NR),
+        .ND             (ND)
+    ) u_detect (
+        .clk            (clk),
+        .rst            (rst),
+        .clear          (lane_clear),
+        .control        (cfar_active),
+        .scale          (scale_active),
+        .capture        (done_slot.valid && done_slot.last_tx),
+        .capture_pair   (done_slot.pair),
+        .capture_pos    (done_slot.pos),
+        .sum_even       (check_even),
+        .sum_odd        (check_odd),
+        .floor_even     (above_even),
+        .floor_odd      (above_odd),
+        .cell_listed    (detect_listed),
+        .cell_range     (detect_range),
+        .cell_bin       (detect_bin),
+        .cell_sum       (detect_sum),
+        .done           (detect_done)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            detect_on  <= 1'b0;
+            detect_end <= 1'b0;
+            evaluated  <= 1'b0;
+        end else begin
+            if (lane_clear)
+                detect_on <= |cfar_active[3:0];
+            detect_end <= detect_done;
+            if (lane_clear)
+                evaluated <= 1'b0;
+            else if (detect_end)
+                evaluated <= 1'b1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && detect_on && detect_done && state != CLOSE)
+            $error("detection ended in state %0d, not in CLOSE", state);
+`endif
+
+    // ---------------------------------------------------------------------------
     // Map, cell list and detection count
     // ---------------------------------------------------------------------------
 
@@ -1115,6 +1176,8 @@ module rdp_engine #(
     logic [7:0]         index_odd;
     logic               list_even, list_odd;
     logic [16:0]        detected_sum;
+    logic               list_detected;
+    logic [12:0]        base_detected;
 
     // Gather list: cube address of (r div 2, t = 0, n) and r mod 2
     logic [13:0]        gather_list [LIST_SIZE];
@@ -1134,14 +1197,19 @@ module rdp_engine #(
     assign list_even    = above_even && detected[15:8] == '0;
     assign list_odd     = above_odd && detected[15:8] == '0
                           && !(above_even && detected[7:0] == 8'hFF);
-    assign detected_sum = 17'(detected) + 17'(above_even) + 17'(above_odd);
+    assign detected_sum = detect_on ? 17'(detected) + 17'(detect_listed)
+                                    : 17'(detected) + 17'(above_even) + 17'(above_odd);
 
     assign acc_we       = done_slot.valid;
     assign acc_write    = {check_even[19:0], done_slot.last_tx && list_odd, index_odd, check_odd};
 
-    assign list_we      = list_even || (done_slot.replay && check_listed);
-    assign list_addr    = list_even ? detected[7:0] : check_index;
-    assign list_data    = list_even ? {1'b0, base_even} : {1'b1, base_replay};
+    assign list_detected = detect_listed && detected[15:8] == '0;
+    assign base_detected = 13'(detect_range[7:1]) + times_stride(detect_bin[LOG2ND-1:0]);
+
+    assign list_we      = detect_on ? list_detected : list_even || (done_slot.replay && check_listed);
+    assign list_addr    = (detect_on || list_even) ? detected[7:0] : check_index;
+    assign list_data    = detect_on ? {detect_range[0], base_detected}
+                        : list_even ? {1'b0, base_even} : {1'b1, base_replay};
 
     always_ff @(posedge clk) begin
         if (rst || lane_clear)
@@ -1165,7 +1233,9 @@ module rdp_engine #(
         end
 
         cell_addr <= list_addr;
-        if (list_even)
+        if (detect_on)
+            cell_data <= {detect_range, detect_bin, detect_sum};
+        else if (list_even)
             cell_data <= {range_even, done_k, check_even};
         else
             cell_data <= {range_replay, done_k, check_sum};

@@ -15,6 +15,11 @@ REPORTED = ('LUT4', 'CCU2C', 'TRELLIS_FF', 'TRELLIS_DPR16X4', 'MULT18X18D', 'DP1
 LANES = 8
 TABLE_RAM = re.compile(r'g_lane\[(\d)\]\.u_lane\.table_ram\.')
 PROFILE = 'u_profile.'
+DETECTOR = 'u_detect.'
+DETECTOR_STORES = ('capture_ram', 'delay_ram', 'column_ram', 'window_even_ram', 'window_odd_ram',
+                   'record_ram', 'late_ram', 'previous_ram')
+DETECTOR_RAMS = 28
+DETECTOR_MULTIPLIERS = 4
 
 
 def main():
@@ -26,6 +31,9 @@ def main():
                         help='expect one coefficient table block RAM in every lane')
     parser.add_argument('--profile', action='store_true',
                         help='expect the threshold profile in one block RAM and no LUT RAM')
+    parser.add_argument('--detector', action='store_true',
+                        help='expect every detector store in block RAM, no LUT RAM and the '
+                             'detector budget of block RAMs and multipliers')
     args = parser.parse_args()
 
     with open(args.netlist) as f:
@@ -101,6 +109,32 @@ def main():
             failures.append('threshold profile has %d LUT RAMs, expected none'
                             % profile_cells['TRELLIS_DPR16X4'])
 
+    # Detector stores, each in block RAM of its own
+    detector_cells = Counter()
+    store_rams = Counter()
+    for name, cell in module['cells'].items():
+        if not name.startswith(DETECTOR):
+            continue
+        detector_cells[cell['type']] += 1
+        if cell['type'] in ('DP16KD', 'PDPW16KD'):
+            store_rams[name[len(DETECTOR):].split('.')[0]] += 1
+    detector_rams = detector_cells['DP16KD'] + detector_cells['PDPW16KD']
+    if args.detector:
+        for store in DETECTOR_STORES:
+            if store_rams[store] == 0:
+                failures.append('detector store %s has no block RAM' % store)
+        for store in sorted(set(store_rams) - set(DETECTOR_STORES)):
+            failures.append('detector block RAM %s is not a known store' % store)
+        if detector_cells['TRELLIS_DPR16X4']:
+            failures.append('detector has %d LUT RAMs, expected none'
+                            % detector_cells['TRELLIS_DPR16X4'])
+        if detector_rams > DETECTOR_RAMS:
+            failures.append('detector has %d block RAMs, at most %d allowed'
+                            % (detector_rams, DETECTOR_RAMS))
+        if detector_cells['MULT18X18D'] != DETECTOR_MULTIPLIERS:
+            failures.append('detector has %d MULT18X18D, expected %d'
+                            % (detector_cells['MULT18X18D'], DETECTOR_MULTIPLIERS))
+
     counts = Counter(cell['type'] for cell in module['cells'].values())
     print(' '.join('%s %d' % (kind, counts.get(kind, 0)) for kind in REPORTED))
     if args.multipliers is not None and counts.get('MULT18X18D', 0) != args.multipliers:
@@ -116,6 +150,9 @@ def main():
             print('pass every lane has its own table block RAM, fed by its own registers')
         if args.profile:
             print('pass the threshold profile is one block RAM without LUT RAM')
+        if args.detector:
+            print('pass the detector stores are %d block RAMs without LUT RAM, with %d MULT18X18D'
+                  % (detector_rams, detector_cells['MULT18X18D']))
     return 1 if failures else 0
 
 
