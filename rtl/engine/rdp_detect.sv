@@ -39,7 +39,6 @@ module rdp_detect #(
     localparam int KMAX         = ((ND - 1) / 2 < 11) ? (ND - 1) / 2 : 11;
     localparam int LINE         = 2 * KMAX + 2;
     localparam int TAP_BITS     = $clog2(LINE);
-    localparam int SWEEP        = ND + 2 * KMAX;
 
     // Pair slots of the stores
     localparam int RECORD_SLOTS = (ND >= 64) ? 8 : 16;
@@ -61,7 +60,9 @@ module rdp_detect #(
     logic [11:0]    scale_d, scale_r;
     logic [2:0]     half_train_r;
     logic [3:0]     span_r;                 // G + T
-    logic [TAP_BITS-1:0] tap_lead_in, tap_lead_out, tap_lag_in, tap_lag_out;
+    logic [TAP_BITS-1:0] tap_centre, tap_lead_out, tap_lag_in, tap_lag_out;
+    logic [LOG2ND-1:0] sweep_start;         // -(G_d + T_d) mod N_d
+    logic [6:0]     sweep_last, centre_first;
     logic [7:0]     lead_limit;             // last row with a complete lead side
 
     // Pairs swept ahead of an evaluation, E
@@ -83,10 +84,13 @@ module rdp_detect #(
             {scale_r, scale_d} <= scale;
             half_train_r <= 3'(train_r_next >> 1);
             span_r       <= span_r_next;
-            tap_lead_in  <= TAP_BITS'(KMAX - int'(span_d_next));
-            tap_lead_out <= TAP_BITS'(KMAX - int'(control[7:6]));
-            tap_lag_in   <= TAP_BITS'(KMAX + int'(control[7:6]) + 1);
-            tap_lag_out  <= TAP_BITS'(KMAX + int'(span_d_next) + 1);
+            tap_centre   <= TAP_BITS'(span_d_next);
+            tap_lead_out <= TAP_BITS'(train_d_next);
+            tap_lag_in   <= TAP_BITS'(span_d_next) + TAP_BITS'(control[7:6]) + 1'b1;
+            tap_lag_out  <= TAP_BITS'(2 * int'(span_d_next) + 1);
+            sweep_start  <= LOG2ND'(ND - int'(span_d_next));
+            sweep_last   <= 7'(ND + 2 * int'(span_d_next) - 1);
+            centre_first <= 7'(2 * int'(span_d_next));
             lead_limit   <= 8'(NR - 1) - 8'(span_r_next);
         end
     end
@@ -195,9 +199,8 @@ module rdp_detect #(
     // ---------------------------------------------------------------------------
 
     // Both rows of a captured pair are read in natural Doppler order from
-    // n = -KMAX to N_d - 1 + KMAX, through a delay line whose centre lags
-    // the newest value by KMAX. Every window of the settings lies inside
-    // the line, so no setting changes the sweep's timing.
+    // n = -K to N_d - 1 + K, K = G_d + T_d, through a delay line whose
+    // centre lags the newest value by K
     logic                   sweep_active;
     logic [6:0]             sweep_index;
     logic [LOG2ND-1:0]      sweep_n;
@@ -208,7 +211,7 @@ module rdp_detect #(
             sweep_active <= 1'b0;
         end else if (take_last) begin
             sweep_active <= 1'b1;
-        end else if (sweep_active && sweep_index == 7'(SWEEP - 1)) begin
+        end else if (sweep_active && sweep_index == sweep_last) begin
             sweep_active <= 1'b0;
         end
     end
@@ -216,7 +219,7 @@ module rdp_detect #(
     always_ff @(posedge clk) begin
         if (take_last) begin
             sweep_index <= '0;
-            sweep_n     <= LOG2ND'(ND - KMAX);
+            sweep_n     <= sweep_start;
             sweep_pair  <= take_pair[0];
         end else begin
             sweep_index <= sweep_index + 1'b1;
@@ -252,40 +255,41 @@ module rdp_detect #(
             line_pair[k] <= line_pair[k-1];
     end
 
-    // Stage 3: line, e[u] = x(i - u), cleared behind the first value
+    // Stage 3: line, e[u] = x(i - u), cleared behind the first value. It
+    // shifts in every cycle, so the value after the last centre still
+    // reaches the centre tap one cycle later.
     logic [21:0]            line [2][LINE];
+    logic                   line_first;
+
+    assign line_first = line_valid[2] && line_index[2] == '0;
 
     always_ff @(posedge clk) begin
-        if (line_valid[2]) begin
-            for (int row = 0; row < 2; row++) begin
-                line[row][0] <= sweep_held[22*(1-row) +: 22];
-                for (int u = 1; u < LINE; u++)
-                    line[row][u] <= (line_index[2] == '0) ? 22'd0 : line[row][u-1];
-            end
+        for (int row = 0; row < 2; row++) begin
+            line[row][0] <= sweep_held[22*(1-row) +: 22];
+            for (int u = 1; u < LINE; u++)
+                line[row][u] <= line_first ? 22'd0 : line[row][u-1];
         end
     end
 
-    // Stage 4: taps
+    // Stage 4: taps. With x(c) at the centre, the steps of the lead side
+    // are x(c + K) - x(c + G) and those of the lag side x(c - G - 1) -
+    // x(c - K - 1).
     logic [20:0]            lead_in [2], lead_out [2], lag_in [2], lag_out [2];
-    logic [20:0]            centre4 [2], before4 [2], after4 [2];
-    logic                   floor4 [2];
+    logic [21:0]            centre4 [2];
     logic                   centre_valid [4:8];
     logic                   first4;
     logic [LOG2ND-1:0]      centre_n [4:8];
 
     always_ff @(posedge clk) begin
         for (int row = 0; row < 2; row++) begin
-            lead_in[row]  <= line[row][tap_lead_in][20:0];
+            lead_in[row]  <= line[row][0][20:0];
             lead_out[row] <= line[row][tap_lead_out][20:0];
             lag_in[row]   <= line[row][tap_lag_in][20:0];
             lag_out[row]  <= line[row][tap_lag_out][20:0];
-            centre4[row]  <= line[row][KMAX][20:0];
-            after4[row]   <= line[row][KMAX-1][20:0];
-            before4[row]  <= line[row][KMAX+1][20:0];
-            floor4[row]   <= line[row][KMAX][21];
+            centre4[row]  <= line[row][tap_centre];
         end
         first4      <= line_index[3] == '0;
-        centre_n[4] <= LOG2ND'(line_index[3] - 7'(2 * KMAX));
+        centre_n[4] <= LOG2ND'(line_index[3] - centre_first);
         for (int k = 5; k <= 8; k++)
             centre_n[k] <= centre_n[k-1];
     end
@@ -295,43 +299,42 @@ module rdp_detect #(
             for (int k = 4; k <= 8; k++)
                 centre_valid[k] <= 1'b0;
         end else begin
-            centre_valid[4] <= line_valid[3] && line_index[3] >= 7'(2 * KMAX);
+            centre_valid[4] <= line_valid[3] && line_index[3] >= centre_first;
             for (int k = 5; k <= 8; k++)
                 centre_valid[k] <= centre_valid[k-1];
         end
     end
 
-    // Stage 5: window steps, own-row peak bits, outer maximum
+    // Stage 5: window steps
     logic [24:0]            step_lead [2], step_lag [2];
-    logic [20:0]            centre5 [2], outer5 [2];
-    logic                   own5 [2], floor5 [2];
+    logic [21:0]            centre5 [2];
     logic                   first5;
 
     always_ff @(posedge clk) begin
         for (int row = 0; row < 2; row++) begin
             step_lead[row] <= 25'(lead_in[row]) - 25'(lead_out[row]);
             step_lag[row]  <= 25'(lag_in[row]) - 25'(lag_out[row]);
-            own5[row]      <= centre4[row] > before4[row] && centre4[row] >= after4[row];
-            outer5[row]    <= (before4[row] > after4[row]) ? before4[row] : after4[row];
             centre5[row]   <= centre4[row];
-            floor5[row]    <= floor4[row];
         end
         first5 <= first4;
     end
 
-    // Stage 6: running sums, three-cell maximum
+    // Stage 6: running sums; the own-row bits and the outer maximum of the
+    // centre, with n - 1 the previous centre and n + 1 the next
     logic [24:0]            sum_lead [2], sum_lag [2];
-    logic [20:0]            centre6 [2], max6 [2];
-    logic                   own6 [2], floor6 [2];
+    logic [21:0]            centre6 [2];
+    logic [20:0]            outer6 [2];
+    logic                   own6 [2];
 
     always_ff @(posedge clk) begin
         for (int row = 0; row < 2; row++) begin
             sum_lead[row] <= (first5 ? 25'd0 : sum_lead[row]) + step_lead[row];
             sum_lag[row]  <= (first5 ? 25'd0 : sum_lag[row]) + step_lag[row];
-            max6[row]     <= (outer5[row] > centre5[row]) ? outer5[row] : centre5[row];
+            own6[row]     <= centre5[row][20:0] > centre6[row][20:0]
+                             && centre5[row][20:0] >= centre4[row][20:0];
+            outer6[row]   <= (centre6[row][20:0] > centre4[row][20:0]) ? centre6[row][20:0]
+                                                                       : centre4[row][20:0];
             centre6[row]  <= centre5[row];
-            own6[row]     <= own5[row];
-            floor6[row]   <= floor5[row];
         end
     end
 
@@ -348,10 +351,10 @@ module rdp_detect #(
         previous_held <= previous_out;
         for (int row = 0; row < 2; row++) begin
             doppler7[row] <= sum_lead[row] + sum_lag[row];
-            centre7[row]  <= centre6[row];
-            max7[row]     <= max6[row];
+            centre7[row]  <= centre6[row][20:0];
+            max7[row]     <= (outer6[row] > centre6[row][20:0]) ? outer6[row] : centre6[row][20:0];
             own7[row]     <= own6[row];
-            floor7[row]   <= floor6[row];
+            floor7[row]   <= centre6[row][21];
         end
     end
 
