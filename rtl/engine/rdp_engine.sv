@@ -459,25 +459,40 @@ module rdp_engine #(
     logic           error_1;
     logic [3:0]     select_1;
 
-    localparam logic [3:0] SELECT_ZERO         = 4'd0;
-    localparam logic [3:0] SELECT_ID           = 4'd1;
-    localparam logic [3:0] SELECT_THRESHOLD    = 4'd2;
-    localparam logic [3:0] SELECT_STATUS       = 4'd3;
-    localparam logic [3:0] SELECT_ACTIVE       = 4'd4;
-    localparam logic [3:0] SELECT_WINDOW       = 4'd5;
-    localparam logic [3:0] SELECT_FACTOR       = 4'd6;
-    localparam logic [3:0] SELECT_MODE         = 4'd7;
-    localparam logic [3:0] SELECT_PROFILE      = 4'd8;
-    localparam logic [3:0] SELECT_CFAR         = 4'd9;
-    localparam logic [3:0] SELECT_SCALE        = 4'd10;
-    localparam logic [3:0] SELECT_CFAR_ACTIVE  = 4'd11;
-    localparam logic [3:0] SELECT_SCALE_ACTIVE = 4'd12;
+    localparam logic [3:0] SELECT_ZERO      = 4'd0;
+    localparam logic [3:0] SELECT_ID        = 4'd1;
+    localparam logic [3:0] SELECT_THRESHOLD = 4'd2;
+    localparam logic [3:0] SELECT_STATUS    = 4'd3;
+    localparam logic [3:0] SELECT_ACTIVE    = 4'd4;
+    localparam logic [3:0] SELECT_WINDOW    = 4'd5;
+    localparam logic [3:0] SELECT_HOST      = 4'd6;
+    localparam logic [3:0] SELECT_MODE      = 4'd7;
+    localparam logic [3:0] SELECT_PROFILE   = 4'd8;
 
-    logic [31:0]    factor_host;
+    logic [31:0]    host_word;
     logic [20:0]    profile_host;
+    logic [11:0]    cfar_next;
+    logic [23:0]    scale_next;
 
-    always_ff @(posedge clk)
-        factor_host <= factor_pending[factor_index];
+    // Factor and detection words are chosen in the strobe cycle, so the read
+    // multiplexer keeps the depth it had before the detection registers. An
+    // active copy is taken as it will be after a FILL entry in that cycle,
+    // the value THRESHOLD_ACTIVE shows in the same case.
+    assign cfar_next  = (fill_taken && threshold_load) ? cfar_commit : cfar_active;
+    assign scale_next = (fill_taken && threshold_load) ? scale_commit : scale_active;
+
+    always_ff @(posedge clk) begin
+        if (sel_cfar)
+            host_word <= {20'd0, cfar_pending};
+        else if (sel_scale)
+            host_word <= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
+        else if (sel_cfar_active)
+            host_word <= {20'd0, cfar_next};
+        else if (sel_scale_active)
+            host_word <= {4'd0, scale_next[23:12], 4'd0, scale_next[11:0]};
+        else
+            host_word <= factor_pending[factor_index];
+    end
 
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -502,43 +517,31 @@ module rdp_engine #(
                 select_1 <= SELECT_ACTIVE;
             else if (sel_window)
                 select_1 <= SELECT_WINDOW;
-            else if (sel_factor)
-                select_1 <= SELECT_FACTOR;
+            else if (sel_factor || sel_cfar || sel_scale || sel_cfar_active || sel_scale_active)
+                select_1 <= SELECT_HOST;
             else if (sel_mode)
                 select_1 <= SELECT_MODE;
             else if (sel_profile)
                 select_1 <= SELECT_PROFILE;
-            else if (sel_cfar)
-                select_1 <= SELECT_CFAR;
-            else if (sel_scale)
-                select_1 <= SELECT_SCALE;
-            else if (sel_cfar_active)
-                select_1 <= SELECT_CFAR_ACTIVE;
-            else if (sel_scale_active)
-                select_1 <= SELECT_SCALE_ACTIVE;
             else
                 select_1 <= SELECT_ZERO;
 
             reg_done  <= access_1;
             reg_error <= error_1;
             case (select_1)
-                SELECT_ID:           reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
-                SELECT_THRESHOLD:    reg_rdata <= {11'd0, threshold_pending};
-                SELECT_STATUS:       reg_rdata <= {20'd0, mode_active, profile_active_complete,
-                                                   profile_page, profile_complete, profile_swap_pending,
-                                                   factor_written, table_calibrated[table_page],
-                                                   table_swap_pending, build_owed, page_complete,
-                                                   swap_pending, page};
-                SELECT_ACTIVE:       reg_rdata <= {11'd0, threshold_active};
-                SELECT_WINDOW:       reg_rdata <= {15'd0, window_host};
-                SELECT_FACTOR:       reg_rdata <= factor_host;
-                SELECT_MODE:         reg_rdata <= {31'd0, mode_pending};
-                SELECT_PROFILE:      reg_rdata <= {11'd0, profile_host};
-                SELECT_CFAR:         reg_rdata <= {20'd0, cfar_pending};
-                SELECT_SCALE:        reg_rdata <= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
-                SELECT_CFAR_ACTIVE:  reg_rdata <= {20'd0, cfar_active};
-                SELECT_SCALE_ACTIVE: reg_rdata <= {4'd0, scale_active[23:12], 4'd0, scale_active[11:0]};
-                default:             reg_rdata <= '0;
+                SELECT_ID:        reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
+                SELECT_THRESHOLD: reg_rdata <= {11'd0, threshold_pending};
+                SELECT_STATUS:    reg_rdata <= {20'd0, mode_active, profile_active_complete,
+                                                profile_page, profile_complete, profile_swap_pending,
+                                                factor_written, table_calibrated[table_page],
+                                                table_swap_pending, build_owed, page_complete,
+                                                swap_pending, page};
+                SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
+                SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
+                SELECT_HOST:      reg_rdata <= host_word;
+                SELECT_MODE:      reg_rdata <= {31'd0, mode_pending};
+                SELECT_PROFILE:   reg_rdata <= {11'd0, profile_host};
+                default:          reg_rdata <= '0;
             endcase
         end
     end
