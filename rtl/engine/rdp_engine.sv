@@ -173,15 +173,19 @@ module rdp_engine #(
     // Engine registers
     // ---------------------------------------------------------------------------
 
-    localparam logic [9:0] ADDR_ID        = 10'h000;
-    localparam logic [9:0] ADDR_THRESHOLD = 10'h001;
-    localparam logic [9:0] ADDR_STATUS    = 10'h002;
-    localparam logic [9:0] ADDR_ACTIVE    = 10'h003;
-    localparam logic [9:0] ADDR_COMMIT    = 10'h004;
-    localparam logic [9:0] ADDR_MODE      = 10'h005;
-    localparam logic [9:0] ADDR_FACTOR    = 10'h040;
-    localparam logic [9:0] ADDR_WINDOW    = 10'h100;
-    localparam logic [9:0] ADDR_PROFILE   = 10'h200;
+    localparam logic [9:0] ADDR_ID           = 10'h000;
+    localparam logic [9:0] ADDR_THRESHOLD    = 10'h001;
+    localparam logic [9:0] ADDR_STATUS       = 10'h002;
+    localparam logic [9:0] ADDR_ACTIVE       = 10'h003;
+    localparam logic [9:0] ADDR_COMMIT       = 10'h004;
+    localparam logic [9:0] ADDR_MODE         = 10'h005;
+    localparam logic [9:0] ADDR_CFAR         = 10'h006;
+    localparam logic [9:0] ADDR_SCALE        = 10'h007;
+    localparam logic [9:0] ADDR_CFAR_ACTIVE  = 10'h008;
+    localparam logic [9:0] ADDR_SCALE_ACTIVE = 10'h009;
+    localparam logic [9:0] ADDR_FACTOR       = 10'h040;
+    localparam logic [9:0] ADDR_WINDOW       = 10'h100;
+    localparam logic [9:0] ADDR_PROFILE      = 10'h200;
 
     logic [20:0]    threshold_pending;
     logic [20:0]    threshold_active;
@@ -209,8 +213,12 @@ module rdp_engine #(
     logic           profile_active_complete;
     logic [NR-1:0]  profile_written, profile_written_next;
 
+    logic [11:0]    cfar_pending, cfar_commit, cfar_active;
+    logic [23:0]    scale_pending, scale_commit, scale_active;
+    logic           cfar_valid;
+
     logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_mode, sel_factor,
-                    sel_window, sel_profile;
+                    sel_window, sel_profile, sel_cfar, sel_scale, sel_cfar_active, sel_scale_active;
     logic           access, refused, unused;
     logic           commit, table_busy, mode_refused;
     logic           window_we, factor_we, profile_we;
@@ -219,31 +227,37 @@ module rdp_engine #(
     logic           fill_taken, swap_now, table_swap_now, page_complete;
     logic           profile_swap_now, profile_complete;
 
-    assign sel_id        = reg_addr == ADDR_ID;
-    assign sel_threshold = reg_addr == ADDR_THRESHOLD;
-    assign sel_status    = reg_addr == ADDR_STATUS;
-    assign sel_active    = reg_addr == ADDR_ACTIVE;
-    assign sel_commit    = reg_addr == ADDR_COMMIT;
-    assign sel_mode      = reg_addr == ADDR_MODE;
-    assign sel_factor    = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
-    assign sel_window    = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
-    assign sel_profile   = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
-    assign unused        = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
-                             || sel_mode || sel_factor || sel_window || sel_profile);
-    assign access        = reg_write || reg_read;
-    assign table_busy    = build_owed || table_swap_pending;
-    assign mode_refused  = mode_pending && !profile_active_complete && !profile_complete;
-    assign commit        = reg_write && sel_commit && !table_busy && !mode_refused;
-    assign refused       = reg_write && ((sel_window && swap_pending)
-                                         || (sel_profile && profile_swap_pending)
-                                         || (sel_commit && (table_busy || mode_refused)));
-    assign window_we     = reg_write && sel_window && !swap_pending;
-    assign factor_we     = reg_write && sel_factor;
-    assign profile_we    = reg_write && sel_profile && !profile_swap_pending;
-    assign factor_index  = reg_addr[$clog2(CHANNELS)-1:0];
+    assign sel_id           = reg_addr == ADDR_ID;
+    assign sel_threshold    = reg_addr == ADDR_THRESHOLD;
+    assign sel_status       = reg_addr == ADDR_STATUS;
+    assign sel_active       = reg_addr == ADDR_ACTIVE;
+    assign sel_commit       = reg_addr == ADDR_COMMIT;
+    assign sel_mode         = reg_addr == ADDR_MODE;
+    assign sel_factor       = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
+    assign sel_window       = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
+    assign sel_profile      = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
+    assign sel_cfar         = reg_addr == ADDR_CFAR;
+    assign sel_scale        = reg_addr == ADDR_SCALE;
+    assign sel_cfar_active  = reg_addr == ADDR_CFAR_ACTIVE;
+    assign sel_scale_active = reg_addr == ADDR_SCALE_ACTIVE;
+    assign unused           = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
+                                || sel_mode || sel_factor || sel_window || sel_profile || sel_cfar
+                                || sel_scale || sel_cfar_active || sel_scale_active);
+    assign access           = reg_write || reg_read;
+    assign table_busy       = build_owed || table_swap_pending;
+    assign mode_refused     = mode_pending && !profile_active_complete && !profile_complete;
+    assign commit           = reg_write && sel_commit && !table_busy && !mode_refused;
+    assign refused          = reg_write && ((sel_window && swap_pending)
+                                            || (sel_profile && profile_swap_pending)
+                                            || (sel_cfar && !cfar_valid)
+                                            || (sel_commit && (table_busy || mode_refused)));
+    assign window_we        = reg_write && sel_window && !swap_pending;
+    assign factor_we        = reg_write && sel_factor;
+    assign profile_we       = reg_write && sel_profile && !profile_swap_pending;
+    assign factor_index     = reg_addr[$clog2(CHANNELS)-1:0];
 
     // Coefficients above 131,071 are stored as 131,071
-    assign window_wdata  = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
+    assign window_wdata     = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
 
     // A FILL entry waits for an owed build, which holds back the threshold,
     // the mode, both swaps and the table swap together
@@ -336,6 +350,42 @@ module rdp_engine #(
         end
     end
 
+    // Detection settings, reset by the ctrl reset only. Both are taken at
+    // the commit and become active with the threshold load, like the mode.
+    function automatic logic window_fits(input logic [1:0] code, input logic [1:0] guard,
+                                         input int cells);
+        return code != 2'd3 && 2 * (int'(guard) + (2 << code)) + 1 <= cells;
+    endfunction
+
+    assign cfar_valid = window_fits(reg_wdata[5:4], reg_wdata[7:6], ND)
+                        && window_fits(reg_wdata[9:8], reg_wdata[11:10], NR);
+
+    always_ff @(posedge clk) begin
+        if (cfg_rst) begin
+            cfar_pending  <= '0;
+            cfar_commit   <= '0;
+            cfar_active   <= '0;
+            scale_pending <= '0;
+            scale_commit  <= '0;
+            scale_active  <= '0;
+        end else begin
+            if (reg_write && sel_cfar && cfar_valid)
+                cfar_pending <= reg_wdata[11:0];
+            if (reg_write && sel_scale)
+                scale_pending <= {reg_wdata[27:16], reg_wdata[11:0]};
+
+            if (fill_taken && threshold_load) begin
+                cfar_active  <= cfar_commit;
+                scale_active <= scale_commit;
+            end
+
+            if (commit) begin
+                cfar_commit  <= cfar_pending;
+                scale_commit <= scale_pending;
+            end
+        end
+    end
+
     // Calibration settings, reset by the ctrl reset only
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -415,15 +465,34 @@ module rdp_engine #(
     localparam logic [3:0] SELECT_STATUS    = 4'd3;
     localparam logic [3:0] SELECT_ACTIVE    = 4'd4;
     localparam logic [3:0] SELECT_WINDOW    = 4'd5;
-    localparam logic [3:0] SELECT_FACTOR    = 4'd6;
+    localparam logic [3:0] SELECT_HOST      = 4'd6;
     localparam logic [3:0] SELECT_MODE      = 4'd7;
     localparam logic [3:0] SELECT_PROFILE   = 4'd8;
 
-    logic [31:0]    factor_host;
+    logic [31:0]    host_word;
     logic [20:0]    profile_host;
+    logic [11:0]    cfar_next;
+    logic [23:0]    scale_next;
 
-    always_ff @(posedge clk)
-        factor_host <= factor_pending[factor_index];
+    // Factor and detection words are chosen in the strobe cycle, so the read
+    // multiplexer keeps the depth it had before the detection registers. An
+    // active copy is taken as it will be after a FILL entry in that cycle,
+    // the value THRESHOLD_ACTIVE shows in the same case.
+    assign cfar_next  = (fill_taken && threshold_load) ? cfar_commit : cfar_active;
+    assign scale_next = (fill_taken && threshold_load) ? scale_commit : scale_active;
+
+    always_ff @(posedge clk) begin
+        if (sel_cfar)
+            host_word <= {20'd0, cfar_pending};
+        else if (sel_scale)
+            host_word <= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
+        else if (sel_cfar_active)
+            host_word <= {20'd0, cfar_next};
+        else if (sel_scale_active)
+            host_word <= {4'd0, scale_next[23:12], 4'd0, scale_next[11:0]};
+        else
+            host_word <= factor_pending[factor_index];
+    end
 
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -448,8 +517,8 @@ module rdp_engine #(
                 select_1 <= SELECT_ACTIVE;
             else if (sel_window)
                 select_1 <= SELECT_WINDOW;
-            else if (sel_factor)
-                select_1 <= SELECT_FACTOR;
+            else if (sel_factor || sel_cfar || sel_scale || sel_cfar_active || sel_scale_active)
+                select_1 <= SELECT_HOST;
             else if (sel_mode)
                 select_1 <= SELECT_MODE;
             else if (sel_profile)
@@ -469,7 +538,7 @@ module rdp_engine #(
                                                 swap_pending, page};
                 SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
                 SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
-                SELECT_FACTOR:    reg_rdata <= factor_host;
+                SELECT_HOST:      reg_rdata <= host_word;
                 SELECT_MODE:      reg_rdata <= {31'd0, mode_pending};
                 SELECT_PROFILE:   reg_rdata <= {11'd0, profile_host};
                 default:          reg_rdata <= '0;
@@ -506,6 +575,9 @@ module rdp_engine #(
     logic [15:0]    saturated;
     logic           none_detected;
     logic [7:0]     last_cell;
+    logic           detect_on;      // a test is enabled, taken at the pass start
+    logic           evaluated;      // last cell of the detection is counted
+    logic           close_ready;
 
     logic [7:0]     gather_cell;
     logic [1:0]     gather_tx;
@@ -517,7 +589,8 @@ module rdp_engine #(
 
     assign gather_step  = state == GATHER;
     assign gather_last  = gather_cell == last_cell && gather_tx == 2'(NTX - 1);
-    assign finish       = (state == CLOSE && closed && none_detected) || gather_end;
+    assign close_ready  = detect_on ? evaluated : closed;
+    assign finish       = (state == CLOSE && close_ready && none_detected) || gather_end;
 
     // The count is final N_d cycles before the closing slot leaves the back
     // end, so these registers may trail it
@@ -545,9 +618,9 @@ module rdp_engine #(
                     if (drained == 8'(ND + FFT_LATENCY - 1))
                         state <= CLOSE;
                 CLOSE:
-                    if (closed && none_detected)
+                    if (close_ready && none_detected)
                         state <= IDLE;
-                    else if (closed)
+                    else if (close_ready)
                         state <= GATHER;
                 GATHER:
                     if (gather_last)
@@ -1039,6 +1112,63 @@ module rdp_engine #(
     end
 
     // ---------------------------------------------------------------------------
+    // Adaptive detection
+    // ---------------------------------------------------------------------------
+
+    // With every test off the release path below lists the cells. Otherwise
+    // the detector lists them in the same order after its evaluation, and
+    // the pass waits in CLOSE for its last cell.
+    logic           detect_listed, detect_done, detect_end;
+    logic [7:0]     detect_range;
+    logic [6:0]     detect_bin;
+    logic [20:0]    detect_sum;
+
+    rdp_detect #(
+        .NR             (NR),
+        .ND             (ND)
+    ) u_detect (
+        .clk            (clk),
+        .rst            (rst),
+        .clear          (lane_clear),
+        .control        (cfar_active),
+        .scale          (scale_active),
+        .capture        (done_slot.valid && done_slot.last_tx),
+        .capture_pair   (done_slot.pair),
+        .capture_pos    (done_slot.pos),
+        .sum_even       (check_even),
+        .sum_odd        (check_odd),
+        .floor_even     (above_even),
+        .floor_odd      (above_odd),
+        .cell_listed    (detect_listed),
+        .cell_range     (detect_range),
+        .cell_bin       (detect_bin),
+        .cell_sum       (detect_sum),
+        .done           (detect_done)
+    );
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            detect_on  <= 1'b0;
+            detect_end <= 1'b0;
+            evaluated  <= 1'b0;
+        end else begin
+            if (lane_clear)
+                detect_on <= |cfar_active[3:0];
+            detect_end <= detect_done;
+            if (lane_clear)
+                evaluated <= 1'b0;
+            else if (detect_end)
+                evaluated <= 1'b1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && detect_on && detect_done && state != CLOSE)
+            $error("detection ended in state %0d, not in CLOSE", state);
+`endif
+
+    // ---------------------------------------------------------------------------
     // Map, cell list and detection count
     // ---------------------------------------------------------------------------
 
@@ -1049,6 +1179,8 @@ module rdp_engine #(
     logic [7:0]         index_odd;
     logic               list_even, list_odd;
     logic [16:0]        detected_sum;
+    logic               list_detected;
+    logic [12:0]        base_detected;
 
     // Gather list: cube address of (r div 2, t = 0, n) and r mod 2
     logic [13:0]        gather_list [LIST_SIZE];
@@ -1068,14 +1200,19 @@ module rdp_engine #(
     assign list_even    = above_even && detected[15:8] == '0;
     assign list_odd     = above_odd && detected[15:8] == '0
                           && !(above_even && detected[7:0] == 8'hFF);
-    assign detected_sum = 17'(detected) + 17'(above_even) + 17'(above_odd);
+    assign detected_sum = detect_on ? 17'(detected) + 17'(detect_listed)
+                                    : 17'(detected) + 17'(above_even) + 17'(above_odd);
 
     assign acc_we       = done_slot.valid;
     assign acc_write    = {check_even[19:0], done_slot.last_tx && list_odd, index_odd, check_odd};
 
-    assign list_we      = list_even || (done_slot.replay && check_listed);
-    assign list_addr    = list_even ? detected[7:0] : check_index;
-    assign list_data    = list_even ? {1'b0, base_even} : {1'b1, base_replay};
+    assign list_detected = detect_listed && detected[15:8] == '0;
+    assign base_detected = 13'(detect_range[7:1]) + times_stride(detect_bin[LOG2ND-1:0]);
+
+    assign list_we      = detect_on ? list_detected : list_even || (done_slot.replay && check_listed);
+    assign list_addr    = (detect_on || list_even) ? detected[7:0] : check_index;
+    assign list_data    = detect_on ? {detect_range[0], base_detected}
+                        : list_even ? {1'b0, base_even} : {1'b1, base_replay};
 
     always_ff @(posedge clk) begin
         if (rst || lane_clear)
@@ -1099,7 +1236,9 @@ module rdp_engine #(
         end
 
         cell_addr <= list_addr;
-        if (list_even)
+        if (detect_on)
+            cell_data <= {detect_range, detect_bin, detect_sum};
+        else if (list_even)
             cell_data <= {range_even, done_k, check_even};
         else
             cell_data <= {range_replay, done_k, check_sum};
