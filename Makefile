@@ -70,6 +70,19 @@ fullrate:
 	bash tests/fullrate/selftest.sh
 
 # -----------------------------------------------------------------------------
+# Adaptive detection cases on both full geometries, outside CI
+# -----------------------------------------------------------------------------
+
+DETECT_CASES = detect_tests detect_plateau detect_wrap detect_targets detect_clutter detect_full \
+               detect_registers detect_cut
+
+.PHONY: engine-detect-full
+
+engine-detect-full:
+	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh forward
+	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh proximity
+
+# -----------------------------------------------------------------------------
 # Coverage, netlist and four-state runs, outside CI
 # -----------------------------------------------------------------------------
 

@@ -25,6 +25,10 @@ STATUS     = 0x002
 ACTIVE     = 0x003
 COMMIT     = 0x004
 MODE       = 0x005
+CFAR_CONTROL        = 0x006
+CFAR_SCALE          = 0x007
+CFAR_CONTROL_ACTIVE = 0x008
+CFAR_SCALE_ACTIVE   = 0x009
 FACTOR     = 0x040
 FACTOR_END = 0x050
 WINDOW     = 0x100
@@ -57,6 +61,7 @@ class Settings(NamedTuple):
     threshold: object       # scalar, or N_r profile entries in table mode
     window:    tuple
     factors:   Optional[tuple]
+    detection: Optional[tuple] = None   # CFAR_CONTROL and CFAR_SCALE words
 
 
 def build_cycles(geom):
@@ -149,13 +154,30 @@ class Script:
         limit = 4 * build_cycles(self.geom) + 200
         self.lines.append('watch %s %x %x %d' % (name, mask, value, limit))
 
+    def detection(self, words):
+        """CFAR_CONTROL and CFAR_SCALE written, committed and made active
+        at a FILL entry."""
+        control, scale = words
+        self.write(CFAR_CONTROL, control)
+        self.write(CFAR_SCALE, scale)
+        self.commit()
+        self.fill()
+        self.read(CFAR_CONTROL_ACTIVE, control & CONTROL_BITS)
+        self.read(CFAR_SCALE_ACTIVE, scale & SCALE_BITS)
+
     def run_pass(self, name, settings):
         self.passes[name] = settings
         self.lines.append('pass %s' % name)
 
     def pass_commit(self, name, settings, count, refused=False):
+        self.pass_write(name, settings, COMMIT, 0, refused, count=count)
+
+    def pass_write(self, name, settings, addr, value, error=False, point='cycles', count=0, delay=0):
+        """Pass with a register write `count` cycles after its start, or
+        `delay` cycles after the count-th write or pass_done of a kind."""
         self.passes[name] = settings
-        self.lines.append('pass_commit %s %d %d' % (name, count, int(refused)))
+        self.lines.append('pass_write %s %s %d %d %x %x %d'
+                          % (name, point, count, delay, addr, value, int(error)))
 
     def pass_reads(self, name, settings, addr, value, count):
         self.passes[name] = settings
@@ -167,9 +189,13 @@ class Script:
     def fill_write(self, addr, value, error=False):
         self.lines.append('fill_write %x %x %x' % (addr, value, int(error)))
 
-    def abort(self, name, settings, point, count, hold):
-        self.aborts[name] = (settings, point)
-        self.lines.append('abort %s %s %d %d' % (name, point, count, hold))
+    def abort(self, name, settings, point, count, hold, delay=0):
+        self.aborts[name] = (settings, point if delay == 0 else 'delayed')
+        self.lines.append('abort %s %s %d %d %d' % (name, point, count, hold, delay))
+
+    def arm_read(self, addr, value=0, error=False):
+        """Read strobed in the first cycle after the next reset."""
+        self.lines.append('arm_read %x %x %x' % (addr, value, int(error)))
 
 
 # ---------------------------------------------------------------------------
@@ -186,10 +212,15 @@ class Model:
 
     def run(self, settings):
         if settings not in self.results:
+            options = {}
+            if settings.detection is not None:
+                from rdp_model import detect
+                options['detection'] = detect.Detection.from_words(*settings.detection)
             self.results[settings] = engine.doppler_pass(
                 self.geom, self.samples, window=np.array(settings.window, dtype=np.int64),
                 threshold=settings.threshold,
-                calibration=None if settings.factors is None else list(settings.factors))
+                calibration=None if settings.factors is None else list(settings.factors),
+                **options)
         return self.results[settings]
 
     def threshold(self, window, factors, rank):
@@ -265,7 +296,7 @@ def register_prologue(s, geom):
     s.read(ACTIVE, fixed.THRESHOLD_RESET)
     s.read(COMMIT, 0)
     s.read(MODE, 0)
-    s.read(0x006, error=True)
+    s.read(0x00A, error=True)
     s.read(0x0FF, error=True)
     s.read(PROFILE + geom.nr, error=True)
     s.read(WINDOW + geom.nd, error=True)
@@ -1170,6 +1201,952 @@ def profile_bins_case(geom, rng, seed):
     return Case(samples, s, exercised)
 
 
+# ---------------------------------------------------------------------------
+# Adaptive detection: settings and the tests of the specification
+# ---------------------------------------------------------------------------
+
+CONTROL_BITS   = 0x00000FFF
+SCALE_BITS     = 0x0FFF0FFF
+TRAINING_CODES = {2: 0, 4: 1, 8: 2}
+SCALE_ONE      = 16
+
+# Largest pass time added by the tests with the largest windows, in cycles
+TAIL_LIMIT = {'forward': 480, 'proximity': 940}
+
+# Cycles by which the added pass time may differ from the sweep and the
+# evaluation after the last pair, the same in every pass of a case
+TAIL_MARGIN = 16
+
+# Cycles from the last sample word on the link pins to the pass start, and
+# the limit of 80 us in proc cycles
+PASS_FRONT = 24
+PASS_LIMIT = 9000
+
+
+class Cfar(NamedTuple):
+    """Tests d (Doppler), r (range, cell averaging), g (range, greatest of)
+    and p (peak), training and guard counts, and scales."""
+    tests: str = ''
+    td:    int = 2
+    gd:    int = 0
+    tr:    int = 2
+    gr:    int = 0
+    ad:    int = SCALE_ONE
+    ar:    int = SCALE_ONE
+
+    @property
+    def control(self):
+        return (int('d' in self.tests) | int('r' in self.tests or 'g' in self.tests) << 1
+                | int('g' in self.tests) << 2 | int('p' in self.tests) << 3
+                | TRAINING_CODES[self.td] << 4 | self.gd << 6
+                | TRAINING_CODES[self.tr] << 8 | self.gr << 10)
+
+    @property
+    def scale(self):
+        return self.ar << 16 | self.ad
+
+    @property
+    def words(self):
+        return (self.control, self.scale)
+
+
+class Fields(NamedTuple):
+    doppler:  bool
+    range:    bool
+    greatest: bool
+    peak:     bool
+    td:       int
+    gd:       int
+    tr:       int
+    gr:       int
+    ad:       int
+    ar:       int
+
+
+def fields(words):
+    control, scale = words
+    return Fields(bool(control & 1), bool(control & 2), bool(control & 4), bool(control & 8),
+                  2 << (control >> 4 & 3), control >> 6 & 3, 2 << (control >> 8 & 3),
+                  control >> 10 & 3, scale & 0xFFF, scale >> 16 & 0xFFF)
+
+
+def tests_on(words):
+    f = fields(words)
+    return f.doppler or f.range or f.peak
+
+
+def valid_control(geom, control):
+    f = fields((control, 0))
+    return (control >> 4 & 3 != 3 and control >> 8 & 3 != 3
+            and 2 * (f.gd + f.td) + 1 <= geom.nd and 2 * (f.gr + f.tr) + 1 <= geom.nr)
+
+
+def windows(geom):
+    """Smallest and largest valid (training, guard) counts along Doppler and range."""
+    def largest(size):
+        return max((t, g) for t in TRAINING_CODES for g in range(4) if 2 * (g + t) + 1 <= size)
+    return (2, 0), largest(geom.nd), largest(geom.nr)
+
+
+def pairs_after(words):
+    """E of the evaluation order, the pairs whose sweeps a pair waits for."""
+    f = fields(words)
+    return max(0, int(f.peak), (f.gr + f.tr + 1) // 2 if f.range else 0)
+
+
+def tail_cycles(geom, words):
+    """Pass time added by the sweep of the last pair and the evaluation of
+    the E + 1 pairs after it, against the closing block."""
+    f = fields(words)
+    return geom.nd + 2 * (f.gd + f.td) + (pairs_after(words) + 1) * 2 * geom.nd - geom.nd
+
+
+def shifted_rows(values, m):
+    """values[r + m] at row r, zero where that row does not exist."""
+    out = np.zeros_like(values)
+    rows = values.shape[0]
+    low, high = max(0, -m), min(rows, rows - m)
+    out[low:high] = values[low + m:high + m]
+    return out
+
+
+def shifted_columns(values, m, wrap=True):
+    """values[:, n + m] at column n, modulo N_d, or zero beyond the axis."""
+    if wrap:
+        return np.roll(values, -m, axis=1)
+    return shifted_rows(values.T, m).T
+
+
+def doppler_terms(f, s, wrap=True):
+    """Left-hand side and training sum D of the Doppler test."""
+    d = sum(shifted_columns(s, m, wrap) + shifted_columns(s, -m, wrap)
+            for m in range(f.gd + 1, f.gd + f.td + 1))
+    return 32 * f.td * s, d
+
+
+def range_terms(f, s):
+    """Left-hand side and training sum of the range test, with the
+    one-sided rule where only one side is complete."""
+    rows = np.arange(s.shape[0])[:, None]
+    span = range(f.gr + 1, f.gr + f.tr + 1)
+    lag = sum(shifted_rows(s, -m) for m in span)
+    lead = sum(shifted_rows(s, m) for m in span)
+    lag_complete = rows >= f.gr + f.tr
+    lead_complete = rows + f.gr + f.tr <= s.shape[0] - 1
+    both = lag_complete & lead_complete
+    if f.greatest:
+        lhs, total = 16 * f.tr * s, np.maximum(lag, lead)
+    else:
+        lhs, total = 32 * f.tr * s, lag + lead
+    return (np.where(both, lhs, 16 * f.tr * s),
+            np.where(both, total, np.where(lag_complete, lag, lead)))
+
+
+# Peak neighbours (dr, dn) and whether the comparison is strict
+PEAK_NEIGHBOURS = ((-1, -1, True), (-1, 0, True), (-1, 1, True), (0, -1, True),
+                   (0, 1, False), (1, -1, False), (1, 0, False), (1, 1, False))
+
+
+def peak_passes(s):
+    rows = np.arange(s.shape[0])[:, None]
+    passes = np.ones(s.shape, dtype=bool)
+    for dr, dn, strict in PEAK_NEIGHBOURS:
+        other = shifted_rows(shifted_columns(s, dn), dr)
+        outside = (rows + dr < 0) | (rows + dr >= s.shape[0])
+        passes &= outside | ((s > other) if strict else (s >= other))
+    return passes
+
+
+def spec_passing(acc, words):
+    """Cells that pass every enabled test, floor aside."""
+    f = fields(words)
+    s = np.asarray(acc, dtype=np.int64)
+    passes = np.ones(s.shape, dtype=bool)
+    if f.doppler:
+        lhs, total = doppler_terms(f, s)
+        passes &= lhs > f.ad * total
+    if f.range:
+        lhs, total = range_terms(f, s)
+        passes &= lhs > f.ar * total
+    if f.peak:
+        passes &= peak_passes(s)
+    return passes
+
+
+def floor_passing(geom, acc, threshold):
+    return np.asarray(acc) > engine.range_thresholds(geom, threshold)[:, None]
+
+
+def spec_listing(geom, acc, settings):
+    """Listed cells (r, n) in pass order, from the floor and the tests."""
+    listed = floor_passing(geom, acc, settings.threshold)
+    if settings.detection is not None:
+        listed &= spec_passing(acc, settings.detection)
+    position = np.argsort(fixed.bitrev_table(geom.nd))
+    return sorted(((int(r), int(n)) for r, n in np.argwhere(listed)),
+                  key=lambda cell: (cell[0] // 2, position[cell[1]], cell[0] % 2))
+
+
+def median_scale(lhs, total, mask):
+    """Scale that passes about half of the masked cells."""
+    ratios = lhs[mask] / np.maximum(total[mask], 1)
+    return int(np.clip(np.median(ratios), 1, 0xFFF))
+
+
+def scaled(acc, above, tests, td, gd, tr, gr, share=1.0):
+    """Setting whose Doppler and range scales each pass about half of the
+    cells above the floor, or a share of those scales."""
+    f = fields(Cfar(tests, td, gd, tr, gr).words)
+    ad = median_scale(*doppler_terms(f, acc), above)
+    ar = median_scale(*range_terms(f, acc), above)
+    return Cfar(tests, td, gd, tr, gr, max(1, int(ad * share)), max(1, int(ar * share)))
+
+
+# ---------------------------------------------------------------------------
+# Adaptive detection: scenes
+# ---------------------------------------------------------------------------
+
+def noise_field(geom, rms, seed):
+    """Complex Gaussian noise with an RMS per range bin, in LSB per I and Q."""
+    rng = np.random.default_rng(seed)
+    rms = np.broadcast_to(np.asarray(rms, dtype=np.float64), (geom.nr,))[None, :, None]
+    shape = (geom.nc, geom.nr, geometry.RECEIVERS)
+    return rms * (rng.standard_normal(shape) + 1j * rng.standard_normal(shape))
+
+
+def compose(geom, targets, noise, copies=()):
+    """Cube of targets over noise; each (source, destination) range bin copy
+    gives two range bins of equal sums."""
+    field = noise.copy()
+    for target in targets:
+        field[:, target.range_bin] += scene.target_field(geom, target)
+    samples = np.stack([scene.round_half_away(field.real), scene.round_half_away(field.imag)], axis=-1)
+    samples = np.clip(samples, -32768, 32767)
+    for source, destination in copies:
+        samples[:, destination] = samples[:, source]
+    return samples
+
+
+def sums(geom, samples):
+    return engine.doppler_pass(geom, samples).acc
+
+
+def tune(geom, make, target, attribute, low, high, first, second):
+    """Sets one attribute of a target within low to high so that the model's
+    sums of two cells are equal, by bisection on their difference. The
+    difference can step over zero where one rounded sample changes several
+    magnitudes, so the other attribute is moved a little between tries."""
+    def difference(value):
+        setattr(target, attribute, value)
+        acc = sums(geom, make())
+        return int(acc[first]) - int(acc[second])
+
+    other = 'doppler' if attribute == 'amplitude' else 'amplitude'
+    start = getattr(target, other)
+    for attempt in range(40):
+        setattr(target, other, start + 1e-4 * attempt * (1 if other == 'doppler' else start))
+        lower, upper = low, high
+        below = difference(lower)
+        if below == 0:
+            return
+        if (difference(upper) < 0) == (below < 0):
+            raise ValueError('cells %s and %s keep their order from %s to %s' % (first, second, low, high))
+        for _ in range(60):
+            middle = (lower + upper) / 2
+            found = difference(middle)
+            if found == 0:
+                return
+            if (found < 0) == (below < 0):
+                lower = middle
+            else:
+                upper = middle
+    raise ValueError('no %s gives equal sums at %s and %s' % (attribute, first, second))
+
+
+def random_phases(geom, rng):
+    return list(rng.uniform(-np.pi, np.pi, geom.nv))
+
+
+# ---------------------------------------------------------------------------
+# Adaptive detection: checks
+# ---------------------------------------------------------------------------
+
+def check_detection(check, geom, tb, script, results):
+    """The model's cell list against the tests written out above, and the
+    added pass time against the sweep and the evaluation after the last pair."""
+    for name, settings in script.passes.items():
+        cells = spec_listing(geom, results[name].acc, settings)
+        model = [(cell.r, cell.n) for cell in results[name].cells]
+        if model != cells[:fixed.CELL_LIST_SIZE] or results[name].cell_count != min(len(cells), fixed.COUNT_MAX):
+            missing = sorted(set(cells[:fixed.CELL_LIST_SIZE]) - set(model))
+            extra = sorted(set(model) - set(cells))
+            check.fail('%s: the model lists %d cells, section 7.12 %d (model misses %s, adds %s)'
+                       % (name, results[name].cell_count, len(cells), missing[:4], extra[:4]))
+
+    # Pass time less the gather, with and without tests
+    plain, added = set(), {}
+    for name, settings in script.passes.items():
+        cycles = tb.get('cycles.' + name)
+        listed = len(results[name].cells)
+        if cycles is None or listed == 0:
+            continue
+        body = cycles - geom.ntx * listed
+        if settings.detection is not None and tests_on(settings.detection):
+            added[name] = (body, tail_cycles(geom, settings.detection))
+        else:
+            plain.add(body)
+    if len(plain) != 1:
+        check.fail('passes without tests take %s cycles beside the gather, one figure expected'
+                   % sorted(plain))
+        return
+    base = plain.pop()
+    offsets = {name: body - base - tail for name, (body, tail) in added.items()}
+    if len(set(offsets.values())) > 1:
+        check.fail('added pass time less sweep and evaluation differs between passes: %s'
+                   % ', '.join('%s %+d' % item for item in sorted(offsets.items())))
+    for name, offset in sorted(offsets.items()):
+        if abs(offset) > TAIL_MARGIN:
+            check.fail('%s: pass time %+d cycles from the sweep and evaluation after the last pair'
+                       % (name, offset))
+    if offsets:
+        tb['tail_offset'] = min(offsets.values())
+    return base
+
+
+def require(check, condition, text):
+    if not condition:
+        check.fail(text)
+
+
+def listed_set(result):
+    return {(cell.r, cell.n) for cell in result.cells}
+
+
+def check_plateaus(check, geom, acc, plateaus):
+    """Each plateau's cells have equal sums, above every other neighbour."""
+    for cells in plateaus:
+        values = {int(acc[cell]) for cell in cells}
+        require(check, len(values) == 1, 'plateau %s has sums %s' % (cells, sorted(values)))
+        around = {(r + dr, (n + dn) % geom.nd) for r, n in cells for dr in (-1, 0, 1) for dn in (-1, 0, 1)
+                  if 0 <= r + dr < geom.nr} - set(cells)
+        higher = [cell for cell in around if acc[cell] >= min(values)]
+        require(check, not higher, 'plateau %s is not above its neighbours %s' % (cells, higher))
+
+
+def check_winners(check, name, result, winners, losers):
+    listed = listed_set(result)
+    require(check, set(winners) <= listed, '%s: the model does not list %s'
+            % (name, sorted(set(winners) - listed)))
+    require(check, not set(losers) & listed, '%s: the model lists %s'
+            % (name, sorted(set(losers) & listed)))
+
+
+# ---------------------------------------------------------------------------
+# Adaptive detection: cases
+# ---------------------------------------------------------------------------
+
+def detection_script(geom, floor, tests):
+    """Script that sets a scalar floor or a profile, runs a pass without
+    tests, the reference of the pass time, and one pass with each setting."""
+    hann = tuple(int(w) for w in fixed.default_window(geom))
+    s = Script(geom)
+    if np.ndim(floor) == 0:
+        s.write(THRESHOLD, int(floor))
+    else:
+        s.write_profile(floor)
+        s.write(MODE, 1)
+    s.commit()
+    s.fill()
+    s.run_pass('plain', Settings(floor, hann, None))
+    for name, words in tests.items():
+        s.detection(words)
+        s.run_pass(name, Settings(floor, hann, None, words))
+    return s
+
+
+def profile_floor(geom, acc, rows, percentile):
+    """Floor at a percentile of each chosen range bin's sums, the largest
+    threshold elsewhere."""
+    entries = [fixed.THRESHOLD_RESET] * geom.nr
+    for r in rows:
+        entries[r] = int(np.percentile(acc[r], percentile))
+    return tuple(entries)
+
+
+def tests_case(geom, rng, seed):
+    """Each test alone and all together, with the smallest and largest
+    training and guard counts, and targets in range bins 0, 1, N_r - 2 and
+    N_r - 1. A profile floor leaves the edge bins and two middle bins to
+    the tests."""
+    nr, half = geom.nr, geom.nd // 2
+    edges = (0, 1, nr - 2, nr - 1)
+    targets = [scene.Target(r, float(rng.uniform(-half, half - 1)), float(rng.uniform(0.02, 0.06)),
+                            random_phases(geom, rng)) for r in edges]
+    targets += [scene.Target(int(rng.integers(2, nr - 2)), float(rng.uniform(-half, half - 1)),
+                             float(rng.uniform(0.02, 0.06)), random_phases(geom, rng)) for _ in range(4)]
+    samples = compose(geom, targets, noise_field(geom, 200.0, seed))
+    model = Model(geom, samples)
+    acc = sums(geom, samples)
+
+    rows = sorted({0, 1, 2, 3, nr // 2 - 1, nr // 2, nr - 4, nr - 3, nr - 2, nr - 1})
+    percentile = float(np.clip(100 - 100 * 200 / (len(rows) * geom.nd), 30, 90))
+    floor = profile_floor(geom, acc, rows, percentile)
+    above = floor_passing(geom, acc, floor)
+
+    small, doppler_large, range_large = windows(geom)
+    low = small + small
+    high = doppler_large + range_large
+    tests = {
+        'doppler_small':  scaled(acc, above, 'd', *low).words,
+        'doppler_large':  scaled(acc, above, 'd', *high).words,
+        'average_small':  scaled(acc, above, 'r', *low).words,
+        'average_large':  scaled(acc, above, 'r', *high).words,
+        'greatest_small': scaled(acc, above, 'g', *low).words,
+        'greatest_large': scaled(acc, above, 'g', *high).words,
+        'peak':           Cfar('p').words,
+        'all_small':      scaled(acc, above, 'dgp', *low, share=0.6).words,
+        'all_large':      scaled(acc, above, 'drp', *high, share=0.6).words,
+        'mixed':          scaled(acc, above, 'dgp', doppler_large[0], 0, 2, range_large[1], share=0.6).words,
+    }
+    if valid_control(geom, Cfar('', 4, 2, 4, 1).control):
+        tests['middle'] = scaled(acc, above, 'drp', 4, 2, 4, 1, share=0.6).words
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        plain = listed_set(results['plain'])
+        for name in tests:
+            count = len(listed_set(results[name]))
+            require(check, 0 < count < len(plain), '%s: the model lists %d of the %d cells above the floor'
+                    % (name, count, len(plain)))
+
+        # Both outcomes of the range test in each edge bin, in each form
+        for form in ('average', 'greatest'):
+            for r in edges:
+                above_row = {(r, n) for n in range(geom.nd) if above[r, n]}
+                listed = set().union(*(listed_set(results['%s_%s' % (form, size)]) for size in ('small', 'large')))
+                kept = above_row & listed
+                require(check, kept and kept != above_row,
+                        '%s: range bin %d lists %d of its %d cells above the floor'
+                        % (form, r, len(kept), len(above_row)))
+
+    return Case(samples, s, exercised)
+
+
+def plateau_case(geom, rng, seed):
+    """Peak test on plateaus of equal sums: along Doppler in the first and
+    last range bins, along range within a pair, and 2 x 2 across two pairs."""
+    nr, half = geom.nr, geom.nd // 2
+    noise = noise_field(geom, 20.0, seed)
+    first = scene.Target(0, 1.5, 0.25, random_phases(geom, rng))
+    column = scene.Target(2, 1 - half, 0.25, random_phases(geom, rng))
+    square = scene.Target(5, 1.5, 0.25, random_phases(geom, rng))
+    last = scene.Target(nr - 1, 1.5 - half, 0.25, random_phases(geom, rng))
+
+    def make():
+        return compose(geom, [first, column, square, last], noise, ((2, 3), (5, 6)))
+
+    tune(geom, make, first, 'doppler', 1.3, 1.7, (0, 1), (0, 2))
+    tune(geom, make, square, 'doppler', 1.3, 1.7, (5, 1), (5, 2))
+    tune(geom, make, last, 'doppler', 1.3 - half, 1.7 - half, (nr - 1, half + 1), (nr - 1, half + 2))
+    samples = make()
+    acc = sums(geom, samples)
+
+    plateaus = (((0, 1), (0, 2)),
+                ((2, half + 1), (3, half + 1)),
+                ((5, 1), (5, 2), (6, 1), (6, 2)),
+                ((nr - 1, half + 1), (nr - 1, half + 2)))
+    winners = [cells[0] for cells in plateaus]
+    losers = [cell for cells in plateaus for cell in cells[1:]]
+    floor = int(min(acc[cells[0]] for cells in plateaus)) * 3 // 10
+
+    small, doppler_large, range_large = windows(geom)
+    tests = {
+        'peak':      Cfar('p').words,
+        'all_small': Cfar('dgp', *small, *small).words,
+        'all_large': Cfar('drp', *doppler_large, *range_large).words,
+    }
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        check_plateaus(check, geom, results['plain'].acc, plateaus)
+        check_winners(check, 'plain', results['plain'], winners + losers, [])
+        check_winners(check, 'peak', results['peak'], winners, losers)
+
+    return Case(samples, s, exercised)
+
+
+def doppler_flips(geom, acc, above, words, signed):
+    """Masks of the cells above the floor whose Doppler test changes, for
+    each scale, if the training sum does not wrap at n = 0 (unsigned) or at
+    k = -N_d/2 (signed)."""
+    f = fields(words)
+    order = np.roll(np.arange(geom.nd), geom.nd // 2) if signed else np.arange(geom.nd)
+    lhs, wrapped = doppler_terms(f, acc)
+    cut = np.empty_like(wrapped)
+    cut[:, order] = doppler_terms(f, acc[:, order], wrap=False)[1]
+    cells = above & (cut != wrapped)
+    scales = np.arange(1, 0x1000)[:, None]
+    return scales[:, 0], (lhs[cells] > scales * wrapped[cells]) != (lhs[cells] > scales * cut[cells])
+
+
+def wrap_case(geom, rng, seed):
+    """Peak and Doppler tests at the Doppler index wrap (n = N_d - 1 beside
+    n = 0) and the velocity wrap (k = N_d/2 - 1 beside -N_d/2), with the
+    largest Doppler window: plateaus along Doppler at both, diagonal and
+    anti-diagonal plateaus, one across the index wrap, and targets at the
+    wraps."""
+    nd, nr, half = geom.nd, geom.nr, geom.nd // 2
+    _, doppler_large, _ = windows(geom)
+    across = doppler_large[1] + 1 + doppler_large[0] // 2
+    noise = noise_field(geom, 20.0, seed)
+    index = scene.Target(1, -0.5, 0.25, random_phases(geom, rng))
+    velocity = scene.Target(3, half - 0.5, 0.25, random_phases(geom, rng))
+    diagonal = scene.Target(6, 0, 0.25, random_phases(geom, rng))
+    anti = scene.Target(6, half - 1, 0.25, random_phases(geom, rng))
+    targets = [index, velocity, diagonal, anti,
+               scene.Target(5, -1, 0.25, random_phases(geom, rng)),
+               scene.Target(5, -half, 0.25, random_phases(geom, rng))]
+
+    # Targets at n = 0, N_d - 1 and N_d/2 - 1 with clutter in the middle of
+    # the training cells that lie across the wrap
+    for r, doppler, clutter in ((0, 0, -across), (nr - 1, -1, across - 1), (4, half - 1, half - 1 + across)):
+        targets.append(scene.Target(r, doppler, 0.1, random_phases(geom, rng)))
+        targets.append(scene.Target(r, clutter, 0.1, random_phases(geom, rng)))
+
+    def make():
+        return compose(geom, targets, noise)
+
+    tune(geom, make, index, 'doppler', -0.7, -0.3, (1, nd - 1), (1, 0))
+    tune(geom, make, velocity, 'doppler', half - 0.7, half - 0.3, (3, half - 1), (3, half))
+    for _ in range(3):
+        tune(geom, make, diagonal, 'amplitude', 0.2, 0.3, (6, 0), (5, nd - 1))
+        tune(geom, make, anti, 'amplitude', 0.2, 0.3, (6, half - 1), (5, half))
+    samples = make()
+    acc = sums(geom, samples)
+
+    plateaus = (((1, nd - 1), (1, 0)),
+                ((3, half - 1), (3, half)),
+                ((5, nd - 1), (6, 0)),
+                ((5, half), (6, half - 1)))
+    winners = [cells[0] for cells in plateaus]
+    losers = [cells[1] for cells in plateaus]
+    floor = int(min(acc[cells[0]] for cells in plateaus)) * 3 // 10
+    above = floor_passing(geom, acc, floor)
+
+    # Doppler scales at which most cells change if the training sum does
+    # not wrap
+    tests = {'peak': Cfar('p').words}
+    for name, signed in (('doppler_index', False), ('doppler_velocity', True)):
+        words = Cfar('d', *doppler_large).words
+        scales, flips = doppler_flips(geom, acc, above, words, signed)
+        tests[name] = Cfar('d', *doppler_large, ad=int(scales[np.argmax(flips.sum(axis=1))])).words
+    tests['all'] = Cfar('dgp', *doppler_large, ad=fields(tests['doppler_index']).ad).words
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        acc = results['plain'].acc
+        check_plateaus(check, geom, acc, plateaus)
+        check_winners(check, 'plain', results['plain'], winners + losers, [])
+        check_winners(check, 'peak', results['peak'], winners, losers)
+        for name, signed in (('doppler_index', False), ('doppler_velocity', True)):
+            words = tests[name]
+            scales, flips = doppler_flips(geom, acc, above, words, signed)
+            changed = int(flips[fields(words).ad - 1].sum())
+            require(check, changed > 0, '%s: no cell changes if the training sum does not wrap' % name)
+            tb['%s_changes' % name] = changed
+
+    return Case(samples, s, exercised)
+
+
+def targets_case(geom, rng, seed):
+    """Peak test on a single target's main lobe, on two targets two bins
+    apart in Doppler and in range, and on a target between bin centres in
+    range and Doppler, each listed once."""
+    half = geom.nd // 2
+    phases = random_phases(geom, rng)
+    turned = [phase + np.pi / 2 for phase in phases]
+    single = scene.Target(0, 1 - half, 0.3, random_phases(geom, rng))
+    targets = [single,
+               scene.Target(1, 1, 0.3, phases), scene.Target(1, 3, 0.3, turned),
+               scene.Target(3, 1 - half, 0.3, phases), scene.Target(5, 1 - half, 0.3, turned),
+               scene.Target(6, 1.45, 0.3, phases), scene.Target(7, 1.45, 0.27, phases)]
+    samples = compose(geom, targets, noise_field(geom, 20.0, seed))
+    acc = sums(geom, samples)
+    floor = int(acc[0, half + 1]) * 4 // 10
+
+    lobe = [(0, half), (0, half + 1), (0, half + 2)]
+    pairs = [(1, 1), (1, 3), (3, half + 1), (5, half + 1)]
+    block = [(6, 1), (6, 2), (7, 1), (7, 2)]
+    small, doppler_large, range_large = windows(geom)
+    tests = {
+        'peak':      Cfar('p').words,
+        'all_small': Cfar('dgp', *small, *small).words,
+        'all_large': Cfar('drp', *doppler_large, *range_large, ad=8, ar=8).words,
+    }
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        check_winners(check, 'plain', results['plain'], lobe + pairs + block, [])
+        for name in tests:
+            listed = listed_set(results[name])
+            check_winners(check, name, results[name], pairs + [lobe[1]], [lobe[0], lobe[2]])
+            found = listed & set(block)
+            require(check, len(found) == 1, '%s: the model lists %s of the target between bin centres'
+                    % (name, sorted(found)))
+        acc = results['plain'].acc
+        require(check, max(block, key=lambda cell: acc[cell]) in listed_set(results['peak']),
+                'peak: the largest sum between bin centres is not listed')
+
+    return Case(samples, s, exercised)
+
+
+def clutter_case(geom, rng, seed):
+    """Range test at a clutter edge: cell averaging lists cells on the
+    clutter side of the edge that greatest of does not."""
+    nr, half = geom.nr, geom.nd // 2
+    edge = nr // 2
+    rms = np.where(np.arange(nr) < edge, 3000.0, 100.0)
+    targets = [scene.Target(int(r), float(rng.uniform(-half, half - 1)), 0.05, random_phases(geom, rng))
+               for r in rng.integers(edge + 1, nr, 3)]
+    samples = compose(geom, targets, noise_field(geom, rms, seed))
+    rows = range(max(0, edge - 4), min(nr, edge + 4))
+    floor = tuple(0 if r in rows else fixed.THRESHOLD_RESET for r in range(nr))
+
+    small, _, range_large = windows(geom)
+    tests = {}
+    for size, counts in (('small', small), ('large', range_large)):
+        tests['average_' + size] = Cfar('r', *small, *counts, ar=20).words
+        tests['greatest_' + size] = Cfar('g', *small, *counts, ar=20).words
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        for size, counts in (('small', small), ('large', range_large)):
+            average = listed_set(results['average_' + size])
+            greatest = listed_set(results['greatest_' + size])
+            near = set(range(edge - sum(counts), edge))
+            require(check, greatest <= average, '%s: greatest of lists %s, cell averaging not'
+                    % (size, sorted(greatest - average)))
+            only = {cell for cell in average - greatest if cell[0] in near}
+            require(check, only, '%s: no cell at the clutter edge listed by cell averaging alone' % size)
+            tb['edge_cells_' + size] = len(only)
+
+    return Case(samples, s, exercised)
+
+
+def full_case(geom, rng, seed):
+    """More cells pass than the list holds, the 256th listed in the
+    evaluation after the last pair, and the pass time with the largest
+    windows and every test enabled."""
+    nr, nd, half = geom.nr, geom.nd, geom.nd // 2
+    small, doppler_large, range_large = windows(geom)
+    largest = Cfar('drp', *doppler_large, *range_large)
+    tail_rows = 2 * (pairs_after(largest.words) + 1)
+    rows = range(max(0, nr - tail_rows - (160 + nd - 1) // nd), nr)
+    floor = tuple(0 if r in rows else fixed.THRESHOLD_RESET for r in range(nr))
+    targets = [scene.Target(int(r), float(rng.uniform(-half, half - 1)), float(rng.uniform(0.1, 0.3)),
+                            random_phases(geom, rng)) for r in rng.integers(0, nr, 8)]
+    samples = compose(geom, targets, noise_field(geom, 1000.0, seed))
+
+    tests = {
+        'range_zero':   largest._replace(tests='r', ar=0).words,
+        'largest':      largest._replace(ad=12, ar=12).words,
+        'largest_zero': largest._replace(ad=0, ar=0).words,
+        'doppler_zero': Cfar('d', *doppler_large, ad=0).words,
+        'peak':         Cfar('p').words,
+        'range_small':  Cfar('g', *small, *small, ar=0).words,
+    }
+
+    s = detection_script(geom, floor, tests)
+
+    def exercised(check, tb, results):
+        base = check_detection(check, geom, tb, s, results)
+        result = results['range_zero']
+        require(check, result.cell_count == len(rows) * nd,
+                'range_zero: %d cells pass, %d above the floor' % (result.cell_count, len(rows) * nd))
+        if len(rows) * nd > fixed.CELL_LIST_SIZE:
+            last = result.cells[-1]
+            first_tail = nr // 2 - 1 - pairs_after(tests['range_zero'])
+            require(check, last.r // 2 >= first_tail,
+                    'range_zero: the last listed cell is in pair %d, before the evaluation after the last pair'
+                    % (last.r // 2))
+
+        # Largest windows, every test enabled, with a full gather
+        cycles = tb.get('cycles.largest')
+        if base is None or cycles is None:
+            check.fail('pass time with the largest windows not measured')
+            return
+        added = cycles - geom.ntx * len(results['largest'].cells) - base
+        limit = TAIL_LIMIT.get(geom.name, tail_cycles(geom, tests['largest']) + TAIL_MARGIN)
+        require(check, added <= limit, 'largest windows add %d cycles, more than %d' % (added, limit))
+        full = base + added + geom.ntx * fixed.CELL_LIST_SIZE
+        require(check, full + PASS_FRONT <= PASS_LIMIT,
+                'largest windows with a full gather take %d cycles, over the 80 us limit' % (full + PASS_FRONT))
+        tb['largest_added'] = added
+        tb['largest_full'] = full
+
+    return Case(samples, s, exercised)
+
+
+def registers_case(geom, rng, seed):
+    """CFAR_CONTROL and CFAR_SCALE: zero at configuration, ignored bits,
+    refused settings, read-only copies, the commit record, writes and
+    commits during a pass and in the cycle of a FILL entry, a commit while a
+    build is owed, proc and ctrl resets with a read in the first cycle after
+    each, and every test disabled again by a commit."""
+    samples = compose(geom, target_scene_targets(geom, rng), noise_field(geom, 300.0, seed))
+    model = Model(geom, samples)
+    hann = tuple(int(w) for w in fixed.default_window(geom))
+    acc = sums(geom, samples)
+    threshold = int(np.sort(acc, axis=None)[-min(200, acc.size // 2)])
+    plain = Settings(threshold, hann, None)
+    above = floor_passing(geom, acc, threshold)
+    small, doppler_large, range_large = windows(geom)
+    first = scaled(acc, above, 'd', *small, *small)
+    second = scaled(acc, above, 'r', *doppler_large, *range_large)
+    third = scaled(acc, above, 'gp', *small, *range_large, share=0.5)
+    fourth = scaled(acc, above, 'dp', *doppler_large, *small, share=1.5)
+    identity = (FACTOR_ONE,) * geom.nv
+    off = (Cfar('', *doppler_large, *range_large).control | 0x4, SCALE_BITS)
+
+    def detected(words, factors=None):
+        return Settings(threshold, hann, factors, words)
+
+    s = Script(geom)
+
+    # Zero at configuration
+    for addr in (CFAR_CONTROL, CFAR_SCALE, CFAR_CONTROL_ACTIVE, CFAR_SCALE_ACTIVE):
+        s.read(addr, 0)
+    s.run_pass('unlisted', Settings(fixed.THRESHOLD_RESET, hann, None))
+    s.write(THRESHOLD, threshold)
+    s.commit()
+    s.fill()
+    s.run_pass('plain', plain)
+
+    # Bits outside the fields ignored and read as zero
+    s.write(CFAR_SCALE, 0xFFFFFFFF)
+    s.read(CFAR_SCALE, SCALE_BITS)
+    s.write(CFAR_SCALE, first.scale | 0xF000F000)
+    s.read(CFAR_SCALE, first.scale)
+    s.write(CFAR_CONTROL, first.control | 0xFFFFF000)
+    s.read(CFAR_CONTROL, first.control)
+
+    # Every window field with random enables: a refused write leaves the
+    # pending word, whatever the enables
+    pending = first.control
+    refused = 0
+    for window_bits in rng.permutation(256):
+        control = int(window_bits) << 4 | int(rng.integers(0, 16)) | int(rng.integers(0, 1 << 20)) << 12
+        accepted = valid_control(geom, control)
+        s.write(CFAR_CONTROL, control, error=not accepted)
+        if accepted:
+            pending = control & CONTROL_BITS
+        else:
+            refused += 1
+        s.read(CFAR_CONTROL, pending)
+    for control in (0x30, 0x300, 0x330 | 0xF):
+        s.write(CFAR_CONTROL, control, error=True)
+    s.write(CFAR_CONTROL, first.control)
+
+    # Read-only copies take no write
+    s.write(CFAR_CONTROL_ACTIVE, first.control)
+    s.write(CFAR_SCALE_ACTIVE, first.scale)
+    s.read(CFAR_CONTROL_ACTIVE, 0)
+    s.read(CFAR_SCALE_ACTIVE, 0)
+
+    # Active from the FILL entry after the commit
+    s.commit()
+    s.read(CFAR_CONTROL_ACTIVE, 0)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, first.control)
+    s.read(CFAR_SCALE_ACTIVE, first.scale)
+    s.run_pass('first', detected(first.words))
+
+    # A later write needs a commit of its own
+    s.write(CFAR_CONTROL, second.control)
+    s.write(CFAR_SCALE, second.scale)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, first.control)
+    s.read(CFAR_SCALE_ACTIVE, first.scale)
+    s.run_pass('uncommitted', detected(first.words))
+
+    # A commit early in a pass, and a write and a commit in the evaluation
+    # after the last pair: each pass keeps its setting to the end
+    s.pass_commit('during', detected(first.words), 20)
+    s.read(CFAR_CONTROL_ACTIVE, first.control)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, second.control)
+    s.read(CFAR_SCALE_ACTIVE, second.scale)
+    middle = tail_cycles(geom, second.words) // 2
+    s.pass_write('written', detected(second.words), CFAR_CONTROL, third.control,
+                 point='map', count=geom.map_words, delay=middle)
+    s.write(CFAR_SCALE, third.scale)
+    s.pass_write('committed', detected(second.words), COMMIT, 0,
+                 point='map', count=geom.map_words, delay=middle)
+    s.read(CFAR_CONTROL_ACTIVE, second.control)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, third.control)
+    s.read(CFAR_SCALE_ACTIVE, third.scale)
+    s.run_pass('third', detected(third.words))
+
+    # Writes in the cycle of a FILL entry are pending only, and a commit in
+    # that cycle counts from the next entry
+    s.write(CFAR_CONTROL, fourth.control)
+    s.commit()
+    s.fill_write(CFAR_SCALE, fourth.scale)
+    s.read(CFAR_CONTROL_ACTIVE, fourth.control)
+    s.read(CFAR_SCALE_ACTIVE, third.scale)
+    s.read(CFAR_SCALE, fourth.scale)
+    s.run_pass('fill_write', detected((fourth.control, third.scale)))
+    s.fill_write(CFAR_CONTROL, first.control)
+    s.read(CFAR_CONTROL_ACTIVE, fourth.control)
+    s.read(CFAR_CONTROL, first.control)
+    s.fill_commit()
+    s.read(CFAR_CONTROL_ACTIVE, fourth.control)
+    s.read(CFAR_SCALE_ACTIVE, third.scale)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, first.control)
+    s.read(CFAR_SCALE_ACTIVE, fourth.scale)
+    s.run_pass('fill_commit', detected((first.control, fourth.scale)))
+
+    # A commit refused while a build is owed leaves the record, which the
+    # table swap makes active
+    s.write(CFAR_CONTROL, second.control)
+    s.write(CFAR_SCALE, second.scale)
+    s.write_factors(identity)
+    s.commit()
+    s.status(BUILD)
+    s.write(CFAR_CONTROL, third.control)
+    s.write(CFAR_SCALE, third.scale)
+    s.commit(error=True)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, first.control)
+    s.read(CFAR_SCALE_ACTIVE, fourth.scale)
+    s.watch('build', BUILD, 0)
+    s.commit(error=True)
+    s.fill()
+    s.status(CALIBRATED)
+    s.read(CFAR_CONTROL_ACTIVE, second.control)
+    s.read(CFAR_SCALE_ACTIVE, second.scale)
+    s.read(CFAR_CONTROL, third.control)
+    s.read(CFAR_SCALE, third.scale)
+    s.run_pass('built', detected(second.words, identity))
+
+    # Proc reset keeps every value
+    s.arm_read(CFAR_CONTROL_ACTIVE, second.control)
+    s.reset('proc', 1)
+    s.read(CFAR_SCALE_ACTIVE, second.scale)
+    s.read(CFAR_CONTROL, third.control)
+    s.read(CFAR_SCALE, third.scale)
+    s.run_pass('after_proc', detected(second.words, identity))
+
+    # Ctrl reset with a setting committed: every value cleared, the record
+    # included
+    s.commit()
+    s.arm_read(CFAR_CONTROL, 0)
+    s.reset('ctrl', 2)
+    for addr in (CFAR_SCALE, CFAR_CONTROL_ACTIVE, CFAR_SCALE_ACTIVE):
+        s.read(addr, 0)
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, 0)
+    s.read(CFAR_SCALE_ACTIVE, 0)
+    s.run_pass('after_ctrl', Settings(fixed.THRESHOLD_RESET, hann, None))
+    s.write(THRESHOLD, threshold)
+    s.commit()
+    s.fill()
+    s.read(CFAR_CONTROL_ACTIVE, 0)
+    s.run_pass('plain_after_ctrl', plain)
+
+    # Enabled, then every test disabled by commits: the form bit, windows
+    # and scales alone, then zero
+    s.detection(first.words)
+    s.run_pass('enabled', detected(first.words))
+    s.detection(off)
+    s.run_pass('forms_only', detected(off))
+    s.detection((0, 0))
+    s.run_pass('disabled', detected((0, 0)))
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        check_build_time(check, geom, tb, 'build')
+        require(check, refused > 0, 'no window field refused')
+        for one, other in (('unlisted', 'after_ctrl'), ('plain', 'plain_after_ctrl'),
+                           ('plain', 'forms_only'), ('plain', 'disabled'), ('first', 'enabled')):
+            require(check, tb.get('cycles.' + one) == tb.get('cycles.' + other),
+                    'pass time of %s %s, of %s %s' % (one, tb.get('cycles.' + one), other,
+                                                      tb.get('cycles.' + other)))
+        for name in ('forms_only', 'disabled', 'plain_after_ctrl'):
+            require(check, results[name].cells == results['plain'].cells,
+                    '%s: the model lists other cells than without tests' % name)
+
+        # Each pass that keeps a setting lists other cells than the setting
+        # written or committed beside it
+        cells = {name: listed_set(result) for name, result in results.items()}
+        cells['second_setting'] = listed_set(model.run(detected(second.words)))
+        cells['fourth_setting'] = listed_set(model.run(detected(fourth.words)))
+        for one, other in (('plain', 'first'), ('during', 'second_setting'), ('written', 'third'),
+                           ('fill_write', 'fourth_setting'), ('fill_write', 'fill_commit'),
+                           ('fill_commit', 'built'), ('built', 'third')):
+            require(check, cells[one] != cells[other], '%s and %s list the same cells' % (one, other))
+
+    return Case(samples, s, exercised)
+
+
+def cut_case(geom, rng, seed):
+    """Proc resets in the sweep of the last pair, in the evaluation after
+    it, in the cycle of a cell write there and in the cycle of pass_done,
+    with a read in the first cycle after the reset, and passes after them
+    with another setting and the same one."""
+    samples, model, hann = target_setup(geom, rng, seed)
+    threshold = model.threshold(hann, None, 60)
+    small, doppler_large, range_large = windows(geom)
+    largest = Cfar('drp', *doppler_large, *range_large, ad=8, ar=8)
+    other = Cfar('g', *small, *small, ar=12)
+    active = Settings(threshold, hann, None, largest.words)
+    changed = Settings(threshold, hann, None, other.words)
+    first_tail = geom.nr // 2 - 1 - pairs_after(largest.words)
+    tail = [i for i, cell in enumerate(model.run(active).cells) if cell.r // 2 >= first_tail]
+
+    s = Script(geom)
+    s.write(THRESHOLD, threshold)
+    s.commit()
+    s.fill()
+    s.run_pass('plain', Settings(threshold, hann, None))
+    s.detection(largest.words)
+    s.run_pass('whole', active)
+
+    s.arm_read(CFAR_CONTROL_ACTIVE, largest.control)
+    s.abort('cut_sweep', active, 'map', geom.map_words, 2, delay=2)
+    s.arm_read(CFAR_SCALE_ACTIVE, largest.scale)
+    s.abort('cut_tail', active, 'map', geom.map_words, 2, delay=tail_cycles(geom, largest.words) // 2)
+    s.abort('cut_cell', active, 'cell', tail[0] + 1 if tail else 1, 2)
+    s.abort('cut_done', active, 'done', 1, 2)
+    s.read(CFAR_CONTROL_ACTIVE, largest.control)
+
+    s.detection(other.words)
+    s.run_pass('after_cut', changed)
+    s.detection(largest.words)
+    s.abort('cut_again', active, 'map', geom.map_words, 1, delay=geom.nd)
+    s.run_pass('again', active)
+
+    def exercised(check, tb, results):
+        check_detection(check, geom, tb, s, results)
+        require(check, tail, 'no cell listed in the evaluation after the last pair')
+        require(check, listed_set(results['whole']) != listed_set(results['after_cut']),
+                'the passes after the cut list the same cells')
+
+    return Case(samples, s, exercised)
+
+
 CASES = {
     'targets':     lambda geom, rng, seed: scene_case(geom, 'targets', rng, seed),
     'dense':       lambda geom, rng, seed: scene_case(geom, 'dense', rng, seed),
@@ -1183,6 +2160,14 @@ CASES = {
     'ctrl':        ctrl_case,
     'profile':     profile_case,
     'profile_bins': profile_bins_case,
+    'detect_tests':     tests_case,
+    'detect_plateau':   plateau_case,
+    'detect_wrap':      wrap_case,
+    'detect_targets':   targets_case,
+    'detect_clutter':   clutter_case,
+    'detect_full':      full_case,
+    'detect_registers': registers_case,
+    'detect_cut':       cut_case,
 }
 
 

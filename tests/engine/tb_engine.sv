@@ -377,9 +377,19 @@ module tb_engine;
     longint         strobe_edge;
     int             measured [string];
 
+    // A read armed by the script strobes in the first cycle after the next
+    // reset, so its access skips the wait for a falling edge
+    bit             armed = 1'b0;
+    bit             strobe_now = 1'b0;
+    logic [9:0]     armed_addr;
+    logic [31:0]    armed_value;
+    logic           armed_error;
+
     task automatic access(input bit write, input logic [9:0] addr, input logic [31:0] data,
                           output logic [31:0] rdata, output logic error);
-        @(negedge clk);
+        if (!strobe_now)
+            @(negedge clk);
+        strobe_now = 1'b0;
         reg_addr  = addr;
         reg_wdata = data;
         reg_write = write;
@@ -468,6 +478,19 @@ module tb_engine;
         repeat (3) @(negedge clk);
     endtask
 
+    // Called at the falling edge that ends a reset
+    task automatic read_armed();
+        if (!armed)
+            return;
+        armed      = 1'b0;
+        strobe_now = 1'b1;
+        expect_read(armed_addr, armed_value, armed_error);
+        if (strobe_edge != mark) begin
+            errors++;
+            $display("ERROR armed read at edge %0d, first edge after the reset %0d", strobe_edge, mark);
+        end
+    endtask
+
     task automatic pulse_fill();
         @(negedge clk);
         fill_start = 1'b1;
@@ -488,6 +511,7 @@ module tb_engine;
         rst     = 1'b0;
         cfg_rst = 1'b0;
         mark    = cycle + 1;
+        read_armed();
     endtask
 
     // Reset whose first edge is `offset` edges after the mark, plus a
@@ -550,38 +574,44 @@ module tb_engine;
         dump_results(name);
     endtask
 
-    // Pass cut by a proc reset held for `hold` edges. The reset asserts in
-    // the cycle `count` cycles after the start, in the cycle of the
-    // count-th cube write, or in the cycle of the count-th map, cell or
-    // cell-vector write or pass_done.
-    task automatic abort_pass(input string name, input string point, input int count,
-                              input int hold);
-        int  seen;
-        int  f;
-        bit  hit;
-        start_pass();
+    // Waits `count` cycles, or up to the falling edge after the count-th
+    // cube write, the count-th map, cell or cell-vector write or pass_done
+    task automatic wait_event(input string name, input string point, input int count);
+        int seen;
+        bit hit;
         seen = 0;
         if (point == "cycles") begin
             repeat (count) @(negedge clk);
-        end else begin
-            for (int guard = 0; seen < count && guard < 200000; guard++) begin
-                @(negedge clk);
-                case (point)
-                    "writes": hit = cube_we != 0;
-                    "map":    hit = map_we;
-                    "cell":   hit = cell_we;
-                    "cvec":   hit = cvec_we;
-                    "done":   hit = pass_done;
-                    default:  hit = 1'b1;
-                endcase
-                if (hit)
-                    seen++;
-            end
-            if (seen < count) begin
-                errors++;
-                $display("ERROR %s: %0d of %0d %s events before the reset", name, seen, count, point);
-            end
+            return;
         end
+        for (int guard = 0; seen < count && guard < 200000; guard++) begin
+            @(negedge clk);
+            case (point)
+                "writes": hit = cube_we != 0;
+                "map":    hit = map_we;
+                "cell":   hit = cell_we;
+                "cvec":   hit = cvec_we;
+                "done":   hit = pass_done;
+                default:  hit = 1'b1;
+            endcase
+            if (hit)
+                seen++;
+        end
+        if (seen < count) begin
+            errors++;
+            $display("ERROR %s: %0d of %0d %s events", name, seen, count, point);
+        end
+    endtask
+
+    // Pass cut by a proc reset held for `hold` edges. The reset asserts
+    // `delay` cycles after the event that wait_event waits for, in the
+    // cycle of that write or pass_done with no delay.
+    task automatic abort_pass(input string name, input string point, input int count,
+                              input int hold, input int delay);
+        int  f;
+        start_pass();
+        wait_event(name, point, count);
+        repeat (delay) @(negedge clk);
 
         reset_records.delete();
         rst = 1'b1;
@@ -592,6 +622,7 @@ module tb_engine;
         repeat (hold) @(negedge clk);
         rst  = 1'b0;
         mark = cycle + 1;
+        read_armed();
 
         f = $fopen({dir, "/", name, "/reset_writes.txt"}, "w");
         foreach (reset_records[i])
@@ -647,13 +678,15 @@ module tb_engine;
                         expect_write(10'(addr), value, error[0]);
                     join
                 end
-                "pass_commit": begin
-                    fields = $fscanf(f, "%s %d %h", name, count, error);
+                "pass_write": begin
+                    fields = $fscanf(f, "%s %s %d %d %h %h %h", name, kind, count, offset, addr,
+                                     value, error);
                     fork
                         run_pass(name);
                         begin
-                            repeat (count) @(negedge clk);
-                            expect_write(ADDR_COMMIT, 0, error[0]);
+                            wait_event(name, kind, count);
+                            repeat (offset) @(negedge clk);
+                            expect_write(10'(addr), value, error[0]);
                         end
                     join
                 end
@@ -686,8 +719,15 @@ module tb_engine;
                     run_pass(name);
                 end
                 "abort": begin
-                    fields = $fscanf(f, "%s %s %d %d", name, kind, count, hold);
-                    abort_pass(name, kind, count, hold);
+                    fields = $fscanf(f, "%s %s %d %d %d", name, kind, count, hold, offset);
+                    abort_pass(name, kind, count, hold, offset);
+                end
+                "arm_read": begin
+                    fields = $fscanf(f, "%h %h %h", addr, value, error);
+                    armed       = 1'b1;
+                    armed_addr  = 10'(addr);
+                    armed_value = value;
+                    armed_error = error[0];
                 end
                 default: begin
                     errors++;
@@ -728,6 +768,10 @@ module tb_engine;
         end
 
         run_script();
+        if (armed) begin
+            errors++;
+            $display("ERROR read of %h armed for a reset that never came", armed_addr);
+        end
 
         f = $fopen({dir, "/tb_result.txt"}, "w");
         $fdisplay(f, "errors %0d", errors);
