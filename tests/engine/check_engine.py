@@ -1998,13 +1998,16 @@ def registers_case(geom, rng, seed):
     s.read(CFAR_SCALE_ACTIVE, third.scale)
     s.run_pass('third', detected(third.words))
 
-    # Writes in the cycle of a FILL entry are pending only, and a commit in
-    # that cycle counts from the next entry
+    # A write after a commit stays out of its record, writes in the cycle
+    # of a FILL entry are pending only, and a commit in that cycle counts
+    # from the next entry
     s.write(CFAR_CONTROL, fourth.control)
     s.commit()
+    s.write(CFAR_CONTROL, second.control)
     s.fill_write(CFAR_SCALE, fourth.scale)
     s.read(CFAR_CONTROL_ACTIVE, fourth.control)
     s.read(CFAR_SCALE_ACTIVE, third.scale)
+    s.read(CFAR_CONTROL, second.control)
     s.read(CFAR_SCALE, fourth.scale)
     s.run_pass('fill_write', detected((fourth.control, third.scale)))
     s.fill_write(CFAR_CONTROL, first.control)
