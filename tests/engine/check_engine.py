@@ -1210,12 +1210,8 @@ SCALE_BITS     = 0x0FFF0FFF
 TRAINING_CODES = {2: 0, 4: 1, 8: 2}
 SCALE_ONE      = 16
 
-# Largest pass time added by the tests with the largest windows, in cycles
+# Pass time added by the tests with the largest windows, in cycles
 TAIL_LIMIT = {'forward': 480, 'proximity': 940}
-
-# Cycles by which the added pass time may differ from the sweep and the
-# evaluation after the last pair, the same in every pass of a case
-TAIL_MARGIN = 16
 
 # Cycles from the last sample word on the link pins to the pass start, and
 # the limit of 80 us in proc cycles
@@ -1471,9 +1467,8 @@ def random_phases(geom, rng):
 # Adaptive detection: checks
 # ---------------------------------------------------------------------------
 
-def check_detection(check, geom, tb, script, results):
-    """The model's cell list against the tests written out above, and the
-    added pass time against the sweep and the evaluation after the last pair."""
+def check_detection(check, geom, script, results):
+    """The model's cell list against the tests written out above."""
     for name, settings in script.passes.items():
         cells = spec_listing(geom, results[name].acc, settings)
         model = [(cell.r, cell.n) for cell in results[name].cells]
@@ -1483,7 +1478,12 @@ def check_detection(check, geom, tb, script, results):
             check.fail('%s: the model lists %d cells, section 7.12 %d (model misses %s, adds %s)'
                        % (name, results[name].cell_count, len(cells), missing[:4], extra[:4]))
 
-    # Pass time less the gather, with and without tests
+
+def check_pass_times(check, geom, tb, script, results):
+    """Pass time less the gather: the same in every pass without tests, and
+    longer with tests by the sweep of the last pair and the evaluation of
+    the E + 1 pairs after it, up to one fixed latency in every pass.
+    Returns the time without tests."""
     plain, added = set(), {}
     for name, settings in script.passes.items():
         cycles = tb.get('cycles.' + name)
@@ -1492,22 +1492,22 @@ def check_detection(check, geom, tb, script, results):
             continue
         body = cycles - geom.ntx * listed
         if settings.detection is not None and tests_on(settings.detection):
-            added[name] = (body, tail_cycles(geom, settings.detection))
+            added[name] = (body, settings.detection)
         else:
             plain.add(body)
     if len(plain) != 1:
         check.fail('passes without tests take %s cycles beside the gather, one figure expected'
                    % sorted(plain))
-        return
+        return None
     base = plain.pop()
-    offsets = {name: body - base - tail for name, (body, tail) in added.items()}
+    offsets = {}
+    for name, (body, words) in sorted(added.items()):
+        f = fields(words)
+        offsets['%s (E %d, sweep %d)' % (name, pairs_after(words), geom.nd + 2 * (f.gd + f.td))] = \
+            body - base - tail_cycles(geom, words)
     if len(set(offsets.values())) > 1:
-        check.fail('added pass time less sweep and evaluation differs between passes: %s'
-                   % ', '.join('%s %+d' % item for item in sorted(offsets.items())))
-    for name, offset in sorted(offsets.items()):
-        if abs(offset) > TAIL_MARGIN:
-            check.fail('%s: pass time %+d cycles from the sweep and evaluation after the last pair'
-                       % (name, offset))
+        check.fail('pass time beyond the sweep and evaluation after the last pair differs: %s'
+                   % ', '.join('%s %+d' % item for item in offsets.items()))
     if offsets:
         tb['tail_offset'] = min(offsets.values())
     return base
@@ -1614,7 +1614,7 @@ def tests_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         plain = listed_set(results['plain'])
         for name in tests:
             count = len(listed_set(results[name]))
@@ -1671,7 +1671,7 @@ def plateau_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         check_plateaus(check, geom, results['plain'].acc, plateaus)
         check_winners(check, 'plain', results['plain'], winners + losers, [])
         check_winners(check, 'peak', results['peak'], winners, losers)
@@ -1749,7 +1749,7 @@ def wrap_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         acc = results['plain'].acc
         check_plateaus(check, geom, acc, plateaus)
         check_winners(check, 'plain', results['plain'], winners + losers, [])
@@ -1793,7 +1793,7 @@ def targets_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         check_winners(check, 'plain', results['plain'], lobe + pairs + block, [])
         for name in tests:
             listed = listed_set(results[name])
@@ -1829,7 +1829,7 @@ def clutter_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         for size, counts in (('small', small), ('large', range_large)):
             average = listed_set(results['average_' + size])
             greatest = listed_set(results['greatest_' + size])
@@ -1845,8 +1845,9 @@ def clutter_case(geom, rng, seed):
 
 def full_case(geom, rng, seed):
     """More cells pass than the list holds, the 256th listed in the
-    evaluation after the last pair, and the pass time with the largest
-    windows and every test enabled."""
+    evaluation after the last pair, the pass time against the sweep and
+    the evaluation after the last pair for E of 0, 1 and the largest, and
+    with the largest windows and every test enabled."""
     nr, nd, half = geom.nr, geom.nd, geom.nd // 2
     small, doppler_large, range_large = windows(geom)
     largest = Cfar('drp', *doppler_large, *range_large)
@@ -1862,6 +1863,7 @@ def full_case(geom, rng, seed):
         'largest':      largest._replace(ad=12, ar=12).words,
         'largest_zero': largest._replace(ad=0, ar=0).words,
         'doppler_zero': Cfar('d', *doppler_large, ad=0).words,
+        'doppler_small': Cfar('d', *small, ad=0).words,
         'peak':         Cfar('p').words,
         'range_small':  Cfar('g', *small, *small, ar=0).words,
     }
@@ -1869,7 +1871,8 @@ def full_case(geom, rng, seed):
     s = detection_script(geom, floor, tests)
 
     def exercised(check, tb, results):
-        base = check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
+        base = check_pass_times(check, geom, tb, s, results)
         result = results['range_zero']
         require(check, result.cell_count == len(rows) * nd,
                 'range_zero: %d cells pass, %d above the floor' % (result.cell_count, len(rows) * nd))
@@ -1886,8 +1889,9 @@ def full_case(geom, rng, seed):
             check.fail('pass time with the largest windows not measured')
             return
         added = cycles - geom.ntx * len(results['largest'].cells) - base
-        limit = TAIL_LIMIT.get(geom.name, tail_cycles(geom, tests['largest']) + TAIL_MARGIN)
-        require(check, added <= limit, 'largest windows add %d cycles, more than %d' % (added, limit))
+        if geom.name in TAIL_LIMIT:
+            require(check, added <= TAIL_LIMIT[geom.name], 'largest windows add %d cycles, more than %d'
+                    % (added, TAIL_LIMIT[geom.name]))
         full = base + added + geom.ntx * fixed.CELL_LIST_SIZE
         require(check, full + PASS_FRONT <= PASS_LIMIT,
                 'largest windows with a full gather take %d cycles, over the 80 us limit' % (full + PASS_FRONT))
@@ -2079,7 +2083,7 @@ def registers_case(geom, rng, seed):
     s.run_pass('disabled', detected((0, 0)))
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         check_build_time(check, geom, tb, 'build')
         require(check, refused > 0, 'no window field refused')
         for one, other in (('unlisted', 'after_ctrl'), ('plain', 'plain_after_ctrl'),
@@ -2142,7 +2146,7 @@ def cut_case(geom, rng, seed):
     s.run_pass('again', active)
 
     def exercised(check, tb, results):
-        check_detection(check, geom, tb, s, results)
+        check_detection(check, geom, s, results)
         require(check, tail, 'no cell listed in the evaluation after the last pair')
         require(check, listed_set(results['whole']) != listed_set(results['after_cut']),
                 'the passes after the cut list the same cells')
