@@ -76,11 +76,12 @@ fullrate:
 DETECT_CASES = detect_tests detect_plateau detect_wrap detect_targets detect_clutter detect_full \
                detect_registers detect_cut
 
-.PHONY: engine-detect-full
+.PHONY: engine-detect-full engine-detect-forward engine-detect-proximity
 
-engine-detect-full:
-	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh forward
-	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh proximity
+engine-detect-full: engine-detect-forward engine-detect-proximity
+
+engine-detect-forward engine-detect-proximity: engine-detect-%:
+	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh $*
 
 # -----------------------------------------------------------------------------
 # Coverage, netlist and four-state runs, outside CI
