@@ -1696,24 +1696,24 @@ def doppler_flips(geom, acc, above, words, signed):
 def wrap_case(geom, rng, seed):
     """Peak and Doppler tests at the Doppler index wrap (n = N_d - 1 beside
     n = 0) and the velocity wrap (k = N_d/2 - 1 beside -N_d/2), with the
-    largest Doppler window: plateaus along Doppler at both, diagonal and
-    anti-diagonal plateaus, one across the index wrap, and targets at the
-    wraps."""
-    nd, nr, half = geom.nd, geom.nr, geom.nd // 2
+    largest Doppler window: plateaus along Doppler at both wraps, a
+    diagonal plateau across the index wrap and two range pairs, an
+    anti-diagonal one within a pair, and targets at the wraps."""
+    nd, half = geom.nd, geom.nd // 2
     _, doppler_large, _ = windows(geom)
     across = doppler_large[1] + 1 + doppler_large[0] // 2
     noise = noise_field(geom, 20.0, seed)
     index = scene.Target(1, -0.5, 0.25, random_phases(geom, rng))
     velocity = scene.Target(3, half - 0.5, 0.25, random_phases(geom, rng))
     diagonal = scene.Target(6, 0, 0.25, random_phases(geom, rng))
-    anti = scene.Target(6, half - 1, 0.25, random_phases(geom, rng))
+    anti = scene.Target(7, half - 1, 0.25, random_phases(geom, rng))
     targets = [index, velocity, diagonal, anti,
                scene.Target(5, -1, 0.25, random_phases(geom, rng)),
-               scene.Target(5, -half, 0.25, random_phases(geom, rng))]
+               scene.Target(6, -half, 0.25, random_phases(geom, rng))]
 
     # Targets at n = 0, N_d - 1 and N_d/2 - 1 with clutter in the middle of
     # the training cells that lie across the wrap
-    for r, doppler, clutter in ((0, 0, -across), (nr - 1, -1, across - 1), (4, half - 1, half - 1 + across)):
+    for r, doppler, clutter in ((0, 0, -across), (2, -1, across - 1), (4, half - 1, half - 1 + across)):
         targets.append(scene.Target(r, doppler, 0.1, random_phases(geom, rng)))
         targets.append(scene.Target(r, clutter, 0.1, random_phases(geom, rng)))
 
@@ -1722,16 +1722,15 @@ def wrap_case(geom, rng, seed):
 
     tune(geom, make, index, 'doppler', -0.7, -0.3, (1, nd - 1), (1, 0))
     tune(geom, make, velocity, 'doppler', half - 0.7, half - 0.3, (3, half - 1), (3, half))
-    for _ in range(3):
-        tune(geom, make, diagonal, 'amplitude', 0.2, 0.3, (6, 0), (5, nd - 1))
-        tune(geom, make, anti, 'amplitude', 0.2, 0.3, (6, half - 1), (5, half))
+    tune(geom, make, diagonal, 'amplitude', 0.2, 0.3, (6, 0), (5, nd - 1))
+    tune(geom, make, anti, 'amplitude', 0.2, 0.3, (7, half - 1), (6, half))
     samples = make()
     acc = sums(geom, samples)
 
     plateaus = (((1, nd - 1), (1, 0)),
                 ((3, half - 1), (3, half)),
                 ((5, nd - 1), (6, 0)),
-                ((5, half), (6, half - 1)))
+                ((6, half), (7, half - 1)))
     winners = [cells[0] for cells in plateaus]
     losers = [cells[1] for cells in plateaus]
     floor = int(min(acc[cells[0]] for cells in plateaus)) * 3 // 10

@@ -34,7 +34,8 @@ judge() {
 }
 
 # The unplanted design must pass the cases that judge the faults
-if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile profile_bins" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
+if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile profile_bins detect_tests detect_plateau detect_wrap detect_clutter" \
+        bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
     cat "$root/baseline.log"
     echo "baseline fails, so no fault can be judged"
     exit 1
@@ -188,6 +189,47 @@ for fault in profile_swap profile_late profile_unguarded profile_mode profile_od
     ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
     mkdir -p "${log%.log}"
     cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
+    judge $fault "$pattern" "$log"
+done
+
+# -----------------------------------------------------------------------------
+# Adaptive detection, in a copy of the RTL
+# -----------------------------------------------------------------------------
+
+# detect_modulo: the sweep reads zero beyond n = 0 and N_d - 1 instead of
+# wrapping, for the Doppler sums and the peak neighbours
+# detect_peak: a cell passes the peak test when it equals its neighbour n - 1
+# detect_peak_pair: an odd range bin passes when it equals the even bin's
+# three-cell maximum
+# detect_side: a range bin with one complete side takes the other side
+# detect_greatest: greatest of takes the smaller side
+for fault in detect_modulo detect_peak detect_peak_pair detect_side detect_greatest; do
+    copy_tree $fault
+    detect=$copy/rtl/engine/rdp_detect.sv
+    case $fault in
+        detect_modulo)
+            sed -i 's/^\( *line\[row\]\[0\] <= \)\(sweep_held\[22\*(1-row) +: 22\]\);/\1(line_index[2] < 7'"'"'(KMAX) || line_index[2] >= 7'"'"'(KMAX + ND)) ? 22'"'"'d0 : \2;/' "$detect"
+            cases=detect_wrap pattern='doppler_index: cell entries: [0-9]+ of' ;;
+        detect_peak)
+            sed -i 's/^\( *own5\[row\] *<= centre4\[row\]\) > before4\[row\]/\1 >= before4[row]/' "$detect"
+            cases=detect_plateau pattern='peak: cell entries: [0-9]+ of' ;;
+        detect_peak_pair)
+            sed -i 's/^\( *odd_above *<= centre7\[1\]\) > max7\[0\];/\1 >= max7[0];/' "$detect"
+            cases=detect_plateau pattern='peak: cell_count' ;;
+        detect_side)
+            sed -i 's/^\( *range6 <= 25'"'"'(lag_only5 ? \)lag5 : lead5);/\1lead5 : lag5);/' "$detect"
+            cases=detect_tests pattern='(average|greatest)_(small|large): cell entries: [0-9]+ of' ;;
+        detect_greatest)
+            sed -i 's/^\( *lag_larger5 <= lag4\) >= lead4;/\1 < lead4;/' "$detect"
+            cases=detect_clutter pattern='greatest_(small|large): cell entries: [0-9]+ of' ;;
+    esac
+    if cmp -s rtl/engine/rdp_detect.sv "$detect"; then
+        echo "MISSED $fault: the fault could not be planted in rdp_detect.sv"
+        missed=$((missed + 1))
+        continue
+    fi
+    log=$root/$fault.log
+    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
     judge $fault "$pattern" "$log"
 done
 
