@@ -20,6 +20,25 @@ copy_tree() {
     cp -r tests/engine "$copy/tests/"
 }
 
+# Runs the cases on the planted copy and judges them; the fault counts as
+# planted only if one of the named RTL files differs from the tree's
+judge_copy() {
+    local fault=$1 cases=$2 pattern=$3 file log
+    shift 3
+    for file in "$@"; do
+        if ! cmp -s "$file" "$copy/$file"; then
+            log=$root/$fault.log
+            ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
+            mkdir -p "${log%.log}"
+            cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
+            judge "$fault" "$pattern" "$log"
+            return
+        fi
+    done
+    echo "MISSED $fault: the fault could not be planted in $*"
+    missed=$((missed + 1))
+}
+
 judge() {
     local fault=$1 pattern=$2 log=$3
     if grep -q '^pass ' "$log" || ! grep -q '^FAIL ' "$log"; then
@@ -126,14 +145,7 @@ for fault in factor_keep factor_alias build_active; do
             sed -i 's/^\( *\.page *\)(!table_page),/\1(table_page),/' "$engine"
             cases=meet pattern='during: cube words: [0-9]+ of' ;;
     esac
-    if cmp -s rtl/engine/rdp_engine.sv "$engine"; then
-        echo "MISSED $fault: the fault could not be planted in rdp_engine.sv"
-        missed=$((missed + 1))
-        continue
-    fi
-    log=$root/$fault.log
-    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
-    judge $fault "$pattern" "$log"
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_engine.sv
 done
 
 # -----------------------------------------------------------------------------
@@ -180,16 +192,7 @@ for fault in profile_swap profile_late profile_unguarded profile_mode profile_od
             sed -i 's/&& total_\(even\|odd\) > threshold_/\&\& total_\1 >= threshold_/' "$engine"
             cases=profile_bins pattern='table: cell entries: [0-9]+ of' ;;
     esac
-    if cmp -s rtl/engine/rdp_engine.sv "$engine" && cmp -s rtl/engine/rdp_profile.sv "$profile"; then
-        echo "MISSED $fault: the fault could not be planted"
-        missed=$((missed + 1))
-        continue
-    fi
-    log=$root/$fault.log
-    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
-    mkdir -p "${log%.log}"
-    cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
-    judge $fault "$pattern" "$log"
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_engine.sv rtl/engine/rdp_profile.sv
 done
 
 # -----------------------------------------------------------------------------
@@ -223,14 +226,7 @@ for fault in detect_modulo detect_peak detect_peak_pair detect_side detect_great
             sed -i 's/^\( *lag_larger5 <= lag4\) >= lead4;/\1 < lead4;/' "$detect"
             cases=detect_clutter pattern='greatest_(small|large): cell entries: [0-9]+ of' ;;
     esac
-    if cmp -s rtl/engine/rdp_detect.sv "$detect"; then
-        echo "MISSED $fault: the fault could not be planted in rdp_detect.sv"
-        missed=$((missed + 1))
-        continue
-    fi
-    log=$root/$fault.log
-    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
-    judge $fault "$pattern" "$log"
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_detect.sv
 done
 
 echo "$missed faults missed"
