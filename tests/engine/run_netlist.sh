@@ -29,7 +29,9 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Werror-USERFAT
     tests/engine/tb_engine.sv "$build/rdp_engine_netlist.v" > "$build/verilator.log" 2>&1 \
     || { tail -n 30 "$build/verilator.log"; exit 1; }
 
-cases=(targets dense overrange calibration identity halves commit reset ctrl meet profile profile_bins)
+cases=(targets dense overrange calibration identity halves commit reset ctrl meet profile profile_bins
+       detect_tests detect_plateau detect_wrap detect_targets detect_clutter detect_full
+       detect_registers detect_cut)
 [ -n "${ENGINE_CASES:-}" ] && read -ra cases <<< "$ENGINE_CASES"
 
 export PYTHONPATH=$PWD/model
