@@ -211,10 +211,10 @@ for fault in detect_modulo detect_peak detect_peak_pair detect_side detect_great
     detect=$copy/rtl/engine/rdp_detect.sv
     case $fault in
         detect_modulo)
-            sed -i 's/^\( *line\[row\]\[0\] <= \)\(sweep_held\[22\*(1-row) +: 22\]\);/\1(line_index[2] < 7'"'"'(KMAX) || line_index[2] >= 7'"'"'(KMAX + ND)) ? 22'"'"'d0 : \2;/' "$detect"
+            sed -i 's/^\( *line\[row\]\[0\] <= \)\(sweep_held\[22\*(1-row) +: 22\]\);/\1(line_index[2] < 7'"'"'(tap_centre) || line_index[2] >= 7'"'"'(tap_centre) + 7'"'"'(ND)) ? 22'"'"'d0 : \2;/' "$detect"
             cases=detect_wrap pattern='doppler_index: cell entries: [0-9]+ of' ;;
         detect_peak)
-            sed -i 's/^\( *own5\[row\] *<= centre4\[row\]\) > before4\[row\]/\1 >= before4[row]/' "$detect"
+            sed -i 's/^\( *own6\[row\] *<= centre5\[row\]\[20:0\]\) > centre6/\1 >= centre6/' "$detect"
             cases=detect_plateau pattern='peak: cell entries: [0-9]+ of' ;;
         detect_peak_pair)
             sed -i 's/^\( *odd_above *<= centre7\[1\]\) > max7\[0\];/\1 >= max7[0];/' "$detect"
