@@ -79,6 +79,20 @@ phy-defaults:
 	bash tests/top/run_phy_defaults.sh
 
 # -----------------------------------------------------------------------------
+# Adaptive detection cases on both full geometries, outside CI
+# -----------------------------------------------------------------------------
+
+DETECT_CASES = detect_tests detect_plateau detect_wrap detect_targets detect_clutter detect_full \
+               detect_registers detect_cut
+
+.PHONY: engine-detect-full engine-detect-forward engine-detect-proximity
+
+engine-detect-full: engine-detect-forward engine-detect-proximity
+
+engine-detect-forward engine-detect-proximity: engine-detect-%:
+	ENGINE_CASES="$(DETECT_CASES)" bash tests/engine/run.sh $*
+
+# -----------------------------------------------------------------------------
 # Coverage, netlist and four-state runs, outside CI
 # -----------------------------------------------------------------------------
 

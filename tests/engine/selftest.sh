@@ -20,6 +20,25 @@ copy_tree() {
     cp -r tests/engine "$copy/tests/"
 }
 
+# Runs the cases on the planted copy and judges them; the fault counts as
+# planted only if one of the named RTL files differs from the tree's
+judge_copy() {
+    local fault=$1 cases=$2 pattern=$3 file log
+    shift 3
+    for file in "$@"; do
+        if ! cmp -s "$file" "$copy/$file"; then
+            log=$root/$fault.log
+            ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
+            mkdir -p "${log%.log}"
+            cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
+            judge "$fault" "$pattern" "$log"
+            return
+        fi
+    done
+    echo "MISSED $fault: the fault could not be planted in $*"
+    missed=$((missed + 1))
+}
+
 judge() {
     local fault=$1 pattern=$2 log=$3
     if grep -q '^pass ' "$log" || ! grep -q '^FAIL ' "$log"; then
@@ -34,7 +53,8 @@ judge() {
 }
 
 # The unplanted design must pass the cases that judge the faults
-if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile profile_bins" bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
+if ! ENGINE_CASES="targets calibration halves commit ctrl meet profile profile_bins detect_tests detect_plateau detect_wrap detect_clutter" \
+        bash tests/engine/run.sh test > "$root/baseline.log" 2>&1; then
     cat "$root/baseline.log"
     echo "baseline fails, so no fault can be judged"
     exit 1
@@ -125,14 +145,7 @@ for fault in factor_keep factor_alias build_active; do
             sed -i 's/^\( *\.page *\)(!table_page),/\1(table_page),/' "$engine"
             cases=meet pattern='during: cube words: [0-9]+ of' ;;
     esac
-    if cmp -s rtl/engine/rdp_engine.sv "$engine"; then
-        echo "MISSED $fault: the fault could not be planted in rdp_engine.sv"
-        missed=$((missed + 1))
-        continue
-    fi
-    log=$root/$fault.log
-    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
-    judge $fault "$pattern" "$log"
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_engine.sv
 done
 
 # -----------------------------------------------------------------------------
@@ -179,16 +192,41 @@ for fault in profile_swap profile_late profile_unguarded profile_mode profile_od
             sed -i 's/&& total_\(even\|odd\) > threshold_/\&\& total_\1 >= threshold_/' "$engine"
             cases=profile_bins pattern='table: cell entries: [0-9]+ of' ;;
     esac
-    if cmp -s rtl/engine/rdp_engine.sv "$engine" && cmp -s rtl/engine/rdp_profile.sv "$profile"; then
-        echo "MISSED $fault: the fault could not be planted"
-        missed=$((missed + 1))
-        continue
-    fi
-    log=$root/$fault.log
-    ENGINE_CASES=$cases bash "$copy/tests/engine/run.sh" test > "$log" 2>&1 || true
-    mkdir -p "${log%.log}"
-    cp "$copy/build/engine/tb_test/$cases/sim.log" "${log%.log}/" 2>/dev/null || true
-    judge $fault "$pattern" "$log"
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_engine.sv rtl/engine/rdp_profile.sv
+done
+
+# -----------------------------------------------------------------------------
+# Adaptive detection, in a copy of the RTL
+# -----------------------------------------------------------------------------
+
+# detect_modulo: the sweep reads zero beyond n = 0 and N_d - 1 instead of
+# wrapping, for the Doppler sums and the peak neighbours
+# detect_peak: a cell passes the peak test when it equals its neighbour n - 1
+# detect_peak_pair: an odd range bin passes when it equals the even bin's
+# three-cell maximum
+# detect_side: a range bin with one complete side takes the other side
+# detect_greatest: greatest of takes the smaller side
+for fault in detect_modulo detect_peak detect_peak_pair detect_side detect_greatest; do
+    copy_tree $fault
+    detect=$copy/rtl/engine/rdp_detect.sv
+    case $fault in
+        detect_modulo)
+            sed -i 's/^\( *line\[row\]\[0\] <= \)\(sweep_held\[22\*(1-row) +: 22\]\);/\1(line_index[2] < 7'"'"'(tap_centre) || line_index[2] >= 7'"'"'(tap_centre) + 7'"'"'(ND)) ? 22'"'"'d0 : \2;/' "$detect"
+            cases=detect_wrap pattern='doppler_index: cell entries: [0-9]+ of' ;;
+        detect_peak)
+            sed -i 's/^\( *own6\[row\] *<= centre5\[row\]\[20:0\]\) > centre6/\1 >= centre6/' "$detect"
+            cases=detect_plateau pattern='peak: cell entries: [0-9]+ of' ;;
+        detect_peak_pair)
+            sed -i 's/^\( *odd_above *<= centre7\[1\]\) > max7\[0\];/\1 >= max7[0];/' "$detect"
+            cases=detect_plateau pattern='peak: cell_count' ;;
+        detect_side)
+            sed -i 's/^\( *range6 <= 25'"'"'(lag_only5 ? \)lag5 : lead5);/\1lead5 : lag5);/' "$detect"
+            cases=detect_tests pattern='(average|greatest)_(small|large): cell entries: [0-9]+ of' ;;
+        detect_greatest)
+            sed -i 's/^\( *lag_larger5 <= lag4\) >= lead4;/\1 < lead4;/' "$detect"
+            cases=detect_clutter pattern='greatest_(small|large): cell entries: [0-9]+ of' ;;
+    esac
+    judge_copy $fault $cases "$pattern" rtl/engine/rdp_detect.sv
 done
 
 echo "$missed faults missed"
