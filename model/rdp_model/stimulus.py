@@ -44,7 +44,7 @@ import sys
 
 import numpy as np
 
-from . import engine, fixed, geometry, link, numbering, output, scene
+from . import detect, engine, fixed, geometry, link, numbering, output, scene
 
 # ---------------------------------------------------------------------------
 # Register map
@@ -100,6 +100,10 @@ REGISTERS = {
     'THRESHOLD_ACTIVE': 0x0803,
     'COMMIT':           0x0804,
     'THRESHOLD_MODE':   0x0805,
+    'CFAR_CONTROL':     0x0806,
+    'CFAR_SCALE':       0x0807,
+    'CFAR_CONTROL_ACTIVE': 0x0808,
+    'CFAR_SCALE_ACTIVE':   0x0809,
     'CAL_FACTOR':       0x0840,
     'WINDOW':           0x0900,
     'PROFILE':          0x0A00,
@@ -342,12 +346,20 @@ def frame_threshold(geom, frame, settings):
     return profile_entries(geom, profile)
 
 
+def frame_detection(frame, settings):
+    """Detection setting of a frame from its CFAR_CONTROL and CFAR_SCALE words."""
+    spec = frame.get('detection', settings['detection'])
+    if spec is None:
+        return None
+    return detect.Detection.from_words(spec.get('control', 0), spec.get('scale', 0))
+
+
 def frame_result(geom, frame, samples, settings):
     threshold = frame_threshold(geom, frame, settings)
     window = window_values(geom, frame.get('window', settings['window']))
     calibration = frame.get('calibration', settings['calibration'])
     return engine.doppler_pass(geom, samples, window=window, threshold=threshold,
-                               calibration=calibration)
+                               calibration=calibration, detection=frame_detection(frame, settings))
 
 
 def numbered_entries(frames, first, last, numbers):
@@ -458,7 +470,8 @@ def case_settings(case):
     return {'threshold': settings.get('threshold', fixed.THRESHOLD_RESET),
             'window': settings.get('window', 'hann'),
             'calibration': settings.get('calibration'),
-            'profile': settings.get('profile')}
+            'profile': settings.get('profile'),
+            'detection': settings.get('detection')}
 
 
 def status_of(name):
@@ -501,6 +514,11 @@ def configure_lines(geom, spec):
         lines += factor_lines(geom, spec['calibration'])
     if 'profile' in spec:
         lines += profile_lines(geom, spec['profile'])
+    if 'detection' in spec:
+        for name in ('control', 'scale'):
+            lines.append('spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['CFAR_' + name.upper()],
+                                                              spec['detection'].get(name, 0))
+                                                             + STATUS['ok']))
     if spec.get('commit', True):
         lines.append('spi_write %04x %08x %02x %02x %02x' % ((REGISTERS['COMMIT'], 1) + STATUS['ok']))
     return lines
@@ -533,6 +551,8 @@ def host_lines(case, geom, positions, context):
             spec['calibration'] = settings['calibration']
         if 'profile' in settings:
             spec['profile'] = settings['profile']
+        if 'detection' in settings:
+            spec['detection'] = settings['detection']
         lines += configure_lines(geom, spec)
     lines.append('poll %04x 00000001 00000001 400' % REGISTERS['LINK_STATUS'])
     lines.append('go 0')
