@@ -44,6 +44,7 @@ shell-test:
 
 tb:
 	$(PYTHON) tests/top/make_profile_cases.py --check
+	$(PYTHON) tests/top/make_detect_cases.py --check
 	bash tests/top/run.sh
 
 tb-selftest: tb
