@@ -666,6 +666,8 @@ def host_lines(case, geom, positions, context):
                                                       round(hold_ns)))
         elif op == 'sweep_check':
             lines.append('sweep_check %d %d %d' % (args[0], args[1], args[2]))
+        elif op == 'write_lag_check':
+            lines.append('write_lag_check %d' % args[0])
         elif op == 'wait_armed':
             lines.append('wait_armed')
         elif op == 'finish_at_fill':

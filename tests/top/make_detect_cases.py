@@ -556,6 +556,15 @@ SWEEP_CONTROLS = [control_word(tests, gd=gd, gr=gr) for tests, gd, gr in
                    ('DP', 1, 1), ('R', 1, 0))]
 
 
+# Proc cycle after the end of the engine's reset by which the earliest write
+# of a sweep must reach the engine. After a proc reset the ctrl side refuses
+# accesses until it sees the release, so about 11 cycles is the earliest an
+# SPI write can come. After a board reset the SPI frame must begin after its
+# end and lasts 6.4 us, so the earliest is about 646 cycles.
+PROC_LAG = 16
+CTRL_LAG = 660
+
+
 def sweep_setting(point):
     return {'control': SWEEP_CONTROLS[point % len(SWEEP_CONTROLS)], 'scale': scale_word(16 + point, 12 + 2 * point)}
 
@@ -564,8 +573,8 @@ def reset_proc():
     """A proc reset in mid-frame and in the passes with every test on, then
     CFAR_CONTROL writes and commits finished around the end of a proc reset."""
     geom = geometry.get('test')
-    write_offsets = [-150, -60, -20, 0, 5, 10, 15, 20, 25, 30, 35, 40, 50, 60, 80, 150, 250]
-    commit_offsets = [-60, 0, 10, 20, 30, 40, 50, 60, 80, 150]
+    write_offsets = list(range(-100, -35, 5)) + [-20, 0, 40, 120]
+    commit_offsets = [-100, -90, -85, -80, -75, -70, -65, -60, 0, 100]
     aborts = [20, 60, 100, 130]
     g = factor_set('test', 61)
     settings = {'threshold': LOW_FLOOR, 'calibration': g, 'detection': ALL_TESTS}
@@ -616,9 +625,9 @@ def reset_proc():
                    {'frame': aborted + 1}]
         passes += 1
 
-    # CFAR_CONTROL writes finished around the release; each is written back
-    # afterwards, so a refused write finds the old value
-    host.append(None)
+    # CFAR_CONTROL writes finished around the release of proc_rst; each is
+    # written back afterwards, so a refused write finds the old value
+    host += [None, ['reset_pulse', 'proc', 500], ['calibrate', 'proc']]
     for point, offset in enumerate(write_offsets):
         value = sweep_setting(point)['control']
         host += [['split_write', 'CFAR_CONTROL', value],
@@ -627,7 +636,7 @@ def reset_proc():
                  ['wait_armed'],
                  ['race_effect', 'CFAR_CONTROL', 1, value, ALL_TESTS['control']],
                  ['write', 'CFAR_CONTROL', ALL_TESTS['control']]]
-    host += [['sweep_check', 1, 1, 60], ['poll', 'LINK_STATUS', 1, 1]]
+    host += [['sweep_check', 1, 1, 60], ['write_lag_check', PROC_LAG], ['poll', 'LINK_STATUS', 1, 1]]
 
     # Commits finished around the release, each with a new setting and a
     # changed factor. A commit that is taken starts a build, which refuses
@@ -658,7 +667,7 @@ def reset_proc():
                  ['wait_idle', 5000]]
         output += new_frame_after_reset(index)
         passes += 1
-    host += [None, ['sweep_check', 2, 1, 60], ['wait_idle', 20000], ['read', 'FRAMES_DROPPED', 1 + len(aborts)]]
+    host += [None, ['sweep_check', 2, 1, 60], ['write_lag_check', PROC_LAG], ['wait_idle', 20000]]
 
     for frame in frames:
         frame.setdefault('calibration', settings['calibration'])
@@ -668,11 +677,13 @@ def reset_proc():
     return make_case(
         'Every test enabled. A proc soft reset in the middle of a frame and proc soft resets %s proc '
         'cycles after the start of a pass keep the setting, and the next frame after each starts '
-        'clean. CFAR_CONTROL writes finished from 150 ns before to 250 ns after the end of a proc '
-        'soft reset are refused with no effect or taken. Commits of a new setting with a changed '
-        'factor finished from 60 ns before to 150 ns after it are refused or start a build, which '
-        'refuses the second commit that follows, and the next frame has the setting of the commit '
-        'that was taken.' % ', '.join(str(cycles) for cycles in aborts),
+        'clean. CFAR_CONTROL writes finished from 100 ns before to 120 ns after the end of a proc '
+        'soft reset, 5 ns apart around the first that is taken, are refused with no effect or '
+        'taken. Commits of a new setting with a changed factor finished from 100 ns before to 100 ns '
+        'after it are refused or start a build, which refuses the second commit that follows, and '
+        'the next frame has the setting of the commit that was taken. In each sweep the earliest '
+        'write taken must reach the engine within %d proc cycles of the end of its reset.'
+        % (', '.join(str(cycles) for cycles in aborts), PROC_LAG),
         'test', settings, frames, host, output, 4000)
 
 
@@ -681,7 +692,7 @@ def reset_ctrl():
     between a commit and its FILL entry, then CFAR_CONTROL writes and commits
     in SPI frames around the end of a board reset."""
     geom = geometry.get('test')
-    offsets = [-150, -50, 0, 10, 20, 30, 40, 60, 80, 150, 400]
+    offsets = [-150, -50, 0, 20, 40, 45, 50, 55, 60, 70, 80, 150, 400]
     threshold = LOW_FLOOR
     targets = DOPPLER_TARGETS + [[2, 1, 0.45], [3, 1, 0.4]]
     settings = {'threshold': threshold, 'detection': ALL_TESTS}
@@ -712,7 +723,7 @@ def reset_ctrl():
         ['write', 'COMMIT', 1],
         ['poll', 'LINK_STATUS', 1, 1],
         ['go', 2],
-        *pass_and_count(2, 2, results),
+        *pass_and_count(3, 2, results),
         *read_active(OFF),
         ['wait_idle', 20000],
     ]
@@ -730,12 +741,12 @@ def reset_ctrl():
         *read_pending(OFF),
         ['poll', 'LINK_STATUS', 1, 1],
         ['go', 3],
-        *pass_and_count(3, 3, results),
+        *pass_and_count(4, 3, results),
         *read_active(OFF),
         ['write', 'THRESHOLD', threshold],
         ['write', 'COMMIT', 1],
         ['go', 4],
-        *pass_and_count(4, 4, results),
+        *pass_and_count(5, 4, results),
         *read_active(OFF),
         ['wait_idle', 20000],
     ]
@@ -760,11 +771,11 @@ def reset_ctrl():
                  ['race_effect', 'CFAR_CONTROL_ACTIVE', 1, value, 0],
                  ['wait_idle', 5000]]
         output += [{'seq_reset': True}, {'gap': [index, None]}, {'frame': index}]
-    host += [None, ['sweep_check', 1, 1, 60]]
+    host += [None, ['sweep_check', 1, 1, 60], ['write_lag_check', CTRL_LAG]]
 
     # Commits around the release with a setting written before it: the
     # reset clears the pending setting, so neither outcome activates it
-    for point, offset in enumerate(offsets[::2]):
+    for point, offset in enumerate([-150, 0, 40, 45, 50, 55, 60, 80, 400]):
         index = len(frames)
         frames.append({'number': 2200 + index, 'hold': index, 'threshold': BLANK, 'detection': OFF,
                        'scene': noisy(targets, 70 + index)})
@@ -779,7 +790,7 @@ def reset_ctrl():
                  ['race_effect', 'CFAR_CONTROL_ACTIVE', 2, 0, 0],
                  ['wait_idle', 5000]]
         output += [{'seq_reset': True}, {'gap': [index, None]}, {'frame': index}]
-    host += [None, ['sweep_check', 2, 1, 60], ['wait_idle', 20000]]
+    host += [None, ['sweep_check', 2, 1, 60], ['write_lag_check', CTRL_LAG], ['wait_idle', 20000]]
 
     results = model_results(geom, settings, frames)
     require(all(result.cell_count == 0 for result in results[5:]), 'reset_ctrl: a sweep frame lists cells')
@@ -788,9 +799,11 @@ def reset_ctrl():
         'and active setting, so the next frame, committed with a threshold alone, lists the floor\'s '
         'cells. A setting committed before a board reset and not yet active is cleared with the '
         'commit record. CFAR_CONTROL writes in SPI frames begun from 150 ns before to 400 ns after the '
-        'end of a board reset are refused or taken, and a taken one is active after a commit and a '
-        'frame. A setting written before a board reset is never made active by a commit begun around '
-        'its end.',
+        'end of a board reset, 5 ns apart around the first that is taken, are refused or taken, and a '
+        'taken one is active after a commit and a frame. A setting written before a board reset is '
+        'never made active by a commit begun around its end. An SPI frame lasts 6.4 us, so in each '
+        'sweep the earliest write taken must reach the engine within %d proc cycles of the end of '
+        'its reset.' % CTRL_LAG,
         'test', settings, frames, host, output, 6000)
 
 

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/tb/selftest
 bases=(good_frames crc_error arp_during_output eth_tx_reset_output reset_access numbering_restart_zero
-       mdio_host_read_write mdio_poll_command profile_near_far)
+       mdio_host_read_write mdio_poll_command profile_near_far detect_doppler detect_reset_proc)
 
 # Clean runs of the base cases, which also build the test variant
 bash tests/top/run.sh "${bases[@]}" > "$out.log" 2>&1
@@ -65,7 +65,9 @@ faults=(
   "mutate_phy_reset_short|mdio_host_read_write|+phy_reset_short||eth_rst_n low for 1\\.[0-9]+ us"
   "phy_register|mdio_host_read_write|host.txt|lines = [l.replace('phy_expect 16 a5c3', 'phy_expect 16 a5c2') for l in lines]|PHY register 16 is 0xa5c3"
   "command_wait|mdio_poll_command|host.txt|i = [n for n, l in enumerate(lines) if l.startswith('mdio_wait 1 1 2 ')][0]; f = lines[i].split(' '); f[5] = '20000'; lines[i] = ' '.join(f)|command waited .* expected"
-  "profile_ignored|profile_near_far|expect.txt|lines = scalar_expectation('profile_near_far', path)|differs from expected"
+  "profile_ignored|profile_near_far|expect.txt|lines = expectation_without('profile_near_far', path, 'profile')|differs from expected"
+  "detection_ignored|detect_doppler|expect.txt|lines = expectation_without('detect_doppler', path, 'detection')|differs from expected"
+  "write_lag|detect_reset_proc|host.txt|lines = [l.replace('write_lag_check 16', 'write_lag_check 10') for l in lines]|earliest in proc cycle .* limit 10"
 )
 
 caught=0
@@ -90,16 +92,16 @@ def flip(line, index):
     fields[4 + index] = '%02x' % (int(fields[4 + index], 16) ^ 0x01)
     return ' '.join(fields)
 
-# Expected frames of a case with every frame's profile taken out, as if the
-# engine compared with THRESHOLD in table mode
-def scalar_expectation(name, path):
+# Expected frames of a case with a setting taken out of every frame and of
+# the configuration, as if the engine ignored it
+def expectation_without(name, path, setting):
     import os
     sys.path.insert(0, 'model')
     from rdp_model import stimulus
     case = stimulus.load_case(name)
-    for frame in case['frames']:
-        frame.pop('profile', None)
-    folder = os.path.join(os.path.dirname(path), 'scalar')
+    for frame in case['frames'] + [case.get('settings', {})]:
+        frame.pop(setting, None)
+    folder = os.path.join(os.path.dirname(path), 'without')
     stimulus.generate(case, stimulus.geometry.get(case['geometry']), folder)
     return open(os.path.join(folder, 'expect.txt')).read().splitlines()
 

@@ -464,6 +464,27 @@ module tb_top;
         end
     end
 
+    // Proc cycle, counted from 1 at the first edge out of reset, in which the
+    // engine takes its first window write after each proc or ctrl reset
+    int write_lags[$];
+    int reset_age  = 0;
+    bit lag_open   = 1'b0;
+
+    always @(posedge dut.proc_clk) begin
+        if (dut.proc_rst || dut.cfg_rst) begin
+            reset_age = 0;
+            lag_open  = 1'b1;
+        end else begin
+            reset_age++;
+            if (dut.reg_write && lag_open) begin
+                write_lags.push_back(reset_age);
+                lag_open = 1'b0;
+                $display("[%0t] first engine write after a reset, offset 0x%03x, in proc cycle %0d after it",
+                         $time, dut.reg_addr, reset_age);
+            end
+        end
+    end
+
     // A reset armed on an event (COMMIT write, FILL entry, pass start, frame
     // output) asserts the given number of proc cycles and picoseconds after
     // the edge that takes the event. A frame output event is a change of the
@@ -1021,6 +1042,18 @@ module tb_top;
                 "race_effect": begin
                     count = $fscanf(fd, "%h %d %h %h", a, b, c, d);
                     do_race_effect(a, b, c, d);
+                end
+                "write_lag_check": begin
+                    int earliest;
+                    count = $fscanf(fd, "%d", a);
+                    earliest = 1 << 30;
+                    foreach (write_lags[i])
+                        if (write_lags[i] < earliest) earliest = write_lags[i];
+                    check(earliest <= a, $sformatf("first engine writes after %0d resets, earliest in proc cycle %0d, limit %0d",
+                                                   write_lags.size(), earliest, a));
+                    $display("[%0t] first engine writes after %0d resets, earliest in proc cycle %0d", $time,
+                             write_lags.size(), earliest);
+                    write_lags.delete();
                 end
                 "sweep_check": begin
                     count = $fscanf(fd, "%d %d %d", a, b, c);
