@@ -575,7 +575,7 @@ def reset_proc():
     geom = geometry.get('test')
     write_offsets = list(range(-100, -35, 5)) + [-20, 0, 40, 120]
     commit_offsets = [-100, -90, -85, -80, -75, -70, -65, -60, 0, 100]
-    aborts = [20, 60, 100, 130]
+    aborts = [20, 60, 100, 130, 160, 190]
     g = factor_set('test', 61)
     settings = {'threshold': LOW_FLOOR, 'calibration': g, 'detection': ALL_TESTS}
     targets = DOPPLER_TARGETS + [[2, 1, 0.45], [3, 1, 0.4]]
@@ -828,43 +828,48 @@ def full(name, number):
                'detection': setting('DRP', doppler=64, range_=48, **largest)},
               {'number': (number + 1) % 4096, 'hold': 1, 'idle_before': 1500, 'threshold': floor,
                'window': 'hamming', 'scene': view,
-               'detection': setting('DRGP', doppler=40, range_=56, **largest)}]
+               'detection': setting('DRGP', doppler=40, range_=56, **largest)},
+              {'number': (number + 2) % 4096, 'hold': 2, 'idle_before': 1500, 'threshold': 50,
+               'window': 'hamming', 'scene': view,
+               'detection': setting('DRP', doppler=12, range_=16, **largest)}]
 
     # Weak targets beside the clutter fail the Doppler test, the ridge's
-    # crest the range test at these scales, and sidelobes the peak test
+    # crest the range test at these scales, and sidelobes the peak test.
+    # The last frame lists more cells than the list holds, which gives the
+    # longest gather.
     acc = frame_sums(geom, frames, 0)
-    for frame in frames:
+    for frame in frames[:2]:
         mine = frame['detection']
         cells = listed(geom, acc, floor, mine)
         require(10 <= len(cells) <= fixed.CELL_LIST_SIZE, 'full %s: %d cells listed' % (name, len(cells)))
         for test in 'DRP':
             changes(geom, acc, floor, mine, dict(mine, control=mine['control'] & ~control_word(test)),
                     'full %s: the list does not need test %s' % (name, test))
+    require(len(listed(geom, acc, 50, frames[2]['detection'])) > fixed.CELL_LIST_SIZE,
+            'full %s: the last frame fills no list' % name)
 
     settings = {'threshold': floor, 'window': 'hamming', 'detection': frames[0]['detection']}
     results = model_results(geom, settings, frames)
-    host = [
-        *pass_and_count(1, 0, results),
-        ['pass_cycles', 1],
-        *read_active(frames[0]['detection']),
-        *write_detection(frames[1]['detection']),
-        ['go', 1],
-        *pass_and_count(2, 1, results),
-        ['pass_cycles', 2],
-        *read_active(frames[1]['detection']),
-        ['wait_idle', 20000],
-        ['read', 'FRAMES_PASSED', 2],
-        ['read', 'FRAMES_DROPPED', 0],
-    ]
+    host = [*pass_and_count(1, 0, results), ['pass_cycles', 1], *read_active(frames[0]['detection'])]
+    for index in (1, 2):
+        host += [*write_detection(frames[index]['detection'], commit=False),
+                 ['write', 'THRESHOLD', frames[index]['threshold']],
+                 ['write', 'COMMIT', 1],
+                 ['go', index],
+                 *pass_and_count(index + 1, index, results),
+                 ['pass_cycles', index + 1],
+                 *read_active(frames[index]['detection'])]
+    host += [['wait_idle', 20000], ['read', 'FRAMES_PASSED', 3], ['read', 'FRAMES_DROPPED', 0]]
     return make_case(
-        '%s variant, one scene twice with every test enabled and the largest windows (T_d = T_r = 8, '
-        'G_d = G_r = 3): clutter around zero Doppler in range bins 0 to 5 with two weak targets beside '
-        'it, targets spread over range and Doppler, a ridge along range, two equal targets in '
-        'neighbouring range bins and one in the last range bin, in noise, above a floor of 100. The '
-        'first frame uses cell averaging in range, the second greatest of with other scales. Each '
-        'test drops a cell that the other two keep, and the pass must end within 80 us of the last '
-        'sample.' % name.capitalize(),
-        name, settings, frames, host, every_frame(2), 4000, ci=True)
+        '%s variant, one scene three times with every test enabled and the largest windows (T_d = T_r '
+        '= 8, G_d = G_r = 3): clutter around zero Doppler in range bins 0 to 5 with two weak targets '
+        'beside it, targets spread over range and Doppler, a ridge along range, two equal targets in '
+        'neighbouring range bins and one in the last range bin, in noise. The first frame uses cell '
+        'averaging in range and a floor of 100, the second greatest of with other scales, and in '
+        'each every test drops a cell that the other two keep. The third, with a floor of 50 and '
+        'low scales, lists more cells than the cell list holds, so its gather is the longest. Every '
+        'pass must end within 80 us of the last sample.' % name.capitalize(),
+        name, settings, frames, host, every_frame(3), 6000, ci=True)
 
 
 def cases():
