@@ -603,6 +603,14 @@ AREAS = {
         "operators": SV_OPERATORS,
         "checks": "top:cal_spi_during_pass,cal_window_commits,cal_proc_reset_build,cal_reset_ctrl,cal_reset_proc",
     },
+    "detection": {
+        "files": ["rtl/engine/rdp_detect.sv"],
+        "sections": {"rtl/engine/rdp_detect.sv": ["Settings of the pass", "Capture and range window sums", "Sweep",
+                                                  "Evaluation"]},
+        "operators": SV_OPERATORS,
+        "checks": "top:detect_doppler,detect_range_ca,detect_range_go,detect_peak,detect_all,detect_commit_in_pass,"
+                  "detect_reset_proc,detect_reset_ctrl,detect_forward_full",
+    },
 }
 
 
