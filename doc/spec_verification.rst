@@ -72,7 +72,8 @@ Range and Doppler bins, phase      model acceptance test on every Doppler bin ce
 within 1°                          full-geometry top-level cases with targets on every bin
 Pass within 80 µs                  top-level testbench, time from the last sample on the link
                                    pins to the end of the pass, and ``PASS_CYCLES``; the
-                                   full-length runs at the sensor's timing
+                                   full-length runs at the sensor's timing, with the largest
+                                   detection windows in the last frame of each run
 Stopped link clock                 top-level test-geometry cases with the link clock stopped
                                    mid-frame, between frames and during the pass; the
                                    full-length runs, mid-frame and during a pass
@@ -99,9 +100,15 @@ calibration factors are written over the first frame's last chirps and its
 pass and committed during that pass, so that the first frame is compared with
 the uncalibrated model and the later frames with the calibrated one. A
 threshold profile, high in the near range bins and low beyond, is written over
-the first frame's chirps and taken by the same commit, so the later frames are
-also compared in table mode. A run
-fails on a link FIFO fill above its depth or a counted overflow. Line coverage of the RTL over every testbench (``make coverage``, at least
+the first frame's chirps and taken by the same commit in the forward variant,
+so the later frames are also compared in table mode. In the proximity variant
+the profile is written over the second frame's chirps and committed alone.
+Adaptive detection with every test enabled and the largest windows (``T = 8``,
+``G = 3``, cell averaging in range in the forward variant and greatest of in
+the proximity variant) is committed during the third frame's pass, so the last
+frame is listed with it, and that frame's pass must end within 80 µs of its
+last sample. A run fails on a link FIFO fill above its depth or a counted
+overflow. Line coverage of the RTL over every testbench (``make coverage``, at least
 90 %), the linked netlist of each variant in the top-level testbench on its
 full-geometry case (``make netlist-smoke``) and the four-state Icarus run of
 the top level after the board reset (``make four-state``) also run outside

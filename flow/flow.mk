@@ -391,13 +391,15 @@ RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(
 release:
 	rm -f $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_DIR)/calibration-figure.txt \
 	    $(RELEASE_DIR)/seeds.txt $(RELEASE_DIR)/hold.txt $(RELEASE_DIR)/io-budget-*.txt \
-	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/verdict.md $(SYNTH_DIR)/boundary-*.txt \
+	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/detection-pass-*.txt $(RELEASE_DIR)/verdict.md \
+	    $(SYNTH_DIR)/boundary-*.txt \
 	    $(CI_DIR)/shell-compare.txt
 	$(MAKE) synth
 	-$(MAKE) -k $(RELEASE_TARGETS)
 	-$(SEED_VERDICT) --out $(RELEASE_DIR)/seeds.txt
 	-$(HOLD_SUMMARY) --out $(RELEASE_DIR)/hold.txt
-	-$(PYTHON) $(FLOW)/fullrate_figure.py $(RELEASE_DIR)/fullrate.log --out $(RELEASE_DIR)/fullrate-figure.txt
+	-$(PYTHON) $(FLOW)/fullrate_figure.py $(RELEASE_DIR)/fullrate.log --out $(RELEASE_DIR)/fullrate-figure.txt \
+	    $(foreach variant,$(VARIANTS),--detection-pass $(variant)=$(RELEASE_DIR)/detection-pass-$(variant).txt)
 	@for dir in $(RELEASE_RUNS); do \
 	    variant=$$(basename $$dir | sed 's/-s[0-9]*$$//'); \
 	    if [ -f $$dir/$$variant.bit ]; then echo "packed  $$dir/$$variant.bit"; \
@@ -408,6 +410,7 @@ release:
 	$(PYTHON) $(FLOW)/release.py --commit "$$(git rev-parse --short HEAD)" --out $(RELEASE_DIR)/verdict.md \
 	    --row "Full-length runs=$(RELEASE_DIR)/fullrate.txt" \
 	    --figure "Full-length runs=$(RELEASE_DIR)/fullrate-figure.txt" \
+	    $(foreach variant,$(VARIANTS),--row "Pass with the largest detection windows, $(variant)=$(RELEASE_DIR)/detection-pass-$(variant).txt") \
 	    --row "Calibration acceptance tests=$(RELEASE_DIR)/calibration.txt" \
 	    --figure "Calibration acceptance tests=$(RELEASE_DIR)/calibration-figure.txt" \
 	    --row "Calibration and threshold profile cases, full geometries included=$(RELEASE_DIR)/settings-cases.txt" \

@@ -71,24 +71,61 @@ def figure(records, closing):
             f"({worst_output[1]})")
 
 
+def detection_pass(records, closing, variant):
+    """Verdict line on the longest pass of one variant's runs with the largest detection windows."""
+    runs = sorted(run for run in closing if run.startswith(variant + "-"))
+    if not runs:
+        return f"FAIL: no {variant} run closed with its count of checks"
+    passes = []
+    for run in runs:
+        own = [record for record in records.get(run, []) if record.get("check") == "detection"]
+        if len(own) != 1 or own[0].get("largest_windows") != "True":
+            return f"FAIL: {run} has no detection record with the largest windows"
+        passes.append((number(own[0], "pass_us"), number(own[0], "limit_us"), run))
+    time, limit, run = max(passes)
+    text = (f"{variant} pass with every test and T 8, G 3 at most {time:.2f} µs ({run}, longest of "
+            f"{len(runs)} runs), limit {limit:.0f} µs")
+    return f"PASS: {text}" if time <= limit else f"FAIL: {text}"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("output", help="what make fullrate printed")
     parser.add_argument("--out", required=True, help="figure file, written only when every run gave its figures")
+    parser.add_argument("--detection-pass", action="append", default=[], metavar="VARIANT=FILE",
+                        help="verdict file on the variant's pass time with the largest detection windows")
     args = parser.parse_args(argv)
 
-    if os.path.exists(args.out):
-        os.remove(args.out)
+    verdicts = [entry.partition("=")[::2] for entry in args.detection_pass]
+    for path in [args.out] + [path for _, path in verdicts]:
+        if path and os.path.exists(path):
+            os.remove(path)
     try:
         with open(args.output, errors="replace") as handle:
-            line = figure(*read_records(handle.read()))
+            records, closing = read_records(handle.read())
     except (FigureError, OSError) as error:
+        print(f"fullrate_figure: error: {error}", file=sys.stderr)
+        return 1
+
+    status = 0
+    for variant, path in verdicts:
+        try:
+            line = detection_pass(records, closing, variant)
+        except FigureError as error:
+            line = f"FAIL: {error}"
+        with open(path, "w") as handle:
+            handle.write(line + "\n")
+        print(line)
+        status |= not line.startswith("PASS")
+    try:
+        line = figure(records, closing)
+    except FigureError as error:
         print(f"fullrate_figure: error: {error}", file=sys.stderr)
         return 1
     with open(args.out, "w") as handle:
         handle.write(line + "\n")
     print(line)
-    return 0
+    return status
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import subprocess
 import sys
 
@@ -66,3 +67,55 @@ def test_fullrate_figure_fails_without_its_records(tmp_path, edit, message):
     assert result.returncode == 1
     assert message in result.stderr
     assert not out.exists()
+
+
+# ----------------------------------------------------------------------------
+# Pass time with the largest detection windows, one verdict file a variant
+# ----------------------------------------------------------------------------
+
+DETECTION = ("check=detection variant={run} control=eeb scale=00200020 largest_windows={largest} words_ok=True "
+             "commit_in_pass_us=4.100 detected_frames=2 changed_datagrams=28 mismatched=none unchanged=none "
+             "pass_us={time} limit_us=80.000 margin_us=1.000 result=ok")
+
+
+def with_detection(text, forward="64.520", proximity="71.030", largest="True"):
+    """The fixture with a detection record before each run's closing count."""
+    for run, time in (("forward-fast", forward), ("proximity-slow", proximity)):
+        closing = f"{run}: 21 passed, 0 failed"
+        record = DETECTION.format(run=run, largest=largest, time=time)
+        text = text.replace(closing, record + "\n" + closing) if time else text
+    return text
+
+
+def detection_pass(tmp_path, text):
+    source = tmp_path / "output.txt"
+    source.write_text(text)
+    files = {variant: tmp_path / f"detection-{variant}.txt" for variant in ("forward", "proximity")}
+    for path in files.values():
+        path.write_text("PASS: stale figure 1\n")
+    options = [f"--detection-pass={variant}={path}" for variant, path in files.items()]
+    result = subprocess.run([sys.executable, FULLRATE, str(source), "--out", str(tmp_path / "figure.txt"),
+                             *options], capture_output=True, text=True)
+    return result, {variant: path.read_text() if path.exists() else None for variant, path in files.items()}
+
+
+def test_detection_pass_per_variant(tmp_path):
+    result, lines = detection_pass(tmp_path, with_detection(case_text()))
+    assert result.returncode == 0, result.stderr
+    assert lines["forward"] == ("PASS: forward pass with every test and T 8, G 3 at most 64.52 µs (forward-fast, "
+                                "longest of 1 runs), limit 80 µs\n")
+    assert lines["proximity"].startswith("PASS: proximity pass with every test and T 8, G 3 at most 71.03 µs")
+
+
+@pytest.mark.parametrize("edit, variant, message", [
+    (lambda text: with_detection(text, proximity="80.004"), "proximity", "FAIL: proximity pass .* 80.00 µs"),
+    (lambda text: with_detection(text, forward=None), "forward", "FAIL: forward-fast has no detection record"),
+    (lambda text: with_detection(text, largest="False"), "forward", "FAIL: forward-fast has no detection record"),
+    (lambda text: with_detection(text, forward="none"), "forward", "FAIL: .*has no figure pass_us"),
+    (lambda text: with_detection(text).replace("forward-fast: 21 passed, 0 failed\n", ""), "forward",
+     "FAIL: no forward run closed"),
+])
+def test_detection_pass_fails(tmp_path, edit, variant, message):
+    result, lines = detection_pass(tmp_path, edit(case_text()))
+    assert result.returncode == 1
+    assert re.match(message, lines[variant]), lines[variant]

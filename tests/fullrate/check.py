@@ -29,6 +29,8 @@ COMMIT_LEAD_NS      = 1000.0
 SPI_OK              = 0xA0
 COMMIT_ADDRESS      = 0x0804
 MODE_ADDRESS        = 0x0805
+CONTROL_ADDRESS     = 0x0806
+SCALE_ADDRESS       = 0x0807
 FACTOR_ADDRESS      = 0x0840
 PROFILE_ADDRESS     = 0x0A00
 FACTOR_IDENTITY     = 0x40000000
@@ -534,34 +536,124 @@ def check_calibration(results, waveform, timing):
                 mismatched=numbers(mismatched), unchanged=numbers(unchanged))
 
 
+def commit_after(writes, first, what):
+    """The first COMMIT write after write index first."""
+    commits = [write for write in writes[first + 1:] if write['address'] == COMMIT_ADDRESS]
+    if not commits:
+        raise Unchecked('no COMMIT after the %s writes' % what)
+    return commits[0]
+
+
+def committed_frames(waveform, timing, commit, key):
+    """Frames whose setting does not match the commit: one whose chirp-0
+    header comes before the commit must be without it, one whose header
+    comes the lead time after the commit's end must have it."""
+    lead_ns = COMMIT_LEAD_NS / (1.0 + waveform['clocks']['ref_ppm'] * 1.0e-6)
+    mismatched = []
+    for frame in waveform['frames']:
+        header = mark_time(timing, 'f%dc0' % frame['index'])
+        expected = (False if header < commit['start'] else
+                    True if header > commit['end'] + lead_ns else None)
+        if frame[key] != expected:
+            mismatched.append(frame['number'])
+    return mismatched
+
+
 def check_profile(results, waveform, timing):
-    """Every profile entry and table mode written before the calibration's
-    commit, which takes them in a pass, and the profile used from the same
-    frame as the factors, changing every profiled frame that passes."""
+    """Every profile entry and table mode written before the commit that
+    takes them, which is the calibration's or one of its own, in a pass with
+    the calibration, and the profile used from the first frame after that
+    commit, changing every profiled frame that passes."""
     entries = waveform['profile']['entries']
     frames = waveform['frames']
-    commit, _ = calibration_writes(waveform['calibration']['words'], timing['writes'])
+    writes = timing['writes']
+    if waveform['profile']['own_commit']:
+        last = max((index for index, write in enumerate(writes)
+                    if 0 <= write['address'] - PROFILE_ADDRESS < len(entries)), default=None)
+        if last is None:
+            raise Unchecked('no profile write')
+        commit = commit_after(writes, last, 'profile')
+    else:
+        commit, _ = calibration_writes(waveform['calibration']['words'], writes)
     written = {}
     modes = []
-    for write in timing['writes']:
+    factors = []
+    for write in writes:
         if write['end'] >= commit['start']:
             break
         if 0 <= write['address'] - PROFILE_ADDRESS < len(entries):
             written[write['address'] - PROFILE_ADDRESS] = write
         elif write['address'] == MODE_ADDRESS:
             modes.append(write)
+        elif write['address'] == COMMIT_ADDRESS:
+            factors = []
+        elif 0 <= write['address'] - FACTOR_ADDRESS < len(waveform['calibration']['words']):
+            factors.append(write)
     entries_ok = all(r in written and written[r]['data'] == value and written[r]['status'] == SPI_OK
                      for r, value in enumerate(entries))
     mode_ok = bool(modes) and modes[-1]['data'] == 1 and modes[-1]['status'] == SPI_OK
+    alone = waveform['profile']['own_commit']
     in_pass = commit_window(waveform, timing, commit) is not None
+    mismatched = committed_frames(waveform, timing, commit, 'profiled')
     apart = [frame['number'] for frame in frames if frame['profiled'] != frame['calibrated']]
     profiled = [frame for frame in frames if frame['profiled'] and frame['outcome'] == 'passed']
     unchanged = [frame['number'] for frame in profiled if frame['profile_changes'] == 0]
-    ok = entries_ok and mode_ok and in_pass and not apart and bool(profiled) and not unchanged
+
+    # A profile of its own is committed with no factor written since the
+    # commit before it; one taken by the calibration's commit comes in a
+    # pass and with the calibrated frames
+    if alone:
+        placed = not factors and commit['status'] == SPI_OK
+    else:
+        placed = in_pass and not apart
+    ok = entries_ok and mode_ok and placed and not mismatched and bool(profiled) and not unchanged
     results.add('profile', ok, entries=len(written), entries_ok=entries_ok, mode_ok=mode_ok,
+                commit='own' if alone else 'calibration', factors_in_commit=len(factors) if alone else 'all',
                 commit_in_pass=in_pass, profiled_frames=numbers(frame['number'] for frame in profiled),
                 changed_datagrams=numbers(frame['profile_changes'] for frame in profiled),
-                apart_from_calibration=numbers(apart), unchanged=numbers(unchanged))
+                apart_from_calibration=numbers(apart), mismatched=numbers(mismatched),
+                unchanged=numbers(unchanged))
+
+
+def largest_windows(control):
+    """Doppler, range and peak tests enabled, and both windows at T 8, G 3."""
+    return control & 0xB == 0xB and control >> 4 & 0xFF == 0xEE
+
+
+def check_detection(results, waveform, timing, limit_us):
+    """The CFAR_CONTROL and CFAR_SCALE writes and their commit in a pass, the
+    setting used from the first frame after it and changing every frame
+    that passes with it, every test enabled with the largest windows, and
+    the pass time of those frames against the limit."""
+    detection = waveform['detection']
+    writes = timing['writes']
+    taken = [index for index, write in enumerate(writes)
+             if write['address'] == CONTROL_ADDRESS and write['data'] == detection['control']]
+    if not taken:
+        raise Unchecked('no CFAR_CONTROL write of 0x%08x' % detection['control'])
+    control = writes[taken[-1]]
+    commit = commit_after(writes, taken[-1], 'CFAR_CONTROL')
+    scales = [write for write in writes if write['address'] == SCALE_ADDRESS and write['end'] < commit['start']]
+    words_ok = (control['status'] == SPI_OK and bool(scales) and scales[-1]['data'] == detection['scale']
+                and scales[-1]['status'] == SPI_OK and commit['status'] == SPI_OK)
+    window = commit_window(waveform, timing, commit)
+    mismatched = committed_frames(waveform, timing, commit, 'detected')
+    detected = [frame for frame in waveform['frames'] if frame['detected'] and frame['outcome'] == 'passed']
+    unchanged = [frame['number'] for frame in detected if frame['detection_changes'] == 0]
+    windows = pass_windows(waveform, timing)
+    times = [(windows[frame['index']][1] - windows[frame['index']][0]) / 1000.0
+             for frame in detected if windows.get(frame['index'])]
+    longest = max(times) if times else None
+    ok = (words_ok and largest_windows(detection['control']) and window is not None and not mismatched
+          and bool(detected) and not unchanged and len(times) == len(detected) and longest <= limit_us)
+    results.add('detection', ok, control='%03x' % detection['control'], scale='%08x' % detection['scale'],
+                largest_windows=largest_windows(detection['control']), words_ok=words_ok,
+                commit_in_pass_us=(commit['start'] - window[0]) / 1000.0 if window else 'none',
+                detected_frames=numbers(frame['number'] for frame in detected),
+                changed_datagrams=numbers(frame['detection_changes'] for frame in detected),
+                mismatched=numbers(mismatched), unchanged=numbers(unchanged),
+                pass_us=longest if longest is not None else 'none', limit_us=limit_us,
+                margin_us=limit_us - longest if longest is not None else 'none')
 
 
 # -----------------------------------------------------------------------------
@@ -598,6 +690,7 @@ def main(argv=None):
             ('output',       lambda: check_output(results, waveform, timing)),
             ('calibration',  lambda: check_calibration(results, waveform, timing)),
             ('profile',      lambda: check_profile(results, waveform, timing)),
+            ('detection',    lambda: check_detection(results, waveform, timing, args.pass_limit_us)),
         ]
         for name, step in steps:
             try:

@@ -154,26 +154,62 @@ def commit_calibration(case, geom):
 
 
 # -----------------------------------------------------------------------------
-# Profile commit
+# Profile and detection commits
 # -----------------------------------------------------------------------------
 
+def passes_before(case, index):
+    """Frames before frame index that the case expects to pass."""
+    outcomes = frame_outcomes(case)
+    return sum(1 for frame in range(index) if outcomes.get(frame) == 'passed')
+
+
+def insert_steps(case, steps, position):
+    """Host steps placed before the wait for the pass of the first passing
+    frame at or after the position's frame, so that they run in order with
+    the case's own steps."""
+    wait = ['wait_pass', passes_before(case, position['frame']) + 1]
+    index = case['host'].index(wait) if wait in case['host'] else 0
+    case['host'][index:index] = [['wait_word', position]] + steps
+
+
+def mark_frames(case, key, value, first_frame):
+    for index, frame in enumerate(case['frames']):
+        if key in frame:
+            raise ValueError('frame %d sets its own %s' % (index, key))
+        if index >= first_frame:
+            frame[key] = value
+
+
 def commit_profile(case, geom):
-    """Host steps that write a profile and select table mode ahead of the
-    calibration's commit, which takes both, and the frames that the case
-    expects to use the profile. The entries join the case's points
-    (range bin, entry) by straight lines."""
+    """Host steps that write a profile and select table mode, and the frames
+    that the case expects to use the profile. The entries join the case's
+    points (range bin, entry) by straight lines. The profile is taken by the
+    calibration's commit, or with own_commit by a COMMIT of its own after
+    the writes."""
     spec = case.pop('profile_commit')
     bins, values = zip(*spec['points'])
     entries = [int(round(value)) for value in np.interp(np.arange(geom.nr), bins, values)]
-    case['host'] = ([['wait_word', spec['writes_from']]]
-                    + [['write', 'PROFILE+%d' % r, value] for r, value in enumerate(entries)]
-                    + [['write', 'THRESHOLD_MODE', 1]] + case['host'])
-    for index, frame in enumerate(case['frames']):
-        if 'profile' in frame:
-            raise ValueError('frame %d sets its own profile' % index)
-        if index >= spec['first_frame']:
-            frame['profile'] = {'entries': entries}
-    return {'entries': entries, 'first_frame': spec['first_frame']}
+    steps = [['write', 'PROFILE+%d' % r, value] for r, value in enumerate(entries)]
+    steps.append(['write', 'THRESHOLD_MODE', 1])
+    own = bool(spec.get('own_commit'))
+    if own:
+        insert_steps(case, steps + [['write', 'COMMIT', 1]], spec['writes_from'])
+    else:
+        case['host'] = [['wait_word', spec['writes_from']]] + steps + case['host']
+    mark_frames(case, 'profile', {'entries': entries}, spec['first_frame'])
+    return {'entries': entries, 'first_frame': spec['first_frame'], 'own_commit': own}
+
+
+def commit_detection(case):
+    """Host steps that write CFAR_CONTROL and CFAR_SCALE and commit them, and
+    the frames that the case expects to use the setting."""
+    spec = case.pop('detection_commit')
+    words = {'control': spec['control'], 'scale': spec['scale']}
+    steps = [['write', 'CFAR_CONTROL', words['control']], ['write', 'CFAR_SCALE', words['scale']],
+             ['write', 'COMMIT', 1]]
+    insert_steps(case, steps, spec['writes_from'])
+    mark_frames(case, 'detection', words, spec['first_frame'])
+    return dict(words, first_frame=spec['first_frame'])
 
 
 def expected_datagrams(path, info):
@@ -186,10 +222,12 @@ def expected_datagrams(path, info):
 
 def changes_without(case, geom, out, info, setting, name):
     """Datagrams of each frame that differ from the model's without the
-    frames' setting. That expectation is kept as expect_<name>.txt."""
+    frames' setting. That expectation is kept as expect_<name>.txt, and the
+    frames' limits on the cell count apply to the case's own."""
     plain = copy.deepcopy(case)
     for frame in plain['frames']:
         frame.pop(setting, None)
+        frame.pop('cells', None)
     reference = os.path.join(out, name)
     plain_info = stimulus.generate(plain, geom, reference)
     kept = os.path.join(out, 'expect_%s.txt' % name)
@@ -225,11 +263,13 @@ def main(argv=None):
     geom = geometry.get(case['geometry'])
     calibration = commit_calibration(case, geom)
     profile = commit_profile(case, geom)
+    detection = commit_detection(case)
     expanded, period_words, gap_words, packet_words = expand(case, geom)
 
     info = stimulus.generate(expanded, geom, args.out)
     changes = changes_without(expanded, geom, args.out, info, 'calibration', 'uncalibrated')
     profile_changes = changes_without(expanded, geom, args.out, info, 'profile', 'scalar')
+    detection_changes = changes_without(expanded, geom, args.out, info, 'detection', 'undetected')
     positions = stream_positions(expanded, geom)
     for frame, position in zip(info['frames'], positions):
         if frame['last_sample'] != position['last_sample']:
@@ -259,10 +299,13 @@ def main(argv=None):
                     'calibration_changes': changes.get(frame['number'], 0),
                     'profiled': 'profile' in frame,
                     'profile_changes': profile_changes.get(frame['number'], 0),
+                    'detected': 'detection' in frame,
+                    'detection_changes': detection_changes.get(frame['number'], 0),
                     'cells': summary['cells'], 'saturated': summary['sat']}
                    for index, (frame, summary) in enumerate(zip(case['frames'], info['frames']))],
         'calibration': calibration,
         'profile': profile,
+        'detection': detection,
         'events': event_summary(expanded, positions, geom),
     }
     with open(os.path.join(args.out, 'waveform.json'), 'w') as handle:

@@ -49,25 +49,50 @@ faults=(
   "drift_flat|drift|waveform.json|lines = [l.replace('_end\": 150', '_end\": -150') for l in lines]|clocking"
   "drift_reversed|drift|waveform.json|import json; w = json.loads('\\n'.join(lines)); c = w['clocks']; c['link_ppm'], c['link_ppm_end'] = c['link_ppm_end'], c['link_ppm']; lines = json.dumps(w).splitlines()|waveform"
   "rxc_fixed|drift|timing.txt|c = {l.split()[4]: l.split() for l in lines if l.startswith('clock eth_rxc')}; i = lines.index(' '.join(c['4'])); c['4'][2] = str(round(int(c['0'][2]) / float(c['0'][3]) * float(c['4'][3]))); lines[i] = ' '.join(c['4'])|clock"
+  "detection_pass|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('pass ')][-1]; f = lines[i].split(); f[2] = '%.3f' % (float(f[2]) + 2.0e4); lines[i] = ' '.join(f)|detection"
+  "detection_word|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('write ') and l.split()[3] == '0806'][-1]; f = lines[i].split(); f[4] = '%08x' % (int(f[4], 16) ^ 0x40); lines[i] = ' '.join(f)|detection"
+  "detection_scale|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('write ') and l.split()[3] == '0807'][-1]; f = lines[i].split(); f[4] = '00200010'; lines[i] = ' '.join(f)|detection"
+  "undetected|fast|expect.txt|lines = open(os.path.join(os.path.dirname(path), 'expect_undetected.txt')).read().splitlines()|bench"
+  "detection_frame|fast|waveform.json|import json; w = json.loads('\\n'.join(lines)); w['frames'][3]['detected'] = False; lines = json.dumps(w).splitlines()|detection"
+  "detection_unchanged|fast|waveform.json|import json; w = json.loads('\\n'.join(lines)); w['frames'][4]['detection_changes'] = 0; lines = json.dumps(w).splitlines()|detection"
+  "small_windows|fast|waveform.json|import json; w = json.loads('\\n'.join(lines)); w['detection']['control'] = 0x99b; lines = json.dumps(w).splitlines(); t = os.path.join(os.path.dirname(path), 'timing.txt'); s = open(t).read().splitlines(); i = [n for n, l in enumerate(s) if l.startswith('write ') and l.split()[3] == '0806'][-1]; f = s[i].split(); f[4] = '0000099b'; s[i] = ' '.join(f); open(t, 'w').write('\\n'.join(s) + '\\n')|detection"
+  "profile_with_factor|proximity/fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('write ') and l.split()[3] == '0805'][-1]; f = lines[i].split(); f[3:5] = ['0840', '40000000']; lines.insert(i + 1, ' '.join(f))|profile"
+  "profile_frame|proximity/fast|waveform.json|import json; w = json.loads('\\n'.join(lines)); w['frames'][2]['profiled'] = False; lines = json.dumps(w).splitlines()|profile"
 )
 
 caught=0
 missed=0
 
+# A run is a forward clocking, or variant/clocking for another variant
+run_dir() {
+    case $1 in
+        */*) echo "build/fullrate/$1" ;;
+        *)   echo "$runs/$1" ;;
+    esac
+}
+
+run_name() {
+    case $1 in
+        */*) echo "${1/\//-}" ;;
+        *)   echo "forward-$1" ;;
+    esac
+}
+
 # Every run that faults are planted in must pass, and so must an unchanged
 # copy of it, so that each failure below is the fault's own
 for clocking in $(printf '%s\n' "${faults[@]}" | cut -d'|' -f2 | sort -u); do
-    base=$runs/$clocking
-    if ! tail -n 1 "$base/check.txt" 2> /dev/null | grep -Eq "^forward-$clocking: [1-9][0-9]* passed, 0 failed$"; then
-        echo "a passing $clocking forward run must exist before faults are planted (make fullrate)"
+    base=$(run_dir "$clocking")
+    name=$(run_name "$clocking")
+    if ! tail -n 1 "$base/check.txt" 2> /dev/null | grep -Eq "^$name: [1-9][0-9]* passed, 0 failed$"; then
+        echo "a passing $name run must exist before faults are planted (make fullrate)"
         echo "0 passed, 1 failed"
         exit 1
     fi
-    control=$out/control-$clocking
+    control=$out/control-$name
     rm -rf "$control"; mkdir -p "$control"
     cp "$base"/*.txt "$base"/*.json "$base/sim.log" "$control/"
     if ! python3 tests/fullrate/check.py "$control" > "$control/check.txt" 2>&1; then
-        echo "the unchanged copy of the $clocking forward run fails, see $control/check.txt"
+        echo "the unchanged copy of the $name run fails, see $control/check.txt"
         echo "0 passed, 1 failed"
         exit 1
     fi
@@ -79,13 +104,14 @@ parallel=${FULLRATE_PARALLEL:-8}
 
 plant() {
     local name=$1 clocking=$2 file=$3 edit=$4 expected=$5
-    local base=$runs/$clocking dir=$out/$1
+    local base dir=$out/$1
+    base=$(run_dir "$clocking")
     rm -rf "$dir"; mkdir -p "$dir"
     cp "$base"/*.txt "$base"/*.json "$base/sim.log" "$dir/"
     local options=()
     [ "$name" = pass_limit ] && options=(--pass-limit-us 58)
     if [ "${file:0:1}" = + ]; then
-        $runs/obj/Vtb_fullrate +case="$dir" +marks="$dir/marks.txt" \
+        "$base/../obj/Vtb_fullrate" +case="$dir" +marks="$dir/marks.txt" \
             +timing="$dir/timing.txt" +mutate="${file:1}" > "$dir/sim.log" 2>&1
         printf 'exit %d\nwall_s 0\n' $? > "$dir/run.txt"
     elif [ -n "$file" ]; then
@@ -104,7 +130,7 @@ EOF
 
     # A fault in the expected bytes needs the simulation run again
     if [ "$file" = expect.txt ]; then
-        $runs/obj/Vtb_fullrate +case="$dir" +marks="$dir/marks.txt" \
+        "$base/../obj/Vtb_fullrate" +case="$dir" +marks="$dir/marks.txt" \
             +timing="$dir/timing.txt" > "$dir/sim.log" 2>&1
         printf 'exit %d\nwall_s 0\n' $? > "$dir/run.txt"
     fi
