@@ -450,16 +450,18 @@ def check_output(results, waveform, timing):
 
 
 def calibration_writes(words, writes):
-    """The COMMIT after the factor writes, and the last write of each factor
-    before it."""
+    """The first COMMIT after the factor writes, and the last write of each
+    factor before it. No factor may be written after it."""
     channels = [write['address'] - FACTOR_ADDRESS for write in writes]
     first = next((index for index, channel in enumerate(channels) if 0 <= channel < len(words)), None)
     if first is None:
         raise Unchecked('no factor write')
     commits = [index for index, write in enumerate(writes[first:], first)
                if write['address'] == COMMIT_ADDRESS]
-    if len(commits) != 1:
-        raise Unchecked('%d COMMIT writes after the first factor write, expected one' % len(commits))
+    if not commits:
+        raise Unchecked('no COMMIT after the first factor write')
+    if any(0 <= channel < len(words) for channel in channels[commits[0]:]):
+        raise Unchecked('a factor write after the COMMIT that takes the factors')
     factor_writes = [(channel, write) for write, channel
                      in zip(writes[first:commits[0]], channels[first:commits[0]])
                      if 0 <= channel < len(words)]

@@ -35,7 +35,7 @@ faults=(
   "unreadable_line|fast|timing.txt|lines.insert(3, 'mark f0c1 seven')|inputs"
   "missing_summary|fast|summary.json|lines = None|inputs"
   "uncalibrated|fast|expect.txt|lines = open(os.path.join(os.path.dirname(path), 'expect_uncalibrated.txt')).read().splitlines()|bench"
-  "commit_late|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('write ') and l.split()[3] == '0804'][-1]; f = lines[i].split(); f[1:3] = ['%.3f' % (float(t) + 4.0e4) for t in f[1:3]]; lines[i] = ' '.join(f)|calibration"
+  "commit_late|fast|timing.txt|w = [n for n, l in enumerate(lines) if l.startswith('write ')]; i = [n for n in w if n > [m for m in w if lines[m].split()[3] == '0840'][0] and lines[n].split()[3] == '0804'][0]; f = lines[i].split(); f[1:3] = ['%.3f' % (float(t) + 4.0e4) for t in f[1:3]]; lines[i] = ' '.join(f)|calibration"
   "factor_word|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('write ') and l.split()[3] == '0847'][-1]; f = lines[i].split(); f[4] = '40000000'; lines[i] = ' '.join(f)|calibration"
   "build_late|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('build ')][0]; f = lines[i].split(); f[1:3] = ['%.3f' % (float(t) + 4.0e4) for t in f[1:3]]; lines[i] = ' '.join(f)|calibration"
   "swap_early|fast|timing.txt|i = [n for n, l in enumerate(lines) if l.startswith('table_swap ')][0]; f = lines[i].split(); f[1] = '%.3f' % (float(f[1]) - 5.0e4); lines[i] = ' '.join(f)|calibration"
