@@ -831,14 +831,17 @@ def full(name, number):
                'detection': setting('DRGP', doppler=40, range_=56, **largest)},
               {'number': (number + 2) % 4096, 'hold': 2, 'idle_before': 1500, 'threshold': 50,
                'window': 'hamming', 'scene': view,
-               'detection': setting('DRP', doppler=12, range_=16, **largest)}]
+               'detection': setting('DRP', doppler=12, range_=16, **largest)},
+              {'number': (number + 3) % 4096, 'hold': 3, 'idle_before': 1500, 'threshold': floor,
+               'window': 'hamming', 'scene': view,
+               'detection': setting('DRGP', doppler=24, range_=24, td=4, gd=2, tr=2, gr=1)}]
 
     # Weak targets beside the clutter fail the Doppler test, the ridge's
     # crest the range test at these scales, and sidelobes the peak test.
     # The last frame lists more cells than the list holds, which gives the
     # longest gather.
     acc = frame_sums(geom, frames, 0)
-    for frame in frames[:2]:
+    for frame in frames[:2] + frames[3:]:
         mine = frame['detection']
         cells = listed(geom, acc, floor, mine)
         require(10 <= len(cells) <= fixed.CELL_LIST_SIZE, 'full %s: %d cells listed' % (name, len(cells)))
@@ -851,7 +854,7 @@ def full(name, number):
     settings = {'threshold': floor, 'window': 'hamming', 'detection': frames[0]['detection']}
     results = model_results(geom, settings, frames)
     host = [*pass_and_count(1, 0, results), ['pass_cycles', 1], *read_active(frames[0]['detection'])]
-    for index in (1, 2):
+    for index in (1, 2, 3):
         host += [*write_detection(frames[index]['detection'], commit=False),
                  ['write', 'THRESHOLD', frames[index]['threshold']],
                  ['write', 'COMMIT', 1],
@@ -859,17 +862,18 @@ def full(name, number):
                  *pass_and_count(index + 1, index, results),
                  ['pass_cycles', index + 1],
                  *read_active(frames[index]['detection'])]
-    host += [['wait_idle', 20000], ['read', 'FRAMES_PASSED', 3], ['read', 'FRAMES_DROPPED', 0]]
+    host += [['wait_idle', 20000], ['read', 'FRAMES_PASSED', 4], ['read', 'FRAMES_DROPPED', 0]]
     return make_case(
-        '%s variant, one scene three times with every test enabled and the largest windows (T_d = T_r '
-        '= 8, G_d = G_r = 3): clutter around zero Doppler in range bins 0 to 5 with two weak targets '
+        '%s variant, one scene four times with every test enabled, three times with the largest '
+        'windows (T_d = T_r = 8, G_d = G_r = 3): clutter around zero Doppler in range bins 0 to 5 with two weak targets '
         'beside it, targets spread over range and Doppler, a ridge along range, two equal targets in '
         'neighbouring range bins and one in the last range bin, in noise. The first frame uses cell '
         'averaging in range and a floor of 100, the second greatest of with other scales, and in '
         'each every test drops a cell that the other two keep. The third, with a floor of 50 and '
-        'low scales, lists more cells than the cell list holds, so its gather is the longest. Every '
-        'pass must end within 80 us of the last sample.' % name.capitalize(),
-        name, settings, frames, host, every_frame(3), 6000, ci=True)
+        'low scales, lists more cells than the cell list holds, so its gather is the longest. The '
+        'fourth has T_d = 4, G_d = 2, T_r = 2 and G_r = 1 with greatest of. Every pass must end '
+        'within 80 us of the last sample.' % name.capitalize(),
+        name, settings, frames, host, every_frame(4), 8000, ci=True)
 
 
 def cases():
