@@ -118,9 +118,9 @@ def listed(geom, acc, floor, detection):
 # Frames and model results
 # ---------------------------------------------------------------------------
 
-def quiet(targets, seed=None, noise=0):
-    """Scene with the same samples in every frame."""
-    return {'targets': targets, 'noise': noise, 'seed': seed or 0, 'phases': False}
+def quiet(targets):
+    """Scene without noise, the same in every frame."""
+    return {'targets': targets, 'noise': 0, 'phases': False}
 
 
 def frame_sums(geom, frames, index):
