@@ -409,6 +409,42 @@ def range_case(greatest):
         {'threshold': LOW_FLOOR, 'detection': frames[0]['detection']}, frames)
 
 
+# PASS_CYCLES of the range scene with seed 21 and 38 listed cells, measured
+# with CFAR_CONTROL 0, which takes the list path of release 1.2
+RELEASE_CYCLES = 209
+
+
+def form_alone():
+    """The greatest-of bit without any test leaves the list and the pass
+    cycle count as they are with CFAR_CONTROL 0."""
+    geom = geometry.get('test')
+    frames = held_frames(1750, [noisy(RANGE_TARGETS, 21)] * 2, LOW_FLOOR)
+    frames[0]['detection'] = OFF
+    frames[1]['detection'] = setting('G', range_=32, gr=1)
+    acc = frame_sums(geom, frames, 0)
+    require(listed(geom, acc, LOW_FLOOR, frames[1]['detection']) == floor_cells(geom, acc, LOW_FLOOR),
+            'form_alone: the form bit changes the list')
+    settings = {'threshold': LOW_FLOOR}
+    results = model_results(geom, settings, frames)
+    require(results[0].cell_count == 38, 'form_alone: the scene lists %d cells' % results[0].cell_count)
+    host = [
+        *pass_and_count(1, 0, results),
+        ['read', 'PASS_CYCLES', RELEASE_CYCLES],
+        *write_detection(frames[1]['detection']),
+        ['go', 1],
+        *pass_and_count(2, 1, results),
+        ['read', 'PASS_CYCLES', RELEASE_CYCLES],
+        *read_active(frames[1]['detection']),
+        *closing(2),
+    ]
+    return make_case(
+        'CFAR_CONTROL with the greatest-of bit set and every test disabled. Specification section 7.12 '
+        'keeps the output and the pass cycle count of section 7.7 with every test disabled, so the '
+        'frame lists the floor\'s cells and its pass takes the %d cycles of the same frame with '
+        'CFAR_CONTROL 0.' % RELEASE_CYCLES,
+        'test', settings, frames, host, every_frame(2), 1500)
+
+
 # Peak scenes without noise: rows 2 and 3 the same, a target between two
 # Doppler bins in row 5 and one across the index wrap in row 0
 TIED = [[0, -0.5, 0.325], [2, 1, 0.5], [3, 1, 0.5], [5, 1.5, 0.3]]
@@ -881,6 +917,7 @@ def cases():
         'detect_doppler': doppler(),
         'detect_range_ca': range_case(False),
         'detect_range_go': range_case(True),
+        'detect_form_alone': form_alone(),
         'detect_peak': peak(),
         'detect_all': combined(),
         'detect_commit_in_pass': commit_in_pass(),
