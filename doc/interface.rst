@@ -1171,7 +1171,7 @@ takes both, the FILL entry that loads the threshold makes them active, and a
 value written after the commit needs a commit of its own. After a ctrl reset
 every test is disabled and the pass lists exactly the cells above the
 threshold, as without adaptive detection. With any test enabled the pass
-takes longer, by about 480 proc cycles forward and 940 proximity with the
+takes longer, by 492 proc cycles forward and 940 proximity with the
 largest windows (specification section 7.12.5).
 
 A commit is one record, so everything it carries takes effect at one FILL

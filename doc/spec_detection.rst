@@ -63,10 +63,9 @@ eight 21-bit sums. The left-hand sides are the 21-bit sum shifted by
 ``log2(T) + 5`` or ``log2(T) + 4``, at most 29 bits, and the products of a
 12-bit scale and a 25-bit sum need 37 bits.
 
-The tests are in force when any of bits 3..0 of the active ``CFAR_CONTROL``
-(section 7.12.2) is set. Bit 2 alone selects the evaluation of section 7.12.3
-with no test enabled, so it lists the cells of the floor alone, with that
-evaluation's pass time.
+The tests are in force when bit 0, 1 or 3 of the active ``CFAR_CONTROL``
+(section 7.12.2) is set. Bit 2 only selects the form of the range test, so
+with it alone every test is disabled and the pass is that of section 7.7.
 
 A setting is valid only if ``2(G_d + T_d) + 1 ≤ N_d`` and
 ``2(G_r + T_r) + 1 ≤ N_r``. The Doppler window then never overlaps itself,
@@ -188,14 +187,20 @@ Total                                                                13 EBRs   1
 ^^^^^^^^^^^^^^^^
 
 After the capture of the last pair the sweep of that pair takes
-``N_d + 2(G_d + T_d)`` cycles and the remaining ``E + 1`` pairs
-``2 N_d`` cycles each, against the ``N_d`` cycles of the closing block in
-section 7.1. With the largest windows (``T = 8``, ``G = 3``, every test
-enabled, ``E = 6``) that adds about 480 cycles in the forward variant and 940
-cycles in the proximity variant to the budget of section 7.9, so the pass
-takes about 7,250 cycles (64.5 µs) and 7,990 cycles (71.0 µs) against the
-limit of 80 µs. The map and the list keep their sizes, so the output deadline
-does not change.
+``N_d + 2(G_d + T_d)`` cycles and the remaining ``E + 1`` pairs ``2 N_d``
+cycles each, against the ``N_d`` cycles of the closing block in section 7.1.
+With a test enabled the pass therefore takes
+
+    ``2(G_d + T_d) + 2 N_d (E + 1) + 22``
+
+proc cycles more than without, where 22 cycles are the detector's pipeline
+from the sum to the cell list. With the largest windows (``T = 8``,
+``G = 3``, every test enabled, ``E = 6``) that is 492 cycles in the forward
+variant, 940 in the proximity variant and 76 in the test geometry (``T = 2``,
+``G = 1``, ``E = 2``). A pass with a full cell list then takes 7,271 and
+8,040 cycles (64.9 µs and 71.7 µs from the last sample word on the link pins)
+against the limit of 80 µs. The map and the list keep their sizes, so the
+output deadline does not change.
 
 7.12.6 Resources
 ^^^^^^^^^^^^^^^^

@@ -27,8 +27,8 @@ class Detection(NamedTuple):
 
     @property
     def enabled(self):
-        """Any of CFAR_CONTROL bits 3..0 set, which selects the detection path."""
-        return bool(self.doppler or self.range or self.greatest or self.peak)
+        """A test enabled (CFAR_CONTROL bit 0, 1 or 3); bit 2 is the range form only."""
+        return bool(self.doppler or self.range or self.peak)
 
     def control_word(self):
         word = (int(bool(self.doppler)) | int(bool(self.range)) << 1

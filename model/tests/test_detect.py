@@ -66,7 +66,7 @@ def test_register_word_round_trip():
         setting = Detection.from_words(control)
         assert setting.control_word() == control
         assert Detection.from_words(control | 0x5A5A5000) == setting
-        assert setting.enabled == bool(control & 0xF)
+        assert setting.enabled == bool(control & 0xB)
     for scale in (0, 1, 0xFFF, 0x1000, 0xFFFF, 0x10000, 0x0FFF0000, 0xFFFFFFFF, 0x12345678):
         setting = Detection.from_words(0, scale)
         assert setting.scale_word() == scale & 0x0FFF0FFF

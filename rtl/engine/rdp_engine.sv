@@ -1153,7 +1153,7 @@ module rdp_engine #(
             evaluated  <= 1'b0;
         end else begin
             if (lane_clear)
-                detect_on <= |cfar_active[3:0];
+                detect_on <= cfar_active[0] || cfar_active[1] || cfar_active[3];
             detect_end <= detect_done;
             if (lane_clear)
                 evaluated <= 1'b0;

@@ -1210,8 +1210,10 @@ SCALE_BITS     = 0x0FFF0FFF
 TRAINING_CODES = {2: 0, 4: 1, 8: 2}
 SCALE_ONE      = 16
 
-# Pass time added by the tests with the largest windows, in cycles
-TAIL_LIMIT = {'forward': 480, 'proximity': 940}
+# Pass time added by the tests: the detector's latency beyond the sweep and
+# evaluation after the last pair, and the total with the largest windows
+DETECT_LATENCY = 22
+TAIL_LARGEST   = {'test': 76, 'forward': 492, 'proximity': 940}
 
 # Cycles from the last sample word on the link pins to the pass start, and
 # the limit of 80 us in proc cycles
@@ -1505,9 +1507,9 @@ def check_pass_times(check, geom, tb, script, results):
         f = fields(words)
         offsets['%s (E %d, sweep %d)' % (name, pairs_after(words), geom.nd + 2 * (f.gd + f.td))] = \
             body - base - tail_cycles(geom, words)
-    if len(set(offsets.values())) > 1:
-        check.fail('pass time beyond the sweep and evaluation after the last pair differs: %s'
-                   % ', '.join('%s %+d' % item for item in offsets.items()))
+    if set(offsets.values()) - {DETECT_LATENCY}:
+        check.fail('pass time beyond the sweep and evaluation after the last pair is not %d: %s'
+                   % (DETECT_LATENCY, ', '.join('%s %+d' % item for item in offsets.items())))
     if offsets:
         tb['tail_offset'] = min(offsets.values())
     return base
@@ -1888,9 +1890,8 @@ def full_case(geom, rng, seed):
             check.fail('pass time with the largest windows not measured')
             return
         added = cycles - geom.ntx * len(results['largest'].cells) - base
-        if geom.name in TAIL_LIMIT:
-            require(check, added <= TAIL_LIMIT[geom.name], 'largest windows add %d cycles, more than %d'
-                    % (added, TAIL_LIMIT[geom.name]))
+        require(check, added == TAIL_LARGEST[geom.name], 'largest windows add %d cycles, not %d'
+                % (added, TAIL_LARGEST[geom.name]))
         full = base + added + geom.ntx * fixed.CELL_LIST_SIZE
         require(check, full + PASS_FRONT <= PASS_LIMIT,
                 'largest windows with a full gather take %d cycles, over the 80 us limit' % (full + PASS_FRONT))
