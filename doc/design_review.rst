@@ -18,7 +18,9 @@ section and its flow, made by working concrete cases through them. C1 to C6
 come from the same kind of review of the calibration plan before its design
 work, and R58 on from the calibration's design and release checks. S1 to S9
 come from a review of the shell revision and the range threshold profile
-before their design work, and R65 on from that work itself. Whether
+before their design work, and R65 to R71 from that work itself. D1 to D5
+come from a review of adaptive detection before its design work, and R72 on
+from that work. Whether
 each covering test passes at a given commit is stated in the README's known
 issues.
 
@@ -533,3 +535,53 @@ issues.
      - Minor
      - A host read takes the port in its strobe cycle and the pass reads wait for a cycle without one. They start when the pair's first value reaches the compare, at least 8 cycles before the pair's first compare, and end within 6 cycles when a host read falls in every other cycle. The shell passes one access per bridge handshake, so host reads are never in consecutive cycles.
      - Engine testbench assertion at every compare of a pair's last round, the ``profile`` case with ``PROFILE`` reads in every fourth cycle through a pass, and reads one round late planted in the engine self-test (caught).
+   * - D1
+     - The row store could not serve two cells per cycle within its EBR budget. With ``T_r`` 8, ``G_r`` 3 and every test enabled, both range bins of a pair per cycle by direct reads needed 22 sums of one column, four peak neighbours and two Doppler sums in one cycle, and a DP16KD gives one 36-bit read per cycle.
+     - Moderate
+     - One cell per cycle. A sweep of each final row in Doppler order forms the Doppler sums, the own-row comparisons and the three-cell maxima, the range sides come from window sums formed at the capture, and every store has one writer and one reader, the window sums in an even-row and an odd-row bank (specification, section 7.12.4).
+     - Specification section 7.12.4; engine synthesis of both variants (13 DP16KD forward and 15 proximity in the detector, 4 MULT18X18D, no LUT RAM added), checked by the engine netlist check, and the utilization of ``runs/pnr-10``.
+   * - D2
+     - Two listed cells per cycle met the one cell-list write port. Forward, table mode with bins 178 to 191 at 0 and the range test with ``a_r`` 0: the 448 cells of pairs 89 to 95 pass in the 224 cycles after the last pair, and 256 writes need 32 cycles more.
+     - Moderate
+     - One cell per cycle, ``2 N_d`` cycles per pair, which keeps pace exactly in forward. With a test enabled the pass takes ``2(G_d + T_d) + 2 N_d (E + 1) + 22`` cycles more (specification, section 7.12.5).
+     - Engine case ``detect_full`` on forward and proximity (more than 256 cells pass with the range test at ``a_r`` 0, the 256th listed after the last pair, and the added pass time exact for every setting); top-level ``detect_forward_full`` and ``detect_proximity_full`` (64.9 and 71.7 µs with a full list) and the full-length runs (``runs/fullrate-4``).
+   * - D3
+     - The four-neighbour peak test listed two cells for one target between bin centres, because both diagonal cells of a 2 × 2 plateau pass it.
+     - Moderate
+     - An eight-neighbour test, strict against the four neighbours earlier in ``(r, n)`` order and non-strict against the four later ones, so one cell of any two equal neighbours passes (specification, section 7.12.1).
+     - Model tests ``test_full_scale_target_listed_once`` (a full-scale target at and between bin centres in range and Doppler, one cell in each geometry) and ``test_peak_with_equal_neighbours``; engine cases ``detect_targets`` and ``detect_plateau`` (plateaus along range, Doppler and both diagonals) on all three geometries; ``>=`` for ``>`` against neighbour ``n − 1`` and against the even row's maximum planted in the engine self-test (caught).
+   * - D4
+     - The planned Doppler wrap case missed the index wrap. Signed bins ``N_d/2 − 1`` and ``−N_d/2`` are adjacent without a modulo, which acts only between ``n = N_d − 1`` and ``n = 0``.
+     - Minor
+     - Cases at ``n = N_d − 1`` and ``n = 0`` with the largest Doppler window and a plateau across that wrap, besides the velocity wrap.
+     - Model test ``test_doppler_window_across_the_wrap``; engine case ``detect_wrap`` on all three geometries; a detector without the modulo planted in the engine self-test (caught).
+   * - D5
+     - Proximity LUTs above the customer's estimate. 44,707 and about 3,500 LUTs give about 48,200, 4 % above 46,500.
+     - Minor
+     - The README states the figure against the estimate, with adaptive detection as the reason. The design is neither padded nor cut to match it.
+     - Utilization of ``runs/pnr-10`` in the README.
+   * - R72
+     - The greatest-of bit alone, which enables no test, took the detection path, so a pass with ``CFAR_CONTROL`` 0x004 listed the floor's cells but took 42 to 172 cycles longer than release 1.2's.
+     - Minor
+     - The detection path is taken on bit 0, 1 or 3 only, and bit 2 selects the range form alone (specification, section 7.12.1).
+     - Engine case ``detect_registers`` (pass time of the form bit alone equal to the pass without tests) and top-level case ``detect_form_alone``, both failing before the fix.
+   * - R73
+     - The first sweep always read the widest Doppler window, so the pass time did not follow the setting.
+     - Minor
+     - The delay line's centre lags the newest value by ``G_d + T_d``, and a sweep reads ``N_d + 2(G_d + T_d)`` values.
+     - Engine case ``detect_full`` (added pass time exact for Doppler windows of both ends and ``E`` of 0, 1 and the largest).
+   * - R74
+     - The four detection registers joined the engine's read multiplexer, and the whole-engine run out of context had its worst path from the profile RAM through it, 120.92 MHz forward.
+     - Minor
+     - The detection registers and the calibration factor are chosen in the strobe cycle into one host word, so the multiplexer has the release's sources again.
+     - Whole-engine out-of-context runs (``runs/ooc-7``); engine case ``detect_registers`` (every register read back).
+   * - R75
+     - The peak test cannot resolve every pair of targets two bins apart. With the Hann window two equal in-phase targets two Doppler bins apart leave the bin between them within about 0.2 % of their peaks, and a target at half amplitude two bins from a full-scale one lies under its main lobe and is not listed.
+     - Minor
+     - None. The limit comes from the window's main lobe, and the test is specified exactly (specification, section 7.12.1).
+     - Model test ``test_targets_two_bins_apart_both_listed`` (random channel phases); engine case ``detect_targets``.
+   * - R76
+     - ``PHY_RESET_CYCLES`` of 500,000 ctrl cycles is exactly the assumed 10 ms at 50 MHz, so with the board oscillator 50 ppm fast the PHY reset is 0.5 µs short of it.
+     - Minor
+     - None in this release, because the count is a shell parameter and the shell netlist is locked. The first reset after power-up is longer by the ctrl reset.
+     - ``make phy-defaults`` (the counts exact at nominal clocks); README known issues.

@@ -55,7 +55,11 @@ strictly are those that come earlier in ``(r, n)`` order, so of two equal
 neighbours exactly one passes, for diagonal neighbours and across the index
 wrap between ``n = N_d − 1`` and ``n = 0`` as well, and one cell of a 2 × 2
 plateau passes. A target between bin centres in range and Doppler is
-therefore listed once.
+therefore listed once. The test cannot separate every pair of targets two
+bins apart, because the bin between them lies under both main lobes of the
+window. With the Hann window two equal targets in phase leave that bin within
+about 0.2 % of their peaks, and a target at half amplitude two bins from a
+full-scale one is not listed.
 
 Every comparison is exact unsigned integer arithmetic. The sums ``D`` and
 ``L + U`` need 25 bits and one side 24 bits, because a side holds at most
