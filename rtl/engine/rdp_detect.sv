@@ -454,7 +454,12 @@ module rdp_detect #(
     // Stage 1: addresses. The two sides of a row have opposite parity, so
     // one comes from each bank.
     logic [7:0]             row0;
-    logic [4:0]             lag_row0, lead_row0;    // low bits, slot and parity
+    logic [4:0]             lag_row0;               // low bits, slot and parity
+    // The lead row's parity is the opposite of the lag row's, so its low bit
+    // is never read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]             lead_row0;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0]             bank_even_slot, bank_odd_slot;
 
     assign row0           = {eval_pair, eval_odd};
