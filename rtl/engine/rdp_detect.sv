@@ -40,7 +40,9 @@ module rdp_detect #(
     localparam int LINE         = 2 * KMAX + 2;
     localparam int TAP_BITS     = $clog2(LINE);
 
-    // Pair slots of the stores
+    // Pair slots of the stores. A record and its late bits are read within
+    // E + 2 pair periods of the sweep that writes them, so eight slots do
+    // where sixteen would need a second set of block RAMs (N_d of 64).
     localparam int RECORD_SLOTS = (ND >= 64) ? 8 : 16;
     localparam int RECORD_BITS  = $clog2(RECORD_SLOTS);
     localparam int WINDOW_SLOTS = 16;
