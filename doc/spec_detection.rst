@@ -165,10 +165,12 @@ cycle.
 
 The window sum of row ``R`` is read last for the lagging side of row
 ``R + G_r + 1``, at most 4 rows later, and that row's pair is evaluated after
-the sweep of up to ``E = 6`` pairs beyond it. A value is therefore held for
-at most 11 pair periods from its capture, and the stores that live that long
-have 16 pair slots. The stores are listed below with their depth in pair
-slots.
+the sweep of up to ``E = 6`` pairs beyond it. A window sum is therefore held
+for at most 11 pair periods from its capture, and the window banks have 16
+pair slots. A record is read within ``E + 2`` pair periods of its sweep, so
+the record and late stores have 16 pair slots in the forward variant and the
+test geometry and 8 in the proximity variant, 512 words in both variants.
+The stores are listed below with their EBRs, taken from the engine synthesis.
 
 ========================  ==================================  =====  ========  =========
 Store                     Contents per column                 Slots  Forward   Proximity
@@ -178,14 +180,17 @@ Delay                     sums of both rows, read ``T_r/2``   8      2 EBRs    2
                           pairs later
 Column                    window sum of the last odd row      1      1 EBR     1 EBR
 Window, even and odd      ``W`` of each row, 24 bits          16     2 EBRs    4 EBRs
-Record                    sum, floor result, ``D`` and peak   16     3 EBRs    6 EBRs
-                          comparisons, both rows
-Late                      previous odd row against the        16     1 EBR     1 EBR
+Record                    sum, floor result, ``D`` and peak   16, 8  3 EBRs    3 EBRs
+                          comparisons, both rows, 96 bits
+Late                      previous odd row against the        16, 8  1 EBR     1 EBR
                           current even row
 Previous row              sum and three-cell maximum of the   1      2 EBRs    2 EBRs
                           previous pair's odd row
-Total                                                                13 EBRs   18 EBRs
+Total                                                                13 EBRs   15 EBRs
 ========================  ==================================  =====  ========  =========
+
+The settings of a pass are taken at its start, so nothing that happens during
+a pass changes the detector's windows or scales.
 
 7.12.5 Pass time
 ^^^^^^^^^^^^^^^^
@@ -211,6 +216,21 @@ output deadline does not change.
 
 Each test needs one product of a 12-bit scale and a training sum of up to 25
 bits per cycle, two MULT18X18D each, so the detector has 4 multipliers and no
-multiplier in the sweep. It has at most 28 EBRs, which the placer places like
-the engine's other common RAMs. The proximity variant used 153 of 208 EBR
-sites in release 1.2.
+multiplier in the sweep. Its EBRs are placed like the engine's other common
+RAMs. The engine synthesis of each variant is compared below with the engine
+of release 1.2.
+
+==============  =================  =================
+Cell            Forward            Proximity
+==============  =================  =================
+LUT4            18,139 to 21,201   19,359 to 22,364
+Flip-flops      16,538 to 20,281   17,546 to 21,231
+DP16KD          21 to 34           39 to 54
+MULT18X18D      108 to 112         108 to 112
+LUT RAM         170, unchanged     144, unchanged
+==============  =================  =================
+
+The proximity variant used 153 of 208 EBR sites and 44,707 LUTs in release
+1.2, so it now needs 168 EBRs and about 47,700 LUTs, above the customer's
+estimate of 46,500 because adaptive detection is a function beyond that
+estimate.
