@@ -211,7 +211,7 @@ module rdp_engine #(
     logic           profile_page;
     logic           profile_swap_pending;
     logic           profile_active_complete;
-    logic [NR-1:0]  profile_written, profile_written_next;
+    logic [NR-1:0]  profile_written, profile_written_set, profile_written_next;
 
     logic [11:0]    cfar_pending, cfar_commit, cfar_active;
     logic [23:0]    scale_pending, scale_commit, scale_active;
@@ -305,13 +305,14 @@ module rdp_engine #(
 
     // Written-entry record. The complete flag is registered from the next
     // record, because a 192-input AND ahead of the commit decode would be
-    // the engine's longest path.
+    // the engine's longest path. A write is refused while a swap is pending,
+    // so no write meets a swap, and the AND is taken before the swap's clear
+    // to keep the FILL entry and the build flag out of it.
     always_comb begin
-        profile_written_next = profile_written;
-        if (profile_swap_now)
-            profile_written_next = '0;
+        profile_written_set = profile_written;
         if (profile_we)
-            profile_written_next[reg_addr[PROFILE_INDEX-1:0]] = 1'b1;
+            profile_written_set[reg_addr[PROFILE_INDEX-1:0]] = 1'b1;
+        profile_written_next = profile_swap_now ? '0 : profile_written_set;
     end
 
     // Profile settings, reset by the ctrl reset only. The mode is taken at
@@ -340,7 +341,7 @@ module rdp_engine #(
             end
 
             profile_written  <= profile_written_next;
-            profile_complete <= &profile_written_next;
+            profile_complete <= !profile_swap_now && &profile_written_set;
 
             if (commit) begin
                 mode_commit <= mode_pending;
