@@ -1177,7 +1177,8 @@ largest windows (specification section 7.12.5).
 A commit is one record, so everything it carries takes effect at one FILL
 entry. A commit that finds a factor written (bit 6) copies the pending factors
 into the build set, clears bit 6, sets bit 3 and builds the inactive table
-page in ``4 N_tx N_d + 7`` proc cycles (2.3 µs forward, 6.9 µs proximity). When
+page in ``4 N_tx N_d + 8`` proc cycles from the strobe of the commit (2.3 µs
+forward, 6.9 µs proximity). When
 the build ends, bit 3 clears and bit 4 is set, and the next FILL entry swaps
 the table page, sets bit 5 and makes the commit's threshold and mode load
 and its window and profile swaps. Such a commit counts for a frame if its

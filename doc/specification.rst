@@ -925,6 +925,14 @@ Port                   Dir  Width  Meaning
 ``reg_error``          out  1      access refused, valid with reg_done
 =====================  ===  =====  ==================================================
 
+The engine registers ``reg_addr``, ``reg_wdata``, the strobes and
+``fill_start`` at its input, so an access and a FILL entry take effect at the
+second clock edge after their cycle, in the same order as the strobes and
+pulses that carry them. Only the reads of the window and profile RAMs take
+the address of the strobe cycle, because their answers are due two cycles
+after the strobe. A read in the cycle of a FILL entry therefore shows the
+settings before that entry.
+
 11 Control
 ==========
 

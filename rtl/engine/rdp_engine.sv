@@ -219,6 +219,7 @@ module rdp_engine #(
 
     logic           sel_id, sel_threshold, sel_status, sel_active, sel_commit, sel_mode, sel_factor,
                     sel_window, sel_profile, sel_cfar, sel_scale, sel_cfar_active, sel_scale_active;
+    logic           host_profile_read;
     logic           access, refused, unused;
     logic           commit, table_busy, mode_refused;
     logic           window_we, factor_we, profile_we;
@@ -227,41 +228,66 @@ module rdp_engine #(
     logic           fill_taken, swap_now, table_swap_now, page_complete;
     logic           profile_swap_now, profile_complete;
 
-    assign sel_id           = reg_addr == ADDR_ID;
-    assign sel_threshold    = reg_addr == ADDR_THRESHOLD;
-    assign sel_status       = reg_addr == ADDR_STATUS;
-    assign sel_active       = reg_addr == ADDR_ACTIVE;
-    assign sel_commit       = reg_addr == ADDR_COMMIT;
-    assign sel_mode         = reg_addr == ADDR_MODE;
-    assign sel_factor       = reg_addr[9:4] == ADDR_FACTOR[9:4] && reg_addr[3:0] < 4'(CHANNELS);
-    assign sel_window       = reg_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
-    assign sel_profile      = reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
-    assign sel_cfar         = reg_addr == ADDR_CFAR;
-    assign sel_scale        = reg_addr == ADDR_SCALE;
-    assign sel_cfar_active  = reg_addr == ADDR_CFAR_ACTIVE;
-    assign sel_scale_active = reg_addr == ADDR_SCALE_ACTIVE;
+    // Window access and FILL entry, registered at the engine's input. Every
+    // effect of an access and of a FILL entry moves one cycle later, so
+    // their order is kept and the shell's registers feed no decode. The two
+    // RAM reads still take the strobe cycle's address, because their answers
+    // are due two cycles after the strobe.
+    logic [9:0]     access_addr;
+    logic [31:0]    access_wdata;
+    logic           access_write, access_read, fill_entry;
+
+    always_ff @(posedge clk) begin
+        if (cfg_rst) begin
+            access_write <= 1'b0;
+            access_read  <= 1'b0;
+            fill_entry   <= 1'b0;
+        end else begin
+            access_write <= reg_write;
+            access_read  <= reg_read;
+            fill_entry   <= fill_start;
+        end
+        access_addr  <= reg_addr;
+        access_wdata <= reg_wdata;
+    end
+
+    assign host_profile_read = reg_read && reg_addr[9:8] == ADDR_PROFILE[9:8] && reg_addr[7:0] < 8'(NR);
+
+    assign sel_id           = access_addr == ADDR_ID;
+    assign sel_threshold    = access_addr == ADDR_THRESHOLD;
+    assign sel_status       = access_addr == ADDR_STATUS;
+    assign sel_active       = access_addr == ADDR_ACTIVE;
+    assign sel_commit       = access_addr == ADDR_COMMIT;
+    assign sel_mode         = access_addr == ADDR_MODE;
+    assign sel_factor       = access_addr[9:4] == ADDR_FACTOR[9:4] && access_addr[3:0] < 4'(CHANNELS);
+    assign sel_window       = access_addr[9:LOG2ND] == ADDR_WINDOW[9:LOG2ND];
+    assign sel_profile      = access_addr[9:8] == ADDR_PROFILE[9:8] && access_addr[7:0] < 8'(NR);
+    assign sel_cfar         = access_addr == ADDR_CFAR;
+    assign sel_scale        = access_addr == ADDR_SCALE;
+    assign sel_cfar_active  = access_addr == ADDR_CFAR_ACTIVE;
+    assign sel_scale_active = access_addr == ADDR_SCALE_ACTIVE;
     assign unused           = !(sel_id || sel_threshold || sel_status || sel_active || sel_commit
                                 || sel_mode || sel_factor || sel_window || sel_profile || sel_cfar
                                 || sel_scale || sel_cfar_active || sel_scale_active);
-    assign access           = reg_write || reg_read;
+    assign access           = access_write || access_read;
     assign table_busy       = build_owed || table_swap_pending;
     assign mode_refused     = mode_pending && !profile_active_complete && !profile_complete;
-    assign commit           = reg_write && sel_commit && !table_busy && !mode_refused;
-    assign refused          = reg_write && ((sel_window && swap_pending)
+    assign commit           = access_write && sel_commit && !table_busy && !mode_refused;
+    assign refused          = access_write && ((sel_window && swap_pending)
                                             || (sel_profile && profile_swap_pending)
                                             || (sel_cfar && !cfar_valid)
                                             || (sel_commit && (table_busy || mode_refused)));
-    assign window_we        = reg_write && sel_window && !swap_pending;
-    assign factor_we        = reg_write && sel_factor;
-    assign profile_we       = reg_write && sel_profile && !profile_swap_pending;
-    assign factor_index     = reg_addr[$clog2(CHANNELS)-1:0];
+    assign window_we        = access_write && sel_window && !swap_pending;
+    assign factor_we        = access_write && sel_factor;
+    assign profile_we       = access_write && sel_profile && !profile_swap_pending;
+    assign factor_index     = access_addr[$clog2(CHANNELS)-1:0];
 
     // Coefficients above 131,071 are stored as 131,071
-    assign window_wdata     = (reg_wdata[31:17] != '0) ? 17'h1FFFF : reg_wdata[16:0];
+    assign window_wdata     = (access_wdata[31:17] != '0) ? 17'h1FFFF : access_wdata[16:0];
 
     // A FILL entry waits for an owed build, which holds back the threshold,
     // the mode, both swaps and the table swap together
-    assign fill_taken       = fill_start && !build_owed;
+    assign fill_taken       = fill_entry && !build_owed;
     assign swap_now         = fill_taken && swap_pending;
     assign table_swap_now   = fill_taken && table_swap_pending;
     assign profile_swap_now = fill_taken && profile_swap_pending;
@@ -277,8 +303,8 @@ module rdp_engine #(
             swap_pending      <= 1'b0;
             written           <= '0;
         end else begin
-            if (reg_write && sel_threshold)
-                threshold_pending <= reg_wdata[20:0];
+            if (access_write && sel_threshold)
+                threshold_pending <= access_wdata[20:0];
 
             // FILL entry loads what was committed before this cycle
             if (fill_taken && threshold_load)
@@ -292,7 +318,7 @@ module rdp_engine #(
                 threshold_load <= 1'b0;
 
             if (window_we)
-                written[reg_addr[LOG2ND-1:0]] <= 1'b1;
+                written[access_addr[LOG2ND-1:0]] <= 1'b1;
 
             // A commit in the cycle of FILL entry counts for the next one
             if (commit) begin
@@ -311,7 +337,7 @@ module rdp_engine #(
     always_comb begin
         profile_written_set = profile_written;
         if (profile_we)
-            profile_written_set[reg_addr[PROFILE_INDEX-1:0]] = 1'b1;
+            profile_written_set[access_addr[PROFILE_INDEX-1:0]] = 1'b1;
         profile_written_next = profile_swap_now ? '0 : profile_written_set;
     end
 
@@ -329,8 +355,8 @@ module rdp_engine #(
             profile_written         <= '0;
             profile_complete        <= 1'b0;
         end else begin
-            if (reg_write && sel_mode)
-                mode_pending <= reg_wdata[0];
+            if (access_write && sel_mode)
+                mode_pending <= access_wdata[0];
 
             if (fill_taken && threshold_load)
                 mode_active <= mode_commit;
@@ -358,8 +384,8 @@ module rdp_engine #(
         return code != 2'd3 && 2 * (int'(guard) + (2 << code)) + 1 <= cells;
     endfunction
 
-    assign cfar_valid = window_fits(reg_wdata[5:4], reg_wdata[7:6], ND)
-                        && window_fits(reg_wdata[9:8], reg_wdata[11:10], NR);
+    assign cfar_valid = window_fits(access_wdata[5:4], access_wdata[7:6], ND)
+                        && window_fits(access_wdata[9:8], access_wdata[11:10], NR);
 
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
@@ -370,10 +396,10 @@ module rdp_engine #(
             scale_commit  <= '0;
             scale_active  <= '0;
         end else begin
-            if (reg_write && sel_cfar && cfar_valid)
-                cfar_pending <= reg_wdata[11:0];
-            if (reg_write && sel_scale)
-                scale_pending <= {reg_wdata[27:16], reg_wdata[11:0]};
+            if (access_write && sel_cfar && cfar_valid)
+                cfar_pending <= access_wdata[11:0];
+            if (access_write && sel_scale)
+                scale_pending <= {access_wdata[27:16], access_wdata[11:0]};
 
             if (fill_taken && threshold_load) begin
                 cfar_active  <= cfar_commit;
@@ -401,7 +427,7 @@ module rdp_engine #(
             table_calibrated   <= '0;
         end else begin
             if (factor_we) begin
-                factor_pending[factor_index] <= reg_wdata;
+                factor_pending[factor_index] <= access_wdata;
                 factor_written <= 1'b1;
             end
 
@@ -448,102 +474,56 @@ module rdp_engine #(
 
     always_ff @(posedge clk) begin
         if (window_we)
-            window_ram[{!page, reg_addr[LOG2ND-1:0]}] <= window_wdata;
+            window_ram[{!page, access_addr[LOG2ND-1:0]}] <= window_wdata;
         window_host <= window_ram[{!page, reg_addr[LOG2ND-1:0]}];
     end
 
     always_ff @(posedge clk)
         window_pass <= window_ram[{page, window_pos}];
 
-    // Access pipeline, done two cycles after the strobe
-    logic           access_1;
-    logic           error_1;
-    logic [3:0]     select_1;
-
-    localparam logic [3:0] SELECT_ZERO      = 4'd0;
-    localparam logic [3:0] SELECT_ID        = 4'd1;
-    localparam logic [3:0] SELECT_THRESHOLD = 4'd2;
-    localparam logic [3:0] SELECT_STATUS    = 4'd3;
-    localparam logic [3:0] SELECT_ACTIVE    = 4'd4;
-    localparam logic [3:0] SELECT_WINDOW    = 4'd5;
-    localparam logic [3:0] SELECT_HOST      = 4'd6;
-    localparam logic [3:0] SELECT_MODE      = 4'd7;
-    localparam logic [3:0] SELECT_PROFILE   = 4'd8;
-
-    logic [31:0]    host_word;
+    // Access answer, two cycles after the strobe
     logic [20:0]    profile_host;
-    logic [11:0]    cfar_next;
-    logic [23:0]    scale_next;
+    logic [31:0]    read_word;
 
-    // Factor and detection words are chosen in the strobe cycle, so the read
-    // multiplexer keeps the depth it had before the detection registers. An
-    // active copy is taken as it will be after a FILL entry in that cycle,
-    // the value THRESHOLD_ACTIVE shows in the same case.
-    assign cfar_next  = (fill_taken && threshold_load) ? cfar_commit : cfar_active;
-    assign scale_next = (fill_taken && threshold_load) ? scale_commit : scale_active;
-
-    always_ff @(posedge clk) begin
+    always_comb begin
+        read_word = '0;
+        if (sel_id)
+            read_word |= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
+        if (sel_threshold)
+            read_word |= {11'd0, threshold_pending};
+        if (sel_status)
+            read_word |= {20'd0, mode_active, profile_active_complete, profile_page, profile_complete,
+                          profile_swap_pending, factor_written, table_calibrated[table_page],
+                          table_swap_pending, build_owed, page_complete, swap_pending, page};
+        if (sel_active)
+            read_word |= {11'd0, threshold_active};
+        if (sel_window)
+            read_word |= {15'd0, window_host};
+        if (sel_factor)
+            read_word |= factor_pending[factor_index];
+        if (sel_mode)
+            read_word |= {31'd0, mode_pending};
+        if (sel_profile)
+            read_word |= {11'd0, profile_host};
         if (sel_cfar)
-            host_word <= {20'd0, cfar_pending};
-        else if (sel_scale)
-            host_word <= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
-        else if (sel_cfar_active)
-            host_word <= {20'd0, cfar_next};
-        else if (sel_scale_active)
-            host_word <= {4'd0, scale_next[23:12], 4'd0, scale_next[11:0]};
-        else
-            host_word <= factor_pending[factor_index];
+            read_word |= {20'd0, cfar_pending};
+        if (sel_scale)
+            read_word |= {4'd0, scale_pending[23:12], 4'd0, scale_pending[11:0]};
+        if (sel_cfar_active)
+            read_word |= {20'd0, cfar_active};
+        if (sel_scale_active)
+            read_word |= {4'd0, scale_active[23:12], 4'd0, scale_active[11:0]};
     end
 
     always_ff @(posedge clk) begin
         if (cfg_rst) begin
-            access_1  <= 1'b0;
-            error_1   <= 1'b0;
-            select_1  <= SELECT_ZERO;
             reg_done  <= 1'b0;
             reg_error <= 1'b0;
             reg_rdata <= '0;
         end else begin
-            access_1 <= access;
-            error_1  <= access && (unused || refused);
-            if (!reg_read)
-                select_1 <= SELECT_ZERO;
-            else if (sel_id)
-                select_1 <= SELECT_ID;
-            else if (sel_threshold)
-                select_1 <= SELECT_THRESHOLD;
-            else if (sel_status)
-                select_1 <= SELECT_STATUS;
-            else if (sel_active)
-                select_1 <= SELECT_ACTIVE;
-            else if (sel_window)
-                select_1 <= SELECT_WINDOW;
-            else if (sel_factor || sel_cfar || sel_scale || sel_cfar_active || sel_scale_active)
-                select_1 <= SELECT_HOST;
-            else if (sel_mode)
-                select_1 <= SELECT_MODE;
-            else if (sel_profile)
-                select_1 <= SELECT_PROFILE;
-            else
-                select_1 <= SELECT_ZERO;
-
-            reg_done  <= access_1;
-            reg_error <= error_1;
-            case (select_1)
-                SELECT_ID:        reg_rdata <= {6'd0, variant_q, 6'd0, ntx_q, 1'b0, nd_q, nr_q};
-                SELECT_THRESHOLD: reg_rdata <= {11'd0, threshold_pending};
-                SELECT_STATUS:    reg_rdata <= {20'd0, mode_active, profile_active_complete,
-                                                profile_page, profile_complete, profile_swap_pending,
-                                                factor_written, table_calibrated[table_page],
-                                                table_swap_pending, build_owed, page_complete,
-                                                swap_pending, page};
-                SELECT_ACTIVE:    reg_rdata <= {11'd0, threshold_active};
-                SELECT_WINDOW:    reg_rdata <= {15'd0, window_host};
-                SELECT_HOST:      reg_rdata <= host_word;
-                SELECT_MODE:      reg_rdata <= {31'd0, mode_pending};
-                SELECT_PROFILE:   reg_rdata <= {11'd0, profile_host};
-                default:          reg_rdata <= '0;
-            endcase
+            reg_done  <= access;
+            reg_error <= access && (unused || refused);
+            reg_rdata <= access_read ? read_word : '0;
         end
     end
 
@@ -1081,9 +1061,10 @@ module rdp_engine #(
         .rst            (rst),
         .page           (profile_page),
         .host_write     (profile_we),
-        .host_read      (reg_read && sel_profile),
-        .host_index     (reg_addr[PROFILE_INDEX-1:0]),
-        .host_wdata     (reg_wdata[20:0]),
+        .host_read      (host_profile_read),
+        .host_read_index (reg_addr[PROFILE_INDEX-1:0]),
+        .host_write_index (access_addr[PROFILE_INDEX-1:0]),
+        .host_wdata     (access_wdata[20:0]),
         .host_rdata     (profile_host),
         .load           (profile_load),
         .pair           (check_slot.pair[PROFILE_INDEX-2:0]),

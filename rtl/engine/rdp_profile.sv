@@ -13,7 +13,8 @@ module rdp_profile #(
     // Host port, inactive page
     input  logic                    host_write,
     input  logic                    host_read,
-    input  logic [$clog2(NR)-1:0]   host_index,
+    input  logic [$clog2(NR)-1:0]   host_read_index,
+    input  logic [$clog2(NR)-1:0]   host_write_index,
     input  logic [20:0]             host_wdata,
     output logic [20:0]             host_rdata,
 
@@ -50,7 +51,7 @@ module rdp_profile #(
 
     always_ff @(posedge clk) begin
         if (host_write)
-            table_ram[{!page, host_index}] <= host_wdata;
+            table_ram[{!page, host_write_index}] <= host_wdata;
         table_out <= table_ram[read_addr];
     end
 
@@ -68,7 +69,7 @@ module rdp_profile #(
     logic [INDEX-2:0]       pair_held;
 
     assign pass_turn = !host_read && (want_even || want_odd);
-    assign read_addr = host_read ? {!page, host_index} : {page, pair_held, !want_even};
+    assign read_addr = host_read ? {!page, host_read_index} : {page, pair_held, !want_even};
     assign loading   = want_even || want_odd || got_even || got_odd;
 
     always_ff @(posedge clk) begin

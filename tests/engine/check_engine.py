@@ -56,6 +56,10 @@ FACTOR_ONE = fixed.FACTOR_IDENTITY
 # strobe edge of the first status read that shows bit 3 clear
 BUILD_LATENCY = 10
 
+# Cycles from a window strobe to the edge at which the access takes effect,
+# beyond the first
+ACCESS_DELAY = 1
+
 
 class Settings(NamedTuple):
     threshold: object       # scalar, or N_r profile entries in table mode
@@ -608,6 +612,9 @@ def reset_case(geom, rng, seed):
         rebuild = tb.get('rebuild')
         if build is None or rebuild is None:
             return
+        # A whole build counts from the commit's strobe, which the engine
+        # registers at its input, and a rebuild from the end of the reset
+        build -= ACCESS_DELAY
         if abs(rebuild - build) > 1:
             check.fail('build after a proc reset in its middle took %d cycles, a whole build %d'
                        % (rebuild, build))
