@@ -12,7 +12,7 @@ BUILD       ?= ../build/formal
 MODEL_DIR   ?= murphi
 MUTANT_DIR  ?= /tmp/formal-mutants
 
-MODELS      ?= scheduler scheduler_renumber pipeline shadow
+MODELS      ?= scheduler scheduler_renumber pipeline pipeline_burst shadow
 
 RUMUR_FLAGS := --threads $(THREADS) --colour off --deadlock-detection stuck --pack-state off
 CHECK_FLAGS := -O2 -mcx16
@@ -34,24 +34,38 @@ $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CHECK_FLAGS) -o $@ $< -lpthread
 
 # ---------------------------------------------------------------------------
-# Numbering restart configuration of the scheduler model
+# Configurations, each a copy of a model with perl edits that must all apply
 # ---------------------------------------------------------------------------
 
 # The sensor head restarts its numbering once.  eth_tx resets, commits and the
 # liveness property, which the plain scheduler model checks, are left out and
-# the lag is three frames, so that the run ends inside the limit.  Every edit
-# must apply.
+# the lag is three frames, so that the run ends inside the limit.
 RENUMBER_EDIT := s/RENUMBER    : false;/RENUMBER    : true;/ or die "RENUMBER\n"; \
                  s/ETX_RESETS  : true;/ETX_RESETS  : false;/ or die "ETX_RESETS\n"; \
                  s/COMMITS     : true;/COMMITS     : false;/ or die "COMMITS\n"; \
                  s/LAG_MAX     : 5;/LAG_MAX     : 3;/ or die "LAG_MAX\n"; \
                  s/^liveness .*\n//m or die "liveness\n";
 
-$(BUILD)/scheduler_renumber.m: $(MODEL_DIR)/scheduler.m | $(BUILD)
-	perl -0pe '$(RENUMBER_EDIT)' $< > $@.partial
+# A FIFO of five entries lets a burst behind a stale write pointer press on
+# the ring, which the FIFO of three cannot.  Two chirps and no liveness
+# property keep the run short.
+BURST_EDIT := s/NC          : 3;/NC          : 2;/ or die "NC\n"; \
+              s/FIFO_DEPTH  : 3;/FIFO_DEPTH  : 5;/ or die "FIFO_DEPTH\n"; \
+              s/^liveness .*\n//m or die "liveness\n";
+
+CONFIGS := scheduler_renumber pipeline_burst
+
+scheduler_renumber_source := scheduler
+scheduler_renumber_edit   := $(RENUMBER_EDIT)
+pipeline_burst_source     := pipeline
+pipeline_burst_edit       := $(BURST_EDIT)
+
+.SECONDEXPANSION:
+$(CONFIGS:%=$(BUILD)/%.m): $(BUILD)/%.m: $(MODEL_DIR)/$$($$*_source).m | $(BUILD)
+	perl -0pe '$($*_edit)' $< > $@.partial
 	mv $@.partial $@
 
-$(BUILD)/scheduler_renumber.c: $(BUILD)/scheduler_renumber.m
+$(CONFIGS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # ---------------------------------------------------------------------------
@@ -99,7 +113,9 @@ MUTANTS := drop_on_chirp0 unchecked_number shadow_in_pass early_fill_in_pass \
            mismatch_one_flag pass_without_slot ack_before_release \
            etx_count_all etx_abandoned_uncounted proc_reset_drops_request mixed_frames \
            ack_stuck every_frame_owed slot_uncounted queue_lost_at_proc_reset \
-           no_flush stale_pointer no_start_stall parse_not_reset op_spacing skid_of_two \
+           no_flush stale_pointer no_start_stall parse_not_reset op_spacing \
+           ring_take_kept ring_write_stuck ring_write_skipped ring_read_limit \
+           operation_repeated sample_repeated \
            commit_during_swap write_during_swap commit_lost_at_fill \
            load_at_commit swap_at_commit no_renumber renumber_keeps_last \
            reach_flag_lost reach_pending_suppressed reach_gap_covers \
@@ -179,7 +195,7 @@ queue_lost_at_proc_reset_edit   := s/(  pending := !isundefined\(last\);\n)/$$1 
 queue_lost_at_proc_reset_expect := descriptor lost without a count
 
 no_flush_model                  := pipeline
-no_flush_edit                   := s/(n\.visible := 0;\n)    clear_stage\(n\.mem_out\);\n    clear_stage\(n\.out_reg\);\n    undefine n\.skid;\n    n\.skid_n := 0;\n/$$1/
+no_flush_edit                   := s/(n\.visible := 0;\n)    clear_stage\(n\.mem_out\);\n    clear_ring\(n\);\n/$$1    if event = PROC_RESET then\n      clear_stage(n.mem_out);\n      clear_ring(n);\n    end;\n/
 no_flush_expect                 := entry from before a FIFO clear decoded
 
 stale_pointer_model             := pipeline
@@ -198,9 +214,29 @@ op_spacing_model                := pipeline
 op_spacing_edit                 := s/op_free := !s\.op_1\.valid \& !s\.op_2\.valid;/op_free := !s.op_1.valid;/
 op_spacing_expect               := read of undefined value in a\.expect
 
-skid_of_two_model               := pipeline
-skid_of_two_edit                := s/SKID        : 3;/SKID        : 2;/
-skid_of_two_expect              := skid buffer overflow
+ring_take_kept_model            := pipeline
+ring_take_kept_edit             := s/  if take then\n    n\.ring_read := \(s\.ring_read \+ 1\) % RING;\n  end;\n// or die "read\n"; s/ - \(take \? 1 : 0\);\n/;\n/ or die "count\n";
+ring_take_kept_expect           := ring head is not the oldest entry|entry duplicated
+
+ring_write_stuck_model          := pipeline
+ring_write_stuck_edit           := s/n\.ring_write := \(s\.ring_write \+ 1\) % RING;/n.ring_write := s.ring_write;/
+ring_write_stuck_expect         := ring pointers agree with the occupancy
+
+ring_write_skipped_model        := pipeline
+ring_write_skipped_edit         := s/    n\.ring\[s\.ring_write\] := s\.mem_out\.e;/    if s.mem_out.e.kind != SAMPLE then n.ring[s.ring_write] := s.mem_out.e; end;/
+ring_write_skipped_expect       := every ring slot in use holds an entry
+
+ring_read_limit_model           := pipeline
+ring_read_limit_edit            := $(BURST_EDIT) s/s\.ring_count \+ \(s\.mem_out\.valid \? 1 : 0\) <= READ_LIMIT/s.ring_count <= READ_LIMIT + 1/ or die "edit\n";
+ring_read_limit_expect          := ring overflow
+
+operation_repeated_model        := pipeline
+operation_repeated_edit         := s/(  n\.op_2 := s\.op_1;\n)/$$1  if s.op_2.valid then n.op_2 := s.op_2; end;\n/
+operation_repeated_expect       := entry duplicated
+
+sample_repeated_model           := pipeline
+sample_repeated_edit            := s/(  n\.smp_2 := s\.smp_1;\n)/$$1  if s.smp_1.valid then n.smp_2 := s.smp_1; n.smp_3 := s.smp_1; end;\n/
+sample_repeated_expect          := entry lost or applied out of order|entry duplicated
 
 commit_during_swap_model        := shadow
 commit_during_swap_edit         := s/if page_complete\(\) \& !swap_req then/if page_complete() then/

@@ -7,19 +7,29 @@
 -- from the values before the edge, and the rule parameters are the inputs of
 -- that cycle.  Frame numbers are left to the message-level model, so a packet
 -- here is a header (chirp), one sample and an end (status).
+--
+-- Packet ids and clear epochs are only compared with each other, so they are
+-- kept as ages: the link writes 0 and every stored one steps on when the link
+-- ends a packet or the FIFO is cleared.  Values that nothing reads again
+-- (the cube outside FILL and PASS, the cube and the taken ids once the engine
+-- runs, the expected chirp beside an operation other than an end) are
+-- undefined, so that equal futures give one state.
 
 const
   NC          : 3;
   NR          : 1;
   FIFO_DEPTH  : 3;
   IDS         : 2;
-  SKID        : 3;
+  RING        : 4;
+  READ_LIMIT  : 2;
 
 type
   chirp_t   : 0..NC-1;
   addr_t    : 0..NC*NR;
   fifo_n_t  : 0..FIFO_DEPTH;
-  skid_n_t  : 0..SKID;
+  slot_t    : 0..RING-1;
+  ring_n_t  : 0..RING;
+  ahead_t   : 0..FIFO_DEPTH+RING+4;
   id_t      : 0..IDS-1;
   bit_t     : 0..1;
 
@@ -29,13 +39,15 @@ type
   event_t   : enum { NO_EVENT, LINK_LOSS, LINK_RELEASE, PROC_RESET };
   op_t      : enum { OP_ENTRY, OP_RESTART, OP_DONE };
 
-  -- id and epoch tag the packet and the FIFO clear it was written after
+  -- id counts packets and epoch FIFO clears since the entry was written.
+  -- ahead counts the entries ahead of this one that are still to be applied.
   entry_t : record
     kind  : kind_t;
     chirp : chirp_t;
     good  : boolean;
     id    : id_t;
     epoch : bit_t;
+    ahead : ahead_t;
   end;
 
   stage_t : record
@@ -65,20 +77,20 @@ type
     link_reset  : boolean;
     gen_next    : kind_t;
     gen_good    : boolean;
-    gen_id      : id_t;
-    epoch       : bit_t;
     gen_wait    : 0..5;
+    in_flight   : ahead_t;
 
     -- link FIFO and the read side's synchronized write pointer
     fifo        : array [0..FIFO_DEPTH-1] of entry_t;
     fifo_n      : fifo_n_t;
     visible     : fifo_n_t;
 
-    -- FIFO output, entry register and skid buffer
+    -- FIFO output and entry ring
     mem_out     : stage_t;
-    out_reg     : stage_t;
-    skid        : array [0..SKID-1] of entry_t;
-    skid_n      : skid_n_t;
+    ring        : array [slot_t] of entry_t;
+    ring_write  : slot_t;
+    ring_read   : slot_t;
+    ring_count  : ring_n_t;
 
     -- events waiting for the operation stages
     restart_ev  : boolean;
@@ -144,6 +156,111 @@ begin
   undefine w.id;
 end;
 
+function in_ring(t : state_t; i : slot_t) : boolean;
+begin
+  return (i + RING - t.ring_read) % RING < t.ring_count;
+end;
+
+function staged(t : state_t) : ahead_t;
+var k : ahead_t;
+begin
+  k := 0;
+  if t.smp_1.valid then k := k + 1; end;
+  if t.smp_2.valid then k := k + 1; end;
+  if t.smp_3.valid then k := k + 1; end;
+  if t.op_1.valid & t.op_1.op = OP_ENTRY then k := k + 1; end;
+  if t.op_2.valid & t.op_2.op = OP_ENTRY then k := k + 1; end;
+  if t.act.valid & t.act.op = OP_ENTRY then k := k + 1; end;
+  return k;
+end;
+
+procedure move_up(var e : entry_t; k : ahead_t);
+begin
+  assert e.ahead >= k "entry duplicated";
+  e.ahead := e.ahead - k;
+end;
+
+-- k entries were applied, so every entry still on its way moves up by k
+procedure retire(var n : state_t; k : ahead_t);
+begin
+  for i : 0..FIFO_DEPTH-1 do
+    if i < n.fifo_n then move_up(n.fifo[i], k); end;
+  end;
+  if n.mem_out.valid then move_up(n.mem_out.e, k); end;
+  for i : slot_t do
+    if in_ring(n, i) then move_up(n.ring[i], k); end;
+  end;
+  if n.smp_1.valid then move_up(n.smp_1.e, k); end;
+  if n.smp_2.valid then move_up(n.smp_2.e, k); end;
+  if n.smp_3.valid then move_up(n.smp_3.e, k); end;
+  if n.op_1.valid & n.op_1.op = OP_ENTRY then move_up(n.op_1.e, k); end;
+  if n.op_2.valid & n.op_2.op = OP_ENTRY then move_up(n.op_2.e, k); end;
+  if n.act.valid & n.act.op = OP_ENTRY then move_up(n.act.e, k); end;
+  n.in_flight := n.in_flight - k;
+end;
+
+procedure age_id(var x : id_t);
+begin
+  if !isundefined(x) then
+    x := (x + 1) % IDS;
+  end;
+end;
+
+procedure age_epoch(var x : bit_t);
+begin
+  if !isundefined(x) then
+    x := 1 - x;
+  end;
+end;
+
+procedure age_entry(var e : entry_t; ids : boolean);
+begin
+  if ids then
+    age_id(e.id);
+  else
+    age_epoch(e.epoch);
+  end;
+end;
+
+-- the link ends a packet (ids) or the FIFO is cleared (epochs)
+procedure age(var n : state_t; ids : boolean);
+begin
+  for i : 0..FIFO_DEPTH-1 do
+    age_entry(n.fifo[i], ids);
+  end;
+  age_entry(n.mem_out.e, ids);
+  for i : slot_t do
+    age_entry(n.ring[i], ids);
+  end;
+  age_entry(n.smp_1.e, ids);
+  age_entry(n.smp_2.e, ids);
+  age_entry(n.smp_3.e, ids);
+  age_entry(n.op_1.e, ids);
+  age_entry(n.op_2.e, ids);
+  age_entry(n.act.e, ids);
+  if ids then
+    age_id(n.hdr_id);
+    age_id(n.write_1.id);
+    age_id(n.write_2.id);
+    for c : chirp_t do
+      age_id(n.taken[c]);
+    end;
+    for i : 0..NC*NR-1 do
+      age_id(n.cube[i]);
+    end;
+  else
+    age_epoch(n.applied);
+  end;
+end;
+
+procedure clear_ring(var n : state_t);
+begin
+  undefine n.ring;
+  n.ring_write := 0;
+  n.ring_read := 0;
+  n.ring_count := 0;
+end;
+
 procedure leave_fill(var n : state_t; next : sched_t);
 begin
   n.sched := next;
@@ -182,9 +299,11 @@ var n        : state_t;
     take_ev  : boolean;
     take     : boolean;
     load     : op_stage_t;
+    retired  : ahead_t;
 begin
   n := s;
   fill_in := false;
+  retired := 0;
 
   -- cube write lands
   if s.write_2.valid then
@@ -198,6 +317,8 @@ begin
   if s.smp_3.valid then
     e := s.smp_3.e;
     assert e.epoch = s.applied "entry from before a FIFO clear decoded";
+    assert e.ahead = retired "entry lost or applied out of order";
+    retired := retired + 1;
     if s.parse != EXPECT_BODY then
       error "sample outside a packet";
     end;
@@ -218,7 +339,7 @@ begin
       n.parse := EXPECT_HEADER;
       undefine n.hdr_chirp;
       undefine n.hdr_id;
-      n.applied := s.epoch;
+      n.applied := 0;
       if a.sched = FILL then
         leave_fill(n, DROP);
       end;
@@ -231,6 +352,8 @@ begin
     case OP_ENTRY:
       e := a.e;
       assert e.epoch = s.applied "entry from before a FIFO clear decoded";
+      assert e.ahead = retired "entry lost or applied out of order";
+      retired := retired + 1;
       switch e.kind
       case HEADER:
         if s.parse != EXPECT_HEADER then
@@ -295,17 +418,21 @@ begin
     end;
     n.busy := true;
     n.start_wait := false;
+    undefine n.taken;
+    undefine n.cube;
   end;
 
   -- compare and decide stages read the state left by the operations before
   n.act := s.op_2;
-  if s.op_2.valid then
+  if s.op_2.valid & s.op_2.op != OP_DONE then
     n.act.sched := s.sched;
-    if !isundefined(s.hdr_chirp) then n.act.hdr_chirp := s.hdr_chirp; end;
+  end;
+  if s.op_2.valid & s.op_2.op = OP_ENTRY & !isundefined(s.hdr_chirp) then
+    if s.op_2.e.kind = FINISH then n.act.hdr_chirp := s.hdr_chirp; end;
   end;
   n.op_2 := s.op_1;
-  if s.op_1.valid & !isundefined(s.expect) then
-    n.op_2.expect := s.expect;
+  if s.op_1.valid & s.op_1.op = OP_ENTRY & !isundefined(s.expect) then
+    if s.op_1.e.kind = FINISH then n.op_2.expect := s.expect; end;
   end;
   n.smp_3 := s.smp_2;
   n.smp_2 := s.smp_1;
@@ -325,16 +452,17 @@ begin
     end;
   end;
 
+  -- Samples never wait, so a sample is taken beside an event.  A header or
+  -- an end waits for free stages and behind an event.
   clear_stage(head);
-  if s.skid_n > 0 then
+  if s.ring_count > 0 then
     head.valid := true;
-    head.e := s.skid[0];
-  elsif s.out_reg.valid then
-    head := s.out_reg;
+    head.e := s.ring[s.ring_read];
   end;
-  take := head.valid & !take_ev & (head.e.kind = SAMPLE | op_free);
+  take := head.valid & (head.e.kind = SAMPLE | (op_free & !take_ev));
   clear_stage(n.smp_1);
   if take then
+    assert head.e.ahead = staged(s) "ring head is not the oldest entry";
     if head.e.kind = SAMPLE then
       n.smp_1 := head;
     else
@@ -345,25 +473,27 @@ begin
   end;
   n.op_1 := load;
 
-  -- skid buffer keeps what was not taken, oldest first
-  if take & s.skid_n > 0 then
-    for i : 0..SKID-2 do
-      n.skid[i] := s.skid[i+1];
+  -- entry ring: the FIFO output goes in at the write pointer and the load
+  -- moves only the read pointer
+  if take then
+    n.ring_read := (s.ring_read + 1) % RING;
+  end;
+  if s.mem_out.valid then
+    assert s.ring_count - (take ? 1 : 0) < RING "ring overflow";
+    n.ring[s.ring_write] := s.mem_out.e;
+    n.ring_write := (s.ring_write + 1) % RING;
+  end;
+  n.ring_count := s.ring_count + (s.mem_out.valid ? 1 : 0) - (take ? 1 : 0);
+  for i : slot_t do
+    if !in_ring(n, i) then
+      undefine n.ring[i];
     end;
-    undefine n.skid[SKID-1];
-    n.skid_n := s.skid_n - 1;
   end;
-  if s.out_reg.valid & !(take & s.skid_n = 0) then
-    assert n.skid_n < SKID "skid buffer overflow";
-    n.skid[n.skid_n] := s.out_reg.e;
-    n.skid_n := n.skid_n + 1;
-  end;
-  n.out_reg := s.mem_out;
 
-  -- FIFO read while the skid buffer cannot overflow
+  -- FIFO read while the ring and the FIFO output hold at most two entries
   clear_stage(n.mem_out);
   if !s.link_reset & s.visible > 0
-     & s.skid_n + (s.out_reg.valid ? 1 : 0) + (s.mem_out.valid ? 1 : 0) <= 2 then
+     & s.ring_count + (s.mem_out.valid ? 1 : 0) <= READ_LIMIT then
     n.mem_out.valid := true;
     n.mem_out.e := s.fifo[0];
     for i : 0..FIFO_DEPTH-2 do
@@ -386,52 +516,58 @@ begin
   if link_write & !s.link_reset & n.fifo_n < FIFO_DEPTH then
     n.gen_wait := 5;
     e.kind := s.gen_next;
-    e.epoch := s.epoch;
+    e.epoch := 0;
+    e.ahead := s.in_flight;
+    n.in_flight := s.in_flight + 1;
     switch s.gen_next
     case HEADER:
       e.chirp := pkt_chirp;
       undefine e.good;
-      e.id := s.gen_id;
+      e.id := 0;
       n.gen_good := pkt_good;
       n.gen_next := SAMPLE;
     case SAMPLE:
       undefine e.chirp;
       undefine e.good;
-      e.id := s.gen_id;
+      e.id := 0;
       n.gen_next := FINISH;
     case FINISH:
       undefine e.chirp;
       e.good := s.gen_good;
       undefine e.id;
       undefine n.gen_good;
-      n.gen_id := (s.gen_id + 1) % IDS;
       n.gen_next := HEADER;
     end;
     n.fifo[n.fifo_n] := e;
     n.fifo_n := n.fifo_n + 1;
+    if e.kind = FINISH then
+      age(n, true);
+    end;
   end;
 
-  -- A restart or reset clears the FIFO, its output, the entry register and
-  -- the skid buffer after the load of this cycle.  A restart's operation
-  -- follows every entry already taken.
+  if retired > 0 then
+    retire(n, retired);
+  end;
+
+  -- A restart or reset clears the FIFO, its output and the ring pointers
+  -- after the load of this cycle.  A restart's operation follows every entry
+  -- already taken.
   if event = LINK_LOSS | event = PROC_RESET then
     n.link_reset := true;
     undefine n.fifo;
     n.fifo_n := 0;
     n.visible := 0;
     clear_stage(n.mem_out);
-    clear_stage(n.out_reg);
-    undefine n.skid;
-    n.skid_n := 0;
+    clear_ring(n);
     n.gen_next := HEADER;
     undefine n.gen_good;
-    n.epoch := 1 - s.epoch;
+    age(n, false);
     n.restart_ev := true;
   end;
 
   -- a proc reset also empties every stage
   if event = PROC_RESET then
-    n.applied := n.epoch;
+    n.applied := 0;
     clear_op(n.op_1);
     clear_op(n.op_2);
     clear_op(n.act);
@@ -448,8 +584,14 @@ begin
     n.start_wait := false;
     leave_fill(n, HUNT);
   end;
+  if event = LINK_LOSS | event = PROC_RESET then
+    n.in_flight := staged(n);
+  end;
   if event = LINK_RELEASE then
     n.link_reset := false;
+  end;
+  if n.sched = HUNT | n.sched = DROP then
+    undefine n.cube;
   end;
 
   s := n;
@@ -465,14 +607,12 @@ begin
   undefine s;
   s.link_reset := false;
   s.gen_next := HEADER;
-  s.gen_id := 0;
-  s.epoch := 0;
   s.gen_wait := 0;
+  s.in_flight := 0;
   s.fifo_n := 0;
   s.visible := 0;
   clear_stage(s.mem_out);
-  clear_stage(s.out_reg);
-  s.skid_n := 0;
+  clear_ring(s);
   s.restart_ev := false;
   s.done_ev := false;
   clear_op(s.op_1);
@@ -490,11 +630,19 @@ begin
   s.busy := false;
 end;
 
+invariant "ring pointers agree with the occupancy"
+  (s.ring_read + s.ring_count) % RING = s.ring_write;
+
+invariant "every ring slot in use holds an entry"
+  forall i : slot_t do in_ring(s, i) -> !isundefined(s.ring[i].kind) end;
+
 liveness "a frame can always reach the engine" s.busy;
 
 cover "engine waits for the write broadcast"   s.sched = PASS & !s.busy & s.start_wait & s.write_2.valid;
 cover "restart while the engine runs"          s.link_reset & s.busy;
 cover "FIFO full behind a stale pointer"       s.fifo_n = FIFO_DEPTH & s.visible < s.fifo_n;
-cover "header waits behind an operation"       s.skid_n > 0 & s.skid[0].kind = HEADER
+cover "header waits behind an operation"       s.ring_count > 0 & s.ring[s.ring_read].kind = HEADER
                                                & (s.op_1.valid | s.op_2.valid);
-cover "skid buffer full"                       s.skid_n = SKID;
+cover "sample taken beside an event"           s.smp_1.valid & s.op_1.valid & s.op_1.op != OP_ENTRY;
+cover "ring holds three entries"               s.ring_count = 3;
+cover "ring entries across the wrap"           s.ring_read + s.ring_count > RING;
