@@ -119,7 +119,7 @@ release checks. Other rows name the run or test and commit that gave them.
 | Full-length runs at the sensor's timing | both variants at nominal clocks, at both ends of the clock tolerances and with the link clock and `eth_rxc` drifting from −150 to +150 ppm, each committing calibration factors and a threshold profile during a pass; 604 of 604 Ethernet frames equal to the model, pass at most 63.37 µs, last datagram at most 260.9 µs after its chirps | `runs/release-4` |
 | Stopped link clock | next frame equal to the model after a stop mid-frame, between frames and during the pass; mid-frame and during a pass also at full length | top-level testbench, full-length runs |
 | Recovery and reset cases | CRC, length and header errors, lost headers, repeated, corrupted and restarted frame numbers, missing chirp, overrun, gearing slips, soft resets at chosen points of the output handshake, board resets at four phases of a byte, a late PLL A, register access in and after each reset, MISO released while deselected, RGMII pins idle from the first eth_tx edge of a reset; each domain's reset in mid-build and mid-traffic with a calibration or a profile loaded, and factor, profile, MDIO and commit requests swept across the first cycles after each release | top-level, link, scheduler, Ethernet and control testbenches |
-| Protocol model | scheduler 9.5 million, its numbering restart configuration 26.8 million and pipeline 1.4 million states, no violation; all 42 mutated models caught | `runs/model-check.md` (the pipeline model describes the scheduler queue before the entry ring, known issue 7) |
+| Protocol model | scheduler 9.5 million, its numbering restart configuration 26.8 million, pipeline 0.54 million and its burst configuration 0.68 million states, no violation; all 47 mutated models caught | `runs/model-check.md` (known issue 7) |
 | Every clock met (setup), committed seed and three others | all eight runs meet every clock; seed 1: forward proc 125.47, eth_tx 155.52, link 180.80, eth_rx 143.91, ctrl 133.90 MHz; proximity proc 123.46, eth_tx 155.55, link 180.57, eth_rx 150.58, ctrl 130.63 MHz; smallest setup slack 0.237 ns (proximity seed 3, proc, an FFT butterfly register into its delay-line RAM, 115.59 MHz); no allow-fail option | `runs/release-4` |
 | Hold without clock skew | all eight runs, worst 0.320 ns; nextpnr's own check clean | `runs/release-4` |
 | Shell revised and locked | shell netlist SHA-256 `e769da59…` in every build since the lock, the threshold profile included; every run's 21,174 shell cells equal to the committed lock and to the other variant's on the same seed; the packed shell equal with the forward, the proximity and a register-only engine stub; the engine boundary rule holds on all three linked netlists | `runs/release-4`, CI |
@@ -205,15 +205,16 @@ reason.
    the two numberings overlap: a frame of the new numbering can be lost in a
    link gap without being named, and a report can name a frame that an
    earlier gap datagram covered (specification, section 8.4).
-7. **Protocol model limits.** The pipeline model has no frame numbers,
-   spaces link writes at least six cycles apart and still describes the
-   scheduler's entry register and skid buffer, which the four-entry ring
-   replaced; the ring is argued to hold the same entries in every cycle and
-   checked by the scheduler and link testbenches, not by a model run. The
-   scheduler model's restart configuration restarts the numbering once per
-   run, leaves out eth_tx resets, commits and the progress property and
-   bounds the lag to three frames, because the full model with restarts did
-   not finish within the five-minute limit.
+7. **Protocol model limits.** The pipeline model has no frame numbers and
+   spaces link writes at least six cycles apart. It describes the entry
+   ring as the specification states it, where a sample is never held, while
+   the RTL holds the ring head, a sample included, in the cycle an event is
+   loaded. Only its burst configuration (two chirps, a FIFO of five entries,
+   no progress property) can press the ring hard enough for a wrong read
+   limit to overflow it. The scheduler model's restart configuration
+   restarts the numbering once per run, leaves out eth_tx resets, commits
+   and the progress property and bounds the lag to three frames, because
+   the full model with restarts did not finish within the five-minute limit.
 8. **Test hooks.** Some top-level cases apply an eth_tx reset or a proc clock
    stall through internal signals rather than through SPI or a PLL. The
    calibration and profile cases set the `SOFT_RESET` bits directly and time

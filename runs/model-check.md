@@ -9,92 +9,111 @@
 
 The three models in `formal/murphi` were run with `make model` on the source
 of the commit that carries this record, the scheduler model in its plain and
-its numbering restart configuration: rumur 2025.02.02 (Debian package),
-verifier C compiled with `cc -O2 -mcx16`, two threads, `--pack-state off`,
-stuck-state deadlock detection, and one liveness property per model except
-the restart configuration. Every model stops with an error at the first
-failing assertion, invariant, cover or liveness property, and the make target
-fails on an error, a missing summary or a run longer than 300 s.
+its numbering restart configuration and the pipeline model in its plain and
+its burst configuration: rumur 2025.02.02 (Debian package), verifier C
+compiled with `cc -O2 -mcx16`, two threads, `--pack-state off`, stuck-state
+deadlock detection, and one liveness property per model except the two
+derived configurations. Every model stops with an error at the first failing
+assertion, invariant, cover or liveness property, and the make target fails
+on an error, a missing summary or a run longer than 300 s.
 
-| Model              | Level                              | States     | Rules fired | Time  | Result |
-|--------------------|------------------------------------|------------|-------------|-------|--------|
-| scheduler          | messages, link to eth_tx           | 9,524,600  | 52,833,230  | 215 s | pass   |
-| scheduler_renumber | messages, numbering restart        | 26,820,332 | 122,322,798 | 166 s | pass   |
-| pipeline           | proc cycles, scheduler pipeline    | 1,444,616  | 7,898,500   | 193 s | pass   |
-| shadow             | proc cycles, register window       | 552        | 10,120      | 0 s   | pass   |
+| Model              | Level                                | States     | Rules fired | Time  | Result |
+|--------------------|--------------------------------------|------------|-------------|-------|--------|
+| scheduler          | messages, link to eth_tx             | 9,524,600  | 52,833,230  | 181 s | pass   |
+| scheduler_renumber | messages, numbering restart          | 26,820,332 | 122,322,798 | 126 s | pass   |
+| pipeline           | proc cycles, pipeline and entry ring | 539,266    | 3,059,393   | 76 s  | pass   |
+| pipeline_burst     | proc cycles, ring behind FIFO bursts | 675,492    | 4,019,206   | 38 s  | pass   |
+| shadow             | proc cycles, register window         | 552        | 10,120      | 0 s   | pass   |
 
 ```
-scheduler  9524600 states, 52833230 rules, 215 s: pass
-scheduler_renumber 26820332 states, 122322798 rules, 166 s: pass
-pipeline   1444616 states, 7898500 rules, 193 s: pass
+scheduler  9524600 states, 52833230 rules, 181 s: pass
+scheduler_renumber 26820332 states, 122322798 rules, 126 s: pass
+pipeline   539266 states, 3059393 rules, 76 s: pass
+pipeline_burst 675492 states, 4019206 rules, 38 s: pass
 shadow     552 states, 10120 rules, 0 s: pass
 ```
 
-The whole target took about ten minutes. The machine was shared with other
-builds, and times vary by about a factor of two with its load. A source one
-assertion short of this one gave 248 s and 174 s for the two scheduler
-configurations with the same state counts, and the previous record had
-208 s for the plain one, so the plain configuration has less than a third of
-the limit in hand. Both large models with a liveness property spend more
-than half of their time in its proof. All
-eleven covers of each scheduler configuration and all five of the pipeline
-model were hit, for example `cover "restart candidate held" hit 5952912
-times` and `cover "frame after a numbering restart passed" hit 279808 times`
-in the restart configuration. A cover of a feature that a configuration
-leaves out (the two restart covers in the plain configuration, the eth_tx
-reset and commit covers in the restart configuration) holds in every state
-there.
+The whole target took 7 min 36 s while the machine's load average stood
+between 21 and 32. A run of the same source half an hour earlier gave 176 s,
+130 s, 81 s, 38 s and 0 s with the same state counts. The previous pipeline
+model, run on the same machine for comparison, gave its recorded 1,444,616
+states in 125 s. The pipeline model spends about 30 s on its states and 46 s
+on the liveness proof. All seven covers of each pipeline configuration were
+hit, for example `cover "sample taken beside an event" hit 2664 times` and
+`cover "ring holds three entries" hit 10536 times` in the plain one. The
+scheduler covers were hit as in the previous record.
 
 ## 2 Changes since the previous record
 
-* Numbering restart. The scheduler model has a restart candidate and the
-  reason-12 status of specification section 8.4, with the RTL's order: the
-  status is posted before a link gap of the same packet end, the last
-  reported number moves back to the candidate, and a pending flag named by
-  that packet end is then not newer and is discarded. The head may restart
-  its numbering once per run, between frames, at its previous number or the
-  one before it (`RESTART_BACK` = 1), which shifts every stored number up.
-  A new property requires the frame after the first stale frame of a restart
-  to be passed if it arrives intact and the output is free; a proc reset
-  re-arms it, because it clears the candidate. Stale frames are exempt from
-  the intact-frame property. The constant `RENUMBER` is false in
-  `scheduler.m`, so the plain configuration is unchanged (same state count),
-  and `formal/Makefile` writes `scheduler_renumber.m` with `RENUMBER` true,
-  no eth_tx resets, no commits, no liveness property and `LAG_MAX` = 3. Each
-  of its five edits must apply, and the rule was seen to stop on a copy of
-  the model whose `LAG_MAX` line differed (`make: *** ... Error 255`, no
-  model written).
-* With every other event left in and `LAG_MAX` = 5, the restart model had
-  explored 37.5 million states after 241 s, and with eth_tx resets and
-  commits removed 74 million after 532 s, both unfinished, so the restart
-  configuration was cut down as above. With the liveness property it
-  finished its 25.8 million states in about 150 s and then proved about 3,000
-  liveness constraints a second with 25.8 million remaining, so the property
-  was dropped from this configuration. The plain configuration still checks
-  it.
+The RTL replaced the scheduler's entry register and skid buffer with a
+four-entry ring, and the pipeline model now describes the ring as section
+8.10 of the specification states it. The FIFO output is written into the
+slot at the write pointer in every cycle in which it is valid, the head is
+the slot at the read pointer while the count is not zero, and a load moves
+the read pointer only. The count follows the output's valid bit and the
+load. An entry is read while the count and the output's valid bit add up to
+at most two (`READ_LIMIT`), and a restart or a proc reset clears the
+pointers and the count after the load of its cycle. Headers and ends wait
+for free compare and decide stages and behind an event. Samples never wait,
+so a sample is taken in the cycle an event is loaded, and no entry reaches
+the load without passing the ring.
 
-The previous record had brought the models to the built design. The RTL had
-kept three departures from the checked protocol: no sequence
-bit on the eth_tx side, a separate buffer busy level, and a descriptor queue
-cleared by a proc reset. The RTL now follows the protocol, and the models
-were brought to the design where it has more than the protocol stated.
+Every entry carries an order tag, the number of entries written before it
+that are still to be applied. The checks below were added. Each was seen to
+fail on a variant of section 5.
 
-* Scheduler model. The queue head moves into a held register when it is
-  requested, as in the RTL. eth_tx accepts a descriptor into the framer's
-  slot while it sends another, keeps a count of accepted, unfinished
-  descriptors (0 to 2) and counts all of them at the release. The map
-  acknowledge is held while a map is in the job or the slot. A proc reset
-  keeps the queue and the request in flight, and a ghost count of posted,
-  unretired descriptors checks that none is dropped.
-* Pipeline model. Rewritten for the pipeline that is built: read enable from
-  registers, an entry register after the FIFO RAM, a three-entry skid
-  buffer, operations (header, end, restart, `pass_done`) through compare,
-  decide and apply stages at least three cycles apart, samples in step, and
-  `pass_start` held until both write stages are empty. Link writes are at
-  least six proc cycles apart, which is still faster than the 7.5 of the
-  design, and a restart is released only after its operation has been
-  applied. With writes three cycles apart the run took 289 s, too close to
-  the limit of 300 s, and the spacing was widened.
+| Check                                                | Kind      | Fails on             |
+|------------------------------------------------------|-----------|----------------------|
+| no ring overflow (at a write, count after the load below four) | assertion | `ring_read_limit` |
+| ring pointers agree with the occupancy               | invariant | `ring_write_stuck`   |
+| every ring slot in use holds an entry                | invariant | `ring_write_skipped` |
+| ring head is the oldest entry not yet loaded         | assertion | `ring_take_kept`     |
+| no entry lost or applied out of order                | assertion | `sample_repeated`    |
+| no entry duplicated                                  | assertion | `operation_repeated` |
+
+A load from an empty ring cannot be written in the model, because the head
+is valid only with a count above zero and the count cannot go below zero.
+The earlier properties still apply and are kept. The skid buffer's overflow
+assertion is replaced by the ring's.
+
+The first version of the ring model had about 5.25 million states, 3.6
+times as many as the previous model, which took 492 s on one thread, and its
+liveness proof was stopped after ten more minutes with 4.7 million
+constraints left. The model therefore keeps packet ids and FIFO clear
+epochs as ages (the link writes 0, and every stored value steps on when the
+link ends a packet or the FIFO is cleared), because they are only compared
+with each other. Values that nothing reads again are
+undefined: the cube outside FILL and PASS, the cube and the taken ids once
+the engine has started, and the expected chirp and header chirp copied
+beside an operation other than an end. The bounds are those of the previous
+model, and no cut was needed. The unreduced version had passed its safety
+properties and covers on its 5.25 million states. The figures are compared
+below.
+
+| Pipeline model                          | States     | Rules fired | Time                       |
+|-----------------------------------------|------------|-------------|----------------------------|
+| entry register and skid buffer          | 1,444,616  | 7,898,500   | 125 s                      |
+| ring, first version, one thread         | about 5.25 million | 28,753,050 | 492 s, liveness proof stopped |
+| ring, ages and dead values undefined    | 539,266    | 3,059,393   | 76 s                       |
+| ring, burst configuration               | 675,492    | 4,019,206   | 38 s                       |
+
+At the FIFO of three entries the link cannot press the ring hard enough for
+the read limit to matter. A copy of the plain configuration without any
+read limit passed (545,170 states), and so did one with a FIFO of four
+(1,111,727 states). With five entries a read side that ignores the FIFO
+output overflows the ring.
+The burst configuration, which `formal/Makefile` writes from `pipeline.m`,
+therefore has a FIFO of five entries, two chirps and no liveness property.
+Copies with an invariant of at most three entries passed in both
+configurations (539,266 and 675,492 states), so the fourth slot is never
+used. A read limit of three fills all four slots without an overflow in the
+burst configuration (731,140 states, `cover "ring full" hit 14400 times`),
+so an off-by-one of the limit is no fault and has no variant.
+
+The RTL holds the ring head, a sample included, in the cycle an event is
+loaded (`take_entry` in `rdp_frame_sched.sv` requires `!take_event`). The
+specification says that samples never wait, and the model follows the
+specification. That hold is therefore not checked (section 6).
 
 ## 3 Counterexamples and the cases that cover them
 
@@ -173,38 +192,44 @@ in the specification (section 8), on the same model.
 
 ## 5 Variants
 
-`make -C formal mutants` builds 42 variants, each a copy of one model with
-one edit, and requires each to fail with its own message. 32 variants break
+`make -C formal mutants` builds 47 variants, each a copy of one model with
+one edit, and requires each to fail with its own message. 37 variants break
 one rule and 10 plant an error in a branch to show that the branch is
-reached. The three variants of the restart configuration carry its five
-edits first and their own edit after them, and each edit must apply. The
-variants added with this change are listed below.
+reached. Variants of a derived configuration carry its edits first and their
+own edit after them, and each edit must apply. The variants added with this
+change are listed below. `skid_of_two` is retired with the skid buffer, and
+`no_flush` now leaves the ring uncleared at a restart only, because after a
+proc reset the order check stops it before the stale entry is decoded.
 
-| Variant             | Model                   | Edit                                              | Failure                                        |
-|---------------------|-------------------------|---------------------------------------------------|------------------------------------------------|
-| no_renumber         | scheduler, restart      | a stale chirp 0 never starts a new numbering      | frame after a numbering restart not passed     |
-| renumber_keeps_last | scheduler, restart      | the reason-12 status leaves the last report       | frame after a numbering restart not passed     |
-| reach_renumber      | scheduler, restart      | error in the restart branch                       | reach: numbering restart                       |
+| Variant              | Model           | Edit                                                 | Failure                                 |
+|----------------------|-----------------|------------------------------------------------------|-----------------------------------------|
+| ring_take_kept       | pipeline        | a load leaves the read pointer and the count         | ring head is not the oldest entry       |
+| ring_write_stuck     | pipeline        | the write pointer is not advanced                    | ring pointers agree with the occupancy  |
+| ring_write_skipped   | pipeline        | a sample is not written into its slot                | every ring slot in use holds an entry   |
+| ring_read_limit      | pipeline, burst | the read limit counts the ring only, up to three     | ring overflow                           |
+| operation_repeated   | pipeline        | an operation stays in the decide stage               | entry duplicated                        |
+| sample_repeated      | pipeline        | a sample is copied into two stages                   | entry lost or applied out of order      |
 
 The full run on the source of this commit, with `MUTANT_DIR` set to a
-folder of its own, took about 13 minutes and caught all 42. The slowest
-variant is still `ack_stuck` (284 s). Lines from the run:
+folder of its own, took 8 min 42 s and caught all 47. The slowest variant is
+still `ack_stuck` (218 s). With two threads the first error found can
+differ between runs. In an earlier run `sample_repeated` stopped on `entry
+duplicated` instead, which its pattern now accepts. Lines from the run:
 
 ```
-no_renumber                caught, 480557 states, 1809614 rules, 2 s: Assertion failed: .../no_renumber.m:878.7-77: frame after a numbering restart not passed
-renumber_keeps_last        caught, 679972 states, 2621452 rules, 4 s: Assertion failed: .../renumber_keeps_last.m:877.7-77: frame after a numbering restart not passed
-reach_renumber             caught, 131640 states, 460652 rules, 0 s: reach: numbering restart
-ack_stuck                  caught, 5747168 states, 30546250 rules, 284 s: liveness property "a frame can always reach the engine" violated:
+ring_take_kept             caught, 57 states, 184 rules, 0 s: Assertion failed: .../ring_take_kept.m:465.5-71: ring head is not the oldest entry
+ring_write_stuck           caught, 66 states, 225 rules, 0 s: invariant "ring pointers agree with the occupancy" failed
+ring_write_skipped         caught, 121 states, 434 rules, 0 s: invariant "every ring slot in use holds an entry" failed
+ring_read_limit            caught, 567303 states, 3196669 rules, 29 s: Assertion failed: .../ring_read_limit.m:482.5-63: ring overflow
+operation_repeated         caught, 58 states, 197 rules, 0 s: Assertion failed: .../operation_repeated.m:179.3-40: entry duplicated
+sample_repeated            caught, 409 states, 1549 rules, 0 s: Assertion failed: .../sample_repeated.m:320.5-65: entry lost or applied out of order
+no_flush                   caught, 216 states, 722 rules, 0 s: Assertion failed: .../no_flush.m:354.7-73: entry from before a FIFO clear decoded
 ```
 
-The previous record's variant table (slot_uncounted, queue_lost_at_proc_reset,
-reach_slot_abandoned, op_spacing, skid_of_two) is unchanged, and each of
-those variants was caught again in this run. Without the restart the
-clearing of the candidate by a newer frame or by a proc reset cannot be
-told apart in the model, so no variant breaks it. The replacement of
-`skid_unchecked` by `skid_of_two` in the previous record stands. The block self-test
-`tests/shell/sched/selftest.sh` plants those faults in the RTL
-(`runs/sched-restart/record.md`).
+Without the restart the clearing of the candidate by a newer frame or by a
+proc reset cannot be told apart in the model, so no variant breaks it. The
+block self-test `tests/shell/sched/selftest.sh` plants those faults in the
+RTL (`runs/sched-restart/record.md`).
 
 ## 6 Not checked
 
@@ -212,17 +237,26 @@ told apart in the model, so no variant breaks it. The replacement of
   model never takes that branch. The pipeline model reaches it at `N_c` = 3,
   without frame numbers.
 * The scheduler model's FIFO holds one packet (3 entries), not 512 entries.
+  The pipeline model's holds 3 entries, and its burst configuration's 5.
 * The pipeline model has no frame numbers, so the compare stage's
   comparisons with the last reported frame and the frame in FILL are not in
   it. The three-cycle spacing of operations that they need is shown through
   the expected chirp only.
+* The RTL's hold of a sample at the ring head in the cycle an event is
+  loaded is not modelled, because the specification does not state it. The
+  model takes the sample in that cycle.
+* The burst configuration has two chirps and no liveness property. Only it
+  can overflow the ring with a wrong read limit, and progress with a FIFO of
+  five entries is not checked.
 * Counter values, data values, the 64-cycle and 1,024-cycle windows, the
   gearing start-up, the ctrl reset and the register bridge are not modelled.
 * The restart configuration restarts the numbering once per run, at the
   head's previous number or the one before, and has no eth_tx reset, no
-  commit, no liveness property and a lag of at most three frames. After the
-  restart it does not check the order of a report that a gap has already
-  covered, and it stops following frames of the old numbering once a
-  reason-12 status or a gap closed by the new numbering is posted
-  (counterexamples 13 to 15).
-* The models run at the sizes above only. No run at a larger size was made.
+  commit, no liveness property and a lag of at most three frames, because
+  with every event and a lag of five it had explored 37.5 million states
+  after 241 s. After the restart it does not check the order of a report
+  that a gap has already covered, and it stops following frames of the old
+  numbering once a reason-12 status or a gap closed by the new numbering is
+  posted (counterexamples 13 to 15).
+* The models run at the sizes above only, apart from the copies with other
+  read limits and FIFO sizes named in section 2.
