@@ -289,7 +289,7 @@ issues.
      - The scheduler read one FIFO entry every three proc cycles where the specification gave one per cycle, and the FIFO depth had been derived from the specified rate.
      - Minor
      - A registered FIFO output and a three-entry skid buffer; samples move at one per cycle, and headers, ends and events take three cycles each. The depth is derived again from the built rate at the worst clock offsets (specification, sections 8.10 and 14.2): 196 entries needed, 512 built.
-     - Scheduler block case read_rate; pipeline protocol model with variants op_spacing and skid_of_two.
+     - Scheduler block case read_rate; pipeline protocol model with variant op_spacing, and the entry ring's variants ring_read_limit (burst configuration) and ring_take_kept.
    * - R38
      - The FFT delay lines of depth 8 and 4 sat in 16-word LUT RAMs with their upper address pins tied low. nextpnr routes every constant pin from one driver across the die, and the forward variant's router1 stalled for over an hour on those arcs (1,989 sinks, most of them in the DSP rows).
      - Serious

@@ -382,8 +382,11 @@ overflows. The pipeline has the waits below and no bypass.
   other operation, so operations are at least three cycles apart and each
   decides on the state that the one before has applied. A header behind an
   end entry therefore waits two cycles, and a packet of ``N_r + 2`` entries
-  is read in at most ``N_r + 4`` cycles. Samples never wait, and an event
-  is loaded ahead of a waiting entry.
+  is read in at most ``N_r + 4`` cycles. An event is loaded ahead of a
+  waiting entry, and in the cycle an event is loaded the ring head is held,
+  so a sample waits one cycle behind each event and at no other time. With
+  this read rule the ring holds at most three entries, so its fourth slot is
+  margin.
 * A sample is written with the cube port owner of its apply cycle, which is
   the owner that every earlier operation has left.
 * ``pass_start`` is raised when the scheduler is in PASS and no sample was
@@ -401,8 +404,8 @@ The engine register window is a separate port. A commit in the cycle of a FILL
 entry takes effect at the next FILL entry, because the entry uses the request
 flags before the commit. A commit while a swap is pending does not request a
 second swap. A window write is refused while a swap is pending, and an
-accepted write is in the window RAM by the next cycle, before any swap it can
-be part of. A threshold written after a commit and before the next FILL entry
+accepted write reaches the window RAM before any swap it can be part of,
+because the engine delays accesses and FILL entries alike (section 10). A threshold written after a commit and before the next FILL entry
 joins that load.
 
 8.11 Model checking
@@ -416,15 +419,17 @@ below with their sizes and the figures of the last run.
 ============  ===================================================  ==========  =====
 Model         Level and sizes                                      States      Time
 ============  ===================================================  ==========  =====
-scheduler     messages; ``N_c`` = 2, ``N_r`` = 1, frame numbers    9,524,600   215 s
+scheduler     messages; ``N_c`` = 2, ``N_r`` = 1, frame numbers    9,524,600   181 s
               modulo 16, FIFO of 3 entries, queue of 2, held
               register and framer slot
-scheduler,    as above, and the sensor head restarts its           26,820,332  166 s
+scheduler,    as above, and the sensor head restarts its           26,820,332  126 s
 restart       numbering once, at its previous number or the one
               before; no eth_tx reset, no commit, no progress
               property, lag of at most 3 frames
-pipeline      proc cycles; ``N_c`` = 3, ``N_r`` = 1, FIFO of 3     1,444,616   193 s
-              entries, skid buffer of 3, stages as in 8.10
+pipeline      proc cycles; ``N_c`` = 3, ``N_r`` = 1, FIFO of 3     539,266     76 s
+              entries, entry ring of 4, stages as in 8.10
+pipeline,     as above with a FIFO of 5 and two chirps, no         675,492     38 s
+burst         progress property
 shadow        proc cycles; 2 window words, 1-bit threshold         552         0 s
 ============  ===================================================  ==========  =====
 
@@ -450,7 +455,9 @@ order       map and status descriptors carry strictly increasing frame numbers e
 handshake   no descriptor is sent twice; every accepted descriptor is sent or counted
             once; every posted descriptor stays queued or offered until it is
             retired; no decoded entry dates from before a FIFO clear; packets are
-            parsed header, samples, end; the skid buffer never overflows
+            parsed header, samples, end; the entry ring never overflows, its
+            pointers agree with its count, and its head is the oldest entry not
+            yet loaded; no entry is lost, duplicated or applied out of order
 progress    from every reachable state a pass can still start without any further
             error or reset
 ==========  ==========================================================================
@@ -464,10 +471,13 @@ The pipeline model writes link entries at least six proc cycles apart
 been applied (1,024 cycles in the design). It compares the expected chirp in
 the compare stage, as the design does, but has no frame numbers, so the
 three-cycle spacing of operations is shown to be needed through the
-expected chirp only. The pipeline model still holds the entry register and
-three-entry skid buffer that the ring replaced. In every cycle the two hold
-the same entries in the same order and give the same read enable, so the
-model covers the ring, but it was not rewritten for it. The message model also assumes that a link clock stop
+expected chirp only. It follows the ring's waits as stated in section 8.10
+except the hold of the ring head in the cycle an event is loaded, which the
+scheduler testbench covers. Packet identities and clear epochs are kept as
+ages, and values that are never read again are left undefined, which cuts
+the states without cutting a bound. With a FIFO of 3 the ring never fills,
+so the burst configuration, with a FIFO of 5, is the one that presses its
+read limit. The message model also assumes that a link clock stop
 shorter than 64 proc cycles only corrupts the packet in progress, that entries written before a
 stop are read before it is detected, that at most one whole frame in a row
 loses every packet, and that no more than five frames pass between reports.
@@ -522,9 +532,14 @@ reset drops request       request raised during an eth_tx reset, proc reset, nex
                           request reuses the old sequence bit
 queue lost at proc reset  eth_tx held in reset, two flags posted, proc reset       queued descriptor lost uncounted
 acknowledge never low     eth_tx keeps the acknowledge high                        no pass can start again
-no read-pipeline flush    restart while entries wait in the skid buffer            stale entry decoded
+no read-pipeline flush    restart while entries wait in the ring                   stale entry decoded
 operations two apart      chirp 0 header and its end entry two cycles apart        end compared with a stale chirp
-skid of two entries       entries pending behind a waiting header                  skid buffer overflow
+ring head kept            a load leaves the read pointer and the count             head not the oldest entry
+write pointer stuck       the write pointer is not advanced                        pointers disagree with the count
+slot skipped              a sample is not written into its slot                    slot in use without an entry
+ring read limit           the read limit counts the ring only, up to three         ring overflow (burst configuration)
+operation repeated        an operation stays in the decide stage                   entry duplicated
+sample repeated           a sample is copied into two stages                       entry lost or applied out of order
 pointer not cleared       restart leaves the synchronized write pointer            read from an empty FIFO
 parser not reset          restart inside a packet                                  header inside a packet
 no pass_start stall       last sample still in the write stages                    engine starts before its samples

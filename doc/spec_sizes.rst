@@ -30,7 +30,7 @@ Ratio of the two                                       5.5      7.3       7.3
 
 Inside a packet consecutive entries arrive 7.5 proc cycles apart, and each is
 loaded within 8 proc cycles of its write (3 for the pointer synchronizer, 2
-for the read and the entry register, and at most 3 behind an event or another
+for the read and the ring slot, and at most 3 behind an event or another
 operation). The read side therefore stays ahead for any clock offset below a
 factor of 5.5. The largest offset that section 3.1 allows, the link clock 150
 ppm fast against proc (sensor head +100 ppm, board oscillator −50 ppm),
