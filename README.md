@@ -9,7 +9,9 @@ calibration, CORDIC magnitude and non-coherent channel sum. The host loads
 the calibration factors over the register bus, and the engine folds them into
 a coefficient table of its own in every lane. A cell is listed if its sum
 exceeds the host's threshold, either one value or a profile of one threshold
-per range bin. The range-Doppler map and a list of up to 256 detected cells
+per range bin, and passes the adaptive tests that the host enables:
+cell-averaging CFAR along Doppler, cell-averaging or greatest-of CFAR along
+range and an eight-neighbour peak test. The range-Doppler map and a list of up to 256 detected cells
 with their corrected channel vectors leave as UDP datagrams over gigabit
 RGMII, the vehicle controller reaches the register bus over SPI, and the
 host manages the Ethernet PHY over MDIO through the same registers.
@@ -84,7 +86,8 @@ Other targets, all outside CI:
 | `make release-pnr` | the same on seeds 1 to 4, with each run's hold and clock-crossing reports and the seed verdict (committed seed and one other meet every clock, setup and hold) |
 | `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, PHY reset at the default counts, `release-pnr`, the hold summary of every run, the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
 | `make hold-tiles` | places the launch and capture register of every endpoint of the release runs that misses hold with the assumed clock skew, and counts them by placement, by clock with the skew applied only between tiles, by slack without skew and by capture pin (`build/release/hold-tiles.txt`, every endpoint in `hold-tiles-endpoints.tsv`); figures only, outside the release verdict |
-| `make ooc` | out-of-context place and route of one lane, the calibration build and the threshold profile of each variant, the cube, the link path, the scheduler and the Ethernet block, a third above their clocks, on every seed of `OOC_SEEDS` (default 1); `tests/shell/ctrl/ooc.sh` does the same for the control block |
+| `make ooc` | out-of-context place and route of one lane, the calibration build, the threshold profile and the detector of each variant, the cube, the link path, the scheduler and the Ethernet block, a third above their clocks, on every seed of `OOC_SEEDS` (default 1); `make ooc-engine` does the same for the whole engine of each variant, and `tests/shell/ctrl/ooc.sh` for the control block |
+| `make engine-detect-full` | the engine testbench's eight adaptive detection cases on the forward and proximity geometries, each compared with the model (about a minute) |
 | `make pins` | regenerates `constraints/pins.lpf` and `doc/pins.rst` from the Trellis database |
 | `make io-budget` | writes the routed I/O figures and interface timing budgets of a routed run (`IO_BUDGET_RUN`, a folder with `placed.json` and `routed.sdf`) into `doc/io_budget.rst` |
 
@@ -207,12 +210,13 @@ reason.
    link gap without being named, and a report can name a frame that an
    earlier gap datagram covered (specification, section 8.4).
 7. **Protocol model limits.** The pipeline model has no frame numbers and
-   spaces link writes at least six cycles apart. It describes the entry
-   ring as the specification states it, where a sample is never held, while
-   the RTL holds the ring head, a sample included, in the cycle an event is
-   loaded. Only its burst configuration (two chirps, a FIFO of five entries,
-   no progress property) can press the ring hard enough for a wrong read
-   limit to overflow it. The scheduler model's restart configuration
+   spaces link writes at least six cycles apart. It leaves out the hold of
+   the ring head in the cycle an event is loaded (specification section
+   8.10), which the scheduler testbench covers. Packet identities and clear
+   epochs are kept as ages, a reduction that is argued, not proven. Only its
+   burst configuration (two chirps, a FIFO of five entries, no progress
+   property) can press the ring hard enough for a wrong read limit to
+   overflow it. The scheduler model's restart configuration
    restarts the numbering once per run, leaves out eth_tx resets, commits
    and the progress property and bounds the lag to three frames, because
    the full model with restarts did not finish within the five-minute limit.
@@ -224,8 +228,10 @@ reason.
    MDIO output, its enable, the ctrl reset and the four event toggles by
    their internal names, and the top-level and four-state testbenches build
    the top level with a PHY reset of 400 and a wait of 600 ctrl cycles
-   instead of 500,000 and 2,500,000; the default counts are simulated in the
-   control testbench only, and the defaults of `rdp_top` in no simulation.
+   instead of 500,000 and 2,500,000; `rdp_top`'s defaults are simulated once,
+   outside CI, by `make phy-defaults`, which reads the wait from an internal
+   status bit. The window strobe assertion reads the engine's strobes by
+   their internal names.
    The full-length runs probe the engine's `build_owed` and `table_page`.
    The netlist smoke test keeps no descriptor handshake and no cube port
    write enable, its `SOFT_RESET` probe drives nothing, and forces on the
@@ -244,9 +250,12 @@ reason.
    a PHY that holds it for its full 300 ns can drive against the first
    preamble bit of a frame that follows at once for up to 100 ns; the bit is
    a one either way when the PHY samples it.
-10. **Planted faults.** The table has seven rows, one of them equivalent;
-    the calibration row is caught by five top-level cases and the MDIO row
-    by the six MDIO cases. Faults in the nextpnr place and route options of
+10. **Planted faults.** The table has eight rows, one of them equivalent;
+    the calibration row is caught by five top-level cases, the MDIO row by
+    the six MDIO cases and the detection row by nine detection cases. The
+    detection area leaves out the detector's simulation-only schedule
+    checks and, because of how the areas are delimited, its last listing
+    stage. Faults in the nextpnr place and route options of
     `flow/flow.mk` cannot be drawn, because CI packs but does not place or
     route. Moving the MDIO sample by one ctrl cycle is not caught by any
     simulation, because the simulated PHY and board have no delays that use
@@ -259,17 +268,22 @@ reason.
     refused and an accepted commit in those sweeps are told apart by the
     SPI status only. A profile write while a build is owed is tested in the
     engine testbench only, because an SPI access takes longer than the
-    build. The full-length runs commit the profile together with the
-    factors, never alone. The profile's shared read port relies on the
-    shell never issuing window reads in consecutive proc cycles, which the
-    engine testbench asserts but no check of the shell proves.
+    build. The profile's shared read port relies on window strobes at least
+    six proc cycles apart, which follows from the bridge handshake
+    (specification section 11.3) and is asserted in every top-level case
+    and shown failing on a planted copy of the shell, but is not proven for
+    every clock phase.
 12. **Full-length runs.** Only the RTL was run. The drifting run sweeps the
     link clock and `eth_rxc` across 300 ppm in one run of 13 or 20 ms, far
     faster than an oscillator drifts, with the board oscillator at nominal,
     and no run moves the board oscillator's offset. The link FIFO never held
-    more than one entry. Each run commits once, about 25 µs into a pass, so
-    a commit near the lead time of specification section 7.11.4 or one
-    refused while a build is owed is not exercised at full length.
+    more than one entry. The calibration commit comes about 25 µs into a
+    pass, so a commit near the lead time of specification section 7.11.4 or
+    one refused while a build is owed is not exercised at full length. The
+    proximity runs commit the profile alone and the forward runs with the
+    factors. One frame per run is listed with adaptive detection at the
+    largest windows, and its list is never full; the pass with a full list
+    is measured by the top-level cases.
 13. **Events at a reset edge.** A source reset that asserts within the setup
     and hold window of an event's clock edge can resolve differently in the
     effect register and the toggle, so the event and its interrupt can
@@ -293,3 +307,20 @@ reason.
     constant on a wire with no shell name would be missed. Yosys merges kept
     engine register bits of equal value, so one engine register can drive
     two port bits; the rule still holds for each net.
+17. **Adaptive detection limits.** The peak test cannot separate every pair
+    of targets two bins apart: two equal targets in phase leave the bin
+    between them within about 0.2 % of their peaks, and a target at half
+    amplitude two bins from a full-scale one is not listed (R75,
+    specification section 7.12.1). The test geometry accepts only training
+    counts of 2 with guards of 0 or 1, so larger windows are simulated only
+    at full geometry, by the full-geometry top-level cases in CI and by
+    `make engine-detect-full` outside it. The engine's first cycle after a
+    reset cannot be reached from the pins (the earliest write lands 11 proc
+    cycles after a proc reset and 646 after a board reset), so only the
+    engine testbench accesses it. The margin of the detector's record ring
+    is checked by a simulation assertion, not by a proof, and a detection
+    count of 65,535 cannot be reached by any geometry.
+18. **PHY reset count at the oscillator tolerance.** `PHY_RESET_CYCLES` of
+    500,000 ctrl cycles is exactly the assumed 10 ms, so with the board
+    oscillator 50 ppm fast the reset is 0.5 µs short of it (R76). The count
+    is a shell parameter, and the shell netlist is locked for this release.
