@@ -1316,7 +1316,8 @@ both are correct.
      - Served in 2 proc cycles with no effect on the pass.
        ``THRESHOLD_ACTIVE`` gives the threshold of the pass, and ``WINDOW``
        the inactive page, not the one the pass uses.
-   * - Read of ``ENGINE_STATUS``, ``THRESHOLD_ACTIVE`` or ``WINDOW`` in the
+   * - Read of ``ENGINE_STATUS``, ``THRESHOLD_ACTIVE``,
+       ``CFAR_CONTROL_ACTIVE``, ``CFAR_SCALE_ACTIVE`` or ``WINDOW`` in the
        cycle of a FILL entry
      - The order is free. The read shows the state before or after the load
        and swap.
