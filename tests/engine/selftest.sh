@@ -139,7 +139,7 @@ for fault in factor_keep factor_alias build_active; do
             sed -i 's/^\( *\)factor_pending\[v\] <= FACTOR_RESET;/\1;/' "$engine"
             cases=ctrl pattern='(single_after_build|plain_after_table): cube words: [0-9]+ of' ;;
         factor_alias)
-            sed -i 's/^\( *\)if (factor_we) begin$/\1if (reg_write \&\& reg_addr[9:4] == ADDR_FACTOR[9:4] \&\& !factor_we)\n\1    factor_pending[factor_index] <= reg_wdata;\n\n&/' "$engine"
+            sed -i 's/^\( *\)if (factor_we) begin$/\1if (access_write \&\& access_addr[9:4] == ADDR_FACTOR[9:4] \&\& !factor_we)\n\1    factor_pending[factor_index] <= access_wdata;\n\n&/' "$engine"
             cases=commit pattern='after_refused: cube words: [0-9]+ of' ;;
         build_active)
             sed -i 's/^\( *\.page *\)(!table_page),/\1(table_page),/' "$engine"
@@ -176,7 +176,7 @@ for fault in profile_swap profile_late profile_unguarded profile_mode profile_od
             sed -i 's/^\( *assign profile_load = check_slot.valid && check_slot.\)first_tx/\1last_tx/' "$engine"
             pattern='ERROR profile entries of pair [0-9]+ not loaded' ;;
         profile_unguarded)
-            sed -i 's/^\( *assign profile_we *= reg_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
+            sed -i 's/^\( *assign profile_we *= access_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
             pattern='ERROR read 200 at cycle' ;;
         profile_mode)
             sed -i 's/^\( *assign mode_refused *= \).*;$/\11'"'"'b0;/' "$engine"
@@ -186,7 +186,7 @@ for fault in profile_swap profile_late profile_unguarded profile_mode profile_od
             cases=profile_bins pattern='table: cell entries: [0-9]+ of' ;;
         profile_pending)
             sed -i -e '/^ *|| (sel_profile && profile_swap_pending)$/d' \
-                   -e 's/^\( *assign profile_we *= reg_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
+                   -e 's/^\( *assign profile_we *= access_write && sel_profile\) && !profile_swap_pending;/\1;/' "$engine"
             cases=profile_bins pattern='ERROR write 2[0-9a-f]{2} at cycle [0-9]+: error 0, expected 1' ;;
         profile_equal)
             sed -i 's/&& total_\(even\|odd\) > threshold_/\&\& total_\1 >= threshold_/' "$engine"
