@@ -1305,7 +1305,7 @@ both are correct.
        inactive page, and a commit marks the mode and, with a complete page,
        a profile swap, both made by the next FILL entry.
    * - ``PROFILE`` read during a pass
-     - Served in 2 proc cycles with the inactive page's entry. The pass's
+     - Served in 3 proc cycles with the inactive page's entry. The pass's
        own profile reads wait one cycle behind it, with no effect on the
        pass.
    * - ctrl reset in table mode
@@ -1313,7 +1313,7 @@ both are correct.
        cycle after the reset, so the next pass compares with
        ``THRESHOLD_ACTIVE``. The profile pages keep their contents.
    * - Engine window read during a pass
-     - Served in 2 proc cycles with no effect on the pass.
+     - Served in 3 proc cycles with no effect on the pass.
        ``THRESHOLD_ACTIVE`` gives the threshold of the pass, and ``WINDOW``
        the inactive page, not the one the pass uses.
    * - Read of ``ENGINE_STATUS``, ``THRESHOLD_ACTIVE``,
@@ -1337,7 +1337,7 @@ both are correct.
      - Refused with 0xB1 and no effect on the pending, committed or active
        setting.
    * - Engine window access during the evaluation after the last pair
-     - Served in 2 proc cycles with no effect on the pass, whose setting,
+     - Served in 3 proc cycles with no effect on the pass, whose setting,
        stores and list do not pass through the register window.
        ``CFAR_CONTROL_ACTIVE`` and ``CFAR_SCALE_ACTIVE`` give the setting of
        the pass.

@@ -920,7 +920,7 @@ Port                   Dir  Width  Meaning
 ``reg_wdata``          in   32     write data
 ``reg_write``          in   1      write strobe, one cycle
 ``reg_read``           in   1      read strobe, one cycle
-``reg_done``           out  1      access done, exactly 2 cycles after the strobe
+``reg_done``           out  1      access done, exactly 3 cycles after the strobe
 ``reg_rdata``          out  32     read data, valid with reg_done
 ``reg_error``          out  1      access refused, valid with reg_done
 =====================  ===  =====  ==================================================
@@ -929,9 +929,11 @@ The engine registers ``reg_addr``, ``reg_wdata``, the strobes and
 ``fill_start`` at its input, so an access and a FILL entry take effect at the
 second clock edge after their cycle, in the same order as the strobes and
 pulses that carry them. Only the reads of the window and profile RAMs take
-the address of the strobe cycle, because their answers are due two cycles
-after the strobe. A read in the cycle of a FILL entry therefore shows the
-settings before that entry.
+the address of the strobe cycle, and their words are registered before the
+answer, which comes three cycles after the strobe. A read in the cycle of a
+FILL entry therefore shows the settings before that entry. The written-entry
+record's complete flags follow a write one cycle after it takes effect,
+which the strobe spacing of section 11.3 leaves unseen.
 
 11 Control
 ==========
@@ -1100,7 +1102,7 @@ to mode 0, page 0 and clear flags. The profile contents are never reset, so
 after a ctrl reset table mode needs a complete page written again.
 
 A ``PROFILE`` read takes the profile RAM's read port in its strobe cycle,
-because its answer is due two cycles later, and the pass reads of section
+because its answer is due three cycles later, and the pass reads of section
 7.7 wait for a cycle without one. Each window access is one four-phase
 handshake of the register bridge, and the proc side raises a strobe only
 after it has seen the previous request fall and rise again through its

@@ -329,11 +329,11 @@ module rdp_engine #(
         end
     end
 
-    // Written-entry record. The complete flag is registered from the next
-    // record, because a 192-input AND ahead of the commit decode would be
-    // the engine's longest path. A write is refused while a swap is pending,
-    // so no write meets a swap, and the AND is taken before the swap's clear
-    // to keep the FILL entry and the build flag out of it.
+    // Written-entry record. The complete flag follows the record a cycle
+    // later, because a 192-input AND behind the write decode was the
+    // engine's longest path. Window strobes are at least six cycles apart,
+    // so no commit or status read sees the flag before it has caught up, and
+    // a swap clears it in its own cycle.
     always_comb begin
         profile_written_set = profile_written;
         if (profile_we)
@@ -367,7 +367,7 @@ module rdp_engine #(
             end
 
             profile_written  <= profile_written_next;
-            profile_complete <= !profile_swap_now && &profile_written_set;
+            profile_complete <= !profile_swap_now && &profile_written;
 
             if (commit) begin
                 mode_commit <= mode_pending;
@@ -469,7 +469,7 @@ module rdp_engine #(
     end
 `endif
     logic [16:0]    window_host;
-    logic [16:0]    window_pass;
+    logic [16:0]    window_pass, window_broadcast;
     logic [LOG2ND-1:0] window_pos;
 
     always_ff @(posedge clk) begin
@@ -481,9 +481,18 @@ module rdp_engine #(
     always_ff @(posedge clk)
         window_pass <= window_ram[{page, window_pos}];
 
-    // Access answer, two cycles after the strobe
-    logic [20:0]    profile_host;
-    logic [31:0]    read_word;
+    // The window RAM's output reaches the eight lane copies through one
+    // register, so the read is made a cycle earlier
+    always_ff @(posedge clk)
+        window_broadcast <= window_pass;
+
+    // Access answer, three cycles after the strobe. The RAM words are taken
+    // into registers of their own before the last choice, because a block
+    // RAM's output leaves only half a cycle for the route to the answer.
+    logic [20:0]    profile_host, profile_held;
+    logic [16:0]    window_held;
+    logic [31:0]    read_word, register_word;
+    logic           access_done, access_error, access_answer, window_chosen, profile_chosen;
 
     always_comb begin
         read_word = '0;
@@ -497,14 +506,10 @@ module rdp_engine #(
                           table_swap_pending, build_owed, page_complete, swap_pending, page};
         if (sel_active)
             read_word |= {11'd0, threshold_active};
-        if (sel_window)
-            read_word |= {15'd0, window_host};
         if (sel_factor)
             read_word |= factor_pending[factor_index];
         if (sel_mode)
             read_word |= {31'd0, mode_pending};
-        if (sel_profile)
-            read_word |= {11'd0, profile_host};
         if (sel_cfar)
             read_word |= {20'd0, cfar_pending};
         if (sel_scale)
@@ -516,14 +521,38 @@ module rdp_engine #(
     end
 
     always_ff @(posedge clk) begin
+        window_held   <= window_host;
+        profile_held  <= profile_host;
+        register_word <= read_word;
+    end
+
+    always_ff @(posedge clk) begin
         if (cfg_rst) begin
-            reg_done  <= 1'b0;
-            reg_error <= 1'b0;
-            reg_rdata <= '0;
+            access_done    <= 1'b0;
+            access_error   <= 1'b0;
+            access_answer  <= 1'b0;
+            window_chosen  <= 1'b0;
+            profile_chosen <= 1'b0;
+            reg_done       <= 1'b0;
+            reg_error      <= 1'b0;
+            reg_rdata      <= '0;
         end else begin
-            reg_done  <= access;
-            reg_error <= access && (unused || refused);
-            reg_rdata <= access_read ? read_word : '0;
+            access_done    <= access;
+            access_error   <= access && (unused || refused);
+            access_answer  <= access_read;
+            window_chosen  <= sel_window;
+            profile_chosen <= sel_profile;
+
+            reg_done  <= access_done;
+            reg_error <= access_error;
+            if (!access_answer)
+                reg_rdata <= '0;
+            else if (window_chosen)
+                reg_rdata <= {15'd0, window_held};
+            else if (profile_chosen)
+                reg_rdata <= {11'd0, profile_held};
+            else
+                reg_rdata <= register_word;
         end
     end
 
@@ -712,7 +741,7 @@ module rdp_engine #(
     // has to reach all eight lanes in one cycle. Each copy is a kept register
     // of its own generate block, because Yosys merges kept copies that share
     // one block or one array.
-    assign window_pos = stream_pos[3];
+    assign window_pos = stream_pos[2];
 
     for (genvar l = 0; l < LANES; l++) begin : g_copy
         logic           sample;
@@ -724,7 +753,7 @@ module rdp_engine #(
                 sample <= 1'b0;
             else
                 sample <= stream_sample[STREAM_DEPTH-1];
-            window <= window_pass;
+            window <= window_broadcast;
         end
     end
 

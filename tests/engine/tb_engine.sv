@@ -368,7 +368,7 @@ module tb_engine;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Register access, done exactly two cycles after the strobe
+    // Register access, done exactly three cycles after the strobe
     // ---------------------------------------------------------------------------
 
     // Edge that timed measurements count from: the strobe edge of the last
@@ -405,9 +405,14 @@ module tb_engine;
             $display("ERROR reg_done one cycle after the strobe");
         end
         @(negedge clk);
+        if (reg_done) begin
+            errors++;
+            $display("ERROR reg_done two cycles after the strobe");
+        end
+        @(negedge clk);
         if (!reg_done) begin
             errors++;
-            $display("ERROR reg_done missing two cycles after the strobe, address %h", addr);
+            $display("ERROR reg_done missing three cycles after the strobe, address %h", addr);
         end
         rdata = reg_rdata;
         error = reg_error;
@@ -450,16 +455,16 @@ module tb_engine;
                          input int limit);
         longint strobes [$];
         bit     found = 1'b0;
-        for (int i = 0; i < limit + 2 && !found; i++) begin
+        for (int i = 0; i < limit + 3 && !found; i++) begin
             @(negedge clk);
-            if (i >= 2) begin
+            if (i >= 3) begin
                 if (reg_done !== 1'b1 || reg_error !== 1'b0) begin
                     errors++;
-                    $display("ERROR status read of cycle %0d: done %b error %b", strobes[i - 2],
+                    $display("ERROR status read of cycle %0d: done %b error %b", strobes[i - 3],
                              reg_done, reg_error);
                 end
                 if ((reg_rdata & mask) == value) begin
-                    measured[name] = int'(strobes[i - 2] - mark);
+                    measured[name] = int'(strobes[i - 3] - mark);
                     found = 1'b1;
                 end
             end
