@@ -9,7 +9,7 @@ was stopped to give the release the machine. nextpnr is deterministic for
 the same netlist, constraints and seed, so the release run's place and
 route of the same commit completes these figures (`runs/release-5`).
 
-| Run | proc (112.51) | Router, s |
+| Run | proc (112.51) | nextpnr, s |
 |---|---|---|
 | forward-s1 | 125.87 | 990 |
 | forward-s2 | 126.10 | 994 |
@@ -21,5 +21,5 @@ route of the same commit completes these figures (`runs/release-5`).
 | proximity-s4 | still routing | — |
 
 Every routed run met the proc clock, by 3.6 to 12.1 %, where the second
-attempt (`runs/pnr-11`) had met it on three forward seeds only. The router
+attempt (`runs/pnr-11`) had met it on three forward seeds only. The nextpnr
 column is nextpnr's whole run time, with a CI rehearsal sharing the machine.
