@@ -50,6 +50,7 @@ module rdp_top #(
     wire        tx_clk         = gates.tx_clk;
     wire        ctrl_rst       = gates.ctrl_rst;
     wire        proc_rst       = gates.proc_rst;
+    wire        cfg_rst        = gates.cfg_rst;
     wire        link_rst       = gates.link_rst;
     wire        tx_rst         = gates.tx_rst;
     wire        rx_rst         = gates.rx_rst;
