@@ -43,6 +43,30 @@ are in `runs/`.
 | `constraints/`, `flow/` | pin plan, clock constraints, the committed shell lock, synthesis, place and route, release checks |
 | `tests/` | testbenches and test cases (`tests/cases/` written here, `tests/fixtures/` taken from elsewhere) |
 
+## Registers
+
+The host reaches every register over SPI, in 32-bit words addressed by word
+(specification sections 11.2 and 11.3, interface description section 7).
+The engine's registers sit behind the window at 0x0800:
+
+| Address | Name | Access | Content |
+|---|---|---|---|
+| 0x0800 | `ENGINE_ID` | RO | variant, `N_tx`, `N_d`, `N_r` |
+| 0x0801 | `THRESHOLD` | RW | pending threshold, 21 bits |
+| 0x0802 | `ENGINE_STATUS` | RO | pages, swaps, build, calibration, profile and mode flags |
+| 0x0803 | `THRESHOLD_ACTIVE` | RO | threshold of the current or last pass |
+| 0x0804 | `COMMIT` | WO | commit of the pending settings as one record |
+| 0x0805 | `THRESHOLD_MODE` | RW | scalar threshold or range profile |
+| 0x0806 | `CFAR_CONTROL` | RW | adaptive tests, training and guard counts |
+| 0x0807 | `CFAR_SCALE` | RW | scales `a_r` and `a_d`, 16 = 1.0 |
+| 0x0808 | `CFAR_CONTROL_ACTIVE` | RO | detection setting of the current or last pass |
+| 0x0809 | `CFAR_SCALE_ACTIVE` | RO | scales of the current or last pass |
+| 0x0840 + `v` | `CAL_FACTOR` | RW | calibration factor of virtual channel `v` |
+| 0x0900 + `d` | `WINDOW` | RW | window coefficient of the inactive page |
+| 0x0A00 + `r` | `PROFILE` | RW | threshold of range bin `r` in the inactive profile page |
+
+The engine answers a window access three proc cycles after its strobe.
+
 ## Build and test
 
 The tools are those of the build machine: Yosys 0.69 with `read_slang`,
@@ -59,10 +83,11 @@ refused), checks the documents, runs the model tests, the flow scripts' tests,
 the primitive and engine unit tests, the engine, link, scheduler, Ethernet
 and control testbenches, the top-level testbench with its clause 22 PHY
 model (every test-geometry case, a proximity case of the calibration's
-commit timing, and full forward and proximity cases of two frames each
-without settings, with a calibration and with a threshold profile), the
-planted-fault self-tests of the engine and top-level testbenches and the
-planted-fault run. It then synthesizes and links both variants and a
+commit timing, and full forward and proximity cases without settings, with
+a calibration, with a threshold profile and with adaptive detection at the
+largest windows), with an assertion on the spacing of the engine window
+strobes in every case, the planted-fault self-tests of the engine and
+top-level testbenches and the planted-fault run. It then synthesizes and links both variants and a
 register-only engine stub, checks the engine boundary rule on each linked
 netlist, packs each with `nextpnr-ecp5 --pack-only`, the real LPF files and
 the committed shell lock bound, compares every packed shell cell across the
