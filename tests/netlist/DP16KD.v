@@ -3,10 +3,12 @@
 // DP16KD block RAM in the modes Yosys maps to
 // ============================================================================
 
-// Yosys declares DP16KD without behaviour. Two configurations are modelled,
-// the ones Yosys writes for inferred RAMs: 36-bit pseudo dual port (write on
-// A, read on B, bits 17..0 on DOA and 35..18 on DOB) and 18-bit true dual
-// port. Any other configuration stops the simulation.
+// Yosys declares DP16KD without behaviour. Three configurations are
+// modelled, the ones Yosys writes for inferred RAMs: 36-bit pseudo dual port
+// (write on A, read on B, bits 17..0 on DOA and 35..18 on DOB), 18-bit true
+// dual port, and 1-bit true dual port on DI0 and DO0, whose contents must
+// start at zero because their place in the INITVAL words is not modelled.
+// Any other configuration stops the simulation.
 
 `timescale 1ns/1ps
 
@@ -64,10 +66,14 @@ module DP16KD (
     // ------------------------------------------------------------------------
 
     localparam WIDE = DATA_WIDTH_A == 36;
+    localparam BIT  = DATA_WIDTH_A == 1;
 
     initial begin
-        if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) || (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18)))
+        if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) || (DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18)
+              || (DATA_WIDTH_A == 1 && DATA_WIDTH_B == 1)))
             $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+        if (BIT && (WRITEMODE_A != "READBEFOREWRITE" || WRITEMODE_B != "READBEFOREWRITE"))
+            $fatal(1, "DP16KD %m: 1-bit mode only with READBEFOREWRITE on both ports");
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
             $fatal(1, "DP16KD %m: output register in use, not modelled");
         if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
@@ -87,11 +93,17 @@ module DP16KD (
     localparam [20479:0] INIT_ALL = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38, INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30, INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28, INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20, INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18, INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10, INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08, INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
 
     reg [17:0] memory [0:1023];
+    reg        bits   [0:16383];
 
     integer slot;
-    initial
+    initial begin
+        if (BIT && INIT_ALL != 0)
+            $fatal(1, "DP16KD %m: initial contents in 1-bit mode not modelled");
         for (slot = 0; slot < 1024; slot = slot + 1)
             memory[slot] = INIT_ALL[slot * 20 +: 18];
+        for (slot = 0; slot < 16384; slot = slot + 1)
+            bits[slot] = 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Ports
@@ -123,9 +135,20 @@ module DP16KD (
 
     // 36-bit mode: word in AD13..AD5, byte enables on ADA3..ADA0, write data
     // {DIB, DIA}, read data {DOB, DOA}
+    // 1-bit mode: address on AD13..AD0, data on DI0 and DO0, the old bit read
+    task write_bit(input [13:0] address, input value, input enable);
+        if (enable === 1'b1)
+            bits[address] <= value;
+        else if (enable !== 1'b0)
+            bits[address] <= 1'bx;
+    endtask
+
     always @(posedge CLKA)
         if (CEA === 1'b1 && select_a) begin
-            if (WIDE) begin
+            if (BIT) begin
+                latch_a <= {17'd0, bits[address_a]};
+                write_bit(address_a, DIA0, WEA);
+            end else if (WIDE) begin
                 if (WEA === 1'b1) begin
                     write_lane({address_a[13:5], 1'b0}, 0, data_a[8:0], ADA0);
                     write_lane({address_a[13:5], 1'b0}, 1, data_a[17:9], ADA1);
@@ -146,7 +169,10 @@ module DP16KD (
             latch_a <= WIDE ? 18'd0 : latch_a;
             latch_b <= 18'd0;
         end else if (CEB === 1'b1 && select_b) begin
-            if (WIDE) begin
+            if (BIT) begin
+                latch_b <= {17'd0, bits[address_b]};
+                write_bit(address_b, DIB0, WEB);
+            end else if (WIDE) begin
                 latch_a <= memory[{address_b[13:5], 1'b0}];
                 latch_b <= memory[{address_b[13:5], 1'b1}];
             end else begin
