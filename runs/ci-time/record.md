@@ -119,3 +119,22 @@ A clean clone of 55aa6a8, the release 1.2 record on top of the release
 commit 193a866, then ran `.ci/run` with an empty `HOME` on an otherwise idle
 machine in 584 s (9.7 min), every step passing; the planted-fault run took
 560 s of it.
+
+## Release 1.3
+
+Adaptive detection adds eight engine cases to the CI engine runs, eleven
+top-level cases (two of them full-geometry cases of four frames), five
+engine self-test plants and the planted-fault row M008. Four clean clones
+ran `.ci/run` with an empty `HOME` while place and route runs shared the
+machine:
+
+| Commit | Time | Result | Cause and fix |
+|---|---|---|---|
+| first detector merge | about 1 min | fail | lint: an unread bit of the detector's lead row address; declared unread |
+| after the lint fix, ahead of the window access change | 12.2 min | pass | — |
+| e9c6dd6 | 11.8 min | fail | engine self-test: the unguarded profile write plant no longer matched the registered access; plants moved to it |
+| 4cc91d9 | 11.7 min | pass | 95 top-level cases, 20 engine plants, 578 model and 333 flow tests; the planted-fault run took 653 s and is still the critical path |
+
+A fifth run, on a commit between the second and third, stopped when the
+build disk filled up and is not counted. The figure of the release commit
+itself is below.
