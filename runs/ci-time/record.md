@@ -130,9 +130,9 @@ machine:
 
 | Commit | Time | Result | Cause and fix |
 |---|---|---|---|
-| first detector merge | about 1 min | fail | lint: an unread bit of the detector's lead row address; declared unread |
+| first detector merge | 1.2 min, stopped | fail | lint: an unread bit of the detector's lead row address; declared unread |
 | after the lint fix, ahead of the window access change | 12.2 min | pass | — |
-| e9c6dd6 | 11.8 min | fail | engine self-test: the unguarded profile write plant no longer matched the registered access; plants moved to it |
+| e9c6dd6 | 11.7 min | fail | engine self-test: the unguarded profile write plant no longer matched the registered access; plants moved to it |
 | 4cc91d9 | 11.7 min | pass | 95 top-level cases, 20 engine plants, 578 model and 333 flow tests; the planted-fault run took 653 s and is still the critical path |
 
 A fifth run, on a commit between the second and third, stopped when the
