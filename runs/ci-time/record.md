@@ -136,5 +136,8 @@ machine:
 | 4cc91d9 | 11.7 min | pass | 95 top-level cases, 20 engine plants, 578 model and 333 flow tests; the planted-fault run took 653 s and is still the critical path |
 
 A fifth run, on a commit between the second and third, stopped when the
-build disk filled up and is not counted. The figure of the release commit
-itself is below.
+build disk filled up and is not counted. A clean clone of the release
+commit 02dc213 then ran `.ci/run` with an empty `HOME` in 692 s (11.5 min)
+while the release run shared the machine, every step passing: 95 top-level
+cases with no listed known miss and the seven drawn rows of the
+planted-fault run, which took 640 s.
