@@ -210,18 +210,23 @@ reason.
    I/O registers no hold time. The hold check therefore applies a primary
    clock skew within the device of 0.500 ns to every clock as hold
    uncertainty, assumed because the data sheet's figure could not be read
-   here. With it every release run misses hold by up to 0.180 ns on
-   1,583 to 1,898 endpoints (`runs/release-4`), on paths from one register
-   straight into the next in the shell and the engine, and the runs pass
-   only if the real figure is below 0.320 ns. The device-wide figure
-   overstates the skew between neighbouring cells, for which the flow has
-   no figure; on release 1.1 `make hold-tiles` found 84 to 87 % of the
-   violators within one tile (`runs/release-3`), and it was not rerun on
-   this release. nextpnr has no hold repair for the device. The crossing
-   check matches crossings to specification section 12 by domain pair and
-   cell type, not by signal, and cannot time the `ECLKSYNCB` stop and
-   `CLKDIVF` reset, which have no timing arcs. The flow does not time the
-   recovery and removal of the RGMII output cells' reset from its register.
+   here. With it every completed release 1.3 run misses hold by up to 0.180
+   ns on 1,988 to 2,144 proc endpoints (`runs/release-5`), on paths from
+   one register straight into the next in the shell and the engine, and the
+   runs pass only if the real figure is below 0.320 ns. The device-wide
+   figure overstates the skew between neighbouring cells, for which the
+   flow has no figure. On the six completed release 1.3 runs
+   `flow/hold_tiles.py` finds 86.3 to 88.8 % of the 2,382 to 2,525
+   violators per run with launch and capture register in one tile; with the
+   skew applied only between tiles 279 to 335 endpoints per run still miss,
+   worst −0.183 ns, in the lanes' table RAM addresses and FFT delay-line
+   write addresses (`runs/release-5`). `make hold-tiles` itself needs all
+   eight runs and failed on the two missing ones. nextpnr has no hold
+   repair for the device. The crossing check matches crossings to
+   specification section 12 by domain pair and cell type, not by signal,
+   and cannot time the `ECLKSYNCB` stop and `CLKDIVF` reset, which have no
+   timing arcs. The flow does not time the recovery and removal of the
+   RGMII output cells' reset from its register.
 4. **Read-half order of 36-bit RAMs.** nextpnr lowers an instantiated
    PDPW16KD with the opposite read halves from Yosys's inferred 512 × 36
    RAMs. Every RAM is inferred, so the design depends on Yosys's order
