@@ -571,6 +571,7 @@ module rdp_engine #(
 
     state_t         state;
     logic           lane_clear;
+    logic           detect_clear;   // lane_clear's copy for the detector
     logic [12:0]    read_addr;
     logic [12:0]    round_base;
     logic [LOG2ND-1:0] read_pos;
@@ -608,6 +609,19 @@ module rdp_engine #(
         none_detected <= detected == '0;
         last_cell     <= (detected[15:8] != '0) ? 8'd255 : detected[7:0] - 1'b1;
     end
+
+    // The detector takes the pass-start clear from a register of its own,
+    // equal to lane_clear in every cycle but written in another form so that
+    // synthesis keeps the two apart: lane_clear, which the lanes load, sat
+    // 9.31 ns of routing from the detector's counters on a full-device run.
+    always_ff @(posedge clk)
+        detect_clear <= !rst && state == IDLE && pass_start;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (detect_clear != lane_clear)
+            $error("detector clear %0b differs from the lane clear %0b", detect_clear, lane_clear);
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -852,7 +866,7 @@ module rdp_engine #(
     // Slot stages: magnitudes, accumulator read, sums, threshold, writes
     localparam int AT_FIXED   = 2 + CORRECT_LATENCY;
     localparam int AT_MAG     = AT_FIXED + MAGNITUDE_LATENCY;
-    localparam int AT_READ    = AT_MAG;
+    localparam int AT_READ    = AT_MAG - 1;
     localparam int AT_SUM     = AT_MAG + 2;
     localparam int AT_CHECK   = AT_MAG + 3;
     localparam int AT_WRITE   = AT_MAG + 4;
@@ -1031,16 +1045,21 @@ module rdp_engine #(
 
     acc_t               acc_ram [ND];
     acc_t               acc_data;
+    acc_t               acc_near;
     acc_t               acc_read;
     acc_t               acc_write;
     logic               acc_we;
 
-    // Read two cycles ahead of the sums, with a register behind a block RAM.
-    // Each position is written back four cycles after its read and read
-    // again N_d cycles later, so no bypass is needed.
+    // Read three cycles ahead of the sums, with two registers behind the
+    // block RAM: the first has the RAM output as its only load, so it can
+    // sit beside the RAM (its output into a register beside the sums took
+    // 4.79 ns of routing on a full-device run). Each position is written
+    // back five cycles after its read and read again N_d cycles later, so
+    // no bypass is needed.
     always_ff @(posedge clk) begin
         acc_data <= acc_ram[read_slot.pos];
-        acc_read <= acc_data;
+        acc_near <= acc_data;
+        acc_read <= acc_near;
         if (acc_we)
             acc_ram[done_slot.pos] <= acc_write;
     end
@@ -1140,7 +1159,7 @@ module rdp_engine #(
     ) u_detect (
         .clk            (clk),
         .rst            (rst),
-        .clear          (lane_clear),
+        .clear          (detect_clear),
         .control        (cfar_active),
         .scale          (scale_active),
         .capture        (done_slot.valid && done_slot.last_tx),
