@@ -539,7 +539,7 @@ issues.
      - The row store could not serve two cells per cycle within its EBR budget. With ``T_r`` 8, ``G_r`` 3 and every test enabled, both range bins of a pair per cycle by direct reads needed 22 sums of one column, four peak neighbours and two Doppler sums in one cycle, and a DP16KD gives one 36-bit read per cycle.
      - Moderate
      - One cell per cycle. A sweep of each final row in Doppler order forms the Doppler sums, the own-row comparisons and the three-cell maxima, the range sides come from window sums formed at the capture, and every store has one writer and one reader, the window sums in an even-row and an odd-row bank (specification, section 7.12.4).
-     - Specification section 7.12.4; engine synthesis of both variants (13 DP16KD forward and 15 proximity in the detector, 4 MULT18X18D, no LUT RAM added), checked by the engine netlist check, and the utilization of ``runs/release-5``.
+     - Specification section 7.12.4; engine synthesis of both variants (13 DP16KD forward and 15 proximity in the detector, 4 MULT18X18D, no LUT RAM added), checked by the engine netlist check, and the utilization of ``runs/release-6``.
    * - D2
      - Two listed cells per cycle met the one cell-list write port. Forward, table mode with bins 178 to 191 at 0 and the range test with ``a_r`` 0: the 448 cells of pairs 89 to 95 pass in the 224 cycles after the last pair, and 256 writes need 32 cycles more.
      - Moderate
@@ -559,7 +559,7 @@ issues.
      - Proximity LUTs above the customer's estimate. 44,707 and about 3,500 LUTs give about 48,200, 4 % above 46,500.
      - Minor
      - The README states the figure against the estimate, with adaptive detection as the reason. The design is neither padded nor cut to match it.
-     - Utilization of ``runs/release-5`` in the README (48,838 LUT4 proximity, 47,150 forward).
+     - Utilization of ``runs/release-6`` in the README (48,839 LUT4 proximity, 47,246 forward).
    * - R72
      - The greatest-of bit alone, which enables no test, took the detection path, so a pass with ``CFAR_CONTROL`` 0x004 listed the floor's cells but took 42 to 172 cycles longer than release 1.2's.
      - Minor
@@ -585,3 +585,8 @@ issues.
      - Minor
      - None in this release, because the count is a shell parameter and the shell netlist is locked. The first reset after power-up is longer by the ctrl reset.
      - ``make phy-defaults`` (the counts exact at nominal clocks); README known issues.
+   * - R77
+     - Proximity seeds 3 and 4 missed the proc clock at 97.58 and 110.24 MHz in the first release run of adaptive detection. The pass-start clear that loads every lane's FFT reset also cleared the detector's counters across the die (9.31 ns of routing), and the first register behind the accumulator RAM fed the adders of the channel sums far from the RAM (4.79 ns of routing).
+     - Moderate
+     - The detector takes the pass-start clear from a register of its own, equal to the lanes' clear in every cycle. The accumulator RAM is read one slot stage earlier with a register behind it whose only load is the next register, so the sums see the same word in the same cycle.
+     - Simulation assertion that the two clears are equal in every cycle of every engine and top-level case; engine and top-level cases unchanged; ``runs/pnr-13`` and ``runs/release-6`` (every clock met on all eight runs).

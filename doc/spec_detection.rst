@@ -231,6 +231,6 @@ LUT RAM         170, unchanged     144, unchanged
 ==============  =================  =================
 
 The proximity variant used 153 of 208 EBR sites and 44,707 LUTs in release
-1.2. With the detector it places 170 EBRs and 48,838 LUTs, 5.0 % above the
+1.2. With the detector it places 170 EBRs and 48,839 LUTs, 5.0 % above the
 customer's estimate of 46,500, because adaptive detection is a function
 beyond that estimate.

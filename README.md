@@ -120,19 +120,19 @@ Results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 1.3 is commit 02dc213. It adds adaptive detection to the engine
+Release 1.3 is commit c8ff8ab. It adds adaptive detection to the engine
 (specification section 7.12) and closes both variants again on the shell
 lock of release 1.2, which was not written again: the synthesized shell
 netlist keeps the SHA-256 `e769da59…` of the lock commit, and every routed
 run's 21,174 shell cells equal the lock. `make release` ran on it from a
 clean checkout with `build/` empty, and every figure marked
-`runs/release-5` comes from that run. 13 of its 21 verdict rows pass. The
-two hold rows fail on the assumed clock skew (known issue 3), and proximity
-seeds 3 and 4 miss the proc clock, so every row that needs all eight runs
-fails with them (known issue 19). A first release run on ce281e9 stopped
-both netlist rows at the build (a missing net name in the gate-level
-wrapper), and its place and route gave the same figures. Other rows name
-the run or test and commit that gave them.
+`runs/release-6` comes from that run. 19 of its 21 verdict rows pass; the
+two hold rows fail on the assumed clock skew (known issue 3). The release
+run of 02dc213 before it (`runs/release-5`) passed 13 rows, because
+proximity seeds 3 and 4 missed the proc clock; c8ff8ab gives the detector
+its own copy of the pass-start clear and puts a second register behind the
+accumulator RAM (`runs/pnr-13`). Other rows name the run or test and commit
+that gave them.
 
 ### Met
 
@@ -141,29 +141,29 @@ the run or test and commit that gave them.
 | Bit-exact output, both variants | every Ethernet frame byte equal to the model in all 95 top-level cases of the CI list (86 of the test geometry, a proximity case of the calibration's commit timing and four full-geometry cases per variant: plain, calibrated, with a threshold profile and with adaptive detection); no listed known miss | top-level testbench, CI |
 | Adaptive detection | Doppler CFAR, range CFAR in both forms with one-sided edges and the eight-neighbour peak test, each alone and all together, every output word equal to the model on all three geometries: smallest and largest windows, targets at range bins 0, 1, `N_r − 2` and `N_r − 1`, plateaus along range, Doppler and both diagonals, the index and velocity wraps, a clutter edge that the two range forms list differently, more cells than the list holds after the last pair, refused settings, commits in a pass and with a build owed, resets in the evaluation; one full-scale target listed once at and between bin centres; every test off equal to release 1.2 word for word, `PASS_CYCLES` included | engine cases `detect_*` (test geometry in CI, `make engine-detect-full`), 11 top-level `detect_*` cases, model tests; five planted detector faults and M008 caught |
 | Detector resources | 13 EBRs forward and 15 proximity, 4 MULT18X18D, no LUT RAM; the engine grows by about 3,000 LUTs | engine synthesis, specification section 7.12.6 |
-| PHY management | clause 22 reads and writes with the PHY model's register file, a host command beside a poll waiting 26.82 µs (bound one frame, 26.88 µs, and 16 ctrl cycles), a link change raising `IRQ_STATUS` bit 4, no answer, no link up and no interrupt with the PHY held in reset or at a wrong address, a ctrl reset in a write of register 0 leaving the PHY's value, commands refused in the PHY's reset and wait and accepted after it; MDC 200 ns high and 220 ns low, setup and hold of every bit checked by the PHY model; `rdp_top`'s own counts give exactly 500,000 and 2,500,000 ctrl cycles, 60.141 ms simulated | top-level cases `mdio_*`, control testbench (463 checks), `make phy-defaults` in `runs/release-5` |
+| PHY management | clause 22 reads and writes with the PHY model's register file, a host command beside a poll waiting 26.82 µs (bound one frame, 26.88 µs, and 16 ctrl cycles), a link change raising `IRQ_STATUS` bit 4, no answer, no link up and no interrupt with the PHY held in reset or at a wrong address, a ctrl reset in a write of register 0 leaving the PHY's value, commands refused in the PHY's reset and wait and accepted after it; MDC 200 ns high and 220 ns low, setup and hold of every bit checked by the PHY model; `rdp_top`'s own counts give exactly 500,000 and 2,500,000 ctrl cycles, 60.141 ms simulated | top-level cases `mdio_*`, control testbench (463 checks), `make phy-defaults` in `runs/release-6` |
 | Interrupts across resets | every event source reset alone in the edge of its event sets its `IRQ_STATUS` bit, `proc_reset_output_irq` passes, and a PLL B lock loss with every toggle at 1 sets no bit | top-level cases `event_reset_same_cycle`, `proc_reset_output_irq`, `pll_b_loss_toggles` |
 | Range threshold profile | the profile lists weak far targets and leaves out near returns that the scalar threshold lists; mode clear and a flat profile give the scalar output word for word; writes after a commit and table mode without a complete page refused; a profile committed in a pass takes effect at the next FILL entry; every range bin of the three geometries compared with the model with entries one count either side of each cell's sum | engine `profile` and `profile_bins` cases, eight top-level `profile_*` cases |
 | Calibration at the engine | every output word equal to the model with random, identity, saturating and exact-half factors over every Doppler position, commits refused while a build is owed or a swap pending, a build restarted after a proc reset, factors at 1.0 after a ctrl reset, a build beside a pass and commits in the cycle of a FILL entry; `CAL_FACTOR` reads return the pending factor | engine testbench and its self-test; top-level calibration cases |
-| Calibration accuracy | with channel errors whose inverses span `|g|` 0.3 to 1.999 over the whole circle, every target within 1° and 0.1 dB across all virtual channels and every Doppler bin centre in its bins; worst spread 0.047° and 0.007 dB, SNR of a full-scale target at `|g|` 0.3 61.7 dB forward and 60.9 dB proximity | model acceptance tests; `runs/release-5` |
+| Calibration accuracy | with channel errors whose inverses span `|g|` 0.3 to 1.999 over the whole circle, every target within 1° and 0.1 dB across all virtual channels and every Doppler bin centre in its bins; worst spread 0.047° and 0.007 dB, SNR of a full-scale target at `|g|` 0.3 61.7 dB forward and 60.9 dB proximity | model acceptance tests; `runs/release-6` |
 | 60 dB quantization SNR | 68.9 dB worst on the corrected spectra, 64.3 dB on the accumulated sums, uncalibrated | model acceptance tests |
 | Bins and phase within 1° | all 104 Doppler bin centres in their range and Doppler bins, worst phase error 0.016°, uncalibrated | model acceptance tests |
 | Pass within 80 µs | without detection 60.5 µs forward and 63.4 µs proximity with 256 cells listed (`PASS_CYCLES` 6,779 and 7,100); with every test at the largest windows and a full list 64.88 µs and 71.72 µs (`PASS_CYCLES` 7,271 and 8,040), the added time exactly `2(G_d + T_d) + 2 N_d (E + 1) + 22` cycles in every engine case | top-level cases `detect_forward_full` and `detect_proximity_full`, engine case `detect_full` |
-| Full-length runs at the sensor's timing | both variants at nominal clocks, at both ends of the clock tolerances and with the link clock and `eth_rxc` drifting from −150 to +150 ppm, each committing calibration factors, a threshold profile (alone in the proximity runs) and every detection test at the largest windows during a pass; 516 of 516 Ethernet frames equal to the model; the pass with the largest windows at most 61.14 µs forward and 67.62 µs proximity; last datagram at most 260.9 µs after its chirps | `runs/release-5` |
+| Full-length runs at the sensor's timing | both variants at nominal clocks, at both ends of the clock tolerances and with the link clock and `eth_rxc` drifting from −150 to +150 ppm, each committing calibration factors, a threshold profile (alone in the proximity runs) and every detection test at the largest windows during a pass; 516 of 516 Ethernet frames equal to the model; the pass with the largest windows at most 61.14 µs forward and 67.62 µs proximity; last datagram at most 260.9 µs after its chirps | `runs/release-6` |
 | Stopped link clock | next frame equal to the model after a stop mid-frame, between frames and during the pass; mid-frame and during a pass also at full length | top-level testbench, full-length runs |
 | Recovery and reset cases | CRC, length and header errors, lost headers, repeated, corrupted and restarted frame numbers, missing chirp, overrun, gearing slips, soft resets at chosen points of the output handshake, board resets at four phases of a byte, a late PLL A, register access in and after each reset, MISO released while deselected, RGMII pins idle from the first eth_tx edge of a reset; each domain's reset in mid-build and mid-traffic with a calibration, a profile or detection loaded, and factor, profile, detection, MDIO and commit requests swept across the first cycles after each release | top-level, link, scheduler, Ethernet and control testbenches |
 | Engine window strobes | at least six proc cycles between any two window strobes in every top-level case (closest 382), and a planted shell that repeats a read strobe caught | top-level testbench and its self-test |
 | Protocol model | scheduler 9.5 million, its numbering restart configuration 26.8 million, the pipeline with the entry ring 0.54 million and its burst configuration 0.68 million states, no violation; all 47 mutated models caught, six of them in the ring | `runs/model-check.md` (known issue 7) |
-| Every clock met (setup), committed seed and at least one other | forward on all four seeds, proximity on seeds 1 and 2; seed 1: forward proc 125.87, eth_tx 155.38, link 177.43, eth_rx 143.72, ctrl 129.53 MHz; proximity proc 125.08, eth_tx 155.52, link 170.27, eth_rx 144.72, ctrl 136.35 MHz; smallest setup slack of a passing run 0.307 ns (forward seed 4, proc); no allow-fail option | `runs/release-5` |
-| Hold without clock skew | every completed run, worst 0.320 ns; nextpnr's own check clean | `runs/release-5` |
-| Shell locked | shell netlist SHA-256 `e769da59…` in every build since the lock, adaptive detection included; every completed run's 21,174 shell cells equal to the committed lock and to the other variant's on the same seed; the packed shell equal with the forward, the proximity and a register-only engine stub; the engine boundary rule holds on all three linked netlists | `runs/release-5`, CI |
-| Every port on its pin and standard | every port's ball, bank, I/O standard, direction, registered output enable and clock constraint checked on the packed and every completed routed design | constraint check, CI and `runs/release-5` |
-| Clock domain crossings | 613 crossing endpoints in 93 groups, each a listed crossing of specification section 12, in every completed run | `runs/release-5` |
-| Interface timing budgets | six budgets per variant with the MDIO budget, every margin positive, the smallest 0.280 ns (RGMII transmit), the MDC period 419.98 ns against 400 at the oscillator's +50 ppm, assumed figures marked (specification section 17) | `runs/release-5` |
-| Floorplan | every cube EBR, lane EBR, table RAM and lane multiplier in its band (216 anchored cells forward, 232 proximity) in every completed run | `runs/release-5` |
-| 90 % line coverage | 96.8 % of the 3,347 RTL lines with a coverage point, over every testbench and case (199 runs) | `runs/release-5` |
-| Linked netlist at the top | `forward_full` and `proximity_full` bit-exact on the synthesized, linked netlists with Yosys's ECP5 cell models | `runs/release-5` |
-| Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-5` |
+| Every clock met (setup) on every seed | both variants on all four seeds; seed 1: forward proc 125.45, eth_tx 151.98, link 189.18, eth_rx 144.32, ctrl 134.39 MHz; proximity proc 125.08, eth_tx 155.55, link 187.44, eth_rx 144.72, ctrl 136.07 MHz; smallest setup slack 0.149 ns (proximity seed 3, proc); no allow-fail option | `runs/release-6` |
+| Hold without clock skew | every run, worst 0.320 ns; nextpnr's own check clean | `runs/release-6` |
+| Shell locked | shell netlist SHA-256 `e769da59…` in every build since the lock, adaptive detection included; every run's 21,174 shell cells equal to the committed lock and to the other variant's on the same seed; the packed shell equal with the forward, the proximity and a register-only engine stub; the engine boundary rule holds on all three linked netlists | `runs/release-6`, CI |
+| Every port on its pin and standard | every port's ball, bank, I/O standard, direction, registered output enable and clock constraint checked on the packed and every routed design | constraint check, CI and `runs/release-6` |
+| Clock domain crossings | 613 crossing endpoints in 93 groups, each a listed crossing of specification section 12, in every run | `runs/release-6` |
+| Interface timing budgets | six budgets per variant with the MDIO budget, every margin positive, the smallest 0.280 ns (RGMII transmit), the MDC period 419.98 ns against 400 at the oscillator's +50 ppm, assumed figures marked (specification section 17) | `runs/release-6` |
+| Floorplan | every cube EBR, lane EBR, table RAM and lane multiplier in its band (216 anchored cells forward, 232 proximity) in every run | `runs/release-6` |
+| 90 % line coverage | 96.8 % of the 3,352 RTL lines with a coverage point, over every testbench and case (199 runs) | `runs/release-6` |
+| Linked netlist at the top | `forward_full` and `proximity_full` bit-exact on the synthesized, linked netlists with Yosys's ECP5 cell models | `runs/release-6` |
+| Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-6` |
 | Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
 | CI within twenty minutes | 11.5 min (692 s) on a clean clone of the release commit 02dc213 with `build/` empty and an empty `HOME`, with the release run sharing the machine; no full-size place and route in CI | `runs/ci-time/record.md` |
 
@@ -171,9 +171,8 @@ the run or test and commit that gave them.
 
 | Item | State |
 |---|---|
-| Every clock on every seed | proximity seeds 3 and 4 miss proc at 97.58 and 110.24 MHz, so their checks, pictures and bitstreams are not made and every verdict row that needs all eight runs fails (known issue 19, `runs/release-5`) |
-| Hold with clock skew | every completed run misses hold with the assumed primary clock skew of 0.500 ns: worst −0.180 ns, 1,988 to 2,144 proc endpoints per run; the runs pass only below 0.320 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-5`) |
-| Customer's LUT estimate | proximity places 48,838 LUT4 (forward 47,150), 5.0 % above the estimate of 46,500, because adaptive detection is a function beyond the estimate's table; the design is neither padded nor cut to match it (`runs/release-5`) |
+| Hold with clock skew | every run misses hold with the assumed primary clock skew of 0.500 ns: worst −0.180 ns, 1,975 to 2,110 proc endpoints per run; the runs pass only below 0.320 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-6`) |
+| Customer's LUT estimate | proximity places 48,839 LUT4 (forward 47,246), 5.0 % above the estimate of 46,500, because adaptive detection is a function beyond the estimate's table; the design is neither padded nor cut to match it (`runs/release-6`) |
 | Whole engine out of context | 102.32 to 132.64 MHz against 150 on seeds 1 and 2 before the engine's last timing changes, not rerun after them (`runs/ooc-7`); the full-device runs time those changes |
 | Out-of-context Ethernet on every seed | the Ethernet block's eth_tx side reaches 165.26 MHz on seed 3 against 166.67 (known issue 2, `runs/ooc-6`) |
 | Shell in regions | the shell lies where the forward placement put it; only the cube EBRs, lane EBRs, table RAMs and lane multipliers are held in their bands (known issue 1) |
@@ -191,42 +190,42 @@ reason.
    it, with shell cells in every lane band (specification section 16.5).
    The exclusion of engine LUT RAMs beside bound flip-flops rests on a
    hazard that is not shown (R47).
-2. **Routing time and margins.** Router1 took 417 to 1,153 s on the eight
-   release runs (`runs/release-5`), about twice release 1.2's with the
-   machine shared. The smallest setup slack of a passing run is 0.307 ns
-   (forward seed 4, proc). Out of context the Ethernet block's
-   eth_tx side reaches 165.26 MHz on seed 3 against 166.67, through six LUT
-   levels of the framer's control into the cell-list read address enable
-   with 4.58 ns of routing (`runs/ooc-6`). That logic did not change in the
-   revision, and the lock was written before the run and is not written
-   twice, so the path is not shortened. The link path's worst path is the
-   cube EBR's output into its bank register, which the free placer puts
-   further from the EBR than the lock does; the cube output register that
-   would remove it costs a cycle of engine read latency and is not made.
-   The profile's out-of-context units use the heap placer, because the
-   static placer stalled on two of six seeds (`runs/ooc-4`).
+2. **Routing time and margins.** Router1 took 437 to 934 s on the eight
+   release runs (`runs/release-6`), with the machine shared. The smallest
+   setup slack is 0.149 ns (proximity seed 3, proc), a detector block RAM
+   output into its hold register with 4.64 ns of routing. Out of context
+   the Ethernet block's eth_tx side reaches 165.26 MHz on seed 3 against
+   166.67, through six LUT levels of the framer's control into the
+   cell-list read address enable with 4.58 ns of routing (`runs/ooc-6`).
+   That logic did not change in the revision, and the lock was written
+   before the run and is not written twice, so the path is not shortened.
+   The link path's worst path is the cube EBR's output into its bank
+   register, which the free placer puts further from the EBR than the lock
+   does; the cube output register that would remove it costs a cycle of
+   engine read latency and is not made. The profile's out-of-context units
+   use the heap placer, because the static placer stalled on two of six
+   seeds (`runs/ooc-4`).
 3. **Timing analysis limits.** Hold is computed by OpenSTA from nextpnr's
    SDF, in which the global and edge clock networks have no delay and the
    I/O registers no hold time. The hold check therefore applies a primary
    clock skew within the device of 0.500 ns to every clock as hold
    uncertainty, assumed because the data sheet's figure could not be read
-   here. With it every completed release 1.3 run misses hold by up to 0.180
-   ns on 1,988 to 2,144 proc endpoints (`runs/release-5`), on paths from
-   one register straight into the next in the shell and the engine, and the
+   here. With it every release 1.3 run misses hold by up to 0.180 ns on
+   1,975 to 2,110 proc endpoints (`runs/release-6`), on paths from one
+   register straight into the next in the shell and the engine, and the
    runs pass only if the real figure is below 0.320 ns. The device-wide
    figure overstates the skew between neighbouring cells, for which the
-   flow has no figure. On the six completed release 1.3 runs
-   `flow/hold_tiles.py` finds 86.3 to 88.8 % of the 2,382 to 2,525
-   violators per run with launch and capture register in one tile; with the
-   skew applied only between tiles 279 to 335 endpoints per run still miss,
+   flow has no figure. On the eight release 1.3 runs `make hold-tiles`
+   finds 86.5 to 88.6 % of the 2,366 to 2,515 violators per run (all
+   clocks) with launch and capture register in one tile; with the skew
+   applied only between tiles 282 to 330 endpoints per run still miss,
    worst −0.183 ns, in the lanes' table RAM addresses and FFT delay-line
-   write addresses (`runs/release-5`). `make hold-tiles` itself needs all
-   eight runs and failed on the two missing ones. nextpnr has no hold
-   repair for the device. The crossing check matches crossings to
-   specification section 12 by domain pair and cell type, not by signal,
-   and cannot time the `ECLKSYNCB` stop and `CLKDIVF` reset, which have no
-   timing arcs. The flow does not time the recovery and removal of the
-   RGMII output cells' reset from its register.
+   write addresses (`runs/release-6`). nextpnr has no hold repair for the
+   device. The crossing check matches crossings to specification section 12
+   by domain pair and cell type, not by signal, and cannot time the
+   `ECLKSYNCB` stop and `CLKDIVF` reset, which have no timing arcs. The
+   flow does not time the recovery and removal of the RGMII output cells'
+   reset from its register.
 4. **Read-half order of 36-bit RAMs.** nextpnr lowers an instantiated
    PDPW16KD with the opposite read halves from Yosys's inferred 512 × 36
    RAMs. Every RAM is inferred, so the design depends on Yosys's order
@@ -360,19 +359,3 @@ reason.
     500,000 ctrl cycles is exactly the assumed 10 ms, so with the board
     oscillator 50 ppm fast the reset is 0.5 µs short of it (R76). The count
     is a shell parameter, and the shell netlist is locked for this release.
-19. **Proximity seeds 3 and 4 miss proc.** In release 1.3 proximity seed 3
-    reaches 97.58 MHz and seed 4 110.24 MHz against 112.51, while forward
-    meets every clock on all four seeds and proximity on seeds 1 and 2
-    (`runs/release-5`). Seed 3's worst path runs from the pass-start clear
-    into the detector's evaluation counters, with 0.94 ns of logic and
-    9.31 ns of routing, because that one register clears and loads the
-    detector's settings across the device; seed 4's runs from the
-    accumulator's block RAM output (4.10 ns clock-to-output) into its read
-    register with 4.79 ns of routing, logic of release 1.2. Three rounds of
-    engine changes, each made from the previous run's worst paths, took the
-    proc clock from 7 of 8 runs failing (`runs/pnr-10`) through 5
-    (`runs/pnr-11`) to 2; a registered copy of the clear inside the detector
-    and a register behind the accumulator RAM, read a cycle earlier, were
-    not made, because the release run that showed these paths was the last
-    place and route of the work. A failing run stops after routing, so its
-    checks, picture and bitstream are not made.

@@ -1,4 +1,7 @@
-# Release 1.3
+# Release 1.3, first complete attempt
+
+This run did not make the release: proximity seeds 3 and 4 missed the proc
+clock. The release was made again on c8ff8ab (`runs/release-6`).
 
 `make -j 10 release` ran on commit 02dc213 from a clean clone with `build/`
 empty and took 36.9 minutes, with a CI rehearsal sharing the machine for
