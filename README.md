@@ -165,7 +165,7 @@ that gave them.
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact on the synthesized, linked netlists with Yosys's ECP5 cell models | `runs/release-6` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-6` |
 | Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
-| CI within twenty minutes | 11.5 min (692 s) on a clean clone of the release commit 02dc213 with `build/` empty and an empty `HOME`, with the release run sharing the machine; no full-size place and route in CI | `runs/ci-time/record.md` |
+| CI within twenty minutes | 11.7 min (704 s) on a clean clone of the release commit c8ff8ab with `build/` empty and an empty `HOME`, with a release-pnr run sharing the machine; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
 

@@ -141,3 +141,12 @@ commit 02dc213 then ran `.ci/run` with an empty `HOME` in 692 s (11.5 min)
 while the release run shared the machine, every step passing: 95 top-level
 cases with no listed known miss and the seven drawn rows of the
 planted-fault run, which took 640 s.
+
+The release was then made again on c8ff8ab, after the engine timing change
+of `runs/pnr-13`, on a new machine (15 cores). A clean clone of 9d63f7c, the
+release record of 02dc213, ran `.ci/run` with an empty `HOME` in 711 s
+(11.9 min), and a clean clone of the new release commit c8ff8ab in 704 s
+(11.7 min), both while the eight release-pnr runs of `runs/pnr-13` shared
+the machine, every step passing in both: 95
+top-level cases with no listed known miss and the seven drawn rows of the
+planted-fault run, which took 655 and 657 s.
