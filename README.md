@@ -164,7 +164,7 @@ that gave them.
 | 90 % line coverage | 96.8 % of the 3,352 RTL lines with a coverage point, over every testbench and case (199 runs) | `runs/release-6` |
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact on the synthesized, linked netlists with Yosys's ECP5 cell models | `runs/release-6` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-6` |
-| Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
+| Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
 | CI within twenty minutes | 11.7 min (704 s) on a clean clone of the release commit c8ff8ab with `build/` empty and an empty `HOME`, with a release-pnr run sharing the machine; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
@@ -173,7 +173,7 @@ that gave them.
 |---|---|
 | Hold with clock skew | every run misses hold with the assumed primary clock skew of 0.500 ns: worst −0.180 ns, 1,975 to 2,110 proc endpoints per run; the runs pass only below 0.320 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-6`) |
 | Customer's LUT estimate | proximity places 48,839 LUT4 (forward 47,246), 5.0 % above the estimate of 46,500, because adaptive detection is a function beyond the estimate's table; the design is neither padded nor cut to match it (`runs/release-6`) |
-| Whole engine out of context | 102.32 to 132.64 MHz against 150 on seeds 1 and 2 before the engine's last timing changes, not rerun after them (`runs/ooc-7`); the full-device runs time those changes |
+| Whole engine out of context | on the release RTL 143.53 and 145.90 MHz forward (seeds 1 and 3), 138.91 and 118.54 MHz proximity (seeds 2 and 3) against 150; forward seed 2 and proximity seed 1 stalled in the router and were stopped; the worst paths are long routes of the free placer between lane multipliers and EBRs that the full device anchors, and the window commit decode (`runs/ooc-8`) |
 | Out-of-context Ethernet on every seed | the Ethernet block's eth_tx side reaches 165.26 MHz on seed 3 against 166.67 (known issue 2, `runs/ooc-6`) |
 | Shell in regions | the shell lies where the forward placement put it; only the cube EBRs, lane EBRs, table RAMs and lane multipliers are held in their bands (known issue 1) |
 

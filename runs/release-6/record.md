@@ -29,7 +29,7 @@ test model (`runs/release-5`).
 | Calibration acceptance | spread 0.047° and 0.007 dB forward, 0.045° and 0.007 dB proximity, SNR at `|g|` 0.3 61.7 and 60.9 dB |
 | Settings cases | 23 top-level cases and the engine testbench at both full geometries, the detection cases included |
 | Engine boundary rule | forward 600 engine output nets into 724 shell flip-flops and 302 shell register nets into the engine; proximity and the stub pass |
-| Packed shell, both engines and the stub | 21,174 cells equal |
+| Packed shell, both engines and the stub | 21,174 cells equal; `sha256sum build/synth/shell.json` gives `e769da5974244819…`, the lock's `e769da59…` |
 | Setup | every clock met on all eight runs |
 | Hold with 0.500 ns skew | every run misses, worst −0.180 ns, 1,975 to 2,110 proc endpoints per run |
 | Hold without skew | worst 0.320 ns; nextpnr's own hold check clean |
