@@ -150,3 +150,8 @@ release record of 02dc213, ran `.ci/run` with an empty `HOME` in 711 s
 the machine, every step passing in both: 95
 top-level cases with no listed known miss and the seven drawn rows of the
 planted-fault run, which took 655 and 657 s.
+A clean clone of 00d9fde, the release records on top of c8ff8ab, then ran
+`.ci/run` with an empty `HOME` in 800 s (13.3 min) with nothing else on the
+machine, every step passing; the planted-fault run took 736 s of it. The
+spread of the three runs on this machine, 704 to 800 s, is not explained by
+load.
