@@ -217,18 +217,27 @@ output deadline does not change.
 Each test needs one product of a 12-bit scale and a training sum of up to 25
 bits per cycle, two MULT18X18D each, so the detector has 4 multipliers and no
 multiplier in the sweep. Its EBRs are placed like the engine's other common
-RAMs. The engine synthesis of each variant is compared below with the engine
-of release 1.2.
+RAMs. The engine synthesis of each variant in the release 1.3 run
+(c8ff8ab, ``runs/release-6``) is compared below with the engine of release
+1.2.
 
 ==============  =================  =================
 Cell            Forward            Proximity
 ==============  =================  =================
-LUT4            18,139 to 21,201   19,359 to 22,364
-Flip-flops      16,538 to 20,281   17,546 to 21,231
-DP16KD          21 to 34           39 to 54
+LUT4            18,139 to 21,169   19,359 to 22,430
+Flip-flops      16,538 to 20,456   17,546 to 21,303
+DP16KD          21 to 33           39 to 55
 MULT18X18D      108 to 112         108 to 112
-LUT RAM         170, unchanged     144, unchanged
+LUT RAM         170 to 210         144, unchanged
 ==============  =================  =================
+
+The detector itself has no LUT RAM. The other changes come from the
+window RAM, whose host read takes the strobe cycle's address while its write
+takes the registered access (section 10), so it has one write and two read
+addresses: Yosys builds the forward window of 64 × 17 bits as two LUT RAM
+copies of 20 cells each, where release 1.2 had one EBR, and the proximity
+window of 128 × 17 bits as two EBRs where it had one. An EBR would serve the
+forward window; it was not changed for this release.
 
 The proximity variant used 153 of 208 EBR sites and 44,707 LUTs in release
 1.2. With the detector it places 170 EBRs and 48,839 LUTs, 5.0 % above the

@@ -140,7 +140,7 @@ that gave them.
 |---|---|---|
 | Bit-exact output, both variants | every Ethernet frame byte equal to the model in all 95 top-level cases of the CI list (86 of the test geometry, a proximity case of the calibration's commit timing and four full-geometry cases per variant: plain, calibrated, with a threshold profile and with adaptive detection); no listed known miss | top-level testbench, CI |
 | Adaptive detection | Doppler CFAR, range CFAR in both forms with one-sided edges and the eight-neighbour peak test, each alone and all together, every output word equal to the model on all three geometries: smallest and largest windows, targets at range bins 0, 1, `N_r − 2` and `N_r − 1`, plateaus along range, Doppler and both diagonals, the index and velocity wraps, a clutter edge that the two range forms list differently, more cells than the list holds after the last pair, refused settings, commits in a pass and with a build owed, resets in the evaluation; one full-scale target listed once at and between bin centres; every test off equal to release 1.2 word for word, `PASS_CYCLES` included | engine cases `detect_*` (test geometry in CI, `make engine-detect-full`), 11 top-level `detect_*` cases, model tests; five planted detector faults and M008 caught |
-| Detector resources | 13 EBRs forward and 15 proximity, 4 MULT18X18D, no LUT RAM; the engine grows by about 3,000 LUTs | engine synthesis, specification section 7.12.6 |
+| Detector resources | 13 EBRs forward and 15 proximity, 4 MULT18X18D, no LUT RAM; the engine grows by about 3,000 LUTs | engine synthesis of `runs/release-6`, specification section 7.12.6 |
 | PHY management | clause 22 reads and writes with the PHY model's register file, a host command beside a poll waiting 26.82 µs (bound one frame, 26.88 µs, and 16 ctrl cycles), a link change raising `IRQ_STATUS` bit 4, no answer, no link up and no interrupt with the PHY held in reset or at a wrong address, a ctrl reset in a write of register 0 leaving the PHY's value, commands refused in the PHY's reset and wait and accepted after it; MDC 200 ns high and 220 ns low, setup and hold of every bit checked by the PHY model; `rdp_top`'s own counts give exactly 500,000 and 2,500,000 ctrl cycles, 60.141 ms simulated | top-level cases `mdio_*`, control testbench (463 checks), `make phy-defaults` in `runs/release-6` |
 | Interrupts across resets | every event source reset alone in the edge of its event sets its `IRQ_STATUS` bit, `proc_reset_output_irq` passes, and a PLL B lock loss with every toggle at 1 sets no bit | top-level cases `event_reset_same_cycle`, `proc_reset_output_irq`, `pll_b_loss_toggles` |
 | Range threshold profile | the profile lists weak far targets and leaves out near returns that the scalar threshold lists; mode clear and a flat profile give the scalar output word for word; writes after a commit and table mode without a complete page refused; a profile committed in a pass takes effect at the next FILL entry; every range bin of the three geometries compared with the model with entries one count either side of each cell's sum | engine `profile` and `profile_bins` cases, eight top-level `profile_*` cases |
@@ -162,6 +162,7 @@ that gave them.
 | Interface timing budgets | six budgets per variant with the MDIO budget, every margin positive, the smallest 0.280 ns (RGMII transmit), the MDC period 419.98 ns against 400 at the oscillator's +50 ppm, assumed figures marked (specification section 17) | `runs/release-6` |
 | Floorplan | every cube EBR, lane EBR, table RAM and lane multiplier in its band (216 anchored cells forward, 232 proximity) in every run | `runs/release-6` |
 | 90 % line coverage | 96.8 % of the 3,352 RTL lines with a coverage point, over every testbench and case (199 runs) | `runs/release-6` |
+| Bitstreams | all eight runs packed | `runs/release-6` |
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact on the synthesized, linked netlists with Yosys's ECP5 cell models | `runs/release-6` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-6` |
 | Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
@@ -354,7 +355,13 @@ reason.
     cycles after a proc reset and 646 after a board reset), so only the
     engine testbench accesses it. The margin of the detector's record ring
     is checked by a simulation assertion, not by a proof, and a detection
-    count of 65,535 cannot be reached by any geometry.
+    count of 65,535 cannot be reached by any geometry. Outside the
+    detector, the engine's window RAM has one write and two read addresses
+    since the window access is registered, so Yosys builds the forward
+    window as two LUT RAM copies (40 cells) where release 1.2 had one EBR,
+    and the proximity window as two EBRs (specification section 7.12.6);
+    this was found by reading the release run's engine synthesis after the
+    run and was not changed.
 18. **PHY reset count at the oscillator tolerance.** `PHY_RESET_CYCLES` of
     500,000 ctrl cycles is exactly the assumed 10 ms, so with the board
     oscillator 50 ppm fast the reset is 0.5 µs short of it (R76). The count
