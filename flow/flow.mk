@@ -99,7 +99,7 @@ RELEASE_SEEDS   ?= 1 2 3 4
 RELEASE_OPTIONS := --placer static
 
 PNR_SCRIPTS := $(FLOW)/check_constraints.py $(FLOW)/pinplan.py $(FLOW)/report.py $(FLOW)/placement_png.py \
-    $(FLOW)/floorplan.py $(FLOW)/shell_compare.py $(FLOW)/sdf.py $(FLOW)/hold.py $(FLOW)/cdc_check.py \
+    $(FLOW)/floorplan.py $(FLOW)/shell_compare.py $(FLOW)/sdf.py $(FLOW)/hold.py $(FLOW)/tile_model.py $(FLOW)/cdc_check.py \
     doc/spec_crossings.rst rtl/common/rdp_cdc.sv rtl/shell/link/rdp_link_fifo.sv rtl/shell/eth/rdp_ethernet.sv \
     rtl/shell/link/rdp_link_restart.sv
 
@@ -158,7 +158,7 @@ $(1)/pnr.hash: $(SYNTH_DIR)/linked-$(2).json $(LPF_FILES) $(5) flow-force
 
 $(1)/$(2).config: $(1)/pnr.hash
 	@rm -f $(1)/done $(1)/report.json $(1)/placed.json $(1)/pnr.log $(1)/$(2).bit $(1)/check.txt $(1)/floorplan.txt \
-	    $(1)/lock-check.txt $(1)/routed.sdf $(1)/hold.txt $(1)/cdc.txt
+	    $(1)/lock-check.txt $(1)/routed.sdf $(1)/hold.txt $(1)/tiles.txt $(1)/tile-paths.tsv $(1)/cdc.txt
 	@echo "$$(NEXTPNR) $$(DEVICE_OPTIONS) $(4) $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) \
 	    --seed $(3)" > $(1)/command.txt
 	start=$$$$(date +%s) && $(if $(5),SHELL_LOCK=$(5)) $$(NEXTPNR) $$(DEVICE_OPTIONS) \
@@ -197,11 +197,13 @@ $(1)/lock-check.txt: $(1)/$(2).config $(5) $(1)/scripts.hash
 $(1)/routed.sdf: $(1)/$(2).config
 	@test -f $$@
 
-# The hold report is written on a failure too, so that the verdict can give its
-# figure, and it stays until the run or the scripts change.
+# The hold report and the tile-model report come from one OpenSTA session.
+# Both are written on a failure too, so that the verdict can give their
+# figures, and they stay until the run or the scripts change.
 $(1)/hold.txt: $(1)/routed.sdf $(1)/scripts.hash
 	$$(PYTHON) $$(FLOW)/hold.py --placed $(1)/placed.json --sdf $(1)/routed.sdf --report $(1)/report.json \
-	    --log $(1)/pnr.log --work $(1)/sta --out $$@
+	    --log $(1)/pnr.log --work $(1)/sta --trellis-db $$(TRELLIS_DB) --out $$@ --tiles-out $(1)/tiles.txt \
+	    --paths-out $(1)/tile-paths.tsv
 
 $(1)/cdc.txt: $(1)/routed.sdf $(1)/scripts.hash
 	$$(PYTHON) $$(FLOW)/cdc_check.py --placed $(1)/placed.json --sdf $(1)/routed.sdf --report $(1)/report.json \
@@ -230,10 +232,15 @@ RELEASE_PNR_TARGETS = $(foreach dir,$(RELEASE_RUNS),$(dir)/done $(dir)/hold.txt 
 SEED_VERDICT        = $(PYTHON) $(FLOW)/report.py --release --committed-seed $(SEED) \
     $(foreach dir,$(RELEASE_RUNS),--run $(dir))
 HOLD_SUMMARY        = $(PYTHON) $(FLOW)/report.py --hold-summary $(foreach dir,$(RELEASE_RUNS),--run $(dir))
+TILE_SUMMARY        = $(PYTHON) $(FLOW)/report.py --committed-seed $(SEED) $(foreach dir,$(RELEASE_RUNS),--run $(dir)) \
+    --tile-summary
 
 release-pnr:
 	-$(MAKE) -k $(RELEASE_PNR_TARGETS)
 	$(SEED_VERDICT)
+	-$(TILE_SUMMARY) hold | tail -n 1
+	-$(TILE_SUMMARY) setup | tail -n 1
+	-$(TILE_SUMMARY) seeds | tail -n 1
 	@for seed in $(RELEASE_SEEDS); do \
 	    if [ -f $(PNR_DIR)/forward-s$$seed/done ] && [ -f $(PNR_DIR)/proximity-s$$seed/done ]; then \
 	        test -f $(PNR_DIR)/shell-compare-s$$seed.txt || { echo "FAIL: shell comparison of seed $$seed"; exit 1; }; \
@@ -315,10 +322,6 @@ io-budget:
 # Hold violators by placement
 # ----------------------------------------------------------------------------
 
-# Reads the release runs and their hold checks as release-pnr left them, and
-# stays out of the release verdict.
-.PHONY: hold-tiles
-
 hold-tiles:
 	@mkdir -p $(RELEASE_DIR)
 	$(PYTHON) $(FLOW)/hold_tiles.py $(foreach dir,$(RELEASE_RUNS),--run $(dir)) \
@@ -391,7 +394,7 @@ RELEASE_TARGETS = $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(
 # netlists in parallel.
 release:
 	rm -f $(foreach step,$(RELEASE_STEPS),$(RELEASE_DIR)/$(step).txt) $(RELEASE_DIR)/calibration-figure.txt \
-	    $(RELEASE_DIR)/seeds.txt $(RELEASE_DIR)/hold.txt $(RELEASE_DIR)/io-budget-*.txt \
+	    $(RELEASE_DIR)/seeds.txt $(RELEASE_DIR)/hold.txt $(RELEASE_DIR)/tile-*.txt $(RELEASE_DIR)/io-budget-*.txt \
 	    $(RELEASE_DIR)/fullrate-figure.txt $(RELEASE_DIR)/detection-pass-*.txt $(RELEASE_DIR)/verdict.md \
 	    $(SYNTH_DIR)/boundary-*.txt \
 	    $(CI_DIR)/shell-compare.txt
@@ -399,6 +402,9 @@ release:
 	-$(MAKE) -k $(RELEASE_TARGETS)
 	-$(SEED_VERDICT) --out $(RELEASE_DIR)/seeds.txt
 	-$(HOLD_SUMMARY) --out $(RELEASE_DIR)/hold.txt
+	-$(TILE_SUMMARY) hold --out $(RELEASE_DIR)/tile-hold.txt
+	-$(TILE_SUMMARY) setup --out $(RELEASE_DIR)/tile-setup.txt
+	-$(TILE_SUMMARY) seeds --out $(RELEASE_DIR)/tile-seeds.txt
 	-$(PYTHON) $(FLOW)/fullrate_figure.py $(RELEASE_DIR)/fullrate.log --out $(RELEASE_DIR)/fullrate-figure.txt \
 	    $(foreach variant,$(VARIANTS),--detection-pass $(variant)=$(RELEASE_DIR)/detection-pass-$(variant).txt)
 	@for dir in $(RELEASE_RUNS); do \
@@ -419,6 +425,9 @@ release:
 	    --row "Packed shell equal with both engines and the stub=$(CI_DIR)/shell-compare.txt" \
 	    --row "Committed seed and one other meet every clock, setup and hold=$(RELEASE_DIR)/seeds.txt" \
 	    --row "Hold with clock skew, every run=$(RELEASE_DIR)/hold.txt" \
+	    --row "Hold with the tile model, every run=$(RELEASE_DIR)/tile-hold.txt" \
+	    --row "Setup with the tile model, every run=$(RELEASE_DIR)/tile-setup.txt" \
+	    --row "Committed seed and one other with the tile model=$(RELEASE_DIR)/tile-seeds.txt" \
 	    --row "Clock domain crossings, every run=$(call file_list,$(addsuffix /cdc.txt,$(RELEASE_RUNS)))" \
 	    --row "Pins, standards and clock constraints=$(call file_list,$(addsuffix /check.txt,$(RELEASE_RUNS)))" \
 	    --row "Anchored cube EBRs, lane EBRs, table RAMs and multipliers in their bands=$(call file_list,$(addsuffix /floorplan.txt,$(RELEASE_RUNS)))" \

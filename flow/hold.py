@@ -14,6 +14,7 @@ the Liberty, and the SDF is annotated on top with instances renamed.
 """
 
 import argparse
+import collections
 import json
 import os
 import re
@@ -23,6 +24,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sdf  # noqa: E402
+import tile_model  # noqa: E402
 
 
 class HoldError(Exception):
@@ -31,10 +33,13 @@ class HoldError(Exception):
 
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "CLK0", "CLK1", "CLK2", "CLK3", "ECLK", "SCLK"}
 
-# nextpnr's SDF gives the primary and edge clock networks no delay, so the
-# primary clock skew within a device is applied to every clock as hold
-# uncertainty. The figure is assumed, taken to lie above the skew of the -8
-# grade, because the data sheet table could not be read.
+# Cells of the clock networks, which pass a clock without inverting it
+CLOCK_BUFFERS = {"DCCA", "TRELLIS_IO", "TRELLIS_ECLKBUF", "ECLKSYNCB", "CLKDIVF", "EHXPLLL"}
+
+# nextpnr's SDF gives the primary clock networks no delay, so the primary
+# clock skew within a device is applied to every clock as hold uncertainty.
+# The figure is assumed, taken to lie above the skew of the -8 grade, because
+# the data sheet table could not be read.
 CLOCK_SKEW_NS = 0.50
 CLOCK_SKEW_SOURCE = ("ECP5 and ECP5-5G Family Data Sheet, External Switching Characteristics, "
                      "primary clock skew within a device (tSKEW_PRI), assumed")
@@ -77,7 +82,8 @@ def cell_signature(cell, sdf_cell):
 
 
 def liberty_cell(name, signature):
-    _, pins, arcs, checks, clocks = signature
+    cell_type, pins, arcs, checks, clocks = signature
+    sense = "positive_unate" if cell_type in CLOCK_BUFFERS else "non_unate"
     lines = [f"  cell ({name}) {{"]
     zero = 'values ("0");'
     for pin, direction in pins:
@@ -95,7 +101,7 @@ def liberty_cell(name, signature):
             if edge:
                 lines.append(f"        timing_type : {'rising_edge' if edge == 'posedge' else 'falling_edge'};")
             else:
-                lines.append("        timing_sense : non_unate;")
+                lines.append(f"        timing_sense : {sense};")
             for table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                 lines.append(f"        {table} (scalar) {{ {zero} }}")
             lines.append("      }")
@@ -192,6 +198,148 @@ def write_design(placed, timing, work):
 
 
 # ----------------------------------------------------------------------------
+# I/O logic figures
+# ----------------------------------------------------------------------------
+
+# nextpnr 0.11 gives every I/O logic port the same placeholder figures
+PLACEHOLDER_CLOCK_TO_OUTPUT = 0.5
+SPEED_GRADE = "speed_8"
+
+# Pins that the database gives no check for in their mode take the figures
+# of the same kind of pin in the registered modes, larger setup and hold of
+# the two, marked assumed in the report
+ASSUMED_CHECKS = {"TXDATA": ("OREG", "TXDATA0"), "LSR": ("IREG", "OREG")}
+
+
+def io_mode(name, cell, loaded):
+    """Database modes of one I/O logic cell from its parameters and used pins."""
+    parameters = cell.get("parameters", {})
+    mode = parameters.get("MODE", "")
+    used = {pin.rstrip("0123456789") for pin in loaded}
+    if mode == "IDDRXN" and parameters.get("IDDRXN.MODE") == "IDDRX2":
+        return {"IDDRX2F"}
+    if mode == "ODDRXN" and parameters.get("ODDRXN.MODE") == "ODDRX2":
+        return {"ODDRX2F"}
+    if mode == "IDDRX1_ODDRX1":
+        modes = ({"IDDRX1F"} if "RXDATA" in used else set()) | ({"ODDRX1F"} if "TXDATA" in used else set())
+        if modes:
+            return modes
+    if mode == "IREG_OREG":
+        modes = ({"IREG"} if "INFF" in used else set()) | ({"OREG"} if "TXDATA" in used else set()) | \
+            ({"TSREG"} if "TSDATA" in used else set())
+        if modes:
+            return modes
+    raise HoldError(f"I/O logic {name} is in mode {mode or 'none'}, which the check has no figures for")
+
+
+def database_figures(path):
+    """Clock-to-output arcs and checks of the database's I/O logic modes, in ns."""
+    cells = load_json(path, "Trellis timing database")
+    arcs, checks = {}, {}
+    for key, entries in cells.items():
+        if not key.startswith("IOLOGIC:MODE="):
+            continue
+        mode = key.split("=", 1)[1]
+        for entry in entries:
+            if entry.get("type") == "IOPath":
+                arcs[(mode, entry["from_pin"], entry["to_pin"])] = tuple(
+                    value / 1000.0 for value in entry["rising"] + entry["falling"])
+            elif entry.get("type") == "SetupHold" and isinstance(entry.get("pin"), str):
+                checks[(mode, entry["pin"], entry["clock"][1])] = (
+                    tuple(value / 1000.0 for value in entry["setup"]),
+                    tuple(value / 1000.0 for value in entry["hold"]))
+    if not arcs or not checks:
+        raise HoldError(f"{path} gives no I/O logic figures")
+    return arcs, checks
+
+
+def assumed_check(checks, pin, clock):
+    kind = pin.rstrip("0123456789")
+    if kind not in ASSUMED_CHECKS:
+        return None
+    if kind == "TXDATA":
+        found = [checks.get((ASSUMED_CHECKS[kind][0], ASSUMED_CHECKS[kind][1], clock))]
+    else:
+        found = [checks.get((mode, pin, clock)) for mode in ASSUMED_CHECKS[kind]]
+    found = [figure for figure in found if figure]
+    if not found:
+        return None
+    return (tuple(max(figure[0][index] for figure in found) for index in range(3)),
+            tuple(max(figure[1][index] for figure in found) for index in range(3)))
+
+
+def driven_from_fabric(cells, drivers, name, pin):
+    """True when the pin's net has a driver with inputs, so it can carry a clocked path."""
+    bits = cells[name]["connections"].get(pin, [])
+    if not bits or not isinstance(bits[0], int) or bits[0] not in drivers:
+        return False
+    driver, driver_pin = drivers[bits[0]]
+    cell = cells[driver]
+    if cell["type"] == "TRELLIS_IO" or driver_pin == "INDD":
+        return False
+    return any(bits and isinstance(bits[0], int) for port, bits in cell["connections"].items()
+               if cell["port_directions"].get(port) == "input")
+
+
+def replace_io_figures(cells, timing, database, drivers, loads):
+    """Puts the database's figures on every I/O logic cell, returns report lines."""
+    arcs, checks = database_figures(database)
+    lines, replaced, assumed = [], collections.Counter(), collections.Counter()
+    for name in sorted(timing.cells):
+        cell = timing.cells[name]
+        if cell["type"] not in ("IOLOGIC", "SIOLOGIC"):
+            continue
+        connections = cells[name]["connections"]
+        loaded = [pin for pin, bits in connections.items() if cells[name]["port_directions"].get(pin) == "output"
+                  and bits and isinstance(bits[0], int) and loads.get(bits[0])]
+        connected = [pin for pin, bits in connections.items() if cells[name]["port_directions"].get(pin) == "input"
+                     and bits and isinstance(bits[0], int) and bits[0] in drivers]
+        modes = io_mode(name, cells[name], loaded + connected)
+
+        iopath = []
+        for source, target, values in cell["iopath"]:
+            figure = [arcs[(mode, source, target)] for mode in modes if (mode, source, target) in arcs]
+            if figure:
+                iopath.append((source, target, (min(figure[0]), sum(figure[0]) / len(figure[0]), max(figure[0]))))
+                replaced[f"{'/'.join(sorted(modes))} {source} to {target.rstrip('0123456789')}"] += 1
+            elif target in loaded and target != "INDD":
+                raise HoldError(f"I/O logic {name} keeps nextpnr's placeholder {source} to {target} "
+                                f"({values[2]:.3f} ns), which the database does not give for "
+                                f"{'/'.join(sorted(modes))}")
+        # INDD is the pad's direct path into the fabric, and an unloaded
+        # output starts no path, so their placeholder arcs are dropped
+        cell["iopath"] = iopath
+
+        kept = []
+        for data, edge, clock, clock_edge, setup, hold in cell["checks"]:
+            figure = next((checks[(mode, data, clock)] for mode in modes if (mode, data, clock) in checks), None)
+            if figure:
+                replaced[f"{'/'.join(sorted(modes))} {data.rstrip('0123456789')} check"] += 1
+            elif driven_from_fabric(cells, drivers, name, data):
+                figure = assumed_check(checks, data, clock)
+                if figure is None:
+                    raise HoldError(f"I/O logic {name} keeps nextpnr's placeholder check of {data} against "
+                                    f"{clock}, which the database does not give for {'/'.join(sorted(modes))}")
+                assumed[f"{'/'.join(sorted(modes))} {data.rstrip('0123456789')} check"] += 1
+            else:
+                kept.append((data, edge, clock, clock_edge, setup, hold))
+                continue
+            kept.append((data, edge, clock, clock_edge, figure[0], figure[1]))
+        cell["checks"] = kept
+
+    for name, cell in timing.cells.items():
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and any(
+                values == (PLACEHOLDER_CLOCK_TO_OUTPUT,) * 3 for _, _, values in cell["iopath"]):
+            raise HoldError(f"I/O logic {name} still has a placeholder clock-to-output arc")
+
+    for text, count in sorted(replaced.items()):
+        lines.append(f"  {text:<40} {count:>5}  database")
+    for text, count in sorted(assumed.items()):
+        lines.append(f"  {text:<40} {count:>5}  assumed, registered mode's figure")
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -240,6 +388,56 @@ def clock_sources(placed, timing, report, short):
             for (pin, name), members in sorted(roots.items(), key=lambda item: item[0][1])]
 
 
+def primary_arrivals(placed, timing):
+    """(sinks, largest delay) of the primary clock networks' sinks in the SDF."""
+    cells = placed["cells"]
+    delays = [values for ((driver, _), _), values in timing.interconnect.items()
+              if driver in cells and cells[driver]["type"] == "DCCA"]
+    return len(delays), max((value for values in delays for value in values), default=0.0)
+
+
+def net_maps(placed):
+    """Driver (cell, pin) and loads [(cell, pin)] of every net bit."""
+    drivers, loads = {}, collections.defaultdict(list)
+    for name, cell in placed["cells"].items():
+        for port, bits in cell.get("connections", {}).items():
+            direction = cell.get("port_directions", {}).get(port)
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == "output":
+                    drivers[bit] = (name, port)
+                elif direction == "input":
+                    loads[bit].append((name, port))
+    return drivers, loads
+
+
+def structure_checks(cells, drivers):
+    """Clocked cells whose registers nextpnr times against the wrong clock pin."""
+    for name, cell in sorted(cells.items()):
+        parameters = cell.get("parameters", {})
+        connections = cell.get("connections", {})
+        if cell["type"] == "MULT18X18D":
+            for parameter, value in sorted(parameters.items()):
+                if not (parameter.startswith("REG_") and parameter.endswith("_CLK")) or value == "NONE":
+                    continue
+                if value != "CLK0":
+                    raise HoldError(f"multiplier {name} clocks {parameter} from {value}, but nextpnr times "
+                                    f"every multiplier register against CLK0")
+                clock = connections.get("CLK0", [])
+                if not clock or not isinstance(clock[0], int) or clock[0] not in drivers:
+                    raise HoldError(f"multiplier {name} has {parameter} on CLK0, which has no clock, "
+                                    f"so the register is unclocked")
+        if cell["type"] == "DP16KD":
+            widths = {parameters.get(f"DATA_WIDTH_{port}", "") for port in "AB"}
+            if any(str(width) in ("36", "00000000000000000000000000100100") for width in widths):
+                selects = [pin for pin in connections if re.fullmatch(r"CS[AB]\d", pin)
+                           and driven_from_fabric(cells, drivers, name, pin)]
+                if selects:
+                    raise HoldError(f"36-bit block RAM {name} drives chip select {selects[0]} from logic, "
+                                    f"which nextpnr times against the write clock")
+
+
 def write_script(clocks, skew, work):
     names = " ".join(f"{{{name}}}" for name, _, _, _ in clocks)
     lines = ["read_liberty cells.lib", "read_verilog netlist.v", "link_design routed", 'puts "SDF_READ_BEGIN"',
@@ -253,12 +451,13 @@ def write_script(clocks, skew, work):
     lines += ["report_annotated_delay", "report_annotated_check -setup -hold"]
     lines.append(f"foreach clock [list {names}] {{")
     lines.append('  puts "HOLD_GROUP $clock"')
-    lines.append("  report_checks -path_delay min -path_group $clock -group_path_count 1 -format end")
-    lines.append("  report_checks -path_delay min -path_group $clock -group_path_count 1 -format full")
+    lines.append("  report_checks -path_delay min -path_group $clock -group_path_count 1 -format end -digits 4")
+    lines.append("  report_checks -path_delay min -path_group $clock -group_path_count 1 -format full -digits 4")
     lines.append("  set violations [llength [find_timing_paths -path_delay min -path_group $clock "
                  "-group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]")
     lines.append('  puts "HOLD_VIOLATIONS $clock $violations"')
     lines.append("}")
+    lines += tile_model.listing_script([name for name, _, _, _ in clocks], skew)
     lines.append("exit")
     with open(os.path.join(work, "hold.tcl"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -359,11 +558,16 @@ def main(argv=None):
     parser.add_argument("--hold-uncertainty", type=float, metavar="NS",
                         help=f"clock skew in ns in place of the data sheet's {CLOCK_SKEW_NS:.2f} ns")
     parser.add_argument("--out", help="report file, written whenever every clock has a figure")
+    parser.add_argument("--tiles-out", help="report of hold and setup with the skew between tiles only")
+    parser.add_argument("--paths-out", help="every path below the skew with its tile-model slack, tab separated")
+    parser.add_argument("--trellis-db", default="/usr/local/share/trellis/database",
+                        help="Trellis database, for the I/O logic figures of the speed grade")
     args = parser.parse_args(argv)
 
     # A stale report must not stand for a run that gave no figure
-    if args.out and os.path.exists(args.out):
-        os.remove(args.out)
+    for path in (args.out, args.tiles_out, args.paths_out):
+        if path and os.path.exists(path):
+            os.remove(path)
 
     if args.hold_uncertainty is None:
         skew, source = CLOCK_SKEW_NS, CLOCK_SKEW_SOURCE
@@ -388,8 +592,16 @@ def main(argv=None):
         except (OSError, sdf.SdfError) as error:
             raise HoldError(f"cannot read SDF: {error}")
         os.makedirs(args.work, exist_ok=True)
+        drivers, loads = net_maps(placed)
+        missing = sorted(set(timing.cells) - set(placed["cells"]))
+        if missing:
+            raise HoldError(f"SDF instance {missing[0]} is not in the routed netlist ({len(missing)} in all)")
+        structure_checks(placed["cells"], drivers)
+        io_lines = replace_io_figures(placed["cells"], timing, os.path.join(
+            args.trellis_db, "ECP5", "timing", SPEED_GRADE, "cells.json"), drivers, loads)
         short = write_design(placed, timing, args.work)
         clocks = clock_sources(placed, timing, report, short)
+        primary_sinks, primary_delay = primary_arrivals(placed, timing)
         write_script(clocks, skew, args.work)
         try:
             result = subprocess.run([args.sta, "-no_init", "-no_splash", "-exit", "hold.tcl"], cwd=args.work,
@@ -445,7 +657,11 @@ def main(argv=None):
             lines.append("")
             lines.append(f"  nextpnr's own hold report: {own.group(1) + ' violations' if own else 'no violation'}")
             failed |= own is not None
-    except (HoldError, OSError, KeyError, ValueError) as error:
+
+        tile_lines, tile_verdicts, tile_failed, hold_rows, setup_rows = tile_model.run(
+            text, [name for name, _, _, _ in clocks], reverse, placed["cells"], timing, drivers, skew,
+            worst[0])
+    except (HoldError, tile_model.TileError, OSError, KeyError, ValueError) as error:
         print(f"hold: error: {error}", file=sys.stderr)
         return 1
 
@@ -458,7 +674,35 @@ def main(argv=None):
         with open(args.out, "w") as handle:
             handle.write(text)
     sys.stdout.write(text)
-    return 1 if failed or partial else 0
+
+    tiles = [f"Hold and setup with the tile model of {os.path.dirname(os.path.abspath(args.placed))}", "",
+             f"  Clock skew         {skew:.3f} ns between tiles, none between two slice registers of one PLC tile",
+             f"  Source             {source}",
+             f"  Clocks             propagated, {primary_sinks} sinks of the primary networks at "
+             f"{primary_delay:.3f} ns at most in the SDF",
+             f"  Paths              every path per endpoint with slack below {skew:.3f} ns without skew", "",
+             "  I/O logic figures from the Trellis database (speed 8)"] + (io_lines or ["  none"]) + [""]
+    tiles += tile_lines
+    if primary_delay > 0.0:
+        # The tile model replaces the arrival within a primary network, so
+        # an SDF that gives it a delay would be counted twice
+        tiles += ["", f"  FAIL  a sink of a primary clock network has {primary_delay:.3f} ns of clock delay in the "
+                      f"SDF, which the tile model does not expect"]
+        tile_failed = True
+        tile_verdicts = [line.replace("PASS:", "FAIL:", 1) for line in tile_verdicts]
+    if partial:
+        tiles += ["", "  FAIL  partial SDF annotation, see the hold report"]
+        tile_failed = True
+        tile_verdicts = [line.replace("PASS:", "FAIL:", 1) for line in tile_verdicts]
+    tiles += [""] + tile_verdicts
+    if args.tiles_out:
+        with open(args.tiles_out, "w") as handle:
+            handle.write("\n".join(tiles) + "\n")
+    if args.paths_out:
+        with open(args.paths_out, "w") as handle:
+            handle.write("\n".join(tile_model.path_lines(hold_rows, setup_rows)) + "\n")
+    sys.stdout.write("\n" + "\n".join(tiles) + "\n")
+    return 1 if failed or partial or tile_failed else 0
 
 
 if __name__ == "__main__":

@@ -323,6 +323,84 @@ def hold_summary(args):
     return "\n".join(lines) + "\n", not failed
 
 
+TILE_VERDICT = re.compile(r"^(PASS|FAIL): (hold|setup) with the tile model, (?:worst (-?\d+\.\d+) ns \(([^)]+)\)|"
+                          r"no path below (\d+\.\d+) ns without skew), (\d+) violating endpoints$")
+
+
+def tile_result(directory):
+    """{'hold'|'setup': (passed, worst or None, clock, violations)} of a run's tile-model report."""
+    path = os.path.join(directory, "tiles.txt")
+    if not os.path.exists(path):
+        raise ReportError(f"{directory} has no tile-model report")
+    lines = read_text(path, "tile-model report").strip().splitlines()
+    found = {}
+    for line in lines[-2:]:
+        match = TILE_VERDICT.match(line)
+        if not match:
+            raise ReportError(f"{path}: verdict line not understood: {line[:100]}")
+        worst = float(match.group(3)) if match.group(3) is not None else None
+        found[match.group(2)] = (match.group(1) == "PASS", worst, match.group(4), int(match.group(6)))
+    if sorted(found) != ["hold", "setup"]:
+        raise ReportError(f"{path} does not end in a hold and a setup verdict")
+    return found
+
+
+def tile_text(result):
+    passed, worst, clock, count = result
+    figure = f"{worst:.3f} ns ({clock})" if worst is not None else f"above {CLOCK_SKEW_NS:.3f} ns without skew"
+    return f"{figure}, {count} violating endpoints"
+
+
+def tile_summary(args):
+    """Hold or setup with the tile model on every run, or the seed rule with it."""
+    check = args.tile_summary
+    runs = run_names(args.run)
+    title = {"hold": "Hold with the tile model, every run", "setup": "Setup with the tile model, every run",
+             "seeds": "Committed seed and one other with the tile model"}[check]
+    lines, passed, worst = [title, ""], True, None
+    for variant, seeds in sorted(runs.items()):
+        verdicts = {}
+        for seed, directory in sorted(seeds.items()):
+            try:
+                result = tile_result(directory)
+            except ReportError as error:
+                lines.append(f"  {variant:<10} seed {seed:<3} FAIL  {error}")
+                verdicts[seed] = False
+                continue
+            if check == "seeds":
+                ok, detail, _, _ = run_passes(directory)
+                clocks_met = detail.startswith("setup: every clock met")
+                ok = clocks_met and result["hold"][0] and result["setup"][0]
+                text = (f"nextpnr {'meets' if clocks_met else 'misses'} every clock; hold "
+                        f"{tile_text(result['hold'])}; setup {tile_text(result['setup'])}")
+            else:
+                ok = result[check][0]
+                text = tile_text(result[check])
+                if result[check][1] is not None and (worst is None or result[check][1] < worst[0]):
+                    worst = (result[check][1], f"{variant}-s{seed}")
+            verdicts[seed] = ok
+            lines.append(f"  {variant:<10} seed {seed:<3} {'PASS' if ok else 'FAIL'}  {text}")
+        if check == "seeds":
+            if args.committed_seed not in seeds:
+                raise ReportError(f"{variant}: committed seed {args.committed_seed} was not run")
+            variant_ok = verdicts[args.committed_seed] and any(
+                ok for seed, ok in verdicts.items() if seed != args.committed_seed)
+            lines.append(f"  {variant:<10} {'meets' if variant_ok else 'misses'} the rule: committed seed and "
+                         f"one other seed pass")
+            passed &= variant_ok
+        else:
+            passed &= all(verdicts.values())
+    lines.append("")
+    if check == "seeds":
+        tail = "every variant" if passed else "a variant misses the rule"
+    else:
+        tail = (f"worst {worst[0]:.3f} ns ({worst[1]})" if worst else
+                f"no path below {CLOCK_SKEW_NS:.3f} ns without skew") + \
+            f", {sum(1 for seeds in runs.values() for _ in seeds)} runs"
+    lines.append(f"{'PASS' if passed else 'FAIL'}: {tail}, {CLOCK_SKEW_NS:.3f} ns clock skew between tiles, assumed")
+    return "\n".join(lines) + "\n", passed
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--report", help="nextpnr --report JSON")
@@ -333,6 +411,8 @@ def main(argv=None):
     parser.add_argument("--out", help="output file (default: standard output)")
     parser.add_argument("--release", action="store_true", help="judge --run directories against the seed rule")
     parser.add_argument("--hold-summary", action="store_true", help="worst hold slack over the --run directories")
+    parser.add_argument("--tile-summary", choices=("hold", "setup", "seeds"),
+                        help="hold or setup with the tile model over the --run directories, or the seed rule")
     parser.add_argument("--run", action="append", default=[], help="run directory <variant>-s<seed>")
     parser.add_argument("--committed-seed", type=int, default=1)
     args = parser.parse_args(argv)
@@ -341,10 +421,11 @@ def main(argv=None):
         os.remove(args.out)
 
     try:
-        if args.release or args.hold_summary:
+        if args.release or args.hold_summary or args.tile_summary:
             if not args.run:
-                raise ReportError("--release and --hold-summary need --run directories")
-            text, ok = release(args) if args.release else hold_summary(args)
+                raise ReportError("--release, --hold-summary and --tile-summary need --run directories")
+            text, ok = release(args) if args.release else tile_summary(args) if args.tile_summary else \
+                hold_summary(args)
         else:
             if not (args.report and args.log):
                 raise ReportError("--report and --log are required")

@@ -70,9 +70,9 @@ def test_seed_verdict_names_each_runs_margin_and_hold(tmp_path, hold_reports):
     result, lines = report("--release", *[f"--run={run}" for run in runs])
     assert result.returncode == 0, result.stdout + result.stderr
     margin, slack = margin_of("margin")
-    expected = f"{CLOCK} {margin:+.1f} % (slack {slack:.3f} ns), hold 0.970 ns ({CLOCK})"
-    missed = f"{CLOCK} misses hold with slack -0.270 ns and 2 violating endpoints"
-    assert lines[-1] == (f"PASS: forward-s1 {expected}; forward-s2 {expected.replace('0.970', '-0.270')}, {missed}; "
+    expected = f"{CLOCK} {margin:+.1f} % (slack {slack:.3f} ns), hold 0.965 ns ({CLOCK})"
+    missed = f"{CLOCK} misses hold with slack -0.267 ns and 2 violating endpoints"
+    assert lines[-1] == (f"PASS: forward-s1 {expected}; forward-s2 {expected.replace('0.965', '-0.267')}, {missed}; "
                          f"forward-s3 {expected}; hold with 0.500 ns clock skew, assumed")
     assert "  forward    seed 2   FAIL  setup: every clock met, least margin" in result.stdout
 
@@ -83,7 +83,7 @@ def test_seed_verdict_fails_when_committed_seed_misses_hold(tmp_path, hold_repor
     result, lines = report("--release", *[f"--run={run}" for run in runs])
     assert result.returncode == 1
     assert lines[-1].startswith(f"FAIL: forward-s1 {CLOCK}")
-    assert "hold -0.270 ns" in lines[-1]
+    assert "hold -0.267 ns" in lines[-1]
     assert "forward    misses the rule" in result.stdout
 
 
@@ -121,7 +121,7 @@ def test_hold_summary_gives_worst_slack_with_clock_skew(tmp_path, hold_reports):
             make_run(tmp_path, "proximity-s1", hold_reports["margin"])]
     result, lines = report("--hold-summary", *[f"--run={run}" for run in runs])
     assert result.returncode == 0, result.stdout + result.stderr
-    assert lines[-1] == (f"PASS: worst hold slack 0.970 ns (forward-s1 {CLOCK}) over 2 runs, "
+    assert lines[-1] == (f"PASS: worst hold slack 0.965 ns (forward-s1 {CLOCK}) over 2 runs, "
                          f"with 0.500 ns clock skew, assumed")
 
 
@@ -132,7 +132,7 @@ def test_hold_summary_fails_on_a_failing_or_missing_report(tmp_path, hold_report
     result, lines = report("--hold-summary", *[f"--run={run}" for run in runs])
     assert result.returncode == 1
     assert lines[-1] == (f"FAIL: 2 of 3 runs miss hold (forward-s2: no hold result; proximity-s1: {CLOCK} misses "
-                         f"hold with slack -0.270 ns and 2 violating endpoints); worst hold slack -0.270 ns "
+                         f"hold with slack -0.267 ns and 2 violating endpoints); worst hold slack -0.267 ns "
                          f"(proximity-s1 {CLOCK}) over 2 runs, with 0.500 ns clock skew, assumed")
 
 
@@ -166,7 +166,7 @@ def test_hold_report_with_another_clock_skew_fails(tmp_path, hold_reports, old, 
 
 def test_hold_row_below_zero_fails_under_a_pass_line(tmp_path, hold_reports):
     row = [line for line in hold_reports["margin"].splitlines() if line.split()[:1] == [CLOCK]][0]
-    text = hold_reports["margin"].replace(row, row.replace("0.970", "-0.010"))
+    text = hold_reports["margin"].replace(row, row.replace("0.965", "-0.010"))
     status, last = hold_summary_of(tmp_path, text)
     assert status == 1
     assert f"{CLOCK} misses hold with slack -0.010 ns and 0 violating endpoints" in last
@@ -175,7 +175,7 @@ def test_hold_row_below_zero_fails_under_a_pass_line(tmp_path, hold_reports):
     (tmp_path / "count").mkdir()
     status, last = hold_summary_of(tmp_path / "count", text)
     assert status == 1
-    assert f"{CLOCK} misses hold with slack 0.970 ns and 4 violating endpoints" in last
+    assert f"{CLOCK} misses hold with slack 0.965 ns and 4 violating endpoints" in last
 
 
 def test_hold_report_needs_a_pass_line(tmp_path, hold_reports):
