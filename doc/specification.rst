@@ -1261,3 +1261,8 @@ in the same way, clears every register of this section, ``PHY_STATUS`` and
 ============================
 
 .. include:: spec_io_budget.rst
+
+18 Hold and setup analysis
+==========================
+
+.. include:: spec_timing.rst

@@ -1,0 +1,148 @@
+.. ============================================================================
+.. spec_timing.rst
+.. Hold and setup analysis with clock skew
+.. ============================================================================
+
+Every routed run is timed a second time outside nextpnr, with OpenSTA on the
+run's own SDF. nextpnr reports hold only as violations and has no hold repair
+for the device, and its SDF holds no clock skew, so the skew is applied by the
+check. The primary clock skew within a device is taken as 0.500 ns. The data
+sheet's figure (ECP5 and ECP5-5G Family Data Sheet, External Switching
+Characteristics, primary clock skew within a device) could not be read, so the
+figure is assumed and marked as such in every report.
+
+18.1 Clock arrival model
+------------------------
+
+A primary clock reaches a PLC tile over the centre mux, a quadrant spine and a
+row branch. In the Trellis database the tile (``PLC2``) has two clock muxes,
+``CLK0`` and ``CLK1``, each selecting one of the row branch wires
+``G_HPBX0000`` to ``G_HPBX1500``, and each of its four slices selects one of
+them through its own mux (``MUXCLK0`` to ``MUXCLK3``). nextpnr places one clock
+net per PLC tile, which every release run bears out (7,831 clocked tiles of
+release 1.3 proximity seed 3, one clock net each). Two slice registers of one
+PLC tile on one clock therefore see one clock arrival. The model charges the
+skew as follows.
+
+=========================================================  ======================
+Launch and capture                                         Skew charged
+=========================================================  ======================
+Two slice registers of one PLC tile, one clock, not        none
+inverted (a flip-flop or the write clock of a LUT RAM)
+Slice registers of two PLC tiles, however close            0.500 ns
+A slice register and an EBR, DSP or I/O logic cell         0.500 ns
+The two ports of one EBR (``CLKA`` and ``CLKB`` come       0.500 ns
+through the ``JCLK`` muxes of two ``CIB_EBR`` tiles)
+Two clock pins of one DSP block                            0.500 ns
+A register with an inverted clock, against any other       0.500 ns
+=========================================================  ======================
+
+The skew is charged in the direction that reduces slack, so it reduces setup
+slack between tiles as it reduces hold slack. Setup with the skew is judged
+beside nextpnr's own setup figures, which stay the clock targets.
+
+nextpnr 0.11 writes no delay on any sink of a primary clock network in its SDF
+(34,510 sinks in release 1.3 proximity seed 3, every one 0.000 ns), so the
+check propagates the clocks of the SDF and the primary networks act as ideal
+clocks. A clock that passes logic or general routing keeps that delay. The
+check fails if a sink of a primary network has a delay, because the model
+already stands for the arrival within a network.
+
+The model leaves out the edge clock network, whose capture of the link pairs
+at the pins is covered by the link's interface budget (section 17), and any
+jitter beyond the skew.
+
+18.2 I/O logic figures
+----------------------
+
+nextpnr 0.11 gives every I/O logic port the same placeholder figures: 0.5 ns
+clock to output, 0.1 ns setup and zero hold, whatever the mode. The Trellis
+speed-8 database gives the figures per mode, and the check puts them in place
+of the placeholders before timing. The modes used and their figures are listed
+below.
+
+=========  ================================  ===================================  =========
+Mode       Used by                           Figure                               Source
+=========  ================================  ===================================  =========
+IDDRX2F    link data and frame pairs         0.353 ns clock to ``RXDATA``         database
+IDDRX1F    RGMII receive data and control    0.281 ns clock to ``RXDATA``         database
+IDDRX1F    RGMII receive data and control    ``DI`` setup 0.305, hold 0.197 ns    database
+ODDRX1F    RGMII transmit data, control and  ``TXDATA`` setup 0.113, hold 0 ns    assumed
+           clock
+ODDRX1F,   reset of the transmit pins and    ``LSR`` setup 0.092, hold 0 ns       assumed
+IDDRX2F    the link deserializers
+=========  ================================  ===================================  =========
+
+The database gives no check of ``TXDATA`` in ODDRX1F and none of ``LSR`` in
+the DDR modes, so those take the larger figures of the same pins in the
+registered modes (OREG, and IREG or OREG). The pad's direct path (``INDD``)
+carries a placeholder clock arc in the SDF that has no counterpart in the
+device, and it is dropped. A placeholder left on a used pin fails the check.
+With the placeholders, every path out of an I/O register showed up to
+0.219 ns more hold slack than the device gives.
+
+18.3 Endpoints without a check
+------------------------------
+
+An endpoint with no clock or no check cannot fail a slack test, so OpenSTA's
+unconstrained and unclocked endpoints are listed and each must fall in one of
+the classes below. Any other fails the check.
+
+=====================================  =============================================  ==========
+Fan-in of the endpoint                 Cases                                          Count
+=====================================  =============================================  ==========
+Constants only (tie cells and open     multiplier ``CE``, ``RST``, ``SIGNEDA`` and    731
+inputs of a LUT RAM's write port)      ``SIGNEDB``, unused I/O logic controls,
+                                       unused LUT RAM data bits, flip-flops loaded
+                                       with a constant
+Asynchronous sources only (input       reset and lock synchronizers, the sampled      18
+pads, the pad path through I/O logic,  MDIO input, the deserializers' pad inputs
+PLL lock)
+=====================================  =============================================  ==========
+
+The counts are those of release 1.3 forward seed 1. Two kinds of cell are
+refused outright because nextpnr times them against the wrong clock: a
+multiplier register on a clock pin other than ``CLK0``, or on an unconnected
+``CLK0``, and a 36-bit block RAM whose chip selects come from logic (nextpnr
+leaves the read chip selects on the write clock). Neither occurs in the design.
+
+18.4 Check
+----------
+
+The hold check (section 15) and this check run in one OpenSTA session. For
+every clock the session first reports hold with the skew on every pair as hold
+uncertainty, then lists, for hold and for setup, every path of every endpoint
+whose slack without skew is below 0.500 ns, not only the endpoint's worst
+path, because an endpoint whose worst path comes from its own tile can still
+miss through a slower path from another tile. Launch and capture cells are
+placed from the routed netlist, and the skew is taken off where the model
+charges it. An endpoint misses when any of its paths misses. Paths are listed
+up to 1,000,000 per clock and 1,000 per endpoint, and a count that reaches
+either limit fails the check.
+
+The worst hold slack of the model can never be below the figure with the skew
+on every pair, and it equals that figure when the worst path crosses tiles. The
+check asserts both. It also fails on a missing cell, an OpenSTA line it cannot
+parse, a ``read_sdf`` warning or an arc left unannotated. The report gives the
+violations by class (engine, shell and the two boundary directions) and by
+kind of path, and counts the endpoints that pass only because their two
+registers share a tile.
+
+18.5 Fixes in the engine
+------------------------
+
+The figures below are the least values of the release 1.3 SDFs and set the
+size of a fix. A flip-flop's clock to output is 0.329 ns and the hold time of
+its data input 0.231 ns. Routing from a flip-flop to another flip-flop's
+``M`` input takes 0.261 ns within a tile and at least 0.304 ns between tiles,
+so a direct register-to-register connection between two tiles has 0.402 ns of
+hold slack without skew and misses by 0.098 ns. A flip-flop into an EBR
+address can take as little as 0.074 ns of routing against a 0.086 ns hold
+time, which leaves 0.317 ns and a miss of 0.183 ns.
+
+A LUT adds at least 0.153 ns, and it adds a hop of at least 0.121 ns (0.273 ns
+from another tile) ahead of it. One LUT between the registers therefore adds
+at least 0.274 ns wherever it is placed, which covers the largest miss with
+0.091 ns to spare. Because which pairs share a tile changes with placement,
+the fix is made by kind, on every connection of that kind in the engine, not
+on the instances that one run shows.
