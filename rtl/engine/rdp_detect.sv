@@ -343,14 +343,18 @@ module rdp_detect #(
     // Stage 7: Doppler sums; the previous pair's odd row arrives
     (* ram_style = "block", no_rw_check *)
     logic [41:0]            previous_ram [ND];
-    logic [41:0]            previous_out, previous_held;
+    logic [41:0]            previous_out, previous_near, previous_held;
     logic [24:0]            doppler7 [2];
     logic [20:0]            centre7 [2], max7 [2];
     logic                   own7 [2], floor7 [2];
 
     always_ff @(posedge clk) begin
-        previous_out  <= previous_ram[centre_n[5]];
-        previous_held <= previous_out;
+        // Read a stage early so that the RAM output's only load is a
+        // register beside it; the write of the same bin is still four
+        // cycles later, and the next pair's read at least N_d - 4 after it
+        previous_out  <= previous_ram[centre_n[4]];
+        previous_near <= previous_out;
+        previous_held <= previous_near;
         for (int row = 0; row < 2; row++) begin
             doppler7[row] <= sum_lead[row] + sum_lag[row];
             centre7[row]  <= centre6[row][20:0];
