@@ -374,6 +374,16 @@ def test_clock_arrival_pairs():
         assert tile_model.shares_arrival(cells, *pair) == (pair in shared), pair
 
 
+@pytest.mark.xfail(strict=True, reason="the arrival reads CLKMUX only, and a LUT RAM written on the falling edge "
+                   "carries WCKMUX=INV, so its write clock counts as not inverted")
+def test_lut_ram_with_inverted_write_clock_gets_the_skew():
+    cells = three_registers()
+    cells["u_lut_ram"] = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X1/Y1/SLICEA.K0"},
+                          "parameters": {"MODE": "DPRAM", "WCKMUX": "INV"}, "connections": {"WCK": [100]}}
+    assert not tile_model.shares_arrival(cells, "u_near", "u_lut_ram")
+    assert not tile_model.shares_arrival(cells, "u_lut_ram", "u_sink")
+
+
 def test_path_from_a_cell_missing_from_the_netlist_fails():
     with pytest.raises(tile_model.TileError, match="u_gone is not in the routed netlist"):
         tile_model.run(listing([("c0", "c1", 0.1)]), ["clk"], {**REVERSE, "c0": "u_gone"}, three_registers(),
