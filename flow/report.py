@@ -333,6 +333,10 @@ def tile_result(directory):
     if not os.path.exists(path):
         raise ReportError(f"{directory} has no tile-model report")
     lines = read_text(path, "tile-model report").strip().splitlines()
+    skews = [line for line in lines if line.startswith("  Clock skew ")]
+    expected = f"  Clock skew         {CLOCK_SKEW_NS:.3f} ns between tiles"
+    if len(skews) != 1 or not skews[0].startswith(expected):
+        raise ReportError(f"{path} was not made with the assumed {CLOCK_SKEW_NS:.3f} ns of clock skew")
     found = {}
     for line in lines[-2:]:
         match = TILE_VERDICT.match(line)

@@ -49,7 +49,7 @@ def arrival(cells, name):
     clock_pin = SLICE_CLOCKS.get(cell["type"])
     clock = cell.get("connections", {}).get(clock_pin or "", [])
     if clock_pin and clock and isinstance(clock[0], int):
-        inverted = cell.get("parameters", {}).get("CLKMUX", "CLK") == "INV"
+        inverted = cell.get("parameters", {}).get(f"{clock_pin}MUX", clock_pin) == "INV"
         if not inverted:
             return ("tile", int(match.group(1)), int(match.group(2)), clock[0])
     return ("cell", name)
@@ -173,6 +173,8 @@ ENDPOINT_LINE = re.compile(r"^  (c\d+)/(\w+)$")
 # through the I/O logic, and PLL lock
 ASYNCHRONOUS_SOURCES = {("TRELLIS_IO", "O"), ("IOLOGIC", "INDD"), ("EHXPLLL", "LOCK")}
 
+REGISTER_CLOCKS = {"CLK", "CLKA", "CLKB", "WCK", "CLK0", "CLK1", "CLK2", "CLK3", "ECLK"}
+
 # Combinational cells whose outputs carry no arc when their inputs are open
 OPEN_INPUT_CELLS = {"TRELLIS_COMB", "TRELLIS_RAMW"}
 
@@ -201,7 +203,11 @@ def parse_check_setup(text, reverse):
 
 
 def fan_in_sources(cells, timing, instance, pin, drivers):
-    """(cell, pin) of every source of the combinational cone ending at instance.pin."""
+    """(cell, pin) of every source of the combinational cone ending at instance.pin.
+
+    The cone stops at a register output, which is a clocked source whatever
+    clocks the register.
+    """
     sources, seen, stack = set(), set(), [(instance, pin)]
     while stack:
         name, port = stack.pop()
@@ -216,8 +222,12 @@ def fan_in_sources(cells, timing, instance, pin, drivers):
         if (driver, driver_pin) in seen:
             continue
         seen.add((driver, driver_pin))
+        clocks = {clock for _, _, clock, _, _, _ in timing.cells.get(driver, {}).get("checks", [])}
         inputs = [source for source, target, _ in timing.cells.get(driver, {}).get("iopath", [])
                   if target == driver_pin]
+        if clocks & set(inputs) or any(source in REGISTER_CLOCKS for source in inputs):
+            sources.add(("register", driver_pin, driver))
+            continue
         connected = [source for source in inputs if cells[driver]["connections"].get(source)
                      and isinstance(cells[driver]["connections"][source][0], int)]
         if connected:
@@ -366,7 +376,10 @@ def run(text, clocks, reverse, cells, timing, drivers, skew, every_pair_worst):
     for warning, members in parse_check_setup(text, reverse):
         reasons = collections.Counter()
         for instance, pin in members:
-            reason = named_reason(cells, timing, instance, pin, drivers_of)
+            # Only an endpoint without a check can have a named reason; an
+            # unclocked register or any other warning fails
+            reason = named_reason(cells, timing, instance, pin, drivers_of) \
+                if warning in ("unconstrained endpoint", "unconstrained endpoints") else None
             if reason is None:
                 lines.append(f"  FAIL  {warning}: {instance}.{pin} is not named in the specification")
                 failed = True

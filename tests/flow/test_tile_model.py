@@ -374,8 +374,6 @@ def test_clock_arrival_pairs():
         assert tile_model.shares_arrival(cells, *pair) == (pair in shared), pair
 
 
-@pytest.mark.xfail(strict=True, reason="the arrival reads CLKMUX only, and a LUT RAM written on the falling edge "
-                   "carries WCKMUX=INV, so its write clock counts as not inverted")
 def test_lut_ram_with_inverted_write_clock_gets_the_skew():
     cells = three_registers()
     cells["u_lut_ram"] = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X1/Y1/SLICEA.K0"},
@@ -565,8 +563,6 @@ def test_unedited_database_copy_passes(tmp_path):
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, reason="the fan-in of an unconstrained endpoint is traced through register clock "
-                   "pins back to the clock pad, so a register output is named an asynchronous input")
 def test_endpoint_fed_by_a_ripple_clocked_register_fails(tmp_path):
     result = run_check(tmp_path, "ripple")
     text = (tmp_path / "tiles.txt").read_text()
@@ -716,8 +712,6 @@ def test_missing_or_unreadable_tile_report_fails(tmp_path, tile_reports, check):
     assert lines[-1].startswith("FAIL: ")
 
 
-@pytest.mark.xfail(strict=True, reason="report.py reads only the verdict lines of tiles.txt, so a report made with "
-                   "another clock skew is summarized as checked with the assumed 0.500 ns")
 def test_tile_report_with_another_clock_skew_fails(tmp_path):
     result = run_check(tmp_path / "zero", "clean", "--hold-uncertainty", "0", source=HOLD_CASES)
     assert result.returncode == 0, result.stdout + result.stderr
