@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_netlist.py
-# Engine netlist: kept geometry registers and cell counts
+# Engine netlist: kept geometry registers, cell counts and hold delay cells
 # ============================================================================
 
 import argparse
@@ -21,6 +21,112 @@ DETECTOR_STORES = ('capture_ram', 'delay_ram', 'column_ram', 'window_even_ram', 
 DETECTOR_RAMS = 28
 DETECTOR_MULTIPLIERS = 4
 
+# Output ports of the cell types of a synthesized engine, for netlists that
+# carry no port directions (flow/synth_engine.tcl deletes the blackboxes)
+OUTPUTS = {
+    'TRELLIS_FF': re.compile(r'^Q$'),
+    'LUT4': re.compile(r'^Z$'),
+    'CCU2C': re.compile(r'^(S0|S1|COUT)$'),
+    'DP16KD': re.compile(r'^DO[AB]\d+$'),
+    'PDPW16KD': re.compile(r'^DO\d+$'),
+    'TRELLIS_DPR16X4': re.compile(r'^DO$'),
+    'MULT18X18D': re.compile(r'^(P\d+|SRO[AB]\d+|RO[ABC]\d+|SIGNEDP)$'),
+}
+
+# Synchronous inputs that a register must not reach directly (hold with the
+# clock skew between tiles), by cell type, and the clock pins of the cell
+HOLD_SINKS = {
+    'TRELLIS_FF': (re.compile(r'^(DI|M)$'), ('CLK',)),
+    'DP16KD': (re.compile(r'^(AD[AB]\d+|DI[AB]\d+|CS[AB]\d|CE[AB]|WE[AB])$'), ('CLKA', 'CLKB')),
+    'TRELLIS_DPR16X4': (re.compile(r'^(WAD|DI|WRE)$'), ('WCK',)),
+}
+DELAY_SUFFIX = '_hold_delay'
+
+
+def is_output(cell, port):
+    """Direction of a cell port, from the netlist or the table of cell types."""
+    if 'port_directions' in cell:
+        return cell['port_directions'].get(port) == 'output'
+    pattern = OUTPUTS.get(cell['type'])
+    if pattern is None:
+        raise SystemExit('check_netlist: cell type %s has no port directions' % cell['type'])
+    return bool(pattern.match(port))
+
+
+def hold_delay_check(module, failures):
+    """Delay cells, and a recount of the register connections that remain direct."""
+    cells = module['cells']
+    source = {}          # net bit -> (name, clock bit) of a flip-flop Q or an input port bit
+    for name, cell in cells.items():
+        if cell['type'] == 'TRELLIS_FF':
+            for bit in cell['connections'].get('Q', []):
+                source[bit] = (name, cell['connections'].get('CLK', [None])[0])
+    clock_bits = set()
+    for cell in cells.values():
+        kind = HOLD_SINKS.get(cell['type'])
+        for pin in (kind[1] if kind else ()):
+            clock_bits.update(cell['connections'].get(pin, []))
+    for port, info in module['ports'].items():
+        if info.get('direction') != 'input':
+            continue
+        for index, bit in enumerate(info['bits']):
+            if isinstance(bit, int) and bit not in clock_bits:
+                source[bit] = ('input %s[%d]' % (port, index), None)
+
+    direct = []
+    for name, cell in sorted(cells.items()):
+        kind = HOLD_SINKS.get(cell['type'])
+        if kind is None:
+            continue
+        pins, clocks = kind
+        cell_clocks = {bit for pin in clocks for bit in cell['connections'].get(pin, [])}
+        for port, bits in sorted(cell['connections'].items()):
+            if not pins.match(port):
+                continue
+            for index, bit in enumerate(bits):
+                if bit not in source or not isinstance(bit, int):
+                    continue
+                launch, clock = source[bit]
+                # a sink counts when any clock of its cell is the source's clock
+                if clock is None or clock in cell_clocks:
+                    direct.append('%s (%s) %s[%d] from %s' % (name, cell['type'], port, index, launch))
+
+    sinks = Counter()
+    for cell in cells.values():
+        for bits in cell['connections'].values():
+            sinks.update(bit for bit in bits if isinstance(bit, int))
+    delays = 0
+    for name, cell in sorted(cells.items()):
+        if not name.endswith(DELAY_SUFFIX):
+            continue
+        delays += 1
+        pins = cell['connections']
+        init = str(cell.get('parameters', {}).get('INIT', ''))
+        faults = []
+        if cell['type'] != 'LUT4':
+            faults.append('type %s' % cell['type'])
+        # INIT is written MSB first: Z = A needs bit 1 set and bit 0 clear
+        if len(init) != 16 or init[-2:] != '10':
+            faults.append('INIT %s is not Z = A' % init)
+        if any(pins.get(pin) != ['0'] for pin in ('B', 'C', 'D')):
+            faults.append('B, C, D not tied to 0')
+        if int(str(cell.get('attributes', {}).get('keep', '0')).strip() or '0', 2) != 1:
+            faults.append('no keep attribute')
+        a = pins.get('A', [None])
+        if len(a) != 1 or a[0] not in source:
+            faults.append('A not driven by a flip-flop or an input port')
+        z = pins.get('Z', [None])
+        if len(z) != 1 or sinks[z[0]] < 1:
+            faults.append('Z drives nothing')
+        if faults:
+            failures.append('delay cell %s: %s' % (name, ', '.join(faults)))
+    for line in direct[:10]:
+        failures.append('direct register connection: ' + line)
+    if direct:
+        failures.append('%d direct register connections into flip-flop data, block RAM or LUT RAM write inputs '
+                        'of their clock' % len(direct))
+    return delays
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -34,6 +140,9 @@ def main():
     parser.add_argument('--detector', action='store_true',
                         help='expect every detector store in block RAM, no LUT RAM and the '
                              'detector budget of block RAMs and multipliers')
+    parser.add_argument('--hold-delay', action='store_true',
+                        help='count the hold delay cells of flow/hold_delay.py and fail on any register '
+                             'connection into a flip-flop, block RAM or LUT RAM write input that is left direct')
     args = parser.parse_args()
 
     with open(args.netlist) as f:
@@ -42,10 +151,10 @@ def main():
     # Driver of every net bit
     drivers = {}
     for name, cell in module['cells'].items():
-        for port, direction in cell.get('port_directions', {}).items():
-            if direction != 'output':
+        for port, bits in cell['connections'].items():
+            if not is_output(cell, port):
                 continue
-            for bit in cell['connections'][port]:
+            for bit in bits:
                 if isinstance(bit, int):
                     drivers[bit] = (cell['type'], port, name)
 
@@ -84,7 +193,7 @@ def main():
             table_lanes[lane] += 1
             outside = []
             for port, bits in sorted(cell['connections'].items()):
-                if cell['port_directions'].get(port) != 'input':
+                if is_output(cell, port):
                     continue
                 for bit in bits:
                     driver = drivers.get(bit) if isinstance(bit, int) else None
@@ -135,6 +244,8 @@ def main():
             failures.append('detector has %d MULT18X18D, expected %d'
                             % (detector_cells['MULT18X18D'], DETECTOR_MULTIPLIERS))
 
+    delays = hold_delay_check(module, failures) if args.hold_delay else 0
+
     counts = Counter(cell['type'] for cell in module['cells'].values())
     print(' '.join('%s %d' % (kind, counts.get(kind, 0)) for kind in REPORTED))
     if args.multipliers is not None and counts.get('MULT18X18D', 0) != args.multipliers:
@@ -153,6 +264,9 @@ def main():
         if args.detector:
             print('pass the detector stores are %d block RAMs without LUT RAM, with %d MULT18X18D'
                   % (detector_rams, detector_cells['MULT18X18D']))
+        if args.hold_delay:
+            print('pass %d hold delay cells, no register connection left direct into a flip-flop, block RAM '
+                  'or LUT RAM write input of its clock' % delays)
     return 1 if failures else 0
 
 
