@@ -23,8 +23,8 @@ VARIANT_proximity := 2
 ALL_VARIANTS      := test forward proximity
 
 .PHONY: pins pins-check synth pnr release-pnr ci-pack flow-test flow-force
-.PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.json $(SYNTH_DIR)/linked-%.hash \
-    $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary-%.txt
+.PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/engine-%.json \
+    $(SYNTH_DIR)/linked-%.hash $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary-%.txt
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,8 @@ SHELL_LIST   ?= rtl/shell.f
 ENGINE_LIST  ?= rtl/engine.f
 RTL_HEADERS  := $(sort $(wildcard rtl/*.svh rtl/*/*.svh rtl/*/*/*.svh))
 
-synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json $(SYNTH_DIR)/boundary-$(variant).txt)
+synth: $(foreach variant,$(VARIANTS),$(SYNTH_DIR)/linked-$(variant).json $(SYNTH_DIR)/boundary-$(variant).txt \
+    $(SYNTH_DIR)/engine-check-$(variant).txt)
 
 $(SYNTH_DIR)/shell.hash: flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(SHELL_LIST) --list $(ENGINE_LIST) $(RTL_HEADERS) \
@@ -61,7 +62,7 @@ $(SYNTH_DIR)/engine-%.hash: flow-force
 	@$(STAMP) $@ --text "VARIANT=$(VARIANT_$*)" --tool "$(YOSYS) -V" --list $(ENGINE_LIST) $(RTL_HEADERS) \
 	    $(FLOW)/synth_engine.tcl
 
-$(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.hash
+$(SYNTH_DIR)/engine-%.yosys.json: $(SYNTH_DIR)/engine-%.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/engine-$*.log -p "tcl $(FLOW)/synth_engine.tcl $(VARIANT_$*) $(ENGINE_LIST) $@"
 
 # The engine stub is synthesized like a variant. It reads no variant macro,
@@ -71,8 +72,34 @@ STUB_LIST := $(FLOW)/engine_stub.f
 $(SYNTH_DIR)/engine-stub.hash: flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" --list $(STUB_LIST) $(FLOW)/synth_engine.tcl
 
-$(SYNTH_DIR)/engine-stub.json: $(SYNTH_DIR)/engine-stub.hash
+$(SYNTH_DIR)/engine-stub.yosys.json: $(SYNTH_DIR)/engine-stub.hash
 	$(YOSYS) -q -l $(SYNTH_DIR)/engine-stub.log -p "tcl $(FLOW)/synth_engine.tcl 0 $(STUB_LIST) $@"
+
+# Every engine netlist, the stub's included, gets a LUT4 delay cell on each
+# direct connection from a register into a flip-flop, block RAM or LUT RAM
+# write input of its clock, which misses hold with the clock skew between
+# tiles. The stub stands in for an engine in the packed shell comparison, so
+# its input registers sit behind delay cells as the engines' do.
+$(SYNTH_DIR)/hold_delay.hash: flow-force
+	@$(STAMP) $@ $(FLOW)/hold_delay.py
+
+$(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/hold_delay.hash
+	$(PYTHON) $(FLOW)/hold_delay.py $< --out $@ --report $(SYNTH_DIR)/engine-$*.hold-delay.txt
+
+# Engine netlist checks: no direct register connection left, kept geometry
+# registers and, for the variants, the cell budget of the lanes, profile
+# and detector
+ENGINE_CHECK_forward   := --multipliers 112 --tables --profile --detector
+ENGINE_CHECK_proximity := --multipliers 112 --tables --profile --detector
+
+$(SYNTH_DIR)/check_netlist.hash: flow-force
+	@$(STAMP) $@ tests/engine/check_netlist.py
+
+$(SYNTH_DIR)/engine-check-%.txt: $(SYNTH_DIR)/engine-%.json $(SYNTH_DIR)/check_netlist.hash
+	@rm -f $@
+	$(PYTHON) tests/engine/check_netlist.py $< --hold-delay $(ENGINE_CHECK_$*) > $@.partial || \
+	    { cat $@.partial; rm -f $@.partial; exit 1; }
+	@mv $@.partial $@
 
 $(SYNTH_DIR)/linked-%.hash: $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-%.json flow-force
 	@$(STAMP) $@ --tool "$(YOSYS) -V" $(SYNTH_DIR)/shell.json $(SYNTH_DIR)/engine-$*.json $(FLOW)/link.tcl
@@ -293,8 +320,9 @@ $(foreach variant,$(COMPARED),$(eval $(call locked_pack,$(variant))))
 $(CI_DIR)/shell-compare.txt: $(foreach variant,$(COMPARED),$(CI_DIR)/$(variant)/locked.json) $(FLOW)/shell_compare.py
 	$(PYTHON) $(FLOW)/shell_compare.py $(filter %.json,$^) --labels $(COMPARED) --out $@
 
-ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt) \
-    $(SYNTH_DIR)/boundary-stub.txt $(CI_DIR)/shell-compare.txt
+ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt \
+    $(SYNTH_DIR)/engine-check-$(variant).txt) $(SYNTH_DIR)/boundary-stub.txt $(SYNTH_DIR)/engine-check-stub.txt \
+    $(CI_DIR)/shell-compare.txt
 	@for check in $^; do echo "$$check: $$(tail -n 1 $$check)"; done
 
 # ----------------------------------------------------------------------------
