@@ -60,7 +60,8 @@ def hold_delay_check(module, failures):
     for name, cell in cells.items():
         if cell['type'] == 'TRELLIS_FF':
             for bit in cell['connections'].get('Q', []):
-                source[bit] = (name, cell['connections'].get('CLK', [None])[0])
+                clock = cell['connections'].get('CLK', [])
+                source[bit] = (name, clock[0] if len(clock) == 1 else 'no clock of ' + name)
     clock_bits = set()
     for cell in cells.values():
         kind = HOLD_SINKS.get(cell['type'])

@@ -8,6 +8,8 @@ import os
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SCRIPT = os.path.join(ROOT, "tests", "engine", "check_netlist.py")
 
@@ -52,3 +54,71 @@ def test_two_block_rams_fail(tmp_path):
     result = run(tmp_path, [("u_profile.table_ram.0.0", "DP16KD"), ("u_profile.table_ram.1.0", "DP16KD")])
     assert result.returncode == 1
     assert "FAIL threshold profile has 2 block RAMs, expected 1" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Hold delay cells: count and recount of direct register connections
+# ----------------------------------------------------------------------------
+
+HOLD_CASES = os.path.join(ROOT, "tests", "cases", "flow", "hold_delay")
+HOLD_DELAY = os.path.join(ROOT, "flow", "hold_delay.py")
+
+# case: direct register connections before the step, delay cells after it
+HOLD = {"ff_to_ff.json": (1, 1), "fanout.json": (2, 1), "ff_to_ebr.json": (7, 7), "ff_to_lutram.json": (7, 7),
+        "input_to_ff.json": (2, 2), "output_other_clock.json": (1, 1)}
+
+
+def with_geometry(case, tmp_path):
+    """A hold delay case with the geometry ports, each driven by a flip-flop on a constant."""
+    with open(os.path.join(HOLD_CASES, case)) as handle:
+        netlist = json.load(handle)
+    module = netlist["modules"]["rdp_engine"]
+    clock = module["ports"]["clk"]["bits"][0]
+    for index, port in enumerate(GEOMETRY):
+        bit = 1000 + index
+        module["ports"][port] = {"direction": "output", "bits": [bit]}
+        module["cells"]["%s_q" % port] = {"type": "TRELLIS_FF", "parameters": {}, "attributes": {},
+                                          "connections": {"CLK": [clock], "DI": ["1"], "Q": [bit]}}
+    path = tmp_path / ("raw-" + case)
+    path.write_text(json.dumps(netlist))
+    return path
+
+
+def check(path, *options):
+    return subprocess.run([sys.executable, SCRIPT, str(path), "--hold-delay", *options],
+                          capture_output=True, text=True)
+
+
+@pytest.mark.parametrize("case", sorted(HOLD))
+def test_hold_delay_recount(tmp_path, case):
+    direct, cells = HOLD[case]
+    raw = with_geometry(case, tmp_path)
+    result = check(raw)
+    assert result.returncode == 1, result.stdout
+    assert ("FAIL %d direct register connections into flip-flop data, block RAM or LUT RAM write inputs of "
+            "their clock" % direct) in result.stdout
+    assert "FAIL direct register connection: " in result.stdout
+
+    delayed = tmp_path / ("delayed-" + case)
+    step = subprocess.run([sys.executable, HOLD_DELAY, str(raw), "--out", str(delayed)],
+                          capture_output=True, text=True)
+    assert step.returncode == 0, step.stderr
+    result = check(delayed)
+    assert result.returncode == 0, result.stdout
+    assert ("pass %d hold delay cells, no register connection left direct into a flip-flop, block RAM or "
+            "LUT RAM write input of its clock" % cells) in result.stdout
+
+
+def test_hold_delay_cell_not_a_buffer(tmp_path):
+    raw = with_geometry("ff_to_ff.json", tmp_path)
+    delayed = tmp_path / "delayed.json"
+    subprocess.run([sys.executable, HOLD_DELAY, str(raw), "--out", str(delayed)], check=True, capture_output=True)
+    netlist = json.loads(delayed.read_text())
+    cell = netlist["modules"]["rdp_engine"]["cells"]["first_q_hold_delay"]
+    cell["parameters"]["INIT"] = "0101010101010101"
+    cell["connections"]["C"] = [5]
+    delayed.write_text(json.dumps(netlist))
+    result = check(delayed)
+    assert result.returncode == 1
+    assert ("FAIL delay cell first_q_hold_delay: INIT 0101010101010101 is not Z = A, B, C, D not tied to 0"
+            in result.stdout)
