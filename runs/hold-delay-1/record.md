@@ -126,6 +126,12 @@ the lock-bound packs and 302 in the stub's, each with `INITVAL`
 The boundary check passes on all three linked netlists, and the packed
 shell is equal across forward, proximity and the stub (21,174 cells).
 
+The gate-level smoke test (`bash tests/netlist/run.sh forward` and
+`proximity`, run apart with `TB_JOBS=6`) passes on the linked netlists with
+the delay cells (7,310 and 7,427 `LUT4` instances in `netlist.v`):
+`forward_full` 207 passed, 0 failed (240 s after a 1,237 s build) and
+`proximity_full` 267 passed, 0 failed (271 s after 1,118 s).
+
 ## Not shown
 
 Hold and setup on routed runs with the delay cells: no place and route was
