@@ -138,3 +138,12 @@ Hold and setup on routed runs with the delay cells: no place and route was
 run here. The delay cells add a LUT and a hop to about 10,000 paths that
 were direct; their setup slack is unknown until the next routed run, and
 so is the router's time with 7,300 more cells.
+
+The sizing holds under the tile model only. `flow/hold.py` on this branch
+still puts the 0.500 ns skew on every pair as hold uncertainty, and with it
+a delay cell packed on DI with its source in the same tile gives 0.329 +
+0.121 + 0.153 + 0.024 − 0.232 − 0.500 = −0.105 ns, so the release hold rows
+pass with the delay cells only once the check uses the tile model. The
+shell's own misses (the control block's bridges on ctrl_clk, eth_rxc,
+link_sclk and tx_clk in the release runs) are untouched: the shell is
+locked.
