@@ -131,18 +131,48 @@ registers share a tile.
 18.5 Fixes in the engine
 ------------------------
 
-The figures below are the least values of the release 1.3 SDFs and set the
-size of a fix. A flip-flop's clock to output is 0.329 ns and the hold time of
-its data input 0.231 ns. Routing from a flip-flop to another flip-flop's
-``M`` input takes 0.261 ns within a tile and at least 0.304 ns between tiles,
-so a direct register-to-register connection between two tiles has 0.402 ns of
-hold slack without skew and misses by 0.098 ns. A flip-flop into an EBR
-address can take as little as 0.074 ns of routing against a 0.086 ns hold
-time, which leaves 0.317 ns and a miss of 0.183 ns.
+Every miss inside the engine on the release 1.3 runs is a register driving a
+synchronous input of another clocked cell directly, with no logic between.
+Which of these pairs share a tile depends only on placement, so the fix is
+made on every connection of these kinds in the engine netlist, not on the
+instances that one run shows. After synthesis, one LUT4 delay cell (output
+equal to input ``A``, kept) is placed on every engine net whose source is a
+flip-flop or an engine input (which the shell drives from a register) and
+whose sinks include a flip-flop data input, an EBR address, data, chip
+select, clock enable or write enable, or a LUT RAM write address, data or
+enable, on the source's clock. The sinks of those kinds move behind the
+cell, and every other sink, the engine's output ports included, stays on the
+register. The engine netlist check counts the delay cells and fails on any
+connection of these kinds left direct.
 
-A LUT adds at least 0.153 ns, and it adds a hop of at least 0.121 ns (0.273 ns
-from another tile) ahead of it. One LUT between the registers therefore adds
-at least 0.274 ns wherever it is placed, which covers the largest miss with
-0.091 ns to spare. Because which pairs share a tile changes with placement,
-the fix is made by kind, on every connection of that kind in the engine, not
-on the instances that one run shows.
+The least delays of the release 1.3 SDFs set the size of the fix. They are
+listed below in ns.
+
+==========================================================  ======
+Arc                                                         Least
+==========================================================  ======
+Flip-flop clock to ``Q``                                    0.329
+Flip-flop ``Q`` to a LUT input, same tile                   0.121
+Flip-flop ``Q`` to a LUT input, another tile                0.273
+LUT input to ``F``                                          0.153
+LUT ``F`` to the data input of its own slice's flip-flop    0.024
+Flip-flop ``Q`` to another flip-flop's ``M``, two tiles     0.195
+Hold of a flip-flop's ``M`` and ``DI``                      0.231, 0.232
+Hold of an EBR's ``ADB`` and ``DIB``                        0.086, 0.197
+Hold of a LUT RAM's write address and data                  0.278, 0.224
+==========================================================  ======
+
+A direct register-to-register connection between two tiles then has as
+little as 0.293 ns of hold slack without skew and misses by 0.207 ns. With a
+delay cell packed beside the capture flip-flop the same pair keeps
+0.329 + 0.273 + 0.153 + 0.024 − 0.232 − 0.500 = 0.047 ns with the skew, the
+least case of the flip-flops. Over every pin kind and the shortest route into
+it seen in the eight runs, one delay cell leaves at least 0.020 ns (LUT RAM
+write data), 0.034 ns (EBR ``DIB``) and 0.067 ns (EBR ``ADB``). The delay
+cells add 7,310 LUT4 to the forward engine and 7,427 to the proximity engine,
+and the engine stub 302.
+
+An engine register that drives a shell flip-flop directly admits no cell on
+its net (section 16.3), so those pairs are fixed by placement (section 16).
+The shell itself is bound to the committed lock, and its own misses are not
+fixed here.
