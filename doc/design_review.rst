@@ -590,3 +590,63 @@ issues.
      - Moderate
      - The detector takes the pass-start clear from a register of its own, equal to the lanes' clear in every cycle. The accumulator RAM is read one slot stage earlier with a register behind it whose only load is the next register, so the sums see the same word in the same cycle.
      - Simulation assertion that the two clears are equal in every cycle of every engine and top-level case; engine and top-level cases unchanged; ``runs/pnr-13`` and ``runs/release-6`` (every clock met on all eight runs).
+   * - H1
+     - I/O registers carried nextpnr's placeholder timing in the SDF (0.5 ns clock to output, 0.1 ns setup, zero hold in every mode) against 0.281 ns (IDDRX1F), 0.353 ns (IDDRX2F) and 0.364 ns (IREG) in the speed-8 database, so every path out of an I/O register showed up to 0.219 ns too much hold slack.
+     - Serious
+     - The check puts the database's figures in place per mode, takes the registered modes' figures (marked assumed) for the ``TXDATA`` and ``LSR`` checks that the database does not give in the DDR modes, and fails on a placeholder left on a used pin (specification, section 18.2). The edge clock capture at the link pins stays in the link's interface budget.
+     - Flow tests ``test_input_ddr_takes_the_database_clock_to_output`` (281 ps annotated, 0.219 ns less slack than with the placeholder) and ``test_placeholder_clock_to_output_left_on_a_used_pin_fails``; the I/O logic table of every run's tile-model report (``runs/tile-model-1``, ``runs/pnr-14``).
+   * - H2
+     - A register placed beside its RAM cannot remove the skew, because a slice register never shares a tile with an EBR and a LUT RAM tile has only slice D's LUTs free.
+     - Serious
+     - One LUT4 delay cell on every engine net from a register into a flip-flop data input, an EBR input or a LUT RAM write input (specification, section 18.5). The least delays of the eight release 1.3 SDFs leave at least 0.020 ns with one cell, so none needs two.
+     - Engine netlist check ``--hold-delay`` (every such connection buffered, 9,963 direct connections found in the forward netlist without the step) and its flow tests; hold rows with the tile model of ``runs/pnr-14`` and the release run.
+   * - H3
+     - The plan's two hold figures contradicted each other (−0.183 ns with the skew between tiles only against −0.180 ns with it on every pair).
+     - Moderate
+     - Both were one path. OpenSTA's end report printed two decimals, so the every-pair figure of −0.183 ns read −0.180 ns. The every-pair report now prints four digits, both figures come from one OpenSTA session, and the check asserts that the tile model's worst is never below the every-pair figure and equals it when the worst path crosses tiles.
+     - Flow tests ``test_every_pair_figure_must_agree`` and ``test_crossing_worst_path_equals_every_pair_figure``; the agreement line of every run's report (``runs/tile-model-1``: −0.183 ns on both, or −0.141 and −0.119 ns on proximity seed 1, whose worst path lies in one tile).
+   * - H4
+     - Engine-to-shell boundary pairs admit no delay cell, and a boundary register next to its shell flip-flop misses by about 0.1 ns with the skew (2 to 14 endpoints per release 1.3 run).
+     - Moderate
+     - Boundary pairs are a class of their own in the report, and the engine registers that drive shell flip-flops are placed by the floorplan (specification, section 16).
+     - Class table of every run's tile-model report (``runs/tile-model-1``, ``runs/pnr-14``, the release run).
+   * - H5
+     - Which pairs share a tile depends on placement. About 2,100 to 2,200 endpoints per release 1.3 run pass only because their two registers share a tile, and another seed can split them.
+     - Moderate
+     - The fix is made by kind on every connection of the kind in the engine, and the count of endpoints passing only by sharing a tile is reported by class and kind on every run.
+     - ``runs/tile-model-1`` (2,081 to 2,199 per run) and the same table of every run of ``runs/pnr-14`` and the release run, seeds 1 to 4.
+   * - H6
+     - Setup did not get the skew. Proximity seed 3 of release 1.3 has 0.149 ns of setup slack and misses by 0.351 ns with it.
+     - Moderate
+     - Setup with the skew between tiles is listed for every run, judged every run and by the seed rule, beside nextpnr's figures. The detector's previous-row RAM, the path that missed, is read one stage earlier with a register beside it.
+     - Verdict rows "Setup with the tile model, every run" and "Committed seed and one other with the tile model"; ``runs/tile-model-1`` (the only setup miss), ``runs/pnr-14``; engine detection cases on all three geometries.
+   * - H7
+     - An endpoint without a check passes silently.
+     - Moderate
+     - The check lists OpenSTA's unconstrained and unclocked endpoints and accepts only unconstrained ones whose fan-in is only constants or only asynchronous sources (input pads, the pad path through I/O logic, PLL lock), tracing no further than a register output. Multipliers clocked off ``CLK0`` or from an open ``CLK0`` and 36-bit EBRs with chip selects from logic fail it. The release 1.3 forward seed 1 run has 731 constant and 18 asynchronous endpoints of this kind (specification, section 18.3).
+     - Flow tests ``test_unnamed_unconstrained_endpoint_fails``, ``test_endpoint_fed_by_a_ripple_clocked_register_fails``, ``test_unclocked_multiplier_register_fails`` and ``test_wide_block_ram_chip_select_from_logic_fails``; every run's report.
+   * - H8
+     - The SDF was said to give each global routing switch about 50 ps, so that propagated clocks would give flip-flop-to-write-address paths delay for free.
+     - Minor
+     - Not borne out. Every sink of a primary clock network has 0.000 ns in the SDFs (34,510 sinks in release 1.3 proximity seed 3), so propagated clocks equal ideal clocks there, and the README's statement stands. The check propagates the SDF's clocks, so a clock on general routing or through logic keeps its delay, and it fails if a primary sink has any delay.
+     - The clock line of every run's tile-model report (``runs/tile-model-1``); flow test ``test_skewed_capture_clock_fails`` (a clock through twelve LUTs).
+   * - H9
+     - One EBR or DSP block is not one clock arrival (``CLKA`` and ``CLKB`` come through the muxes of two tiles).
+     - Minor
+     - Only two slice registers of one PLC tile share an arrival. The ports of an EBR, the clock pins of a DSP block and any register with an inverted clock (``CLKMUX`` or ``WCKMUX`` INV) count as arrivals of their own.
+     - Flow tests ``test_clock_arrival_pairs``, ``test_path_between_two_ports_of_one_block_ram_is_charged_the_skew`` and ``test_lut_ram_with_inverted_write_clock_gets_the_skew``.
+   * - R78
+     - The shell misses hold with the skew between tiles on 71 to 86 endpoints per release 1.3 run (worst −0.102 ns), on the same register-to-register kinds as the engine: cube bank write enables into their EBR addresses, register page read data into the bridges, deserializer shift registers.
+     - Serious
+     - None in this release. The shell netlist and placement are bound to the committed lock, and nextpnr has no minimum-delay routing, so only a shell revision with a new lock can add the delay.
+     - ``runs/tile-model-1``; the shell row of the class table of every run; README known issues.
+   * - R79
+     - The plan expected the misses in the lanes only (table RAM addresses and FFT write slots). The largest group is the plain register-to-register connection between two tiles, 0.402 ns or less without skew, in every unit, with about 7,300 source nets per engine.
+     - Moderate
+     - The delay cells are placed on every such connection of the engine (H2), at 7,310 LUT4 forward and 7,427 proximity, which takes the design about a fifth above the customer's estimate of 46,500 LUTs. The README states the figure.
+     - ``runs/tile-model-1`` (kinds of path), ``runs/hold-delay-1`` (counts), utilization of the release run.
+   * - R80
+     - With setup listed, OpenSTA found paths of −3.5 ns: the Liberty written for the SDF gave the clock buffers non-unate arcs, so OpenSTA also propagated an inverted clock and timed half-cycle paths.
+     - Moderate
+     - The clock network cells (``DCCA``, I/O buffer, edge clock buffer and divider, PLL) have positive-unate arcs in the Liberty.
+     - Setup listing of every run's tile-model report (release 1.3: paths below 0.5 ns on proximity seed 3 only, equal to nextpnr's figure).
