@@ -264,10 +264,10 @@ TILE_SUMMARY        = $(PYTHON) $(FLOW)/report.py --committed-seed $(SEED) $(for
 
 release-pnr:
 	-$(MAKE) -k $(RELEASE_PNR_TARGETS)
-	$(SEED_VERDICT)
 	-$(TILE_SUMMARY) hold | tail -n 1
 	-$(TILE_SUMMARY) setup | tail -n 1
 	-$(TILE_SUMMARY) seeds | tail -n 1
+	$(SEED_VERDICT)
 	@for seed in $(RELEASE_SEEDS); do \
 	    if [ -f $(PNR_DIR)/forward-s$$seed/done ] && [ -f $(PNR_DIR)/proximity-s$$seed/done ]; then \
 	        test -f $(PNR_DIR)/shell-compare-s$$seed.txt || { echo "FAIL: shell comparison of seed $$seed"; exit 1; }; \
