@@ -6,10 +6,11 @@
 """Floorplan of the LFE5U-85F build, run by nextpnr as its pre-place script.
 
 Inside nextpnr it fixes the cube EBRs and lane multipliers, then binds the
-shell from SHELL_SEED (moved into its regions) or from SHELL_LOCK. Imported
-as a module it gives the regions, cell rules and canonical cell names that
-the lock, comparison and picture scripts share, and run as a script it
-checks a placed netlist against the regions.
+shell from SHELL_SEED (moved into its regions) or from SHELL_LOCK and the
+engine registers that drive shell flip-flops. Imported as a module it gives
+the regions, cell rules and canonical cell names that the lock, comparison
+and picture scripts share, and run as a script it checks a placed netlist
+against the regions.
 """
 
 import hashlib
@@ -96,6 +97,13 @@ TABLE_EBR = re.compile(r"u_engine\.g_lane\[(\d)\]\.u_lane\.table_ram\.")
 TABLE_ROW = 22
 TABLE_REACH = 16
 PACKER_CARRY = "$nextpnr_CCU2C_"
+
+# An engine register that drives a shell flip-flop is placed in that
+# flip-flop's tile or more than BOUNDARY_REACH columns or rows from it. Hold
+# with the primary clock skew needs 0.402 ns of routing between tiles. In
+# the release 1.3 SDFs a neighbour in the same row was routed in 0.304 ns,
+# and no route beyond two columns or rows took less than 0.473 ns.
+BOUNDARY_REACH = 2
 
 
 def region_of(name):
@@ -382,7 +390,7 @@ def table_faults(tables, correction):
 
 
 def check_placed(path):
-    """Faults of the anchored cells and table RAMs, and how many engine lane cells lie in their band."""
+    """Faults of the anchored cells, table RAMs and boundary registers, and the engine lane cells in their band."""
     placed = PlacedNetlist(path)
     faults, anchored, lane_count, lane_inside = [], 0, 0, 0
     tables, correction = {}, {}
@@ -411,7 +419,47 @@ def check_placed(path):
         elif multiplier and cell_type == "MULT18X18D" and re.match(CORRECTION, multiplier.group(2)):
             correction.setdefault(int(multiplier.group(1)), []).append((x, y))
     faults += table_faults(tables, correction)
-    return anchored, len(tables), faults, lane_count, lane_inside
+    boundary, pairs, shared = boundary_faults(placed)
+    return anchored, len(tables), faults + boundary, lane_count, lane_inside, (pairs, shared, len(boundary))
+
+
+def boundary_reach_ok(launch, capture):
+    """True when an engine register at launch may drive a shell flip-flop at capture (tiles)."""
+    dx, dy = abs(launch[0] - capture[0]), abs(launch[1] - capture[1])
+    return (dx, dy) == (0, 0) or max(dx, dy) > BOUNDARY_REACH
+
+
+def boundary_pairs(placed):
+    """(engine register, shell flip-flop, launch tile, capture tile) of every engine flip-flop output into the shell."""
+    sinks = {}
+    for name, cell in placed.cells.items():
+        if cell["type"] != "TRELLIS_FF" or not is_shell(placed.canonical[name]):
+            continue
+        for port in ("M", "DI"):
+            for bit in cell.get("connections", {}).get(port, []):
+                sinks.setdefault(bit, []).append(name)
+    pairs = []
+    for name, cell in sorted(placed.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or not placed.canonical[name].startswith("u_engine."):
+            continue
+        for bit in cell.get("connections", {}).get("Q", []):
+            for sink in sinks.get(bit, []):
+                pairs.append((name, sink, bel_location(placed.bel(placed.canonical[name])),
+                              bel_location(placed.bel(placed.canonical[sink]))))
+    return pairs
+
+
+def boundary_faults(placed):
+    """Faults of the boundary registers, and how many share their shell flip-flop's tile."""
+    faults, shared = [], 0
+    pairs = boundary_pairs(placed)
+    for launch, capture, launch_tile, capture_tile in pairs:
+        if launch_tile == capture_tile:
+            shared += 1
+        elif not boundary_reach_ok(launch_tile, capture_tile):
+            faults.append(f"{launch}: X{launch_tile[0]}/Y{launch_tile[1]} drives {capture} at "
+                          f"X{capture_tile[0]}/Y{capture_tile[1]}, within {BOUNDARY_REACH} tiles and not in its tile")
+    return faults, len(pairs), shared
 
 
 # ----------------------------------------------------------------------------
@@ -481,7 +529,7 @@ def main(argv=None):
     if not args.placed:
         parser.error("--placed or --lock is required")
     try:
-        counted, tables, faults, lane_count, lane_inside = check_placed(args.placed)
+        counted, tables, faults, lane_count, lane_inside, (pairs, shared, near) = check_placed(args.placed)
     except (OSError, ValueError, KeyError) as error:
         print(f"floorplan: error: {error}", file=sys.stderr)
         return 1
@@ -491,6 +539,8 @@ def main(argv=None):
     if lane_count:
         lines.append(f"note  {lane_inside} of {lane_count} engine lane cells lie in their own band "
                      f"({100.0 * lane_inside / lane_count:.1f} %)")
+    lines.append(f"note  {pairs} engine register outputs into shell flip-flops, {shared} in the same tile, "
+                 f"{pairs - shared - near} more than {BOUNDARY_REACH} tiles apart")
     verdict = "FAIL" if faults or counted == 0 else "PASS"
     lines.append(f"{verdict}: {counted} anchored cells with {tables} table RAMs, {len(faults)} faults")
     text = "\n".join(lines) + "\n"
@@ -961,6 +1011,91 @@ def keep_ramw_clear(context, cells):
     return len(blocked), constrained
 
 
+SLICE_FLOPS = [(f"SLICE{slice_name}.FF{index}", f"SLICE{slice_name}.K{index}") for slice_name in "ABCD"
+               for index in (0, 1)]
+
+
+def boundary_registers(cells):
+    """Unbound engine flip-flops that drive bound shell flip-flops, with the tiles of those flip-flops."""
+    found = {}
+    for name, cell in sorted(cells.items()):
+        if cell.type != "TRELLIS_FF" or not name.startswith("u_engine.") or cell.bel is not None:
+            continue
+        net = port_net(cell, "Q")
+        if net is None:
+            continue
+        tiles = set()
+        for user in net.users:
+            sink = user.cell
+            if sink.type != "TRELLIS_FF" or not is_shell(sink.name):
+                continue
+            if sink.bel is None:
+                raise FloorplanError(f"shell flip-flop {sink.name} behind {name} is not bound")
+            tiles.add(bel_location(str(sink.bel)))
+        if tiles:
+            found[name] = sorted(tiles)
+    return found
+
+
+def lut_partner(cell):
+    """The LUT that the packer put in front of a flip-flop's DI input, or None."""
+    if cell_param(cell, "SD") != "1":
+        return None
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        return None
+    comb = net.driver.cell
+    if port_net(comb, "FCI") is not None or port_net(comb, "FCO") is not None:
+        raise FloorplanError(f"{cell.name} takes DI from the carry chain of {comb.name}, which cannot be bound alone")
+    return comb
+
+
+def place_boundary_registers(context, cells):
+    """Binds every engine register that drives a shell flip-flop in that tile or outside its reach.
+
+    Candidate tiles are tried nearest first: the shell flip-flops' own tile
+    when they share one, then the tiles more than BOUNDARY_REACH columns or
+    rows from every one of them by their greatest distance. A flip-flop with
+    a packed DI LUT takes the LUT site of its own slot.
+    """
+    tiles = set()
+    for bel in context.getBels():
+        if context.getBelType(bel) == "TRELLIS_FF":
+            location = context.getBelLocation(bel)
+            tiles.add((location.x, location.y))
+
+    def bind_at(cell, partner, x, y):
+        for flop_site, lut_site in SLICE_FLOPS:
+            flop_bel, lut_bel = f"X{x}/Y{y}/{flop_site}", f"X{x}/Y{y}/{lut_site}"
+            if not context.checkBelAvail(flop_bel) or (partner is not None and not context.checkBelAvail(lut_bel)):
+                continue
+            context.bindBel(flop_bel, cell, STRENGTH_USER)  # noqa: F821
+            if partner is not None:
+                context.bindBel(lut_bel, partner, STRENGTH_USER)  # noqa: F821
+            if context.isBelLocationValid(flop_bel, False):
+                return True
+            context.unbindBel(flop_bel)
+            if partner is not None:
+                context.unbindBel(lut_bel)
+        return False
+
+    registers = boundary_registers(cells)
+    shared = 0
+    for name, sinks in registers.items():
+        cell = cells[name]
+        partner = lut_partner(cell)
+        if partner is not None and partner.bel is not None:
+            raise FloorplanError(f"LUT {partner.name} in front of {name} is already bound")
+        if len(sinks) == 1 and bind_at(cell, partner, *sinks[0]):
+            shared += 1
+            continue
+        distance = sorted((max(abs(x - sx) + abs(y - sy) for sx, sy in sinks), y, x) for x, y in tiles
+                          if all(boundary_reach_ok((x, y), sink) for sink in sinks) and (x, y) not in sinks)
+        if not any(bind_at(cell, partner, x, y) for _, y, x in distance):
+            raise FloorplanError(f"no valid flip-flop site for {name} outside the reach of its shell flip-flops")
+    return len(registers), shared
+
+
 def new_lut(context, lut_name, init, inputs):
     """A LUT4 with its output on a new net of the same name."""
     lut = context.createCell(lut_name, "LUT4")
@@ -1109,6 +1244,9 @@ def apply(context):
         kept, moved = seed_shell(context, cells, canonical, seed_path)
         print(f"floorplan: shell seeded from {seed_path}, {kept} packed groups kept, {moved} moved into their region")
     if seed_path or lock_path:
+        registers, shared = place_boundary_registers(context, cells)
+        print(f"floorplan: {registers} engine registers into shell flip-flops bound, {shared} in their flip-flop's "
+              f"tile, {registers - shared} more than {BOUNDARY_REACH} tiles from it")
         blocked, constrained = keep_ramw_clear(context, cells)
         print(f"floorplan: {constrained} RAMW cells kept out of {blocked} tiles with a bound SLICEC flip-flop on M")
 

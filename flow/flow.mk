@@ -324,6 +324,17 @@ hold-tiles:
 	$(PYTHON) $(FLOW)/hold_tiles.py $(foreach dir,$(RELEASE_RUNS),--run $(dir)) \
 	    --out $(RELEASE_DIR)/hold-tiles.txt --endpoints $(RELEASE_DIR)/hold-tiles-endpoints.tsv
 
+# Engine boundary hold with the skew only between tiles, on the release runs
+# or the routed runs given in BOUNDARY_RUNS
+.PHONY: boundary-hold
+
+BOUNDARY_RUNS ?= $(RELEASE_RUNS)
+
+boundary-hold:
+	@mkdir -p $(RELEASE_DIR)
+	$(PYTHON) $(FLOW)/boundary_hold.py $(foreach dir,$(BOUNDARY_RUNS),--run $(dir)) --distances \
+	    --out $(RELEASE_DIR)/boundary-hold.txt --pairs $(RELEASE_DIR)/boundary-hold-pairs.tsv
+
 # ----------------------------------------------------------------------------
 # Flow self-test
 # ----------------------------------------------------------------------------
