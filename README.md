@@ -111,6 +111,7 @@ Other targets, all outside CI:
 | `make release-pnr` | the same on seeds 1 to 4, with each run's hold and clock-crossing reports and the seed verdict (committed seed and one other meet every clock, setup and hold) |
 | `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, PHY reset at the default counts, `release-pnr`, the hold summary of every run, the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
 | `make hold-tiles` | places the launch and capture register of every endpoint of the release runs that misses hold with the assumed clock skew, and counts them by placement, by clock with the skew applied only between tiles, by slack without skew and by capture pin (`build/release/hold-tiles.txt`, every endpoint in `hold-tiles-endpoints.tsv`); figures only, outside the release verdict |
+| `make boundary-hold` | lists every register path across the engine boundary of the release runs (or of the runs in `BOUNDARY_RUNS`) with its placement, routing and hold slack, the skew applied only between tiles, with the least routed delay by placement; fails when an engine output misses (`build/release/boundary-hold.txt`, every path in `boundary-hold-pairs.tsv`) |
 | `make ooc` | out-of-context place and route of one lane, the calibration build, the threshold profile and the detector of each variant, the cube, the link path, the scheduler and the Ethernet block, a third above their clocks, on every seed of `OOC_SEEDS` (default 1); `make ooc-engine` does the same for the whole engine of each variant, and `tests/shell/ctrl/ooc.sh` for the control block |
 | `make engine-detect-full` | the engine testbench's eight adaptive detection cases on the forward and proximity geometries, each compared with the model (about a minute) |
 | `make pins` | regenerates `constraints/pins.lpf` and `doc/pins.rst` from the Trellis database |
@@ -221,8 +222,16 @@ reason.
    clocks) with launch and capture register in one tile; with the skew
    applied only between tiles 282 to 330 endpoints per run still miss,
    worst −0.183 ns, in the lanes' table RAM addresses and FFT delay-line
-   write addresses (`runs/release-6`). nextpnr has no hold repair for the
-   device. The crossing check matches crossings to specification section 12
+   write addresses (`runs/release-6`). Among them were 2 to 14 engine
+   outputs per run into the shell's input registers, each a neighbour one
+   or two columns away in the same row. After the release the pre-place
+   step binds every engine register that drives a shell flip-flop in that
+   flip-flop's tile or more than two columns or rows from it
+   (specification section 16.7), and forward and proximity seed 1 then
+   have no boundary miss, worst 0.071 ns (`runs/boundary-hold-1`). Seeds 2
+   to 4 were not run with it, and the registers it puts in a shell tile
+   count as violations of the uniform skew. nextpnr has no hold repair for
+   the device. The crossing check matches crossings to specification section 12
    by domain pair and cell type, not by signal, and cannot time the
    `ECLKSYNCB` stop and `CLKDIVF` reset, which have no timing arcs. The
    flow does not time the recovery and removal of the RGMII output cells'
