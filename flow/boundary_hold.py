@@ -206,7 +206,8 @@ def bel_text(place):
 def placement(row):
     if row["shared"]:
         return "same tile"
-    if floorplan.boundary_reach_ok(row["launch_place"][:2], row["capture_place"][:2]):
+    launch, capture = row["launch_place"][:2], row["capture_place"][:2]
+    if launch != capture and floorplan.boundary_reach_ok(launch, capture):
         return f"beyond {floorplan.BOUNDARY_REACH} tiles"
     return f"within {floorplan.BOUNDARY_REACH} tiles"
 
