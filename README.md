@@ -227,10 +227,10 @@ reason.
    or two columns away in the same row. After the release the pre-place
    step binds every engine register that drives a shell flip-flop in that
    flip-flop's tile or more than two columns or rows from it
-   (specification section 16.7), and forward and proximity seed 1 then
-   have no boundary miss, worst 0.071 ns (`runs/boundary-hold-1`). Seeds 2
-   to 4 were not run with it, and the registers it puts in a shell tile
-   count as violations of the uniform skew. nextpnr has no hold repair for
+   (specification section 16.7), and forward and proximity seeds 1 and 2
+   then have no boundary miss, worst 0.071 ns (`runs/boundary-hold-1`).
+   Seeds 3 and 4 were not run with it, and the registers it puts in a
+   shell tile count as violations of the uniform skew. nextpnr has no hold repair for
    the device. The crossing check matches crossings to specification section 12
    by domain pair and cell type, not by signal, and cannot time the
    `ECLKSYNCB` stop and `CLKDIVF` reset, which have no timing arcs. The
