@@ -608,8 +608,8 @@ issues.
    * - H4
      - Engine-to-shell boundary pairs admit no delay cell, and a boundary register next to its shell flip-flop misses by about 0.1 ns with the skew (2 to 14 endpoints per release 1.3 run).
      - Moderate
-     - Boundary pairs are a class of their own in the report, and the engine registers that drive shell flip-flops are placed by the floorplan (specification, section 16).
-     - Class table of every run's tile-model report (``runs/tile-model-1``, ``runs/pnr-14``, the release run).
+     - Boundary pairs are a class of their own in the report. Before placement, every engine flip-flop that drives a shell flip-flop is bound into that flip-flop's tile where nextpnr accepts it, otherwise more than two columns or rows away, where no release 1.3 route was below 0.473 ns against the 0.402 ns needed (specification, section 16.7). The floorplan check fails a boundary register within that reach outside its tile.
+     - ``runs/boundary-hold-1`` (65 misses over the eight release 1.3 runs, none on forward and proximity seeds 1 and 2 with the rule, worst +0.071 ns), flow tests ``test_boundary_placement.py``, and the class table of every run of the release.
    * - H5
      - Which pairs share a tile depends on placement. About 2,100 to 2,200 endpoints per release 1.3 run pass only because their two registers share a tile, and another seed can split them.
      - Moderate
