@@ -8,7 +8,8 @@
 // (write on A, read on B, bits 17..0 on DOA and 35..18 on DOB), 18-bit true
 // dual port, and 1-bit true dual port on DI0 and DO0, whose contents must
 // start at zero because their place in the INITVAL words is not modelled.
-// Any other configuration stops the simulation.
+// Each port may use its output register (REGMODE OUTREG), which powers up
+// at zero. Any other configuration stops the simulation.
 
 `timescale 1ns/1ps
 
@@ -74,8 +75,10 @@ module DP16KD (
             $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (BIT && (WRITEMODE_A != "READBEFOREWRITE" || WRITEMODE_B != "READBEFOREWRITE"))
             $fatal(1, "DP16KD %m: 1-bit mode only with READBEFOREWRITE on both ports");
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD %m: output register in use, not modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD %m: REGMODE %s and %s not modelled", REGMODE_A, REGMODE_B);
+        if (WIDE && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD %m: 36-bit mode with one output register not modelled");
         if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
             $fatal(1, "DP16KD %m: chip select decode not modelled");
         if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
@@ -184,9 +187,56 @@ module DP16KD (
             end
         end
 
+    // ------------------------------------------------------------------------
+    // Output registers
+    // ------------------------------------------------------------------------
+
+    // OCE enables the register and RST clears it, synchronously or not as
+    // RESETMODE says. At 36 bits both halves follow port B, so the simulation
+    // stops unless OCEA is 1, RSTA is 0 and CLKA is CLKB, the only case in
+    // which the choice of port cannot matter.
+    localparam ASYNC = RESETMODE == "ASYNC";
+
+    reg [17:0] output_a = 18'd0;
+    reg [17:0] output_b = 18'd0;
+
+    wire clear_a = ASYNC && RSTA === 1'b1;
+    wire clear_b = ASYNC && RSTB === 1'b1;
+
+    always @(posedge CLKA or posedge clear_a)
+        if (!WIDE && REGMODE_A == "OUTREG") begin
+            if (RSTA === 1'b1)
+                output_a <= 18'd0;
+            else if (RSTA !== 1'b0 || (OCEA !== 1'b0 && OCEA !== 1'b1))
+                output_a <= 18'bx;
+            else if (OCEA === 1'b1)
+                output_a <= latch_a;
+        end
+
+    always @(posedge CLKB or posedge clear_b)
+        if (REGMODE_B == "OUTREG") begin
+            if (RSTB === 1'b1) begin
+                output_b <= 18'd0;
+                if (WIDE)
+                    output_a <= 18'd0;
+            end else if (RSTB !== 1'b0 || (OCEB !== 1'b0 && OCEB !== 1'b1)) begin
+                output_b <= 18'bx;
+                if (WIDE)
+                    output_a <= 18'bx;
+            end else begin
+                if (WIDE && (OCEA !== 1'b1 || RSTA !== 1'b0 || CLKA !== CLKB))
+                    $fatal(1, "DP16KD %m: 36-bit output register with OCEA, RSTA or CLKA apart from port B");
+                if (OCEB === 1'b1) begin
+                    output_b <= latch_b;
+                    if (WIDE)
+                        output_a <= latch_a;
+                end
+            end
+        end
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = latch_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? output_a : latch_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = latch_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? output_b : latch_b;
 
 endmodule
