@@ -23,7 +23,8 @@ VARIANT_proximity := 2
 ALL_VARIANTS      := test forward proximity
 
 .PHONY: pins pins-check synth pnr release-pnr ci-pack flow-test flow-force
-.PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/engine-%.json \
+.PRECIOUS: $(SYNTH_DIR)/engine-%.hash $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/engine-%.hold.json \
+    $(SYNTH_DIR)/engine-%.json \
     $(SYNTH_DIR)/linked-%.hash $(SYNTH_DIR)/linked-%.json $(SYNTH_DIR)/boundary-%.txt
 flow-force:
 
@@ -83,10 +84,21 @@ $(SYNTH_DIR)/engine-stub.yosys.json: $(SYNTH_DIR)/engine-stub.hash
 $(SYNTH_DIR)/hold_delay.hash: flow-force
 	@$(STAMP) $@ $(FLOW)/hold_delay.py
 
-$(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/hold_delay.hash
+$(SYNTH_DIR)/engine-%.hold.json: $(SYNTH_DIR)/engine-%.yosys.json $(SYNTH_DIR)/hold_delay.hash
 	$(PYTHON) $(FLOW)/hold_delay.py $< --out $@ --report $(SYNTH_DIR)/engine-$*.hold-delay.txt
 
-# Engine netlist checks: no direct register connection left, kept geometry
+# The register that the engine puts behind every block RAM read goes into the
+# EBR's output register where it is equivalent (4.07 to 4.26 ns clock to
+# output without it, 0.68 to 0.74 ns with it). The delay cells behind those
+# registers stay.
+$(SYNTH_DIR)/ebr_output_register.hash: flow-force
+	@$(STAMP) $@ $(FLOW)/ebr_output_register.py $(FLOW)/hold_delay.py
+
+$(SYNTH_DIR)/engine-%.json: $(SYNTH_DIR)/engine-%.hold.json $(SYNTH_DIR)/ebr_output_register.hash
+	$(PYTHON) $(FLOW)/ebr_output_register.py $< --out $@ --report $(SYNTH_DIR)/engine-$*.output-register.txt
+
+# Engine netlist checks: no direct register connection left, no register
+# left behind a NOREG block RAM port that its output register can hold, kept geometry
 # registers and, for the variants, the cell budget of the lanes, profile
 # and detector
 ENGINE_CHECK_forward   := --multipliers 112 --tables --profile --detector
@@ -97,7 +109,7 @@ $(SYNTH_DIR)/check_netlist.hash: flow-force
 
 $(SYNTH_DIR)/engine-check-%.txt: $(SYNTH_DIR)/engine-%.json $(SYNTH_DIR)/check_netlist.hash
 	@rm -f $@
-	$(PYTHON) tests/engine/check_netlist.py $< --hold-delay $(ENGINE_CHECK_$*) > $@.partial || \
+	$(PYTHON) tests/engine/check_netlist.py $< --hold-delay --output-register $(ENGINE_CHECK_$*) > $@.partial || \
 	    { cat $@.partial; rm -f $@.partial; exit 1; }
 	@mv $@.partial $@
 
