@@ -41,6 +41,7 @@ HOLD_SINKS = {
     'TRELLIS_DPR16X4': (re.compile(r'^(WAD|DI|WRE)$'), ('WCK',)),
 }
 DELAY_SUFFIX = '_hold_delay'
+DO_PIN = re.compile(r'^DO([AB])\d+$')
 
 
 def is_output(cell, port):
@@ -114,8 +115,8 @@ def hold_delay_check(module, failures):
         if int(str(cell.get('attributes', {}).get('keep', '0')).strip() or '0', 2) != 1:
             faults.append('no keep attribute')
         a = pins.get('A', [None])
-        if len(a) != 1 or a[0] not in source:
-            faults.append('A not driven by a flip-flop or an input port')
+        if len(a) != 1 or (a[0] not in source and a[0] not in registered_outputs(cells)):
+            faults.append('A not driven by a flip-flop, an EBR output register or an input port')
         z = pins.get('Z', [None])
         if len(z) != 1 or sinks[z[0]] < 1:
             faults.append('Z drives nothing')
@@ -127,6 +128,101 @@ def hold_delay_check(module, failures):
         failures.append('%d direct register connections into flip-flop data, block RAM or LUT RAM write inputs '
                         'of their clock' % len(direct))
     return delays
+
+
+def width(value):
+    """A Yosys JSON parameter as an integer: a binary string or a number."""
+    text = str(value).strip()
+    return int(text, 2) if text and set(text) <= {'0', '1'} and not isinstance(value, int) else int(text)
+
+
+def registered_outputs(cells, cache={}):
+    """Net bits of DP16KD outputs behind an output register (REGMODE OUTREG)."""
+    key = id(cells)
+    if key not in cache:
+        bits = set()
+        for cell in cells.values():
+            if cell['type'] != 'DP16KD':
+                continue
+            wide = width(cell['parameters'].get('DATA_WIDTH_A', 18)) == 36
+            for port, net in cell['connections'].items():
+                match = DO_PIN.match(port)
+                if match and cell['parameters'].get('REGMODE_' + ('B' if wide else match.group(1))) == 'OUTREG':
+                    bits.update(bit for bit in net if isinstance(bit, int))
+        cache[key] = bits
+    return cache[key]
+
+
+def tied(cell, pin, value):
+    """True if a pin is tied to value after its inversion mux."""
+    bits = cell['connections'].get(pin)
+    if bits not in (['0'], ['1']):
+        return False
+    inverted = str(cell['parameters'].get(pin + 'MUX', pin)).strip() == 'INV'
+    return ((bits == ['1']) != inverted) == value
+
+
+def output_register_check(module, failures):
+    """Registers moved into EBR output registers, and a recount of those left behind a NOREG port."""
+    cells = module['cells']
+    loads = {}
+    outputs = set()
+    for info in module['ports'].values():
+        if info.get('direction') == 'output':
+            outputs.update(info['bits'])
+    for name, cell in cells.items():
+        for port, bits in cell['connections'].items():
+            if not is_output(cell, port):
+                for bit in bits:
+                    loads.setdefault(bit, []).append((name, port))
+
+    moved, ports, left = 0, 0, []
+    for name, cell in sorted(cells.items()):
+        if cell['type'] != 'DP16KD':
+            continue
+        params = cell['parameters']
+        wide = width(params.get('DATA_WIDTH_A', 18)) == 36
+        halves = [('36-bit', 'AB')] if wide else [('A', 'A'), ('B', 'B')]
+        for label, sides in halves:
+            bits = [cell['connections'].get('DO%s%d' % (side, index), [None])[0]
+                    for side in sides for index in range(18)]
+            bits = [bit for bit in bits if isinstance(bit, int) and (bit in outputs or loads.get(bit))]
+            if not bits:
+                continue
+            if all(params.get('REGMODE_' + side) == 'OUTREG' for side in sides):
+                moved += len(bits)
+                ports += 1
+                continue
+            clocks = {str(cell['connections'].get('CLK' + side)) for side in sides}
+            if (len(clocks) != 1 or any(str(params.get('CLK%sMUX' % side, 'CLK' + side)) == 'INV' for side in sides)
+                    or not tied(cell, 'OCE' + sides[-1], True)
+                    or not all(tied(cell, 'RST' + side, False) for side in sides)
+                    or any(params.get('REGMODE_' + side) != 'NOREG' for side in sides)):
+                continue
+            eligible = True
+            for bit in bits:
+                sinks = loads.get(bit, [])
+                if bit in outputs or len(sinks) != 1 or sinks[0][1] != 'DI' or cells[sinks[0][0]]['type'] != 'TRELLIS_FF':
+                    eligible = False
+                    break
+                flop = cells[sinks[0][0]]
+                fp, fc = flop['parameters'], flop['connections']
+                enabled = (str(fp.get('CEMUX', '1')).strip() == '1'
+                           or (str(fp.get('CEMUX', '1')).strip() == 'CE' and fc.get('CE', ['1']) == ['1']))
+                if (str(fc.get('CLK')) not in clocks or str(fp.get('CLKMUX', 'CLK')) != 'CLK' or not enabled
+                        or fc.get('LSR', ['0']) != ['0'] or str(fp.get('LSRMUX', 'LSR')) != 'LSR'
+                        or fp.get('REGSET', 'RESET') != 'RESET' or fp.get('GSR', 'ENABLED') != 'DISABLED'
+                        or int(str(flop.get('attributes', {}).get('keep', '0')).strip() or '0', 2)
+                        or fc.get('Q', [None])[0] in outputs):
+                    eligible = False
+                    break
+            if eligible:
+                left.append('%s %s' % (name, label))
+    for line in left[:10]:
+        failures.append('output register left behind a NOREG port: ' + line)
+    if left:
+        failures.append('%d EBR read ports in NOREG with a register that their output register can hold' % len(left))
+    return moved, ports
 
 
 def main():
@@ -144,6 +240,9 @@ def main():
     parser.add_argument('--hold-delay', action='store_true',
                         help='count the hold delay cells of flow/hold_delay.py and fail on any register '
                              'connection into a flip-flop, block RAM or LUT RAM write input that is left direct')
+    parser.add_argument('--output-register', action='store_true',
+                        help='count the registers moved into EBR output registers by flow/ebr_output_register.py '
+                             'and fail on any such register left behind a NOREG port')
     args = parser.parse_args()
 
     with open(args.netlist) as f:
@@ -246,6 +345,7 @@ def main():
                             % (detector_cells['MULT18X18D'], DETECTOR_MULTIPLIERS))
 
     delays = hold_delay_check(module, failures) if args.hold_delay else 0
+    moved, ports = output_register_check(module, failures) if args.output_register else (0, 0)
 
     counts = Counter(cell['type'] for cell in module['cells'].values())
     print(' '.join('%s %d' % (kind, counts.get(kind, 0)) for kind in REPORTED))
@@ -268,6 +368,9 @@ def main():
         if args.hold_delay:
             print('pass %d hold delay cells, no register connection left direct into a flip-flop, block RAM '
                   'or LUT RAM write input of its clock' % delays)
+        if args.output_register:
+            print('pass %d registers moved into the output registers of %d EBR read ports, none left behind a '
+                  'NOREG port' % (moved, ports))
     return 1 if failures else 0
 
 

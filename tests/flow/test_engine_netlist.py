@@ -122,3 +122,64 @@ def test_hold_delay_cell_not_a_buffer(tmp_path):
     assert result.returncode == 1
     assert ("FAIL delay cell first_q_hold_delay: INIT 0101010101010101 is not Z = A, B, C, D not tied to 0"
             in result.stdout)
+
+
+# ----------------------------------------------------------------------------
+# Block RAM output registers: count and recount of registers left behind
+# ----------------------------------------------------------------------------
+
+OUTPUT_CASES = os.path.join(ROOT, "tests", "cases", "flow", "ebr_output_register")
+OUTPUT_REGISTER = os.path.join(ROOT, "flow", "ebr_output_register.py")
+
+# case: read ports left with a register before the step, registers and ports after it
+OUTPUT = {"true_dual_port.json": (2, 4, 2), "wide.json": (1, 3, 1)}
+
+
+@pytest.mark.parametrize("case", sorted(OUTPUT))
+def test_output_register_recount(tmp_path, case):
+    left, registers, ports = OUTPUT[case]
+    raw = tmp_path / case
+    with open(os.path.join(OUTPUT_CASES, case)) as handle:
+        netlist = json.load(handle)
+    module = netlist["modules"]["rdp_engine"]
+    for index, port in enumerate(GEOMETRY):
+        bit = 1000 + index
+        module["ports"][port] = {"direction": "output", "bits": [bit]}
+        module["cells"]["%s_q" % port] = {"type": "TRELLIS_FF", "parameters": {}, "attributes": {},
+                                          "connections": {"CLK": [2], "DI": ["1"], "Q": [bit]}}
+    raw.write_text(json.dumps(netlist))
+    result = subprocess.run([sys.executable, SCRIPT, str(raw), "--output-register"], capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout
+    assert ("FAIL %d EBR read ports in NOREG with a register that their output register can hold" % left
+            in result.stdout)
+    assert "FAIL output register left behind a NOREG port: ram " in result.stdout
+
+    moved = tmp_path / ("moved-" + case)
+    step = subprocess.run([sys.executable, OUTPUT_REGISTER, str(raw), "--out", str(moved)],
+                          capture_output=True, text=True)
+    assert step.returncode == 0, step.stderr
+    result = subprocess.run([sys.executable, SCRIPT, str(moved), "--output-register"], capture_output=True,
+                            text=True)
+    assert result.returncode == 0, result.stdout
+    assert ("pass %d registers moved into the output registers of %d EBR read ports, none left behind a NOREG "
+            "port" % (registers, ports)) in result.stdout
+
+
+def test_delay_cell_behind_an_output_register(tmp_path):
+    raw = with_geometry("ff_to_ff.json", tmp_path)
+    delayed = tmp_path / "delayed.json"
+    subprocess.run([sys.executable, HOLD_DELAY, str(raw), "--out", str(delayed)], check=True, capture_output=True)
+    netlist = json.loads(delayed.read_text())
+    cells = netlist["modules"]["rdp_engine"]["cells"]
+    source = cells.pop("first_q")["connections"]["Q"]
+    cells["ram"] = {"type": "DP16KD", "parameters": {"DATA_WIDTH_A": "00000000000000000000000000010010",
+                                                     "REGMODE_A": "OUTREG", "REGMODE_B": "NOREG"},
+                    "attributes": {}, "connections": {"DOA0": source}}
+    delayed.write_text(json.dumps(netlist))
+    assert check(delayed).returncode == 0
+
+    cells["ram"]["parameters"]["REGMODE_A"] = "NOREG"
+    delayed.write_text(json.dumps(netlist))
+    result = check(delayed)
+    assert result.returncode == 1
+    assert "A not driven by a flip-flop, an EBR output register or an input port" in result.stdout
