@@ -176,3 +176,57 @@ An engine register that drives a shell flip-flop directly admits no cell on
 its net (section 16.3), so those pairs are fixed by placement (section 16).
 The shell itself is bound to the committed lock, and its own misses are not
 fixed here.
+
+18.6 Block RAM output registers
+-------------------------------
+
+Yosys maps every inferred block RAM with ``REGMODE`` NOREG, and the engine
+reads every RAM into a register of its own on the RAM's clock, which the
+placer puts near its loads rather than near the EBR. After the hold delay
+cells, ``flow/ebr_output_register.py`` moves that register into the EBR's
+output register wherever the two are equivalent. The clock-to-output figures
+of the Trellis speed-8 database, which nextpnr 0.11 writes into the SDF for
+each ``REGMODE``, are listed below in ns.
+
+======  ===========  ===========
+Output  NOREG        OUTREG
+======  ===========  ===========
+DOA     4.074–4.099  0.698–0.738
+DOB     4.246–4.263  0.679–0.718
+======  ===========  ===========
+
+A read port is converted when every DO bit with a load drives exactly one
+flip-flop data input (``DI``) and the conditions below hold. The step sets
+``REGMODE`` to OUTREG, removes the flip-flops and drives their Q nets from
+the DO bits. The delay cells behind those registers stay.
+
+* The flip-flops are on the port's clock net, not inverted, with no clock
+  enable and no set/reset, ``REGSET`` RESET and GSR disabled, not kept and
+  not on an engine output port, and no DO bit is an engine output port.
+* The port's ``OCE`` is tied to 1 and its ``RST`` tied inactive, so the
+  output register loads every cycle and is never cleared.
+
+At 36 bits port B reads all 36 bits, on DOA and DOB. nextpnr times both
+halves from ``CLKB``, with DOA on the ``REGMODE_A`` figure, and it lowers the
+vendor's ``PDPW16KD`` (one ``REGMODE``) by setting both ``REGMODE`` values and
+wiring ``OCER`` to ``OCEB`` only. Which clock, clock enable and reset act on
+the DOA half is not documented, so both halves are converted together,
+``CLKA`` must be the read clock net and ``RSTA`` must be tied inactive.
+``OCEA``, which Yosys ties to 0 at 36 bits and which has no other use in that
+mode, is tied to 1. No source here gives the power-up value of the output
+register, so a flip-flop is converted only if its own initial value is
+Yosys's default for a register without one (``REGSET`` RESET) and GSR cannot
+reset it. Every flip-flop and EBR of the linked netlists has GSR disabled,
+and the design has no GSR cell.
+
+Every other port is left alone and counted in the step's report. Both
+variants move 569 registers, into 21 read ports in the forward engine and 23
+in the proximity engine: the lanes' coefficient tables and the detector's
+capture, delay, column, previous-row, record, late and window RAMs. The
+linked netlists keep their LUT4 counts and lose 569 flip-flops each. The FFT
+delay lines (registers with a clock enable), the accumulator, gather and
+window RAMs (DO into logic), the profile and phasor tables (DO with two
+loads) and the correction and twiddle ROMs, whose port A has no clock, are
+left alone. The engine netlist check counts the registers moved and fails on
+any register of the converted kind left behind a NOREG port, by a recount of
+its own.

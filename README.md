@@ -89,8 +89,10 @@ largest windows), with an assertion on the spacing of the engine window
 strobes in every case, the planted-fault self-tests of the engine and
 top-level testbenches and the planted-fault run. It then synthesizes and links both variants and a
 register-only engine stub, puts a LUT4 hold delay cell on every direct
-register connection in each engine netlist (`flow/hold_delay.py`) and checks
-that none is left, checks the engine boundary rule on each linked
+register connection in each engine netlist (`flow/hold_delay.py`), moves the
+register behind each block RAM read into the EBR's output register where it
+is equivalent (`flow/ebr_output_register.py`), checks that no direct
+connection and no such register is left, checks the engine boundary rule on each linked
 netlist, packs each with `nextpnr-ecp5 --pack-only`, the real LPF files and
 the committed shell lock bound, compares every packed shell cell across the
 three, and checks every port's ball, bank and I/O standard and every clock
@@ -107,7 +109,7 @@ Other targets, all outside CI:
 | `make four-state` | the top level under Icarus with unknown start values, a board reset and good-frames traffic, failing on any unknown output after the reset (`make four-state-selftest` plants a missing reset) |
 | `make phy-defaults` | the top-level testbench built with `rdp_top`'s own PHY reset and wait counts (500,000 and 2,500,000 ctrl cycles) and a PHY model of 10 and 50 ms, on one case that counts both phases after the board reset, has MDIO commands refused with 0xA3 in each and two reads answered after the wait (60 ms simulated, about 4 minutes) |
 | `make netlist-smoke` | the synthesized, linked netlist of each variant with Yosys's ECP5 cell models in the top-level testbench on its full-geometry case, about 80 minutes with both builds (`make netlist-smoke-selftest` plants a fault) |
-| `make synth` | shell and engine syntheses, the engines' hold delay cells and their check, and the link of both variants |
+| `make synth` | shell and engine syntheses, the engines' hold delay cells and EBR output registers with their check, and the link of both variants |
 | `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound) and writes the committed shell lock `constraints/shell_lock.txt`; no other target writes it |
 | `make pnr` | places and routes both variants with the committed shell lock on the committed seed, checks each run's shell against the lock and the two variants against each other, and writes constraint, floorplan and lock checks, report, picture, SDF and bitstream |
 | `make release-pnr` | the same on seeds 1 to 4, with each run's hold and clock-crossing reports and the seed verdict (committed seed and one other meet every clock, setup and hold) |
