@@ -4,24 +4,7 @@
 # Read registers moved into the block RAM output registers
 # ============================================================================
 
-"""Moves the register behind each block RAM read port of the engine netlist into the EBR.
-
-Yosys maps every block RAM with REGMODE NOREG, and the engine reads every RAM
-into a plain register of the RAM's clock. For a DP16KD read port in NOREG
-whose every DO bit with a load drives exactly one TRELLIS_FF data input (DI)
-on the port's clock, with no clock enable, no set/reset, no initial value of
-1, GSR disabled and no engine output port on either side, REGMODE of the port
-becomes OUTREG, the flip-flops are removed and the DO bits drive their Q nets.
-The port's output clock enable must be tied to 1 and its reset tied inactive.
-A DO bit whose net has no load counts as open.
-
-At 36 bits port B reads all 36 bits (DOA and DOB), and REGMODE, OCE, RST and
-the clock of the DOA half are not shown to follow port B, so both REGMODEs
-are set together and both ports must share one clock. OCEA is then tied to 1,
-because port A reads nothing in that mode. Any other port is left alone and
-counted by the first reason found. The netlist is the output of
-flow/hold_delay.py, and nothing is written on a failure.
-"""
+"""Moves the register behind each block RAM read port of the engine netlist into the EBR."""
 
 import argparse
 import collections
@@ -112,6 +95,9 @@ class Loads:
 
 def read_ports(cell):
     """(name, REGMODE parameters, DO pins, clock pins, OCE pins, RST pins) of each read port."""
+    # At 36 bits port B reads both halves, and which clock, OCE and RST act on
+    # the DOA half is not documented. Both halves are therefore converted
+    # together, on one clock with both resets tied inactive.
     width_a = number(cell.get("parameters", {}).get("DATA_WIDTH_A", 18))
     width_b = number(cell.get("parameters", {}).get("DATA_WIDTH_B", 18))
     pins = {side: [f"DO{side}{index}" for index in range(18)] for side in "AB"}
@@ -209,6 +195,7 @@ def move(module):
                 del cells[flop_name]
             for regmode in regmodes:
                 cell["parameters"][regmode] = "OUTREG"
+            # OCEA has no use at 36 bits but a possible output register
             if len(enables) > 1 and constant(cell, enables[0]) is False:
                 cell["connections"][enables[0]] = ["1"]
                 cell["parameters"].pop(enables[0] + "MUX", None)
@@ -217,7 +204,7 @@ def move(module):
             counts["registers moved"] += len(pairs)
             moved.append((name, label, len(pairs)))
 
-    # The old DO nets are left without a driver or a load
+    # old DO nets left undefined
     for net in module.get("netnames", {}).values():
         net["bits"] = ["x" if isinstance(bit, int) and bit in cleared else bit for bit in net.get("bits", [])]
     return counts, moved
