@@ -137,8 +137,8 @@ Which of these pairs share a tile depends only on placement, so the fix is
 made on every connection of these kinds in the engine netlist, not on the
 instances that one run shows. After synthesis, one LUT4 delay cell (output
 equal to input ``A``, kept) is placed on every engine net whose source is a
-flip-flop or an engine input (which the shell drives from a register) and
-whose sinks include a flip-flop data input, an EBR address, data, chip
+flip-flop, a multiplier's output register or an engine input (which the
+shell drives from a register) and whose sinks include a flip-flop data input, an EBR address, data, chip
 select, clock enable or write enable, or a LUT RAM write address, data or
 enable, on the source's clock. The sinks of those kinds move behind the
 cell, and every other sink, the engine's output ports included, stays on the
@@ -171,6 +171,14 @@ it seen in the eight runs, one delay cell leaves at least 0.020 ns (LUT RAM
 write data), 0.034 ns (EBR ``DIB``) and 0.067 ns (EBR ``ADB``). The delay
 cells add 7,310 LUT4 to the forward engine and 7,427 to the proximity engine,
 and the engine stub 302.
+
+A multiplier's output register launches 0.483 ns after its clock, and a
+route of 0.245 ns into a flip-flop left 0.497 ns without skew on one run
+(proximity seed 2 of the first run with the delay cells), so its outputs are
+treated as a register's. An EBR output register launches at least 0.679 ns
+after its clock and reaches the fabric through at least 0.190 ns of routing
+(every run with the output registers), which leaves 0.138 ns with the skew,
+so it takes no cell.
 
 An engine register that drives a shell flip-flop directly admits no cell on
 its net (section 16.3), so those pairs are fixed by placement (section 16).

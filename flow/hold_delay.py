@@ -6,8 +6,9 @@
 
 """Puts one LUT4 delay cell on every direct register-to-register net of the engine netlist.
 
-A net whose source is an engine flip-flop's Q bit, or an engine input port
-bit (the shell drives every engine input from a register), and whose sinks
+A net whose source is an engine flip-flop's Q bit, a registered multiplier
+output, or an engine input port bit (the shell drives every engine input from
+a register), and whose sinks
 include a synchronous input of another clocked cell with no logic between
 misses hold under the tile model of clock skew whenever the two cells sit in
 different tiles. Such a net gets one LUT4 (Z = A, B, C and D tied to 0,
@@ -211,6 +212,19 @@ def insert(module, top=ENGINE):
     for bit, label in sorted(nets.inputs.items(), key=lambda item: item[1]):
         if bit not in nets.clocks:
             sources.append((bit, label, None))
+
+    # A multiplier's output register launches 0.483 ns after its clock, as
+    # little as a flip-flop's 0.329 ns plus a hop, so it counts as a register
+    for name, cell in sorted(cells.items()):
+        if cell.get("type") != "MULT18X18D":
+            continue
+        clock_pin = cell.get("parameters", {}).get("REG_OUTPUT_CLK", "NONE")
+        if clock_pin == "NONE":
+            continue
+        clock = clock_of(cell, clock_pin, clock_pin + "MUX", clock_pin)
+        for port, bits in sorted(cell.get("connections", {}).items()):
+            if re.fullmatch(r"P\d+", port) and len(bits) == 1 and isinstance(bits[0], int):
+                sources.append((bits[0], f"{name}_{port}", clock))
     source_bits = {bit for bit, _, _ in sources}
 
     # A sink of the delayed kinds on a net without a driver is not understood
@@ -264,7 +278,12 @@ def insert(module, top=ENGINE):
         }
         netnames[net] = {"hide_name": 0, "bits": [new], "attributes": {"hold_delay": label}}
         counts["delay cells"] += 1
-        counts["delay cells on input ports" if clock is None else "delay cells on flip-flops"] += 1
+        if clock is None:
+            counts["delay cells on input ports"] += 1
+        elif cells.get(label, {}).get("type") == "TRELLIS_FF":
+            counts["delay cells on flip-flops"] += 1
+        else:
+            counts["delay cells on multiplier outputs"] += 1
     counts["sources"] = len(source_bits)
     return counts
 
@@ -276,10 +295,11 @@ def report_lines(path, counts):
             lines.append(f"  {key[6:] + ' inputs moved behind a delay cell':<52} {counts[key]:>7}")
     lines += [f"  {'sinks left on the source net, other pins':<52} {counts['sinks left: other pins']:>7}",
               f"  {'sinks left on the source net, another clock':<52} {counts['sinks left: another clock']:>7}",
-              f"  {'sources (flip-flop Q bits, input port bits)':<52} {counts['sources']:>7}",
+              f"  {'sources (flip-flop, input port and multiplier bits)':<52} {counts['sources']:>7}",
               "",
               f"PASS: {counts['delay cells']} delay cells ({DELAY_TYPE}, {counts['delay cells on flip-flops']} on "
-              f"flip-flops, {counts['delay cells on input ports']} on input ports)"]
+              f"flip-flops, {counts['delay cells on input ports']} on input ports, "
+              f"{counts['delay cells on multiplier outputs']} on multiplier outputs)"]
     return lines
 
 

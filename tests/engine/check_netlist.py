@@ -63,6 +63,12 @@ def hold_delay_check(module, failures):
             for bit in cell['connections'].get('Q', []):
                 clock = cell['connections'].get('CLK', [])
                 source[bit] = (name, clock[0] if len(clock) == 1 else 'no clock of ' + name)
+        if cell['type'] == 'MULT18X18D' and cell.get('parameters', {}).get('REG_OUTPUT_CLK', 'NONE') != 'NONE':
+            clock = cell['connections'].get(cell['parameters']['REG_OUTPUT_CLK'], [])
+            for port, bits in cell['connections'].items():
+                if re.match(r'^P\d+$', port):
+                    for bit in bits:
+                        source[bit] = ('%s.%s' % (name, port), clock[0] if len(clock) == 1 else 'no clock of ' + name)
     clock_bits = set()
     for cell in cells.values():
         kind = HOLD_SINKS.get(cell['type'])
@@ -116,7 +122,7 @@ def hold_delay_check(module, failures):
             faults.append('no keep attribute')
         a = pins.get('A', [None])
         if len(a) != 1 or (a[0] not in source and a[0] not in registered_outputs(cells)):
-            faults.append('A not driven by a flip-flop, an EBR output register or an input port')
+            faults.append('A not driven by a flip-flop, a multiplier or EBR output register or an input port')
         z = pins.get('Z', [None])
         if len(z) != 1 or sinks[z[0]] < 1:
             faults.append('Z drives nothing')

@@ -182,4 +182,4 @@ def test_delay_cell_behind_an_output_register(tmp_path):
     delayed.write_text(json.dumps(netlist))
     result = check(delayed)
     assert result.returncode == 1
-    assert "A not driven by a flip-flop, an EBR output register or an input port" in result.stdout
+    assert "A not driven by a flip-flop, a multiplier or EBR output register or an input port" in result.stdout

@@ -211,3 +211,14 @@ def test_unknown_cell_elsewhere_is_left(tmp_path):
     result, out, report = run(str(path), tmp_path)
     assert result.returncode == 0, result.stderr
     assert "PASS: 1 delay cells" in report.read_text()
+
+
+def test_registered_multiplier_output_into_flip_flop_gets_a_delay_cell(tmp_path):
+    # a and b are input ports into the multipliers' A and B, which are no delayed kind
+    before, after = converted("multiplier.json", tmp_path, 1)
+    name = "registered_P0_hold_delay"
+    assert set(delays(after)) == {name}
+    new = check_delay(after, name, 10)
+    assert after["cells"]["held_registered"]["connections"]["DI"] == [new]
+    assert after["cells"]["held_plain"]["connections"]["DI"] == [12], "an unregistered product is logic"
+    assert after["cells"]["out_lut"]["connections"]["A"] == [11], "a LUT sink stays on the product"

@@ -112,9 +112,8 @@ Other targets, all outside CI:
 | `make synth` | shell and engine syntheses, the engines' hold delay cells and EBR output registers with their check, and the link of both variants |
 | `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound) and writes the committed shell lock `constraints/shell_lock.txt`; no other target writes it |
 | `make pnr` | places and routes both variants with the committed shell lock on the committed seed, checks each run's shell against the lock and the two variants against each other, and writes constraint, floorplan and lock checks, report, picture, SDF and bitstream |
-| `make release-pnr` | the same on seeds 1 to 4, with each run's hold and clock-crossing reports and the seed verdict (committed seed and one other meet every clock, setup and hold) |
+| `make release-pnr` | the same on seeds 1 to 4, with each run's hold report, tile-model hold and setup report (specification section 18) and clock-crossing report, the seed verdict (committed seed and one other meet every clock, setup and hold) and the three tile-model rows |
 | `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, PHY reset at the default counts, `release-pnr`, the hold summary of every run, the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
-| `make hold-tiles` | places the launch and capture register of every endpoint of the release runs that misses hold with the assumed clock skew, and counts them by placement, by clock with the skew applied only between tiles, by slack without skew and by capture pin (`build/release/hold-tiles.txt`, every endpoint in `hold-tiles-endpoints.tsv`); figures only, outside the release verdict |
 | `make boundary-hold` | lists every register path across the engine boundary of the release runs (or of the runs in `BOUNDARY_RUNS`) with its placement, routing and hold slack, the skew applied only between tiles, with the least routed delay by placement; fails when an engine output misses (`build/release/boundary-hold.txt`, every path in `boundary-hold-pairs.tsv`) |
 | `make ooc` | out-of-context place and route of one lane, the calibration build, the threshold profile and the detector of each variant, the cube, the link path, the scheduler and the Ethernet block, a third above their clocks, on every seed of `OOC_SEEDS` (default 1); `make ooc-engine` does the same for the whole engine of each variant, and `tests/shell/ctrl/ooc.sh` for the control block |
 | `make engine-detect-full` | the engine testbench's eight adaptive detection cases on the forward and proximity geometries, each compared with the model (about a minute) |
