@@ -618,7 +618,7 @@ issues.
    * - H6
      - Setup did not get the skew. Proximity seed 3 of release 1.3 has 0.149 ns of setup slack and misses by 0.351 ns with it.
      - Moderate
-     - Setup with the skew between tiles is listed for every run, judged every run and by the seed rule, beside nextpnr's figures. The detector's previous-row RAM, the path that missed, is read one stage earlier with a register beside it.
+     - Setup with the skew between tiles is listed for every run, judged every run and by the seed rule, beside nextpnr's figures. The detector's previous-row RAM, the path that missed, is read one stage earlier with a register beside it, and every register behind a block RAM read moves into the EBR's output register (R81).
      - Verdict rows "Setup with the tile model, every run" and "Committed seed and one other with the tile model"; ``runs/tile-model-1`` (the only setup miss), ``runs/pnr-14``; engine detection cases on all three geometries.
    * - H7
      - An endpoint without a check passes silently.
@@ -643,10 +643,25 @@ issues.
    * - R79
      - The plan expected the misses in the lanes only (table RAM addresses and FFT write slots). The largest group is the plain register-to-register connection between two tiles, 0.402 ns or less without skew, in every unit, with about 7,300 source nets per engine.
      - Moderate
-     - The delay cells are placed on every such connection of the engine (H2), at 7,310 LUT4 forward and 7,427 proximity, which takes the design about a fifth above the customer's estimate of 46,500 LUTs. The README states the figure.
+     - The delay cells are placed on every such connection of the engine (H2), at 7,386 LUT4 forward and 7,503 proximity with the multiplier outputs of R82, which takes the design about a fifth above the customer's estimate of 46,500 LUTs. The README states the figure.
      - ``runs/tile-model-1`` (kinds of path), ``runs/hold-delay-1`` (counts), utilization of the release run.
    * - R80
      - With setup listed, OpenSTA found paths of −3.5 ns: the Liberty written for the SDF gave the clock buffers non-unate arcs, so OpenSTA also propagated an inverted clock and timed half-cycle paths.
      - Moderate
      - The clock network cells (``DCCA``, I/O buffer, edge clock buffer and divider, PLL) have positive-unate arcs in the Liberty.
      - Setup listing of every run's tile-model report (release 1.3: paths below 0.5 ns on proximity seed 3 only, equal to nextpnr's figure).
+   * - R81
+     - Proximity seed 4 of the first run with the delay cells failed the proc clock at 106.70 MHz: a detector block RAM in NOREG mode (4.26 ns clock to output) into the register that holds its output, 5.11 ns away beside that register's loads. Yosys never uses the EBR's output register, and every RAM of the engine is read this way.
+     - Moderate
+     - After the delay cells, the register behind each block RAM read moves into the EBR's output register (OUTREG, 0.68 ns clock to output) wherever the two are equivalent, 569 registers per variant (specification, section 18.6).
+     - ``runs/pnr-14`` (the failing run), ``runs/outreg-1``, ``runs/pnr-15`` (every run meets every clock); engine netlist check ``--output-register``; netlist smoke test on both variants; flow test ``test_nextpnr_outreg_timing``.
+   * - R82
+     - A multiplier's output register into a flip-flop missed hold with the skew by 0.003 ns on proximity seed 2 (0.483 ns clock to output and 0.245 ns of routing), a kind of source that the delay cells did not cover.
+     - Minor
+     - Registered multiplier outputs count as registers for the delay cells (34 nets per variant).
+     - Flow test ``test_registered_multiplier_output_into_flip_flop_gets_a_delay_cell``; engine netlist check; ``runs/pnr-15`` and the release run.
+   * - R83
+     - The proc reset net that the shell shares with the engine misses setup with the skew on forward seeds 1 and 4 (0.403 and 0.313 ns without it): the locked reset register sits at X92/Y88, and the engine's output slot registers, which take it on their LSR pins, are placed about 165 tiles away beside the Ethernet buffers that they feed.
+     - Moderate
+     - None in this release. A second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives, and no cell may sit on a shared net.
+     - ``runs/pnr-15``; setup rows with the tile model of the release run; README known issues.

@@ -169,7 +169,7 @@ delay cell packed beside the capture flip-flop the same pair keeps
 least case of the flip-flops. Over every pin kind and the shortest route into
 it seen in the eight runs, one delay cell leaves at least 0.020 ns (LUT RAM
 write data), 0.034 ns (EBR ``DIB``) and 0.067 ns (EBR ``ADB``). The delay
-cells add 7,310 LUT4 to the forward engine and 7,427 to the proximity engine,
+cells add 7,386 LUT4 to the forward engine and 7,503 to the proximity engine,
 and the engine stub 302.
 
 A multiplier's output register launches 0.483 ns after its clock, and a
