@@ -661,7 +661,7 @@ issues.
      - Registered multiplier outputs count as registers for the delay cells (34 nets per variant).
      - Flow test ``test_registered_multiplier_output_into_flip_flop_gets_a_delay_cell``; engine netlist check; ``runs/pnr-15`` and the release run.
    * - R83
-     - The proc reset net that the shell shares with the engine misses setup with the skew on forward seeds 1 and 4 (0.403 and 0.313 ns without it): the locked reset register sits at X92/Y88, and the engine's output slot registers, which take it on their LSR pins, are placed about 165 tiles away beside the Ethernet buffers that they feed.
+     - The proc reset net that the shell shares with the engine misses setup with the skew on forward seeds 1 and 4 of ``runs/pnr-15`` and seeds 2, 3 and 4 of the release run (0.313 to 0.485 ns without it): the locked reset register sits at X92/Y88, and the engine's output slot registers, which take it on their LSR pins, are placed about 157 tiles away beside the Ethernet buffers that they feed.
      - Moderate
-     - None in this release. A second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives, and no cell may sit on a shared net.
-     - ``runs/pnr-15``; setup rows with the tile model of the release run; README known issues.
+     - None in this release. The route from the locked reset register dominates (7.32 ns to a LUT beside the slot registers on forward seed 4 of ``runs/pnr-15``), and a second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives. Placing the output slot registers nearer the reset register pulls them away from the Ethernet buffers that they feed; it was not tried.
+     - ``runs/pnr-15``, ``runs/release-7`` (setup rows with the tile model); README known issues.

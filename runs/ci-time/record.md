@@ -155,3 +155,9 @@ A clean clone of 00d9fde, the release records on top of c8ff8ab, then ran
 machine, every step passing; the planted-fault run took 736 s of it. The
 spread of the three runs on this machine, 704 to 800 s, is not explained by
 load.
+
+Release 1.4 is c25ae97. A clean clone of it ran `.ci/run` with an empty
+`HOME` in 782 s (13.0 min) while `make release` of the same commit shared
+the machine, every step passing, the engine netlist checks of the hold
+delay cells and EBR output registers and the three-way shell comparison
+included.

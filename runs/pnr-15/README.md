@@ -42,8 +42,9 @@ proximity), which adds at least 0.274 ns.
 Two forward runs miss setup with the skew on the reset net that the shell
 shares with the engine: `u_resets.u_proc.rst` (X92/Y88, locked) into the
 LSR pins of the engine's output slot registers (`slots`, `close_pos`,
-`closing`, `outputs_done`), which the placer puts about 165 tiles away in
+`closing`, `outputs_done`), which the placer puts about 157 tiles away in
 the opposite corner, beside the Ethernet buffers that they feed. Slack
-without skew is 0.403 and 0.313 ns. The reset cannot be registered again
-inside the engine without moving its release by a cycle, and no cell may
-sit on the net, so this run gives no fix for it.
+without skew is 0.403 and 0.313 ns. The route from the locked register
+dominates (7.32 ns to a LUT beside the slot registers on seed 4), and a
+second reset register inside the engine would release it a cycle after the
+shell, so this run gives no fix for it.
