@@ -663,5 +663,5 @@ issues.
    * - R83
      - The proc reset net that the shell shares with the engine misses setup with the skew on forward seeds 1 and 4 of ``runs/pnr-15`` and seeds 2, 3 and 4 of the release run (0.313 to 0.485 ns without it): the locked reset register sits at X92/Y88, and the engine's output slot registers, which take it on their LSR pins, are placed about 157 tiles away beside the Ethernet buffers that they feed.
      - Moderate
-     - None in this release. The route from the locked reset register dominates (7.32 ns to a LUT beside the slot registers on forward seed 4 of ``runs/pnr-15``), and a second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives. Placing the output slot registers nearer the reset register pulls them away from the Ethernet buffers that they feed; it was not tried.
-     - ``runs/pnr-15``, ``runs/release-7`` (setup rows with the tile model); README known issues.
+     - A second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives, so the engine's registers on the reset are placed instead: the pre-place step keeps them and the LUT in front of them within 140 tiles of the locked reset register, and the floorplan check fails one beyond it (specification, section 16.7).
+     - ``runs/pnr-15`` and ``runs/release-7`` (the misses), ``runs/reset-reach-1`` (forward seeds 1 to 4 with the rule, no setup path below 0.500 ns), flow test ``test_reset_reach.py``, and the release run.

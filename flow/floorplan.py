@@ -420,7 +420,8 @@ def check_placed(path):
             correction.setdefault(int(multiplier.group(1)), []).append((x, y))
     faults += table_faults(tables, correction)
     boundary, pairs, shared = boundary_faults(placed)
-    return anchored, len(tables), faults + boundary, lane_count, lane_inside, (pairs, shared, len(boundary))
+    reset, _ = reset_reach_faults(placed)
+    return anchored, len(tables), faults + boundary + reset, lane_count, lane_inside, (pairs, shared, len(boundary))
 
 
 def boundary_reach_ok(launch, capture):
@@ -460,6 +461,37 @@ def boundary_faults(placed):
             faults.append(f"{launch}: X{launch_tile[0]}/Y{launch_tile[1]} drives {capture} at "
                           f"X{capture_tile[0]}/Y{capture_tile[1]}, within {BOUNDARY_REACH} tiles and not in its tile")
     return faults, len(pairs), shared
+
+
+RESET_REGISTER = "u_resets.u_proc.rst_TRELLIS_FF_Q"
+
+
+def reset_reach_faults(placed):
+    """Engine registers on the proc reset, directly or through one LUT, beyond RESET_REACH of its register."""
+    if RESET_REGISTER not in placed.cells:
+        return [], 0
+    bits = placed.cells[RESET_REGISTER].get("connections", {}).get("Q", [])
+    if len(bits) != 1:
+        return [f"{RESET_REGISTER} has no single output"], 0
+    reset = bits[0]
+    from_reset = {reset}
+    for name, cell in placed.cells.items():
+        if cell["type"] == "TRELLIS_COMB" and any(cell.get("connections", {}).get(pin) == [reset] for pin in "ABCD"):
+            from_reset.update(cell.get("connections", {}).get("F", []))
+    origin = bel_location(placed.bel(placed.canonical[RESET_REGISTER]))
+    faults, count = [], 0
+    for name, cell in sorted(placed.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or not placed.canonical[name].startswith("u_engine."):
+            continue
+        if not set(cell.get("connections", {}).get("LSR", [])) & from_reset:
+            continue
+        count += 1
+        x, y = bel_location(placed.bel(placed.canonical[name]))
+        distance = abs(x - origin[0]) + abs(y - origin[1])
+        if distance > RESET_REACH:
+            faults.append(f"{name}: X{x}/Y{y} takes the proc reset {distance} tiles from its register, "
+                          f"beyond {RESET_REACH}")
+    return faults, count
 
 
 # ----------------------------------------------------------------------------
@@ -1011,6 +1043,59 @@ def keep_ramw_clear(context, cells):
     return len(blocked), constrained
 
 
+# Tiles of routing, counted as columns plus rows, within which the proc reset
+# reaches an engine register's LSR with the skew between tiles left over
+RESET_REACH = 140
+
+
+def keep_reset_reach(context, cells):
+    """Keeps engine registers reset from the shell's proc reset within its reach.
+
+    The reset register is bound by the lock, and a register of the engine's
+    output stage placed in the far corner took 7.32 ns of routing from it,
+    which leaves less than the assumed skew of setup slack.
+    """
+    driver = None
+    for name, cell in cells.items():
+        if name == "u_resets.u_proc.rst_TRELLIS_FF_Q":
+            driver = cell
+    if driver is None or driver.bel is None:
+        return 0, 0
+    location = context.getBelLocation(driver.bel)
+    reset = port_net(driver, "Q").name
+
+    def net_name(net):
+        return None if net is None else net.name
+
+    def from_reset(net):
+        if net is None:
+            return False
+        if net.name == reset:
+            return True
+        source = net.driver.cell
+        return source is not None and source.type == "TRELLIS_COMB" and \
+            any(net_name(port_net(source, pin)) == reset for pin in ("A", "B", "C", "D"))
+
+    context.createRectangularRegion("reset_reach", 0, 0, 0, 0)
+    for bel in context.getBels():
+        if context.getBelType(bel) in ("TRELLIS_FF", "TRELLIS_COMB"):
+            here = context.getBelLocation(bel)
+            if abs(here.x - location.x) + abs(here.y - location.y) <= RESET_REACH:
+                context.addBelToRegion("reset_reach", bel)
+    constrained = 0
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_FF" or cell.bel is not None or not name.startswith("u_engine."):
+            continue
+        lsr = port_net(cell, "LSR")
+        if from_reset(lsr):
+            context.constrainCellToRegion(name, "reset_reach")
+            constrained += 1
+            source = lsr.driver.cell
+            if lsr.name != reset and source.bel is None and source.name.startswith("u_engine."):
+                context.constrainCellToRegion(source.name, "reset_reach")
+    return RESET_REACH, constrained
+
+
 SLICE_FLOPS = [(f"SLICE{slice_name}.FF{index}", f"SLICE{slice_name}.K{index}") for slice_name in "ABCD"
                for index in (0, 1)]
 
@@ -1249,6 +1334,8 @@ def apply(context):
               f"tile, {registers - shared} more than {BOUNDARY_REACH} tiles from it")
         blocked, constrained = keep_ramw_clear(context, cells)
         print(f"floorplan: {constrained} RAMW cells kept out of {blocked} tiles with a bound SLICEC flip-flop on M")
+        reach, constrained = keep_reset_reach(context, cells)
+        print(f"floorplan: {constrained} engine registers on the proc reset kept within {reach} tiles of it")
 
 
 if "ctx" in globals():
