@@ -140,7 +140,10 @@ cells equal the lock. `make release` ran on it from a clean checkout with
 run. 19 of its 24 verdict rows pass. The two rows with the skew on every pair
 fail as before, and the three rows with the tile model fail on the locked
 shell's own hold paths and on the reset net that the shell shares with the
-engine (known issue 3). No engine or boundary endpoint misses hold with the
+engine (known issue 3). After the release, main keeps the engine registers on
+that reset within 140 tiles of its register (a47136d, specification section
+16.7), which removed the setup misses on forward seeds 1 to 4 in a study run
+(`runs/reset-reach-1`); it has not been through a release run. No engine or boundary endpoint misses hold with the
 tile model on any of the eight runs, against 194 to 249 engine endpoints
 per release 1.3 run (`runs/tile-model-1`). Other rows name the run or test
 and commit that gave them.
@@ -187,7 +190,7 @@ and commit that gave them.
 | Item | State |
 |---|---|
 | Hold with the tile model | every run misses on the locked shell's own register-to-register and register-to-EBR paths: 77 to 86 endpoints per run, worst −0.102 ns; no engine or boundary endpoint misses (known issue 3, `runs/release-7`) |
-| Setup with the tile model | forward seeds 2, 3 and 4 miss on the proc reset net that the shell shares with the engine, worst −0.139 ns on 4 endpoints (0.361 ns without skew); forward seed 1 and every proximity seed pass (known issue 3, `runs/release-7`) |
+| Setup with the tile model | forward seeds 2, 3 and 4 miss on the proc reset net that the shell shares with the engine, worst −0.139 ns on 4 endpoints (0.361 ns without skew); forward seed 1 and every proximity seed pass; the reset-reach rule in main since a47136d clears forward seeds 1 to 4 in a study run, not yet released (known issue 3, `runs/release-7`, `runs/reset-reach-1`) |
 | Seed rule with the tile model | fails with the hold row on every run (`runs/release-7`) |
 | Hold with the skew on every pair | every run misses with the assumed 0.500 ns on every pair: worst −0.141 ns, 1,130 to 1,174 endpoints per run over every clock (the release 1.3 figure of −0.180 ns was OpenSTA's two-decimal print of −0.183 ns); the runs pass only below 0.359 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-7`) |
 | Customer's LUT estimate | proximity places 56,179 LUT4 (forward 54,763), 20.8 % above the estimate of 46,500: adaptive detection adds about 3,000 LUTs and the hold delay cells 7,386 forward and 7,503 proximity; the design is neither padded nor cut to match it (`runs/release-7`) |
@@ -252,7 +255,10 @@ reason.
    about 157 tiles away beside the Ethernet buffers that they feed (7.32 ns
    of routing on forward seed 4 of `runs/pnr-15`); a second reset register
    in the engine would release it a cycle after the shell, and placing the
-   slot registers nearer the reset register was not tried (R83). The
+   slot registers nearer the reset register is in main after the release
+   (a47136d): with it forward seeds 1 to 4 have no setup path below 0.5 ns
+   (`runs/reset-reach-1`), proximity and the other release checks not run
+   with it (R83). The
    engine's fixes rest on the least delays of the routed SDFs (one delay
    cell leaves at least 0.020 ns, the boundary rule 0.071 ns), not on a
    device figure, and cost 7,386 and 7,503 LUT4 (R79). nextpnr has no hold
