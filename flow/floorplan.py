@@ -1055,10 +1055,7 @@ def keep_reset_reach(context, cells):
     output stage placed in the far corner took 7.32 ns of routing from it,
     which leaves less than the assumed skew of setup slack.
     """
-    driver = None
-    for name, cell in cells.items():
-        if name == "u_resets.u_proc.rst_TRELLIS_FF_Q":
-            driver = cell
+    driver = cells.get(RESET_REGISTER)
     if driver is None or driver.bel is None:
         return 0, 0
     location = context.getBelLocation(driver.bel)
