@@ -746,7 +746,8 @@ An access already sent to a domain when that domain enters reset or loses its
 clock gets no answer and ends with 0xA9 after the bridge time-out of 32 ctrl
 cycles. So does an access made before ctrl has seen the reset (up to 3 ctrl
 cycles after it asserts) or the clock loss (320 to 360 ns after the last
-edge). A request still waiting in the crossing when the domain leaves reset
+edge). An answer that is already crossing into ctrl when the reset asserts
+still completes its access, with the value that was read. A request still waiting in the crossing when the domain leaves reset
 is discarded there, and each request carries a sequence bit, so a late answer
 never completes a later access. Right after a ctrl reset, ``DOMAIN_STATUS``
 shows every domain in reset and no clock present for a few ctrl cycles, which

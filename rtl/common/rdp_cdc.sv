@@ -87,15 +87,20 @@ module rdp_handshake #(
     assign src_ready = !req && !ack_sync;
 
     always_ff @(posedge src_clk or posedge src_rst) begin
-        if (src_rst) begin
-            req  <= 1'b0;
-            held <= '0;
-        end else if (src_ready && src_valid) begin
-            req  <= 1'b1;
+        if (src_rst)
+            req <= 1'b0;
+        else if (src_ready && src_valid)
+            req <= 1'b1;
+        else if (req && ack_sync)
+            req <= 1'b0;
+    end
+
+    // A source reset can clear req after the destination's synchronizer has
+    // taken it, and the request is then still delivered. The data is kept
+    // out of the reset, so such a delivery carries what was sent.
+    always_ff @(posedge src_clk) begin
+        if (src_ready && src_valid)
             held <= src_data;
-        end else if (req && ack_sync) begin
-            req  <= 1'b0;
-        end
     end
 
     // destination side
