@@ -400,24 +400,28 @@ module rdp_link_rx (
     logic         packet_end;
     logic [1:0]   packet_status;
     logic         header_check, header_check_2;
+    logic         header_take;
 
-    assign crc_start = word_valid && parse_state == PARSE_READY && lead_sync;
-    assign crc_load  = word_valid && ((parse_state == PARSE_READY && lead_sync)
-                                   || (parse_state == PARSE_BODY && !body_done));
+    // A word is delivered whole even when alignment falls in its
+    // word_valid cycle, so a header or tail word is taken first, and a cut
+    // packet ends only once its own header check is written.
+    assign header_take = word_valid && parse_state == PARSE_READY && lead_sync;
+    assign crc_start   = header_take;
+    assign crc_load    = header_take || (word_valid && parse_state == PARSE_BODY && !body_done);
 
     always_comb begin
         packet_end    = 1'b0;
         packet_status = STATUS_OK;
-        if (parse_state == PARSE_BODY || parse_state == PARSE_TAIL) begin
-            if (!aligned) begin
+        if (word_valid && parse_state == PARSE_TAIL) begin
+            packet_end    = 1'b1;
+            packet_status = packet_header_bad ? STATUS_HEADER
+                          : crc_bad           ? STATUS_CRC
+                          : !all_idle         ? STATUS_LENGTH
+                          :                     STATUS_OK;
+        end else if (parse_state == PARSE_BODY || parse_state == PARSE_TAIL) begin
+            if (!aligned && !header_check && !header_check_2) begin
                 packet_end    = 1'b1;
                 packet_status = packet_header_bad ? STATUS_HEADER : STATUS_LENGTH;
-            end else if (word_valid && parse_state == PARSE_TAIL) begin
-                packet_end    = 1'b1;
-                packet_status = packet_header_bad ? STATUS_HEADER
-                              : crc_bad           ? STATUS_CRC
-                              : !all_idle         ? STATUS_LENGTH
-                              :                     STATUS_OK;
             end
         end
     end
@@ -451,8 +455,16 @@ module rdp_link_rx (
                     parse_state <= PARSE_READY;
                 else
                     parse_state <= PARSE_WAIT_IDLE;
+            end else if (header_take) begin
+                parse_state   <= PARSE_BODY;
+                sample_count  <= '0;
+                accepted      <= room;
+                header_check  <= 1'b1;
+                packet_header <= word[0];
+                fifo_we       <= room;
             end else if (!aligned) begin
-                parse_state <= PARSE_WAIT_IDLE;
+                if (parse_state == PARSE_WAIT_IDLE || parse_state == PARSE_READY)
+                    parse_state <= PARSE_WAIT_IDLE;
             end else if (word_valid) begin
                 case (parse_state)
                     PARSE_WAIT_IDLE: begin
@@ -461,14 +473,7 @@ module rdp_link_rx (
                     end
 
                     PARSE_READY: begin
-                        if (lead_sync) begin
-                            parse_state       <= PARSE_BODY;
-                            sample_count      <= '0;
-                            accepted          <= room;
-                            header_check      <= 1'b1;
-                            packet_header     <= word[0];
-                            fifo_we           <= room;
-                        end else if (!lead_idle) begin
+                        if (!lead_idle) begin
                             parse_state <= PARSE_WAIT_IDLE;
                         end
                     end
@@ -523,7 +528,7 @@ module rdp_link_rx (
         end else begin
             count_end      <= packet_end;
             count_status   <= packet_status;
-            count_overflow <= word_valid && aligned && parse_state == PARSE_READY && lead_sync && !room;
+            count_overflow <= header_take && !room;
 
             if (count_end) begin
                 case (count_status)
