@@ -571,8 +571,11 @@ module rdp_frame_sched (
             end
         end
 
-        if (end_good_2 && (state == HUNT || state == DROP)
-            && !chirp_zero_2 && newer_frame_2 && !resolved_posted) begin
+        // A chirp 0 ends here when its header was read during the pass. The
+        // pending flag that it resolves names frame - 1, so only a flag on
+        // the packet's own frame stands for its report.
+        if (end_good_2 && (state == HUNT || state == DROP) && newer_frame_2
+            && !(resolved_posted && !chirp_zero_2)) begin
             act_post_flag_next   = 1'b1;
             act_flag_frame_next  = SRC_ENTRY;
             act_flag_reason_next = DROP_START_MISSED;
