@@ -288,7 +288,8 @@ The pairs carry their packets in lockstep, word for word. The receiver finds
 the rising edge of ``link_frame`` and counts the link as word aligned after
 three words whose frame pattern is clean (``LINK_STATUS`` bit 0). A frame
 pattern error ends alignment at once, and a packet cut by it ends with a
-length error, or a header error if its header was bad.
+length error, or a header error if its header was bad. A frame pattern error
+inside the header word itself hides that packet, which is not counted.
 
 3.2 Packets
 -----------
@@ -457,7 +458,8 @@ holds. Bytes are counted from the first byte after the start delimiter.
 Every such request is counted in ``ARP_REQUESTS``. It is answered with an ARP
 reply (operation 2) from ``DEV_MAC`` and ``DEV_IP`` to the sender hardware and
 protocol addresses of the request, whose sender hardware address is also the
-Ethernet destination. The reply is padded to 60 bytes before its FCS.
+Ethernet destination. The reply is padded with zero bytes to 60 bytes before
+its FCS.
 
 One reply can be pending. It is pending from the acceptance of its request
 until about three eth_tx cycles after its last byte has left the pins. It is
@@ -970,8 +972,9 @@ which every ctrl reset includes, except where the table says otherwise.
      - LINK_GAP
      - RO
      - 0
-     - bits 11..0 frame before, bit 12 set if no frame was reported
-       before it, bits 27..16 frame number of the last link gap datagram
+     - bits 11..0 frame before, zero when bit 12 is set, bit 12 set if no
+       frame was reported before it, bits 27..16 frame number of the last
+       link gap datagram
    * - 0x010B
      - NUMBER_RESTARTS
      - RO
@@ -1134,9 +1137,10 @@ listed below with their bus addresses.
      - RW
      - Hann
      - ``w[d]`` of the inactive page in bits 16..0, ``d < N_d``. A written
-       value above 131,071 is stored as 131,071. A write is refused with 0xB1
-       while a swap is pending. The window RAM is never reset and both pages
-       hold the periodic Hann window after configuration.
+       word above 131,071, taken as unsigned, is stored as 131,071. A write
+       is refused with 0xB1 while a swap is pending. The window RAM is never
+       reset and both pages hold the periodic Hann window after
+       configuration.
    * - 0x0A00 + ``r``
      - PROFILE
      - RW

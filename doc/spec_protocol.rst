@@ -91,8 +91,8 @@ FILL        good end of chirp ``N_c − 1``,          flag the frame, reason 9  
 FILL        other good end                          expected chirp + 1                                FILL
 PASS        good end, frame newer than the frame    hold one flag, reason 8                           PASS
             in the pass
-PASS        ``pass_done``                           post the map, then the held flag                  DROP if held,
-                                                                                                      else HUNT
+PASS        ``pass_done``                           post the map, then a held link gap, then the      DROP if flag
+                                                    held flag                                         held, else HUNT
 FILL        link restart (section 8.6)              flag the frame, reason 6                          DROP
 any         proc reset (section 8.9)                abort the pass                                    HUNT
 ==========  ======================================  ================================================  ==============
@@ -110,6 +110,7 @@ Frame numbers are 12 bits and are compared in serial-number arithmetic:
 ``a`` is newer than ``b`` when ``(a − b) mod 4,096`` lies between 1 and
 2,047. The scheduler keeps the last frame number reported, which is updated by
 every map or status descriptor it posts, including one lost at a full queue.
+With no frame reported since the ctrl reset, every frame number is newer.
 Apart from the reason-12 descriptor of a numbering restart, no descriptor is
 posted for a number that is not newer than it. Between two numbering restarts
 every frame number is therefore reported at most once, and the numbers of map
@@ -195,8 +196,8 @@ Code  Reason                  Cause
 1     CRC error               packet end with status 1 in FILL
 2     length error            packet end with status 2 in FILL
 3     header error            packet end with status 3 in FILL
-4     chirp out of order      good packet end in FILL with a chirp index other than the
-                              expected one
+4     chirp out of order      good packet end in FILL with the frame's own number and a
+                              chirp index other than the expected one
 5     chirp missing           chirp-0 header in FILL before the frame was complete
 6     link lost               link restart while in FILL
 7     start missed            good packet end of a frame newer than the last reported,
@@ -205,8 +206,8 @@ Code  Reason                  Cause
                               after the map of the frame in the pass
 9     output busy             complete frame while the output was not free
 10    proc reset              frame hit by a proc reset, named by the next good packet
-11    frame number mismatch   good packet end in FILL with the expected chirp index and
-                              another frame's number
+11    frame number mismatch   good packet end in FILL with another frame's number,
+                              whatever its chirp index
 12    numbering restart       good chirp-0 end in FILL whose number is not newer than the
                               last reported and follows the restart candidate, named by
                               the candidate's number (section 8.4)
@@ -250,11 +251,11 @@ was not in FILL is not flagged by the restart. A pass in progress continues.
 After every restart, including one in FILL, the next good packet end posts a
 link gap datagram (section 9.2) and updates ``LINK_GAP``. Its frame number is
 the first frame after the gap, which is the packet's frame, or the frame that
-a pending flag names. Its first-item field holds the last frame number
-reported before it, or 0xFFFF if none has been reported since the ctrl reset.
-Every frame between the two numbers was lost in the gap. A gap that becomes
-known during PASS is posted after the pass, so the descriptors stay in frame
-order.
+a pending flag names if that flag is reported. Its first-item field holds the
+last frame number reported before it, or 0xFFFF if none has been reported
+since the ctrl reset. Every frame between the two numbers was lost in the
+gap. A gap that becomes known during PASS is posted after the pass, so the
+descriptors stay in frame order.
 
 8.7 Output handshake
 --------------------

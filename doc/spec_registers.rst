@@ -54,8 +54,9 @@ Address  Name             Domain  Acc  Content
 0x0107   CELL_COUNT       proc    RO   detected cells of the last pass, bits 15..0
 0x0108   LINK_RESTARTS    proc    RO   counter of link restarts of any cause, 1 after power-up
 0x0109   STATUS_LOST      proc    RO   status and link gap descriptors lost at a full queue
-0x010A   LINK_GAP         proc    RO   bits 11..0 frame before, 27..16 frame after the last gap,
-                                       bit 12 set if no frame was reported before it
+0x010A   LINK_GAP         proc    RO   bits 11..0 frame before, zero when bit 12 is set, bits
+                                       27..16 frame after the last gap, bit 12 set if no frame
+                                       was reported before it
 0x010B   NUMBER_RESTARTS  proc    RO   counter of numbering restarts of the sensor head (reason 12)
 0x0200   LINK_STATUS      link    RO   bit 0 word aligned, bits 5..4 bit offset
 0x0201   PACKETS_OK       link    RO   counter

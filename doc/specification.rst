@@ -700,8 +700,8 @@ The gather reads, for listed cell ``i`` and transmitter ``t``, address
 ``r div 2 + t N_r/2 + n N_tx N_r/2`` of lanes ``4 (r mod 2)`` to
 ``4 (r mod 2) + 3`` and writes the four corrected values to cell-vector word
 ``i N_tx + t``, receiver 0 in bits 31 to 0. The virtual channel of receiver
-``a`` and transmitter ``t`` is ``v = 4t + a``. The gather takes ``N_tx``
-cycles per listed cell.
+``a`` and transmitter ``t`` is ``v = 4t + a``. The gather takes 8 cycles
+plus ``N_tx`` cycles per listed cell, and none when no cell is listed.
 
 7.9 Pass time
 -------------
@@ -718,9 +718,9 @@ Parser, CRC check, FIFO write and crossing        about 12   about 12   proc cyc
 Scheduler decision and pass start                 about 4    about 4
 Read phase ``N_r N_tx N_d / 2``                   6,144      6,144
 Pipeline latency and drain                        about 90   about 110
-Gather, 256 cells at most, ``N_tx`` cycles each   512        768
-Total, cycles                                     6,770      7,046
-Total, µs                                         60.2       62.6
+Gather, 8 + ``N_tx`` × cells, 256 cells at most   520        776
+Total, cycles                                     6,778      7,054
+Total, µs                                         60.2       62.7
 ================================================  =========  =========  ===========
 
 With adaptive detection enabled the evaluation after the last pair adds to
@@ -764,10 +764,11 @@ then its cell datagrams. A frame that was dropped yields one status datagram
 instead. Descriptors reach the framer in frame order, and ARP replies are sent
 between datagrams, never inside one. Every datagram is an IPv4 UDP datagram
 in an Ethernet II frame with the preamble, the start delimiter and the FCS.
-The IPv4 header has no options, the don't-fragment flag, a time to live of
-64, and the identification field set to the datagram's sequence number. The
-UDP checksum is zero. Frames shorter than 64 bytes are padded with zero bytes.
-Status and link gap datagrams carry the 16-byte header only.
+The IPv4 header has no options, a type of service of 0, the don't-fragment
+flag, a time to live of 64, and the identification field set to the
+datagram's sequence number. The UDP checksum is zero. Frames shorter than 64
+bytes are padded with zero bytes. Status and link gap datagrams carry the
+16-byte header only.
 
 The pins stay idle for 20 bytes between two datagrams of one descriptor, for
 21 bytes before the first datagram of the next descriptor and for 13 bytes
@@ -1062,10 +1063,10 @@ A threshold written in the cycle of a FILL entry is not part of that entry's
 load. The pending and active settings and the page select are reset by the
 ctrl reset only. Window RAM contents are never reset.
 
-The threshold register holds bits 20 to 0, and a window value above 131,071
-is stored as 131,071. A read of COMMIT returns zero. An offset that the
-engine does not decode, including a window offset of ``N_d`` or more, is
-refused with the engine refusal bit.
+The threshold register holds bits 20 to 0, and a written window word above
+131,071, taken as unsigned, is stored as 131,071. A read of COMMIT returns
+zero. An offset that the engine does not decode, including a window offset of
+``N_d`` or more, is refused with the engine refusal bit.
 
 The threshold profile holds one threshold per range bin in two pages, like
 the window, and ``THRESHOLD_MODE`` selects whether the pass compares with
