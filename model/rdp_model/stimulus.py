@@ -24,7 +24,8 @@ Case directory, whitespace-separated text, hex without a prefix:
               count the I and W words from 0.
   events.txt  "index stop ns" holds the link clock low before that word,
               "index corrupt pair bit" inverts bit 31..0 of that word on
-              that pair, "index slip bits" sends that many extra bit times
+              that pair, pair 4 being the frame pair (0xFFFF0000 in every
+              word), "index slip bits" sends that many extra bit times
               before that word, "-1 end" last
   frames.txt  "F index number last_sample passes" per frame, "E" last
   host.txt    host steps in order, "end" last
@@ -798,6 +799,8 @@ def event_lines(case, geom, positions):
         if event['kind'] == 'corrupt':
             pairs = event['pair'] if isinstance(event['pair'], list) else [event['pair']]
             for pair in pairs:
+                if pair not in range(5) or event['bit'] not in range(32):
+                    raise ValueError('corrupt needs a pair 0 to 4 and a bit 0 to 31: %r' % (event,))
                 events.append((at, 'corrupt %d %d' % (pair, event['bit'])))
         elif event['kind'] == 'link_stop':
             events.append((at, 'stop %d' % round(event['ns'])))

@@ -15,7 +15,7 @@ logic [127:0] stream_words[$];          // pair 0 in bits 31..0
 
 int           event_word[$];
 int           event_kind[$];            // 0 stop, 1 corrupt, 2 slip
-int           event_a[$];
+int           event_a[$];               // corrupt: pair, 4 the frame pair
 int           event_b[$];
 
 int           frame_last_sample[$];
@@ -84,6 +84,8 @@ task automatic load_stream(input string dir);
             event_word.push_back(word); event_kind.push_back(0); event_a.push_back(a); event_b.push_back(0);
         end else if (token == "corrupt") begin
             count = $fscanf(fd, "%d %d", a, b);
+            if (count != 2 || a < 0 || a > 4 || b < 0 || b > 31)
+                $fatal(1, "events.txt: corrupt needs a pair 0 to 4 and a bit 0 to 31");
             event_word.push_back(word); event_kind.push_back(1); event_a.push_back(a); event_b.push_back(b);
         end else if (token == "slip") begin
             count = $fscanf(fd, "%d", a);
@@ -132,11 +134,11 @@ task automatic link_send_bit(input logic frame, input logic [3:0] data, input re
     link_bit_start = link_bit_start + bit_ns;
 endtask
 
-task automatic link_send_word(input logic [127:0] words, input int word);
+task automatic link_send_word(input logic [127:0] words, input logic [31:0] frame, input int word);
     real bit_ns;
     bit_ns = link_bit_ns(word);
     for (int i = 0; i < 32; i++)
-        link_send_bit(i < 16, {words[127 - i], words[95 - i], words[63 - i], words[31 - i]}, bit_ns);
+        link_send_bit(frame[31 - i], {words[127 - i], words[95 - i], words[63 - i], words[31 - i]}, bit_ns);
 endtask
 
 // Extra bit times with the frame pair low, which move every later word
@@ -164,10 +166,13 @@ endtask
 // ---------------------------------------------------------------------------
 
 localparam logic [127:0] IDLE_WORDS = {4{32'h5A5A5A5A}};
+localparam logic [31:0]  FRAME_WORD = 32'hFFFF0000;
 
 task automatic link_word_at(input logic [127:0] clean, input int word);
     logic [127:0] words;
+    logic [31:0]  frame;
     words = clean;
+    frame = FRAME_WORD;
 
     while (event_cursor < event_word.size() && event_word[event_cursor] == word) begin
         if (event_kind[event_cursor] == 0) begin
@@ -176,6 +181,8 @@ task automatic link_word_at(input logic [127:0] clean, input int word);
             link_stop(event_a[event_cursor]);
         end else if (event_kind[event_cursor] == 2) begin
             link_slip(event_a[event_cursor], word);
+        end else if (event_a[event_cursor] == 4) begin
+            frame[event_b[event_cursor]] ^= 1'b1;
         end else begin
             words[32 * event_a[event_cursor] + event_b[event_cursor]] ^= 1'b1;
         end
@@ -190,7 +197,7 @@ task automatic link_word_at(input logic [127:0] clean, input int word);
 
     link_word       = word;
     link_word_start = link_bit_start;
-    link_send_word(words, word);
+    link_send_word(words, frame, word);
 
     for (int f = 0; f < frame_last_sample.size(); f++) begin
         if (frame_last_sample[f] == word && frame_passes[f]) begin
@@ -226,7 +233,7 @@ task automatic link_driver();
                            link_stop(link_stop_request_ns);
                            link_stop_request_ns = 0;
                        end
-                       link_send_word(IDLE_WORDS, word);
+                       link_send_word(IDLE_WORDS, FRAME_WORD, word);
                    end
                end
         endcase
@@ -242,7 +249,7 @@ task automatic link_driver();
             link_stop(link_stop_request_ns);
             link_stop_request_ns = 0;
         end
-        link_send_word(IDLE_WORDS, word);
+        link_send_word(IDLE_WORDS, FRAME_WORD, word);
     end
 endtask
 
