@@ -13,7 +13,7 @@ mkdir -p "$out"
 
 tests=(read_rate stale_number proc_reset_queue slot_reset ack_race pending_release output_busy
        restart_zero restart_older repeat_once stale_apart candidate_cleared restart_proc_reset
-       restart_link_gap)
+       restart_link_gap chirp_zero_sweep chirp_zero_pending)
 if [ $# -gt 0 ]; then
     tests=("$@")
 fi

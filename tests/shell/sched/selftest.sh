@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # selftest.sh
-# Planted scheduler faults that the restart cases must catch
+# Planted scheduler faults that the restart and chirp-0 cases must catch
 # =============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -27,6 +27,8 @@ faults=(
   "gap_from_last|s/: act_post_restart \? candidate : last_frame;/: last_frame;/|restart_link_gap"
   "output_toggle_late|s/if \(act && act_post_output\)/if (post_output)/|restart_zero"
   "dropped_toggle_stuck|s/frame_dropped_state <= !frame_dropped_state;/frame_dropped_state <= frame_dropped_state;/|restart_zero"
+  "no_overrun|s/act_overrun_take_next = 1'b1;/act_overrun_take_next = 1'b0;/|chirp_zero_sweep"
+  "pending_not_posted|s/act_post_pending_next = 1'b1;/act_post_pending_next = 1'b0;/|chirp_zero_pending"
   "gap_before_restart|s/post_gap, post_restart, post_output\}/post_restart, post_gap, post_output}/; s/post_data\[1\] = \{DESC_STATUS/post_data[9] = {DESC_STATUS/; s/post_data\[2\] = \{DESC_GAP/post_data[1] = {DESC_GAP/; s/post_data\[9\]/post_data[2]/|restart_link_gap"
 )
 
@@ -46,11 +48,13 @@ for fault in "${faults[@]}"; do
         continue
     fi
 
-    SCHED_RTL="$tree" bash tests/shell/sched/run.sh "${cases[@]}" > "$tree/run.log" 2>&1
+    run=("${cases[@]}")
+    [[ " ${cases[*]} " == *" $expect "* ]] || run+=("$expect")
+    SCHED_RTL="$tree" bash tests/shell/sched/run.sh "${run[@]}" > "$tree/run.log" 2>&1
     missed=$(grep -E "^(pass|FAIL) " "$tree/run.log" | grep -c "^FAIL ")
     if grep -q "^FAIL  $expect\$" "$tree/run.log"; then
         passed=$((passed + 1))
-        echo "pass  $name: $expect fails ($missed of ${#cases[@]} cases fail)"
+        echo "pass  $name: $expect fails ($missed of ${#run[@]} cases fail)"
     else
         failed=$((failed + 1))
         echo "FAIL  $name: $expect does not fail"

@@ -156,8 +156,9 @@ module tb_sched;
     // Error reporting
     // ---------------------------------------------------------------------------
 
-    string test_name;
-    int    errors = 0;
+    string  test_name;
+    int     errors = 0;
+    longint time_limit = 64'd200_000_000;
 
     task automatic fail(input string message);
         errors++;
@@ -177,13 +178,32 @@ module tb_sched;
     logic [143:0] fifo [$];
     int           reads = 0;
 
+    // proc cycle count, read before the edge's update by every process
+    int cycle = 0;
+
+    always @(posedge proc_clk)
+        cycle <= cycle + 1;
+
+    // read cycles of the chirp-0 header and end of one watched frame
+    logic [11:0] watch_frame = '0;
+    int          watch_header_read = -1;
+    int          watch_end_read = -1;
+
     always @(posedge proc_clk or posedge proc_rst) begin
+        logic [143:0] next;
         if (proc_rst) begin
             entry_valid <= 1'b0;
         end else begin
             entry_valid <= 1'b0;
             if (entry_read && fifo.size() != 0) begin
-                entry       <= fifo.pop_front();
+                next = fifo.pop_front();
+                if (next[143:142] != ENTRY_SAMPLE && next[11:0] == watch_frame && next[23:16] == 8'd0) begin
+                    if (next[143:142] == ENTRY_HEADER)
+                        watch_header_read = cycle;
+                    else
+                        watch_end_read = cycle;
+                end
+                entry       <= next;
                 entry_valid <= 1'b1;
                 reads++;
             end
@@ -194,12 +214,44 @@ module tb_sched;
         return {8'hA5, 8'(chirp), 2'(chirp % NTX), 2'd0, frame};
     endfunction
 
-    // status 0 OK, 1 CRC, 2 length, 3 header
-    task automatic put_packet(input logic [11:0] frame, input int chirp, input int status);
+    task automatic put_header(input logic [11:0] frame, input int chirp);
         fifo.push_back({ENTRY_HEADER, 14'd0, 96'd0, header_word(frame, chirp)});
-        for (int r = 0; r < NR; r++)
-            fifo.push_back({ENTRY_SAMPLE, 14'd0, {4{frame, 4'(chirp), 8'(r), 8'h5A}}});
+    endtask
+
+    task automatic put_sample(input logic [11:0] frame, input int chirp, input int range);
+        fifo.push_back({ENTRY_SAMPLE, 14'd0, {4{frame, 4'(chirp), 8'(range), 8'h5A}}});
+    endtask
+
+    // status 0 OK, 1 CRC, 2 length, 3 header
+    task automatic put_end(input logic [11:0] frame, input int chirp, input int status);
         fifo.push_back({ENTRY_END, 2'(status), 108'd0, header_word(frame, chirp)});
+    endtask
+
+    task automatic put_packet(input logic [11:0] frame, input int chirp, input int status);
+        put_header(frame, chirp);
+        for (int r = 0; r < NR; r++)
+            put_sample(frame, chirp, r);
+        put_end(frame, chirp, status);
+    endtask
+
+    task automatic wait_cycle(input int target);
+        while (cycle < target) begin
+            @(posedge proc_clk);
+            #100;
+        end
+    endtask
+
+    // one good packet at link pace, its header read in cycle first and its
+    // end in cycle last
+    task automatic put_paced_packet(input logic [11:0] frame, input int chirp, input int first, input int last);
+        wait_cycle(first);
+        put_header(frame, chirp);
+        for (int r = 0; r < NR; r++) begin
+            wait_cycle(first + (r + 1) * (last - first) / (NR + 1));
+            put_sample(frame, chirp, r);
+        end
+        wait_cycle(last);
+        put_end(frame, chirp, 0);
     endtask
 
     task automatic put_frame(input logic [11:0] frame, input int bad_chirp, input int status);
@@ -231,17 +283,22 @@ module tb_sched;
     // ---------------------------------------------------------------------------
 
     int pass_delay = 300;
+    int pass_cells = 40;
     int passes = 0;
     int samples_written = 0;
+    int start_cycle = -1;
+    int done_cycle = -1;
 
     initial begin
         forever begin
             @(posedge proc_clk);
             if (pass_start) begin
                 passes++;
+                start_cycle = cycle;
                 repeat (pass_delay) @(posedge proc_clk);
                 if (!proc_rst) begin
-                    cell_count <= 16'd40;
+                    done_cycle = cycle;
+                    cell_count <= 16'(pass_cells);
                     sat_count  <= 16'd0;
                     pass_done  <= 1'b1;
                     @(posedge proc_clk);
@@ -476,6 +533,37 @@ module tb_sched;
         #1717 tx_rst = 1'b1;
         wait_tx(cycles);
         #100 tx_rst = 1'b0;
+    endtask
+
+    // no pass, and the queue, the handshake and the framer empty, for 50
+    // eth_tx cycles
+    task automatic wait_settled(input int limit);
+        int quiet, waited;
+        quiet  = 0;
+        waited = 0;
+        while (quiet < 50 && waited < limit) begin
+            @(posedge tx_clk);
+            waited++;
+            if (sched_status[1:0] == 2'd3 || sched_desc_valid || out_busy || u_eth.u_framer.job_active
+                || u_eth.u_framer.desc_full)
+                quiet = 0;
+            else
+                quiet++;
+        end
+        if (waited >= limit)
+            fail("pass or output never ended");
+    endtask
+
+    task automatic wait_pass_start(input int limit);
+        int waited;
+        waited = 0;
+        while (!pass_start && waited < limit) begin
+            @(posedge proc_clk);
+            waited++;
+        end
+        if (waited >= limit)
+            fail("no pass_start");
+        #100;
     endtask
 
     task automatic wait_framer_data(input logic [3:0] job, input int limit);
@@ -809,6 +897,158 @@ module tb_sched;
         expect_value("SCHED_STATUS frame", 32'(sched_status[27:16]), 32'd53);
     endtask
 
+    // descriptors taken from index first on against the plan from plan_first
+    task automatic expect_taken_since(input int first, input int plan_first, input string label);
+        logic [63:0] got, want;
+        for (int i = 0; first + i < taken_count || plan_first + i < plan_count; i++) begin
+            got  = taken[first + i];
+            want = plan[plan_first + i];
+            if (first + i >= taken_count)
+                fail($sformatf("%s: descriptor %0d missing: %s", label, i, describe(want)));
+            else if (plan_first + i >= plan_count)
+                fail($sformatf("%s: descriptor %0d unexpected: %s", label, i, describe(got)));
+            else if (got[63:44] !== want[63:44])
+                fail($sformatf("%s: descriptor %0d is %s, expected %s", label, i, describe(got), describe(want)));
+            else
+                $display("  %s: descriptor %0d: %s", label, i, describe(got));
+        end
+    endtask
+
+    // statuses naming frame from index first on, and the reason of the last
+    task automatic reports_of(input logic [11:0] frame, input int first, output int reports, output int reason);
+        reports = 0;
+        reason  = 0;
+        for (int i = first; i < taken_count && i < 64; i++)
+            if (taken[i][63:60] == DESC_STATUS && taken[i][59:48] == frame) begin
+                reports++;
+                reason = int'(taken[i][47:44]);
+            end
+    endtask
+
+    // Chirp 0 of frame f + 1 is read during the pass of f up to its end,
+    // which is read from 7 cycles before pass_done to 67 after it, followed
+    // by a packet of another frame with a CRC error and by frame f + 2. An
+    // end read before pass_done makes f + 1 an overrun, one read after it
+    // a start missed. The steps keep two cycles clear of that edge, where
+    // the order of the end and the pass_done event is a pipeline detail.
+    localparam int PACKET_CYCLES = 76;
+
+    task automatic test_chirp_zero_sweep();
+        int          offsets [0:11] = '{-7, -3, 3, 9, 15, 22, 29, 36, 43, 50, 58, 67};
+        logic [11:0] frame, late;
+        int          first, plan_first, dropped, passed, start, done, lead, delay, reason, expected, reports;
+        string       label;
+
+        power_up();
+        pass_delay = 120;
+        pass_cells = 0;
+        time_limit = 64'd400_000_000;
+        for (int step = 0; step < 12; step++) begin
+            frame       = 12'(1000 + 4 * step);
+            late        = frame + 12'd1;
+            first       = taken_count;
+            plan_first  = plan_count;
+            dropped     = frames_dropped;
+            passed      = frames_passed;
+            watch_frame = late;
+
+            put_frame(frame, -1, 0);
+            wait_pass_start(2000);
+            start = start_cycle;
+            done  = start + pass_delay;
+            put_paced_packet(late, 0, done + offsets[step] - PACKET_CYCLES, done + offsets[step]);
+            put_packet(frame + 12'd9, 1, 1);
+            drain(2000);
+            wait_settled(20000);
+            lead  = done_cycle - watch_header_read;
+            delay = watch_end_read - done_cycle;
+            put_frame(frame + 12'd2, -1, 0);
+            drain(2000);
+            wait_settled(20000);
+
+            label = $sformatf("step %0d, end read %0d cycles after pass_done", step, delay);
+            if (lead < 3 || watch_header_read < start)
+                fail($sformatf("%s: header of frame %0d read %0d cycles before pass_done, not in the pass",
+                               label, late, lead));
+            if (delay > -2 && delay < 3)
+                fail($sformatf("%s: end too close to pass_done", label));
+            expected = delay <= 0 ? 8 : 7;
+
+            reports_of(late, first, reports, reason);
+            $display("  %s: frame %0d reported %0d times, reason %0d, expected once with reason %0d", label, late,
+                     reports, reason, expected);
+            if (reports != 1 || reason != expected)
+                fail($sformatf("%s: frame %0d reported %0d times, last with reason %0d, expected once with reason %0d",
+                               label, late, reports, reason, expected));
+            plan_add(map_of(frame));
+            plan_add(status_of(late, expected));
+            plan_add(map_of(frame + 12'd2));
+            expect_taken_since(first, plan_first, label);
+            expect_value({label, ": FRAMES_DROPPED step"}, frames_dropped - dropped, 1);
+            expect_value({label, ": FRAMES_PASSED step"}, frames_passed - passed, 2);
+            expect_value({label, ": LAST_DROP"}, last_drop, {4'd0, late, 12'd0, 4'(expected)});
+        end
+        expect_passes();
+    endtask
+
+    // A proc reset aborts the pass of frame f after the header of chirp 0 of
+    // f + 1 was read in it. The end, read after the release, names the
+    // reason-10 flag for f and is itself a start missed for f + 1. In the
+    // device the link restart after the release empties the FIFO, so this
+    // order is reached here only, because the stand-in keeps the end.
+    task automatic test_chirp_zero_pending();
+        logic [11:0] frame, late;
+        int          start, release_cycle, reports, reason;
+
+        power_up();
+        pass_cells = 0;
+        frame       = 12'd1500;
+        late        = frame + 12'd1;
+        watch_frame = late;
+        run_frame(frame - 12'd1);
+
+        put_frame(frame, -1, 0);
+        wait_pass_start(2000);
+        start = start_cycle;
+        put_header(late, 0);
+        for (int r = 0; r < NR; r++)
+            put_sample(late, 0, r);
+        drain(2000);
+        proc_reset(4);
+        release_cycle = cycle;
+        repeat (20) @(posedge proc_clk);
+        #100 put_end(late, 0, 0);
+        put_packet(frame + 12'd9, 1, 1);
+        drain(2000);
+
+        // the stand-in's pass_done of the aborted pass falls in HUNT
+        repeat (pass_delay) @(posedge proc_clk);
+        wait_settled(20000);
+        put_frame(frame + 12'd2, -1, 0);
+        drain(2000);
+        wait_settled(20000);
+
+        if (watch_header_read < start || watch_header_read >= release_cycle - 4)
+            fail($sformatf("header of frame %0d read in cycle %0d, pass from %0d, reset released in %0d", late,
+                           watch_header_read, start, release_cycle));
+        if (watch_end_read <= release_cycle)
+            fail($sformatf("end of frame %0d read in cycle %0d, before the release in %0d", late, watch_end_read,
+                           release_cycle));
+        reports_of(late, 0, reports, reason);
+        if (reports != 1 || reason != 7)
+            fail($sformatf("frame %0d reported %0d times, last with reason %0d, expected once with reason 7", late,
+                           reports, reason));
+        plan_add(map_of(frame - 12'd1));
+        plan_add(status_of(frame, 10));
+        plan_add(status_of(late, 7));
+        plan_add(map_of(frame + 12'd2));
+        expect_taken();
+        expect_value("FRAMES_DROPPED since the reset", frames_dropped, 2);
+        expect_value("FRAMES_PASSED since the reset", frames_passed, 1);
+        expect_value("LAST_DROP", last_drop, {4'd0, late, 12'd0, 4'd7});
+        expect_value("SCHED_STATUS frame", 32'(sched_status[27:16]), 32'(frame + 12'd2));
+    endtask
+
     // ---------------------------------------------------------------------------
     // Run
     // ---------------------------------------------------------------------------
@@ -831,6 +1071,8 @@ module tb_sched;
         else if (test_name == "candidate_cleared") test_candidate_cleared();
         else if (test_name == "restart_proc_reset") test_restart_proc_reset();
         else if (test_name == "restart_link_gap") test_restart_link_gap();
+        else if (test_name == "chirp_zero_sweep") test_chirp_zero_sweep();
+        else if (test_name == "chirp_zero_pending") test_chirp_zero_pending();
         else                                      fail($sformatf("unknown test %s", test_name));
 
         if (errors == 0)
@@ -841,7 +1083,8 @@ module tb_sched;
     end
 
     initial begin
-        #(64'd200_000_000);
+        while ($time < time_limit)
+            #(64'd1_000_000);
         fail("time limit");
         $display("RESULT FAIL %s (%0d errors)", test_name, errors);
         $finish;
