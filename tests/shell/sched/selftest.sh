@@ -28,6 +28,8 @@ faults=(
   "output_toggle_late|s/if \(act && act_post_output\)/if (post_output)/|restart_zero"
   "dropped_toggle_stuck|s/frame_dropped_state <= !frame_dropped_state;/frame_dropped_state <= frame_dropped_state;/|restart_zero"
   "no_overrun|s/act_overrun_take_next = 1'b1;/act_overrun_take_next = 1'b0;/|chirp_zero_sweep"
+  "chirp_zero_unflagged|s/state == DROP\) && newer_frame_2/state == DROP) \&\& !chirp_zero_2 \&\& newer_frame_2/|chirp_zero_sweep"
+  "resolved_hides_chirp_zero|s/!\(resolved_posted && !chirp_zero_2\)/!resolved_posted/|chirp_zero_pending"
   "pending_not_posted|s/act_post_pending_next = 1'b1;/act_post_pending_next = 1'b0;/|chirp_zero_pending"
   "gap_before_restart|s/post_gap, post_restart, post_output\}/post_restart, post_gap, post_output}/; s/post_data\[1\] = \{DESC_STATUS/post_data[9] = {DESC_STATUS/; s/post_data\[2\] = \{DESC_GAP/post_data[1] = {DESC_GAP/; s/post_data\[9\]/post_data[2]/|restart_link_gap"
 )
