@@ -665,3 +665,13 @@ issues.
      - Moderate
      - A second register on the reset inside the engine would release the engine a cycle after the shell, which changes the reset behaviour that the specification gives, so the engine's registers on the reset are placed instead: the pre-place step keeps them and the LUT in front of them within 140 tiles of the locked reset register, and the floorplan check fails one beyond it (specification, section 16.7).
      - ``runs/pnr-15`` and ``runs/release-7`` (the misses), ``runs/reset-reach-1`` (forward seeds 1 to 4 with the rule, no setup path below 0.500 ns), flow test ``test_reset_reach.py``, and the release run.
+   * - R84
+     - A frame pattern error early in a packet's first sample word, in frame pair bits 30 to 28, cleared alignment in the cycle in which the header word was delivered, so the packet was never started: no counter moved and its frame was later dropped with reason 4 or 7 instead of 2. An error in bits 27 to 20 ended the packet while its header check was still under way, with the previous packet's header result, and a run of such packets after header errors restarted the link. A clean tail word delivered in the cycle in which alignment fell counted a whole packet as a length error.
+     - Moderate
+     - The parser takes a clean header or tail word in the cycle in which alignment falls and ends a cut packet only once its own header check is written. The FIFO overflow count follows the same header condition.
+     - Top-level cases ``link_pattern_cut_bit24``, ``link_pattern_cut_bit29``, ``link_pattern_cut_forward``, ``link_pattern_cut_proximity``, ``link_pattern_after_tail``, ``link_pattern_cut_bad_header`` and ``link_pattern_cut_mid_frame``, each failing before the fix.
+   * - R85
+     - A good chirp 0 whose header was read during a pass and whose end was read after ``pass_done`` found the scheduler in HUNT or DROP, where the start-missed rule left out chirp 0, so its frame was never reported.
+     - Moderate
+     - The start-missed rule (reason 7) takes chirp 0 like any other chirp. A pending flag resolved by the same end names frame − 1, so it suppresses the report only when it names the packet's own frame.
+     - Scheduler testbench cases ``chirp_zero_sweep`` (the end swept over 12 points from before to after ``pass_done``, reason 8 before and 7 after) and ``chirp_zero_pending``, both failing before the fix, and two planted faults of its self-test. The pending case needs a FIFO that keeps the end through a proc reset, which the link restart after that reset does not, so it is reached only in the testbench.

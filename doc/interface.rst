@@ -1440,8 +1440,9 @@ both are correct.
        are unchanged. If its packet ends good and its frame is newer than the
        frame in the pass, that frame is flagged as an overrun (reason 8)
        after the map and cell datagrams of the pass, and the scheduler
-       discards the rest of it. If the packet ends with an error, the
-       overrun flag waits for the next good packet end to name its frame.
+       discards the rest of it. If the packet ends with an error, the frame
+       is named only by a later good packet of it, as an overrun if that
+       packet ends during the pass and with reason 7 after it.
    * - Link restart during a pass, of any cause (clock loss, link soft
        reset, realignment)
      - The pass and its output complete. The restart runs beside it,
