@@ -83,7 +83,13 @@ fi
 
 step icarus_ctrl iverilog -g2012 "${defines[@]}" -o "$OUT/tb_ctrl.vvp" -s tb_ctrl "${CTRL[@]}" "$TESTS/tb_ctrl.sv"
 step icarus_clocks iverilog -g2012 -o "$OUT/tb_clocks.vvp" -s tb_clocks "${CLOCKS[@]}" "$TESTS/tb_clocks.sv"
+step icarus_reg_bridge iverilog -g2012 -o "$OUT/tb_reg_bridge.vvp" -s tb_reg_bridge "${CTRL[@]}" \
+    "$TESTS/tb_reg_bridge.sv"
+step icarus_handshake iverilog -g2012 -o "$OUT/tb_handshake.vvp" -s tb_handshake "$RTL/common/rdp_cdc.sv" \
+    "$TESTS/tb_handshake.sv"
 
+bench tb_reg_bridge vvp -n "$OUT/tb_reg_bridge.vvp"
+bench tb_handshake vvp -n "$OUT/tb_handshake.vvp"
 bench tb_ctrl vvp -n "$OUT/tb_ctrl.vvp"
 bench tb_clocks vvp -n "$OUT/tb_clocks.vvp"
 

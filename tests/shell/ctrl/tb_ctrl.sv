@@ -393,6 +393,16 @@ module tb_ctrl;
             !dut.g_bridge[0].u_bridge.answer_match)
             stale_discarded++;
 
+    // Sequence bit of the last request each bridge sent
+    function automatic logic bridge_sequence(input int domain);
+        case (domain)
+            PROC:    return dut.g_bridge[0].u_bridge.sequence_bit;
+            LINK:    return dut.g_bridge[1].u_bridge.sequence_bit;
+            ETH_TX:  return dut.g_bridge[2].u_bridge.sequence_bit;
+            default: return dut.g_bridge[3].u_bridge.sequence_bit;
+        endcase
+    endfunction
+
     // Cycles since ctrl saw each domain leave reset, sampled at each accept
     int released_for [4] = '{0, 0, 0, 0};
     int accept_gap = -1;
@@ -1469,6 +1479,66 @@ module tb_ctrl;
         end
         check(outcome_ok > 0 && outcome_refused > 0,
               $sformatf("engine write release sweep: %0d landed, %0d refused", outcome_ok, outcome_refused));
+
+        // -----------------------------------------------------------------------
+        // Domain reset while a read is in flight
+        // -----------------------------------------------------------------------
+
+        // The reset asserts 0 to 150 ns after the ctrl edge that starts the
+        // bridge, in 3 ns steps, each step with both sequence bits. A read
+        // already sent returns the register's value with 0xA0 or zero data
+        // with 0xA9.
+        for (int d = 0; d < 4; d++) begin
+            logic [15:0] addr;
+            logic        sequence_sent;
+            int          served, timed_out, wrong;
+            int          per_sequence [2];
+            string       wrong_points;
+            addr = d == PROC ? 16'h0105 : d == LINK ? 16'h0204 : d == ETH_TX ? 16'h0301 : 16'h0403;
+            served       = 0;
+            timed_out    = 0;
+            wrong        = 0;
+            per_sequence = '{0, 0};
+            wrong_points = "";
+            for (int k = 0; k <= 50; k++) begin
+                for (int i = 0; i < 2; i++) begin
+                    fork
+                        spi_read(addr, data, status);
+                        begin
+                            @(negedge spi_cs_n);
+                            wait (dut.bridge_start[d] || spi_cs_n);
+                            if (!spi_cs_n) begin
+                                @(posedge ctrl_clk);
+                                #(3.0 * k);
+                                force_reset[d] = 1'b1;
+                            end
+                        end
+                    join
+                    sequence_sent = bridge_sequence(d);
+                    per_sequence[sequence_sent]++;
+                    if (status == ST_OK && data == expected_remote(addr)) begin
+                        served++;
+                    end else if (status == ST_TIMEOUT && data == 32'd0) begin
+                        timed_out++;
+                    end else begin
+                        wrong++;
+                        wrong_points = {wrong_points, $sformatf(" %0d/%0d", 3 * k, sequence_sent)};
+                    end
+                    check((status == ST_OK && data == expected_remote(addr)) ||
+                          (status == ST_TIMEOUT && data == 32'd0),
+                          $sformatf("domain %0d reset %0d ns into a read, sequence %0d: 0x%08h status 0x%02h",
+                                    d, 3 * k, sequence_sent, data, status));
+                    force_reset[d] = 1'b0;
+                    #400;
+                end
+            end
+            $display("note  domain %0d reset during a read: %0d served, %0d timed out, %0d wrong (ns/sequence:%s)",
+                     d, served, timed_out, wrong, wrong_points);
+            check(served > 0 && timed_out > 0 && per_sequence[0] == per_sequence[1],
+                  $sformatf("domain %0d sweep spans the read: %0d served, %0d timed out, sequences %0d and %0d",
+                            d, served, timed_out, per_sequence[0], per_sequence[1]));
+            expect_read(addr, expected_remote(addr), ST_OK, $sformatf("domain %0d after reset sweep", d));
+        end
 
         // A frame that starts around the end of the ctrl reset is either served
         // or ignored with MISO low throughout. The last releases fall inside
