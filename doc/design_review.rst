@@ -675,3 +675,8 @@ issues.
      - Moderate
      - The start-missed rule (reason 7) takes chirp 0 like any other chirp. A pending flag resolved by the same end names frame − 1, so it suppresses the report only when it names the packet's own frame.
      - Scheduler testbench cases ``chirp_zero_sweep`` (the end swept over 12 points from before to after ``pass_done``, reason 8 before and 7 after) and ``chirp_zero_pending``, both failing before the fix, and two planted faults of its self-test. The pending case needs a FIFO that keeps the end through a proc reset, which the link restart after that reset does not, so it is reached only in the testbench.
+   * - R86
+     - The handshake cell cleared its held data with the source reset. A source reset after the destination's synchronizer had taken the request still delivered it, with zero data, and in the register bridge's reply crossing that zeroed answer (sequence 0, no error, data 0) completed a read whose sequence bit was 0 with 0xA0 and data 0, for a domain reset 81 to 135 ns after the bridge started. The ARP reply crossing from eth_rx to eth_tx is the same cell.
+     - Serious
+     - The held data is kept out of the source reset, so a request delivered after the reset carries what was sent, and an answer already crossing completes its access with the value read (interface description section 7.1). The descriptor crossing from proc to eth_tx clears its data with the ctrl reset, which resets eth_tx at the same time, so it is left as it is.
+     - Control testbench case of a domain reset during a read (every domain, 3 ns steps, both sequence bits), ``tb_reg_bridge`` and ``tb_handshake``, all failing before the fix.
