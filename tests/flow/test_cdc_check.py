@@ -87,8 +87,9 @@ def test_planted_unsynchronized_crossing_fails(tmp_path):
     assert result.returncode == 1
     assert not out.exists()
     faults = [line for line in result.stdout.splitlines() if line.startswith("FAIL  ")]
-    assert faults == ["FAIL  proc → ctrl: plant_out_TRELLIS_FF_Q.M is not a crossing cell "
-                      "(from sample_TRELLIS_FF_Q)"]
+    assert len(faults) == 1 and re.fullmatch(
+        r"FAIL  proc → ctrl: plant_out_TRELLIS_FF_Q\.M is not a crossing cell \(from sample_TRELLIS_FF_Q(_\d+)?\)",
+        faults[0]), faults
 
 
 def test_gray_skew_over_bound_fails(tmp_path):

@@ -125,9 +125,10 @@ module cdc_top (
     logic       ready, delivered;
     logic [7:0] reply;
 
+    // shifted in every cycle, so that no bit equals a held data bit and
+    // synthesis keeps both registers
     always_ff @(posedge proc_clk)
-        if (ready)
-            sample <= {sample[6:0], data};
+        sample <= {sample[6:0], data};
 
     /* verilator lint_off PINCONNECTEMPTY */
     rdp_handshake #(
