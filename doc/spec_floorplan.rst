@@ -363,16 +363,17 @@ paths can pass engine logic, and ``make boundary-hold`` lists them as
 figures only. None of them missed in the release 1.3 runs, the worst at
 0.032 ns on a route of 0.434 ns to a flip-flop one row away.
 
-The proc reset register of the shell is bound by the lock at X92/Y88, and
-the engine takes the reset on the LSR pins of 639 forward registers,
-directly or through one LUT. The placer put the engine's output slot
-registers beside the Ethernet buffers in the opposite corner, 157 tiles
-away, where the reset took 7.32 ns of routing and left less setup slack
-than the assumed skew (section 18). The pre-place step therefore keeps every
-unbound engine register on the reset, and the LUT in front of it, within 140
-tiles (columns plus rows) of the reset register, which leaves out a corner
-of about 40 tiles on each side. The floorplan check fails a register beyond
-that reach.
+The proc reset register of the shell is bound by the lock (at X101/Y80),
+and the engine takes the reset on the LSR pins of its registers, directly or
+through one LUT (676 forward and 706 proximity registers in ``runs/release-8``).
+Left to the placer, the engine's output slot registers can lie beside the
+Ethernet buffers about 157 tiles from the reset register, where the reset
+takes about 7.3 ns of routing and leaves less setup slack than the assumed
+skew (section 18). The pre-place step therefore
+keeps every unbound engine register on the reset, and the LUT in front of
+it, within 140 tiles (columns plus rows) of the reset register, which leaves
+out a corner of about 40 tiles on each side. The floorplan check fails a
+register beyond that reach.
 
 16.8 Checks
 -----------
