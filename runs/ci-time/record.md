@@ -161,3 +161,13 @@ Release 1.4 is c25ae97. A clean clone of it ran `.ci/run` with an empty
 the machine, every step passing, the engine netlist checks of the hold
 delay cells and EBR output registers and the three-way shell comparison
 included.
+
+Release 1.5 is 0584605. A clean clone of 04444db, the tests of the three
+shell mends on top of it, failed `.ci/run` in 1,039 s: eight crossing check
+flow tests failed on routed test cases that still carried the old source
+lines of the crossing library (fixed in 627f9a8, `runs/release-8`). A clean
+clone of 627f9a8 then ran `.ci/run` with an empty `HOME` in 1,068 s
+(17.8 min) while `make release` shared the machine, every step passing: 102
+top-level cases with no listed known miss, 1,868 control testbench checks and
+the seven drawn rows of the planted-fault run, which took 843 s of it and is
+still the critical path.
