@@ -179,7 +179,7 @@ documents only. Other rows name the run or test and commit that gave them.
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact (207 and 267 checks) on the synthesized, linked netlists with the delay cells and EBR output registers, with Yosys's ECP5 cell models and the project's DP16KD model | `runs/release-8` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-8` |
 | Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
-| CI within twenty minutes | 17.8 min (1,068 s) on a clean clone of 627f9a8, the release commit with its tests, with `build/` empty and an empty `HOME`, with the release run sharing the machine; no full-size place and route in CI | `runs/ci-time/record.md` |
+| CI within twenty minutes | 17.0 min (1,017 s) on a clean clone of 8a9df07, the release commit with its tests and records, with `build/` empty, an empty `HOME` and nothing else on the machine (17.8 min on 627f9a8 beside the release run); the planted-fault run takes 901 s of it; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
 

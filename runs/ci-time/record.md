@@ -171,3 +171,9 @@ clone of 627f9a8 then ran `.ci/run` with an empty `HOME` in 1,068 s
 top-level cases with no listed known miss, 1,868 control testbench checks and
 the seven drawn rows of the planted-fault run, which took 843 s of it and is
 still the critical path.
+A clean clone of 8a9df07, the release records and README on top, then ran
+`.ci/run` with an empty `HOME` in 1,017 s (17.0 min) with nothing else on
+the machine, every step passing. The planted-fault run took 901 s of it,
+against 736 s on 00d9fde. Its reference run of the control testbench and
+the planted row caught there now carry the domain-reset sweep, about 25 s
+each; the rest of the difference was not traced.
