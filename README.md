@@ -178,7 +178,7 @@ documents only. Other rows name the run or test and commit that gave them.
 | Bitstreams | all eight runs packed | `runs/release-8` |
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact (207 and 267 checks) on the synthesized, linked netlists with the delay cells and EBR output registers, with Yosys's ECP5 cell models and the project's DP16KD model | `runs/release-8` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-8` |
-| Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the link path 161.89 MHz or more and the scheduler 184.67 or more (`runs/ooc-5`); the cube 162.65 or more, the control block 153.19 against 70 and the Ethernet block's proc and eth_rx sides (`runs/ooc-6`); all on seeds 1 to 3 | run records |
+| Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the cube 162.65 or more (`runs/ooc-6`); on the release 1.5 RTL the scheduler 184.33 or more, the link path's link side 195.77 or more, the Ethernet block 169.41 or more on eth_tx and above target on proc and eth_rx, and the control block 148.37 against 70 (seed 1) (`runs/ooc-9`); all on seeds 1 to 3 | run records |
 | CI within twenty minutes | 17.0 min (1,017 s) on a clean clone of 8a9df07, the release commit with its tests and records, with `build/` empty, an empty `HOME` and nothing else on the machine (17.8 min on 627f9a8 beside the release run); the planted-fault run takes 901 s of it; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
@@ -191,7 +191,7 @@ documents only. Other rows name the run or test and commit that gave them.
 | Hold with the skew on every pair | every run misses with the assumed 0.500 ns on every pair: worst −0.183 ns, 1,050 to 1,088 endpoints per run over every clock; the runs pass only below 0.317 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-8`) |
 | Customer's LUT estimate | proximity places 56,174 LUT4 (forward 54,758), 20.8 % above the estimate of 46,500: adaptive detection adds about 3,000 LUTs and the hold delay cells 7,386 forward and 7,503 proximity; the design is neither padded nor cut to match it (`runs/release-8`) |
 | Whole engine out of context | on the release 1.3 RTL, without the delay cells and output registers (the out-of-context flow synthesizes its own netlists), 143.53 and 145.90 MHz forward (seeds 1 and 3), 138.91 and 118.54 MHz proximity (seeds 2 and 3) against 150; forward seed 2 and proximity seed 1 stalled in the router and were stopped; the worst paths are long routes of the free placer between lane multipliers and EBRs that the full device anchors, and the window commit decode (`runs/ooc-8`) |
-| Out-of-context Ethernet on every seed | the Ethernet block's eth_tx side reaches 165.26 MHz on seed 3 against 166.67 (known issue 2, `runs/ooc-6`) |
+| Out-of-context link path on every seed | on the release 1.5 RTL the link path's proc side reaches 133.73 MHz on seed 3 against 150 (168.72 and 160.15 on seeds 1 and 2), on a cube EBR's output into its bank hold register placed 35 columns away by the free placer (known issue 2, `runs/ooc-9`) |
 | Shell in regions | the shell lies where the forward placement put it; only the cube EBRs, lane EBRs, table RAMs and lane multipliers are held in their bands (known issue 1) |
 
 ## Known issues
@@ -215,15 +215,15 @@ reason.
    runs end in the locked shell's path from the scheduler's sample strobe to
    the cube write enables, whose two LUTs the lock holds at X30/Y44 and
    X41/Y57, far from its ends at X59/Y72 and X63/Y77. Only a new lock can
-   move them, and this release's lock was written once, before the run. Out of context
-   the Ethernet block's eth_tx side reaches 165.26 MHz on seed 3 against
-   166.67, through six LUT levels of the framer's control into the
-   cell-list read address enable with 4.58 ns of routing (`runs/ooc-6`).
-   That logic has not changed since, and the path is not shortened.
-   The link path's worst path is the cube EBR's output into its bank
-   register, which the free placer puts further from the EBR than the lock
-   does; the cube output register that would remove it costs a cycle of
-   engine read latency and is not made. The profile's out-of-context units
+   move them, and this release's lock was written once, before the run.
+   Out of context the link path's worst proc path is the cube EBR's output
+   into its bank register, which the free placer puts further from the EBR
+   than the lock does, on seed 3 of the release 1.5 RTL 35 columns away,
+   where it misses the unit's target at 133.73 MHz (`runs/ooc-9`); the cube
+   output register that would remove it costs a cycle of engine read
+   latency and is not made. The Ethernet block's eth_tx side, which missed
+   on seed 3 before (165.26 MHz, `runs/ooc-6`), reaches 169.41 MHz or more
+   on the same framer logic. The profile's out-of-context units
    use the heap placer, because the static placer stalled on two of six
    seeds (`runs/ooc-4`).
 3. **Timing analysis limits.** Hold and setup are timed by OpenSTA from
