@@ -826,6 +826,91 @@ def apply_lock(context, cells, canonical, lock_path):
     return bound, partners
 
 
+def apply_prior(context, cells, canonical, prior_path):
+    """Binds the shell cells of an earlier placement at their earlier BELs, a packed group at a time.
+
+    A packed group (a carry chain, or a flip-flop with the LUT on its DI
+    input) or a single cell of any type (an I/O cell, a clock buffer) is
+    bound only when every cell of it has a BEL in the prior file,
+    each BEL is free and valid, and a flip-flop packed with its LUT sits in
+    that LUT's slot. Cells left unbound are placed by the placer.
+    """
+    prior = read_lock(prior_path)
+    bound, left = 0, 0
+    for group in pack_groups(cells):
+        names = [name for name in group if cells[name].type in PLACEABLE or len(group) == 1]
+        if not names or not all(is_shell(canonical[name]) for name in names):
+            continue
+        entries = [prior.get(canonical[name]) for name in names]
+        usable = all(entry is not None and entry[0] == str(cells[name].type) and cells[name].bel is None
+                     for name, entry in zip(names, entries))
+        bels = [entry[1] for entry in entries] if usable else []
+        if usable and len(set(bels)) == len(bels) and all(context.checkBelAvail(bel) for bel in bels):
+            for name, bel in zip(names, bels):
+                context.bindBel(bel, cells[name], STRENGTH_USER)  # noqa: F821
+            slots = {name: bel for name, bel in zip(names, bels)}
+            paired = all(re.sub(r"\.FF(\d)$", r".K\1", slots[name]) == slots[lut.name]
+                         for name in names for lut in [lut_partner_any(cells[name])]
+                         if lut is not None and lut.name in slots)
+            if paired and all(context.isBelLocationValid(bel, False) for bel in bels):
+                bound += len(names)
+                continue
+            for bel in bels:
+                context.unbindBel(bel)
+        left += len(names)
+    return bound, left
+
+
+# A full box is widened twice by this many tiles on each side
+BOX_GROWTH = 3
+
+# The lock run's repair measures again after each round of moves
+REPAIR_ROUNDS = 4
+
+
+def slice_sites(context):
+    sites = set()
+    for bel in context.getBels():
+        if context.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF"):
+            sites.add(str(bel))
+    return sites
+
+
+def bind_in_box(context, group, box, strength, sites):
+    """Binds a LUT, a flip-flop or a packed pair in the free valid slot nearest the middle of a box.
+
+    A pair takes the LUT and flip-flop of one slot. Returns the bound BELs,
+    or an empty list when the box has no such slot.
+    """
+    middle_x, middle_y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+    tiles = sorted((abs(x - middle_x) + abs(y - middle_y), y, x)
+                   for x in range(box[0], box[2] + 1) for y in range(box[1], box[3] + 1))
+    for _, y, x in tiles:
+        for flop_site, lut_site in SLICE_FLOPS:
+            targets = [(cell, f"X{x}/Y{y}/{flop_site if cell.type == 'TRELLIS_FF' else lut_site}")
+                       for cell in group]
+            bels = [bel for _, bel in targets]
+            if len(set(bels)) != len(bels) or not all(bel in sites and context.checkBelAvail(bel) for bel in bels):
+                continue
+            for cell, bel in targets:
+                context.bindBel(bel, cell, strength)
+            if all(context.isBelLocationValid(bel, False) for bel in bels):
+                return bels
+            for bel in bels:
+                context.unbindBel(bel)
+    return []
+
+
+def lut_partner_any(cell):
+    """The LUT packed in front of a flip-flop's DI input, carry cells included, or None."""
+    if cell.type != "TRELLIS_FF" or cell_param(cell, "SD") != "1":
+        return None
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        return None
+    return net.driver.cell
+
+
 def pack_groups(cells):
     """Cells that the packer ties together: carry chains and flip-flops with their DI LUT."""
     parent = {name: name for name in cells}
@@ -1322,6 +1407,26 @@ def apply(context):
     print(f"floorplan: {anchored} cube EBRs, {lane_ebrs} lane EBRs, {tables} table RAMs and "
           f"{len(multipliers)} lane multipliers anchored")
 
+    prior_path = os.environ.get("SHELL_PRIOR", "")
+    if prior_path and not lock_path and not seed_path:
+        bound, left = apply_prior(context, cells, canonical, prior_path)
+        print(f"floorplan: {bound} shell cells bound at their place in {prior_path}, {left} left to the placer")
+    if os.environ.get("SHELL_REPAIR") and not lock_path and not seed_path:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import detour_repair
+        limit = int(os.environ.get("DETOUR_LIMIT", detour_repair.detour.DETOUR_LIMIT))
+        for number in range(1, REPAIR_ROUNDS + 1):
+            found, moved, fixed, stuck, left = detour_repair.Repair(context, shell=True).run(limit)
+            print(f"floorplan: repair round {number}, {found} shell cells more than {limit} tiles outside the box "
+                  f"of their shell neighbours, {moved} moved, {fixed} on a chain or paired with the engine, "
+                  f"{len(stuck)} without a free valid slot, {left} left")
+            if not moved:
+                break
+        # The cells with no valid slot nearer their box, for the lock check
+        held_path = os.environ.get("SHELL_REPAIR_HELD", "")
+        if held_path:
+            with open(held_path, "w") as handle:
+                handle.write("".join(f"{canonical[name]}\n" for name in sorted(stuck)))
     if seed_path:
         kept, moved = seed_shell(context, cells, canonical, seed_path)
         print(f"floorplan: shell seeded from {seed_path}, {kept} packed groups kept, {moved} moved into their region")

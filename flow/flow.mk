@@ -155,6 +155,13 @@ PNR_SCRIPTS := $(FLOW)/check_constraints.py $(FLOW)/pinplan.py $(FLOW)/report.py
 # study only) misses every clock by about half in the placement estimate
 # (runs/pnr-4). Each run's floorplan check covers the anchored cube EBRs, lane
 # EBRs, lane multipliers and table RAMs.
+#
+# With SHELL_PRIOR_COMMIT set, every shell cell that matches a cell of that
+# commit's lock (flow/shell_prior.py) is bound where the earlier lock had it,
+# and the placer places only the rest. The shell cells that this placement
+# leaves more than detour.DETOUR_LIMIT tiles outside the box of their shell
+# neighbours are then moved into it (flow/detour_repair.py), and the lock is
+# written only when none is left (flow/detour.py).
 FLOORPLAN     := $(FLOW)/floorplan.py
 SHELL_VARIANT := forward
 SHELL_SEED    := 1
@@ -163,19 +170,64 @@ SHELL_LOCK    := constraints/shell_lock.txt
 SHELL_PLACE    = $(NEXTPNR) $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json \
     $(addprefix --lpf ,$(LPF_FILES)) $(RELEASE_OPTIONS) --seed $(SHELL_SEED) --pre-pack $(FLOORPLAN) \
     --pre-place $(FLOORPLAN) --no-route
+SHELL_PRIOR_COMMIT ?=
+PRIOR_DIR     := $(BUILD)/prior
+SHELL_PRIOR    = $(if $(SHELL_PRIOR_COMMIT),$(PRIOR_DIR)/prior-$(SHELL_PRIOR_COMMIT).txt)
+DETOUR        := $(FLOW)/detour.py
 
 .PHONY: shell-lock shell-regions
 
-$(SHELL_RUN)/pnr.hash: $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) $(FLOORPLAN) flow-force
-	@$(STAMP) $@ --tool "$(NEXTPNR) --version" --text "$(DEVICE_OPTIONS) $(RELEASE_OPTIONS) --seed $(SHELL_SEED)" \
-	    $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) $(FLOORPLAN)
+# The earlier commit is built in a folder of its own, and its forward
+# variant is packed with its own lock bound
+$(PRIOR_DIR)/%/locked.json:
+	rm -rf $(PRIOR_DIR)/$*/src && mkdir -p $(PRIOR_DIR)/$*/src
+	git archive $* | tar -x -C $(PRIOR_DIR)/$*/src
+	$(MAKE) -C $(PRIOR_DIR)/$*/src BUILD=build build/ci/forward/locked.json VARIANTS=forward \
+	    > $(PRIOR_DIR)/$*/build.log 2>&1 || { tail -n 20 $(PRIOR_DIR)/$*/build.log; exit 1; }
+	cp $(PRIOR_DIR)/$*/src/build/ci/forward/locked.json $@
 
-$(SHELL_RUN)/placed.json: $(SHELL_RUN)/pnr.hash
-	SHELL_LOCK= SHELL_SEED= $(SHELL_PLACE) --write $@.partial -q -l $(SHELL_RUN)/pnr.log
+# The revised shell packed as the lock run packs it, without a lock
+$(PRIOR_DIR)/packed.hash: $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) flow-force
+	@mkdir -p $(PRIOR_DIR)
+	@$(STAMP) $@ --tool "$(NEXTPNR) --version" --text "$(DEVICE_OPTIONS) $(LOCKED_PACK)" \
+	    $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) $(FLOORPLAN) $(FLOW)/locked_pack.py
+
+$(PRIOR_DIR)/packed.json: $(PRIOR_DIR)/packed.hash
+	SHELL_LOCK= $(NEXTPNR) $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json \
+	    $(addprefix --lpf ,$(LPF_FILES)) $(LOCKED_PACK) --write $@.partial -q -l $(PRIOR_DIR)/packed.log
 	mv $@.partial $@
 
-shell-lock: $(SHELL_RUN)/placed.json
-	$(PYTHON) $(FLOW)/shell_lock.py --placed $< --source "$(SHELL_VARIANT) seed $(SHELL_SEED), placement only" \
+$(PRIOR_DIR)/prior-%.txt: $(PRIOR_DIR)/%/locked.json $(PRIOR_DIR)/packed.json $(FLOW)/shell_prior.py
+	$(PYTHON) $(FLOW)/shell_prior.py --old $< --new $(PRIOR_DIR)/packed.json --source "lock of commit $*" --out $@
+
+$(SHELL_RUN)/pnr.hash: $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) $(FLOORPLAN) $(DETOUR) \
+    $(FLOW)/detour_repair.py $(SHELL_PRIOR) flow-force
+	@$(STAMP) $@ --tool "$(NEXTPNR) --version" --text "$(DEVICE_OPTIONS) $(RELEASE_OPTIONS) --seed $(SHELL_SEED)" \
+	    $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(LPF_FILES) $(FLOORPLAN) $(DETOUR) $(FLOW)/detour_repair.py \
+	    $(SHELL_PRIOR)
+
+$(SHELL_RUN)/placed.json: $(SHELL_RUN)/pnr.hash
+	@rm -f $(SHELL_RUN)/placed-2.json $(SHELL_RUN)/detour.txt
+	SHELL_LOCK= SHELL_SEED= SHELL_PRIOR=$(SHELL_PRIOR) $(SHELL_PLACE) --write $@.partial -q -l $(SHELL_RUN)/pnr.log
+	mv $@.partial $@
+
+# The second pass binds the whole shell as the first placed it, moves it in
+# rounds of repair and records it, without placing the engine
+$(SHELL_RUN)/placed-2.json: $(SHELL_RUN)/placed.json
+	$(PYTHON) $(FLOW)/shell_lock.py --placed $< --source "first pass" --commit - --out $(SHELL_RUN)/pass-1.txt
+	SHELL_LOCK= SHELL_SEED= SHELL_PRIOR=$(SHELL_RUN)/pass-1.txt SHELL_REPAIR=1 SHELL_REPAIR_HELD=$(SHELL_RUN)/held.txt \
+	    $(NEXTPNR) $(DEVICE_OPTIONS) \
+	    --json $(SYNTH_DIR)/linked-$(SHELL_VARIANT).json $(addprefix --lpf ,$(LPF_FILES)) $(LOCKED_PACK) \
+	    --write $@.partial -q -l $(SHELL_RUN)/pnr-2.log
+	mv $@.partial $@
+
+$(SHELL_RUN)/detour.txt: $(SHELL_RUN)/placed-2.json
+	$(PYTHON) $(DETOUR) --placed $< --cells shell --held $(SHELL_RUN)/held.txt --out $@
+
+shell-lock: $(SHELL_RUN)/detour.txt
+	$(PYTHON) $(FLOW)/shell_lock.py --placed $(SHELL_RUN)/placed-2.json \
+	    --source "$(SHELL_VARIANT) seed $(SHELL_SEED), placement only$(if $(SHELL_PRIOR_COMMIT),$(comma) \
+	    from the lock of $(SHELL_PRIOR_COMMIT)), repaired" \
 	    --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow $(LPF_FILES) || echo ' with changes')" \
 	    --out $(SHELL_LOCK)
 
@@ -189,20 +241,25 @@ $(PNR_DIR)/shell-compare-s%.txt: $(PNR_DIR)/forward-s%/done $(PNR_DIR)/proximity
 	$(PYTHON) $(FLOW)/shell_compare.py $(PNR_DIR)/forward-s$*/placed.json $(PNR_DIR)/proximity-s$*/placed.json \
 	    --labels forward-s$* proximity-s$* --out $@
 
+# After placement every run moves the cells that lie outside the box of their
+# neighbours or beyond the reach of their block RAM (flow/detour_repair.py)
+DETOUR_REPAIR := $(FLOW)/detour_repair.py
+
 # run directory, variant, seed, nextpnr options, shell lock
 define pnr_run
 $(1)/pnr.hash: $(SYNTH_DIR)/linked-$(2).json $(LPF_FILES) $(5) flow-force
 	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" --text "$$(DEVICE_OPTIONS) $(4) --seed $(3) --detailed-timing-report --sdf" \
-	    $(SYNTH_DIR)/linked-$(2).json $$(LPF_FILES) $(if $(5),$(5) $$(FLOORPLAN))
+	    $(SYNTH_DIR)/linked-$(2).json $$(LPF_FILES) $(if $(5),$(5) $$(FLOORPLAN)) $$(DETOUR_REPAIR) $$(DETOUR)
 
 $(1)/$(2).config: $(1)/pnr.hash
 	@rm -f $(1)/done $(1)/report.json $(1)/placed.json $(1)/pnr.log $(1)/$(2).bit $(1)/check.txt $(1)/floorplan.txt \
 	    $(1)/lock-check.txt $(1)/routed.sdf $(1)/hold.txt $(1)/tiles.txt $(1)/tile-paths.tsv $(1)/cdc.txt
 	@echo "$$(NEXTPNR) $$(DEVICE_OPTIONS) $(4) $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) \
-	    --seed $(3)" > $(1)/command.txt
+	    --pre-route $$(DETOUR_REPAIR) --seed $(3)" > $(1)/command.txt
 	start=$$$$(date +%s) && $(if $(5),SHELL_LOCK=$(5)) $$(NEXTPNR) $$(DEVICE_OPTIONS) \
 	    --json $(SYNTH_DIR)/linked-$(2).json $$(addprefix --lpf ,$$(LPF_FILES)) $(4) \
-	    $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) --seed $(3) --report $(1)/report.json \
+	    $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) --pre-route $$(DETOUR_REPAIR) \
+	    --seed $(3) --report $(1)/report.json \
 	    --detailed-timing-report --sdf $(1)/routed.sdf --write $(1)/placed.json \
 	    --textcfg $$@.partial -q -l $(1)/pnr.log && echo $$$$(( $$$$(date +%s) - start )) > $(1)/seconds.txt
 	mv $$@.partial $$@

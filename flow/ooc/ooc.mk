@@ -4,7 +4,9 @@
 # ============================================================================
 
 OOC_DIR     := $(BUILD)/ooc
-OOC_OPTIONS := --out-of-context --timing-allow-fail --lpf-allow-unconstrained
+# After placement each run moves the cells that lie outside the box of their
+# neighbours or beyond the reach of their block RAM, as a device run does
+OOC_OPTIONS := --out-of-context --timing-allow-fail --lpf-allow-unconstrained --pre-route $(FLOW)/detour_repair.py
 OOC_SCRIPTS := $(FLOW)/ooc/synth_unit.tcl $(FLOW)/ooc/cut_io.py
 
 # Each seed is a run of its own, and nextpnr takes one core, so seeds can run
@@ -95,7 +97,7 @@ $(OOC_DIR)/$(1)/s$(2)/pnr.hash: $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1)) fl
 	@mkdir -p $$(dir $$@)
 	@$$(STAMP) $$@ --tool "$$(NEXTPNR) --version" \
 	    --text "$$(DEVICE_OPTIONS) $$(OOC_OPTIONS) --placer $$(or $$(OOC_PLACER_$(1)),$$(OOC_PLACER)) --seed $(2)" \
-	    $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1))
+	    $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1)) $$(FLOW)/detour_repair.py $$(FLOW)/detour.py $$(FLOW)/floorplan.py
 
 $(OOC_DIR)/$(1)/s$(2)/report.json: $(OOC_DIR)/$(1)/s$(2)/pnr.hash
 	@rm -f $$@ $(OOC_DIR)/$(1)/s$(2)/pnr.log
