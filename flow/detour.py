@@ -144,7 +144,8 @@ def main(argv=None):
     parser.add_argument("--cells", choices=("shell", "engine", "all"), default="all")
     parser.add_argument("--limit", type=int, default=DETOUR_LIMIT, help="tiles beyond the box a cell may lie")
     parser.add_argument("--out", help="report, written only when no cell is flagged")
-    parser.add_argument("--held", help="cells that the repair found no valid slot for nearer their box")
+    parser.add_argument("--held", help="cells that the repair found no valid slot for nearer their box, one name "
+                        "per line, or a lock whose header lists them")
     args = parser.parse_args(argv)
 
     select = {"shell": floorplan.is_shell, "engine": lambda name: not floorplan.is_shell(name),
@@ -164,7 +165,11 @@ def main(argv=None):
     if args.held:
         try:
             with open(args.held) as handle:
-                held = {line.strip() for line in handle if line.strip()}
+                for line in handle:
+                    if line.startswith("# held "):
+                        held.add(line[len("# held "):].strip())
+                    elif line.strip() and not line.startswith("#"):
+                        held.add(line.strip())
         except OSError as error:
             print(f"detour: error: {error}", file=sys.stderr)
             return 1

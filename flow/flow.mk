@@ -176,6 +176,7 @@ SHELL_PRIOR    = $(if $(SHELL_PRIOR_COMMIT),$(PRIOR_DIR)/prior-$(SHELL_PRIOR_COM
 DETOUR        := $(FLOW)/detour.py
 
 .PHONY: shell-lock shell-regions
+.PRECIOUS: $(PRIOR_DIR)/%/locked.json
 
 # The earlier commit is built in a folder of its own, and its forward
 # variant is packed with its own lock bound
@@ -225,7 +226,7 @@ $(SHELL_RUN)/detour.txt: $(SHELL_RUN)/placed-2.json
 	$(PYTHON) $(DETOUR) --placed $< --cells shell --held $(SHELL_RUN)/held.txt --out $@
 
 shell-lock: $(SHELL_RUN)/detour.txt
-	$(PYTHON) $(FLOW)/shell_lock.py --placed $(SHELL_RUN)/placed-2.json \
+	$(PYTHON) $(FLOW)/shell_lock.py --placed $(SHELL_RUN)/placed-2.json --held $(SHELL_RUN)/held.txt \
 	    --source "$(SHELL_VARIANT) seed $(SHELL_SEED), placement only$(if $(SHELL_PRIOR_COMMIT),$(comma) \
 	    from the lock of $(SHELL_PRIOR_COMMIT)), repaired" \
 	    --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow $(LPF_FILES) || echo ' with changes')" \
@@ -393,12 +394,16 @@ endef
 
 $(foreach variant,$(COMPARED),$(eval $(call locked_pack,$(variant))))
 
+# The committed lock's shell cells by the detour check of the lock run
+$(CI_DIR)/detour.txt: $(CI_DIR)/$(SHELL_VARIANT)/locked.json $(DETOUR)
+	$(PYTHON) $(DETOUR) --placed $< --cells shell --held $(SHELL_LOCK) --out $@ > $@.log || { tail -n 30 $@.log; exit 1; }
+
 $(CI_DIR)/shell-compare.txt: $(foreach variant,$(COMPARED),$(CI_DIR)/$(variant)/locked.json) $(FLOW)/shell_compare.py
 	$(PYTHON) $(FLOW)/shell_compare.py $(filter %.json,$^) --labels $(COMPARED) --out $@
 
 ci-pack: $(foreach variant,$(VARIANTS),$(CI_DIR)/$(variant)/check.txt $(SYNTH_DIR)/boundary-$(variant).txt \
     $(SYNTH_DIR)/engine-check-$(variant).txt) $(SYNTH_DIR)/boundary-stub.txt $(SYNTH_DIR)/engine-check-stub.txt \
-    $(CI_DIR)/shell-compare.txt
+    $(CI_DIR)/shell-compare.txt $(CI_DIR)/detour.txt
 	@for check in $^; do echo "$$check: $$(tail -n 1 $$check)"; done
 
 # ----------------------------------------------------------------------------

@@ -34,11 +34,16 @@ def main(argv=None):
     parser.add_argument("--placed", required=True, help="nextpnr --write JSON of the placing run")
     parser.add_argument("--source", required=True, help="placing run, written into the lock")
     parser.add_argument("--commit", required=True, help="commit of the placed netlist, written into the lock")
+    parser.add_argument("--held", help="cells that the repair found no valid slot for, written into the header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
 
     try:
         cells = extract(args.placed)
+        held = []
+        if args.held:
+            with open(args.held) as handle:
+                held = sorted(line.strip() for line in handle if line.strip())
     except (OSError, ValueError, KeyError) as error:
         print(f"shell_lock: error: {error}", file=sys.stderr)
         return 1
@@ -51,6 +56,7 @@ def main(argv=None):
         f"# source  {args.source}",
         f"# commit  {args.commit}",
         f"# cells   {len(cells)}",
+    ] + [f"# held    {name}" for name in held] + [
         "# Each line: canonical cell name, type, BEL, digest of the cell's parameters.",
     ]
     rows = [f"{name}\t{kind}\t{bel}\t{digest}" for name, (kind, bel, digest) in sorted(cells.items())]

@@ -87,6 +87,10 @@ def agreement(old, new, name, source, matched):
     return sum((mine & theirs).values()), max(len(new.links.get(name, [])), len(old.links.get(source, [])))
 
 
+def shell_count(names):
+    return sum(1 for name in names if floorplan.is_shell(name))
+
+
 def match(old, new):
     """New canonical name to old canonical name, and the cells matched in each step."""
     matched = {}
@@ -100,9 +104,9 @@ def match(old, new):
         shared, total = agreement(old, new, name, source, matched)
         if total >= 2 and 2 * shared < total:
             dropped.append(name)
+    steps = [("shell cells by name", shell_count(matched)), ("dropped", shell_count(dropped))]
     for name in dropped:
         del matched[name]
-    steps = [("by name", len(matched)), ("names dropped", -len(dropped))]
     for strict in (True, False, True, False):
         count = 0
         while True:
@@ -125,7 +129,7 @@ def match(old, new):
                     continue
                 matched[names[0]] = old_sigs[sig][0]
                 added += 1
-            count += added
+                count += floorplan.is_shell(names[0])
             if not added:
                 break
         steps.append(("by connections" if strict else "by matched connections", count))
