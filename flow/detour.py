@@ -134,7 +134,7 @@ def detours(tiles, kinds, pins, packed, select=None):
 def summary(rows, limit):
     """Flagged cells and the detour bands."""
     flagged = [row for row in rows if row[0] > limit and row[2] in SLICE_KINDS]
-    bands = collections.Counter(min(row[0] // 5 * 5, 40) for row in rows if row[2] != "TRELLIS_IO")
+    bands = collections.Counter(min(row[0] // 5 * 5, 40) for row in rows)
     return flagged, bands
 
 

@@ -82,7 +82,8 @@ class Repair:
     def movable(self, cell):
         if cell.bel is None or cell.name not in self.chosen:
             return False
-        if not self.shell and cell.belStrength.value >= STRENGTH_USER.value:  # noqa: F821
+        # The strength names are globals only of the script that nextpnr runs
+        if not self.shell and cell.belStrength.value >= type(cell.belStrength).STRENGTH_USER.value:
             return False
         if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
             return False
@@ -235,13 +236,19 @@ def apply(context):
     limit = int(os.environ.get("DETOUR_LIMIT", detour.DETOUR_LIMIT))
     repair = Repair(context)
     total, found, moved, fixed, stuck, left = repair.run_ram()
-    print(f"detour_repair: {found} of {total} flip-flops on unregistered block RAM outputs more than "
-          f"{detour.RAM_REACH} columns or rows from the RAM, {moved} moved, {fixed} bound left, "
-          f"{stuck} without a free valid site, {left} still beyond")
+    lines = [f"detour_repair: {found} of {total} flip-flops on unregistered block RAM outputs more than "
+             f"{detour.RAM_REACH} columns or rows from the RAM, {moved} moved, {fixed} bound left, "
+             f"{stuck} without a free valid site, {left} still beyond"]
     found, moved, fixed, stuck, left = repair.run(limit)
-    print(f"detour_repair: {found} cells more than {limit} tiles outside the box of their neighbours, "
-          f"{moved} moved, {fixed} bound or on a chain left, {len(stuck)} without a free valid site, "
-          f"{left} still beyond the limit")
+    lines.append(f"detour_repair: {found} cells more than {limit} tiles outside the box of their neighbours, "
+                 f"{moved} moved, {fixed} bound or on a chain left, {len(stuck)} without a free valid site, "
+                 f"{left} still beyond the limit")
+    print("\n".join(lines))
+    # The run's folder keeps the counts, because nextpnr's log does not
+    report = os.environ.get("DETOUR_REPORT", "")
+    if report:
+        with open(report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
 
 if "ctx" in globals():

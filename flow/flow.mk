@@ -253,11 +253,12 @@ $(1)/pnr.hash: $(SYNTH_DIR)/linked-$(2).json $(LPF_FILES) $(5) flow-force
 	    $(SYNTH_DIR)/linked-$(2).json $$(LPF_FILES) $(if $(5),$(5) $$(FLOORPLAN)) $$(DETOUR_REPAIR) $$(DETOUR)
 
 $(1)/$(2).config: $(1)/pnr.hash
-	@rm -f $(1)/done $(1)/report.json $(1)/placed.json $(1)/pnr.log $(1)/$(2).bit $(1)/check.txt $(1)/floorplan.txt \
+	@rm -f $(1)/done $(1)/report.json $(1)/placed.json $(1)/pnr.log $(1)/repair.txt $(1)/$(2).bit $(1)/check.txt \
+	    $(1)/floorplan.txt \
 	    $(1)/lock-check.txt $(1)/routed.sdf $(1)/hold.txt $(1)/tiles.txt $(1)/tile-paths.tsv $(1)/cdc.txt
 	@echo "$$(NEXTPNR) $$(DEVICE_OPTIONS) $(4) $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) \
 	    --pre-route $$(DETOUR_REPAIR) --seed $(3)" > $(1)/command.txt
-	start=$$$$(date +%s) && $(if $(5),SHELL_LOCK=$(5)) $$(NEXTPNR) $$(DEVICE_OPTIONS) \
+	start=$$$$(date +%s) && $(if $(5),SHELL_LOCK=$(5)) DETOUR_REPORT=$(1)/repair.txt $$(NEXTPNR) $$(DEVICE_OPTIONS) \
 	    --json $(SYNTH_DIR)/linked-$(2).json $$(addprefix --lpf ,$$(LPF_FILES)) $(4) \
 	    $(if $(5),--pre-pack $$(FLOORPLAN) --pre-place $$(FLOORPLAN)) --pre-route $$(DETOUR_REPAIR) \
 	    --seed $(3) --report $(1)/report.json \

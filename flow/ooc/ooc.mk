@@ -101,7 +101,8 @@ $(OOC_DIR)/$(1)/s$(2)/pnr.hash: $(OOC_DIR)/$(1)/netlist.json $$(OOC_LPF_$(1)) fl
 
 $(OOC_DIR)/$(1)/s$(2)/report.json: $(OOC_DIR)/$(1)/s$(2)/pnr.hash
 	@rm -f $$@ $(OOC_DIR)/$(1)/s$(2)/pnr.log
-	$$(NEXTPNR) $$(DEVICE_OPTIONS) --json $(OOC_DIR)/$(1)/netlist.json --lpf $$(OOC_LPF_$(1)) \
+	DETOUR_REPORT=$(OOC_DIR)/$(1)/s$(2)/repair.txt $$(NEXTPNR) $$(DEVICE_OPTIONS) --json $(OOC_DIR)/$(1)/netlist.json \
+	    --lpf $$(OOC_LPF_$(1)) \
 	    $$(OOC_OPTIONS) --placer $$(or $$(OOC_PLACER_$(1)),$$(OOC_PLACER)) --seed $(2) --report $$@.partial \
 	    -q -l $(OOC_DIR)/$(1)/s$(2)/pnr.log \
 	    > $(OOC_DIR)/$(1)/s$(2)/pnr.out 2>&1 || { tail -n 5 $(OOC_DIR)/$(1)/s$(2)/pnr.log; exit 1; }
