@@ -5,14 +5,18 @@
 
 """Run by nextpnr as its pre-route script, after placement.
 
-Every slice cell that the placer put more than detour.DETOUR_LIMIT tiles
-outside the box of the cells it is wired to (flow/detour.py gives the
-measure) is moved to the free site nearest the middle of that box where
-the slice stays valid. A flip-flop packed with the LUT on its DI input
-moves with it into the same slot of another slice. Cells bound by the
-floorplan or the lock (user strength), carry chains and LUT RAM
-stay where they are. Cells are taken largest detour first, each measured
-with its neighbours where they are at that moment.
+Three steps, each on the cells that the placer left astray. A block RAM
+more than BLOCK_LIMIT tiles from the median tile of its neighbours moves to
+the free block RAM site nearest that tile. A flip-flop straight behind a
+block RAM output without the RAM's output register moves within
+detour.RAM_REACH columns and rows of the RAM. A slice cell more than
+detour.DETOUR_LIMIT tiles outside the box of the cells it is wired to
+(flow/detour.py gives the measure) moves to the free slot nearest the middle
+of that box where the slice stays valid, a flip-flop packed with the LUT on
+its DI input together with it. Cells bound by the floorplan or the lock
+(user strength), carry chains and LUT RAM stay where they are. Cells are
+taken largest detour first, each measured with its neighbours where they
+are at that moment.
 """
 
 import os
@@ -21,6 +25,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import detour  # noqa: E402
 import floorplan  # noqa: E402
+
+# A movable block RAM farther than this many tiles (columns plus rows) from
+# the median tile of its neighbours is moved to the free site nearest it
+BLOCK_LIMIT = 16
+
 
 class Repair:
     """Slice cells and their neighbours.
@@ -188,6 +197,60 @@ class Repair:
                         boxes[user.cell.name] = box
         return boxes
 
+    def middle(self, name):
+        """Median column and row of a cell's placed neighbours, or None."""
+        tiles = [self.tile(other) for other in self.neighbours[name]]
+        tiles = [tile for tile in tiles if tile is not None]
+        if not tiles:
+            return None
+        columns, rows = sorted(t[0] for t in tiles), sorted(t[1] for t in tiles)
+        return columns[len(columns) // 2], rows[len(rows) // 2]
+
+    def run_blocks(self):
+        """Moves every movable block RAM far from the middle of its neighbours to the free site nearest it.
+
+        Block RAM sites lie in four rows, so the box rule does not fit them,
+        and a RAM that the placer left between two groups of its neighbours
+        lies inside their box however long its nets are. The median tile of
+        its neighbours is the middle instead.
+        """
+        sites = []
+        for bel in self.context.getBels():
+            if self.context.getBelType(bel) == "DP16KD":
+                location = self.context.getBelLocation(bel)
+                sites.append((location.x, location.y, str(bel)))
+        found, moved = 0, 0
+        for name in sorted(self.chosen):
+            cell = self.cells[name]
+            if cell.type != "DP16KD" or cell.bel is None:
+                continue
+            if cell.belStrength.value >= type(cell.belStrength).STRENGTH_USER.value:
+                continue
+            middle = self.middle(name)
+            if middle is None:
+                continue
+            here = self.tile(name)
+            distance = abs(here[0] - middle[0]) + abs(here[1] - middle[1])
+            if distance <= BLOCK_LIMIT:
+                continue
+            found += 1
+            home, strength = str(cell.bel), cell.belStrength
+            self.context.unbindBel(home)
+            for nearer, _, _, bel in sorted((abs(x - middle[0]) + abs(y - middle[1]), y, x, bel)
+                                            for x, y, bel in sites):
+                if nearer > distance - detour.DETOUR_LIMIT:
+                    break
+                if not self.context.checkBelAvail(bel):
+                    continue
+                self.context.bindBel(bel, cell, strength)
+                if self.context.isBelLocationValid(bel, False):
+                    moved += 1
+                    break
+                self.context.unbindBel(bel)
+            if cell.bel is None:
+                self.context.bindBel(home, cell, strength)
+        return found, moved
+
     def run_ram(self):
         """Moves every movable flip-flop on an unregistered RAM output into the RAM's box."""
         boxes = self.unregistered_ram_boxes()
@@ -235,8 +298,11 @@ class Repair:
 def apply(context):
     limit = int(os.environ.get("DETOUR_LIMIT", detour.DETOUR_LIMIT))
     repair = Repair(context)
+    found, moved = repair.run_blocks()
+    lines = [f"detour_repair: {found} block RAMs more than {BLOCK_LIMIT} tiles from the middle of their "
+             f"neighbours, {moved} moved nearer"]
     total, found, moved, fixed, stuck, left = repair.run_ram()
-    lines = [f"detour_repair: {found} of {total} flip-flops on unregistered block RAM outputs more than "
+    lines += [f"detour_repair: {found} of {total} flip-flops on unregistered block RAM outputs more than "
              f"{detour.RAM_REACH} columns or rows from the RAM, {moved} moved, {fixed} bound left, "
              f"{stuck} without a free valid site, {left} still beyond"]
     found, moved, fixed, stuck, left = repair.run(limit)

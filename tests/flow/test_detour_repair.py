@@ -19,6 +19,8 @@ DETOUR = os.path.join(ROOT, "flow", "detour.py")
 
 LIMIT = 8
 RAM_REACH = 5
+BLOCK_LIMIT = 16
+BLOCK_PLANT = 60
 
 RAM_LINE = re.compile(r"detour_repair: (\d+) of (\d+) flip-flops on unregistered block RAM outputs more than "
                       r"5 columns or rows from the RAM, (\d+) moved, (\d+) bound left, (\d+) without a free "
@@ -27,6 +29,10 @@ DETOUR_LINE = re.compile(r"detour_repair: (\d+) cells more than 8 tiles outside 
                          r"(\d+) moved, (\d+) bound or on a chain left, (\d+) without a free valid site, "
                          r"(\d+) still beyond the limit\n")
 BOUND_LINE = re.compile(r"detour_case: (\S+) bound at (\S+), detour (\d+)\n")
+BLOCK_LINE = re.compile(r"detour_repair: (\d+) block RAMs more than 16 tiles from the middle of their neighbours, "
+                        r"(\d+) moved nearer\n")
+BLOCK_BOUND_LINE = re.compile(r"detour_case: (\S+) bound at (\S+), distance (\d+), median columns (\d+) to "
+                              r"(\d+), rows (\d+) to (\d+)\n")
 
 
 # ----------------------------------------------------------------------------
@@ -46,14 +52,17 @@ def synthesized(tmp_path_factory):
 Run = collections.namedtuple("Run", "log cells bound path")
 
 
-def place(netlist, directory, moved, strength, repair=REPAIR):
+def place(netlist, directory, moved, strength, repair=REPAIR, planting="move_far.py", report=None):
     """Places the design, binds the chosen cells far away, then runs the repair as the flow does."""
     placed = directory / "placed.json"
-    scripts = ["--pre-route", os.path.join(CASES, "move_far.py")]
+    scripts = ["--pre-route", os.path.join(CASES, planting)]
     if repair:
         scripts += ["--pre-route", repair]
     environment = dict(os.environ, DETOUR_CASE_CELL=moved, DETOUR_CASE_STRENGTH=strength)
     environment.pop("DETOUR_LIMIT", None)
+    environment.pop("DETOUR_REPORT", None)
+    if report is not None:
+        environment["DETOUR_REPORT"] = str(report)
     # The static placer did not finish within a minute on this design with
     # its block RAM, so the heap placer is used
     result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--out-of-context",
@@ -63,6 +72,7 @@ def place(netlist, directory, moved, strength, repair=REPAIR):
     log = result.stdout + result.stderr
     assert result.returncode == 0, log
     bound = {name: (bel, int(detour)) for name, bel, detour in BOUND_LINE.findall(log)}
+    bound.update({found[0]: (found[1], int(found[2])) for found in BLOCK_BOUND_LINE.findall(log)})
     assert bound, log
     cells = json.loads(placed.read_text())["modules"]["top"]["cells"]
     return Run(log, cells, bound, placed)
@@ -98,21 +108,24 @@ def partners(cells):
     return pairs
 
 
-def detour(cells, name):
+def neighbour_tiles(cells, group):
     pins = collections.defaultdict(list)
     for other, entry in cells.items():
         for port, bits in entry["connections"].items():
             for bit in bits:
                 if isinstance(bit, int):
                     pins[bit].append((other, port))
-    group = {name, partners(cells).get(name, name)}
     neighbours = set()
     for members in pins.values():
         if len(members) > 32 or any(port == "CLK" for _, port in members):
             continue
         if group & {other for other, _ in members}:
             neighbours |= {other for other, _ in members} - group
-    tiles = [tile(cells, other) for other in neighbours if "NEXTPNR_BEL" in cells[other]["attributes"]]
+    return [tile(cells, other) for other in neighbours if "NEXTPNR_BEL" in cells[other]["attributes"]]
+
+
+def detour(cells, name):
+    tiles = neighbour_tiles(cells, {name, partners(cells).get(name, name)})
     x, y = tile(cells, name)
     xs, ys = [t[0] for t in tiles], [t[1] for t in tiles]
     return max(0, min(xs) - x, x - max(xs)) + max(0, min(ys) - y, y - max(ys))
@@ -218,3 +231,73 @@ def test_flop_behind_ram_bound_at_user_strength_is_left(synthesized, tmp_path):
     found, total, moved, left, stuck, beyond = counts(RAM_LINE, run.log)
     assert (found, moved, left, beyond) == (1, 0, 1, 1), run.log
     assert run.cells[name]["attributes"]["NEXTPNR_BEL"] == far
+
+
+# ----------------------------------------------------------------------------
+# Block RAM bound far from its neighbours
+# ----------------------------------------------------------------------------
+
+# For an even count any value between the two middle ones is a median, so
+# distances are taken to that range.
+def median_range(values):
+    values = sorted(values)
+    return values[(len(values) - 1) // 2], values[len(values) // 2]
+
+
+def range_distance(where, columns, rows):
+    x, y = where
+    return max(0, columns[0] - x, x - columns[1]) + max(0, rows[0] - y, y - rows[1])
+
+
+def median_distance(cells, name):
+    tiles = neighbour_tiles(cells, {name})
+    assert tiles, name
+    columns = median_range(x for x, _ in tiles)
+    rows = median_range(y for _, y in tiles)
+    return range_distance(tile(cells, name), columns, rows)
+
+
+def planted(run):
+    (name, far, before, *limits), = BLOCK_BOUND_LINE.findall(run.log)
+    assert run.cells[name]["type"] == "DP16KD"
+    column_low, column_high, row_low, row_high = (int(value) for value in limits)
+    return name, far, int(before), (column_low, column_high), (row_low, row_high)
+
+
+def test_far_block_ram_is_moved_back(synthesized, tmp_path):
+    run = place(synthesized, tmp_path, "block", "locked", planting="move_block.py")
+    name, far, before, columns, rows = planted(run)
+    assert before >= BLOCK_PLANT, run.log
+    assert counts(BLOCK_LINE, run.log) == [1, 1], run.log
+    assert run.cells[name]["attributes"]["NEXTPNR_BEL"] != far
+    assert range_distance(tile(run.cells, name), columns, rows) <= BLOCK_LIMIT
+    assert median_distance(run.cells, name) <= BLOCK_LIMIT
+
+
+def test_far_block_ram_stays_without_repair(synthesized, tmp_path):
+    run = place(synthesized, tmp_path, "block", "locked", repair=None, planting="move_block.py")
+    name, far, before, _, _ = planted(run)
+    assert "detour_repair:" not in run.log
+    assert run.cells[name]["attributes"]["NEXTPNR_BEL"] == far
+    assert median_distance(run.cells, name) == before
+    assert before > BLOCK_LIMIT
+
+
+def test_block_ram_bound_at_user_strength_is_left(synthesized, tmp_path):
+    run = place(synthesized, tmp_path, "block", "user", planting="move_block.py")
+    name, far, before, _, _ = planted(run)
+    assert before >= BLOCK_PLANT, run.log
+    assert counts(BLOCK_LINE, run.log)[1] == 0, run.log
+    assert run.cells[name]["attributes"]["NEXTPNR_BEL"] == far
+
+
+def test_repair_lines_written_to_report(synthesized, tmp_path):
+    report = tmp_path / "repair.txt"
+    run = place(synthesized, tmp_path, "block", "locked", planting="move_block.py", report=report)
+    assert report.is_file(), run.log
+    written = report.read_text()
+    printed = re.findall(r"^detour_repair: .*$", run.log, re.MULTILINE)
+    assert written.splitlines() == printed, written
+    assert len(printed) == 3, run.log
+    assert counts(BLOCK_LINE, written) == [1, 1], written
+    assert counts(RAM_LINE, written) and counts(DETOUR_LINE, written)
