@@ -680,3 +680,18 @@ issues.
      - Serious
      - The held data is kept out of the source reset, so a request delivered after the reset carries what was sent, and an answer already crossing completes its access with the value read (interface description section 7.1). The descriptor crossing from proc to eth_tx clears its data with the ctrl reset, which resets eth_tx at the same time, so it is left as it is.
      - Control testbench case of a domain reset during a read (every domain, 3 ns steps, both sequence bits), ``tb_reg_bridge`` and ``tb_handshake``, all failing before the fix.
+   * - R87
+     - The shell lock of release 1.5 was placed afresh instead of from the placement that its unchanged cells already had, and left 772 shell cells more than 8 tiles outside the box of the cells they are wired to (205 in release 1.4's lock). The scheduler's path from the sample strobe to the cube write enables crossed the die and back and missed setup with the tile model on every run, cube read addresses missed hold into their RAMs by 0.183 ns, and the proc clock fell to 112.87 MHz on forward seed 2.
+     - Serious
+     - ``make shell-lock SHELL_PRIOR_COMMIT`` binds every shell cell matched to the earlier commit's lock (by name, a name dropped when the neighbours disagree, then by connections) where that lock had it, and places only the rest. Shell cells more than 8 tiles outside the box of their shell neighbours are then moved into it, and the lock is written only when none is left (specification, section 16.4). CI runs the same detour check on the committed lock.
+     - ``runs/shell-lock-1`` (0 cells beyond 8 tiles, largest 8), flow tests ``test_detour.py`` and ``test_shell_prior.py``, the detour check in CI, and the timing of ``runs/release-9`` against release 1.4.
+   * - R88
+     - Out of context the link path's proc side missed 150 MHz on seed 3 (133.73 MHz): the free placer put a cube bank register 35 columns from the block RAM whose output it takes with no logic between, behind the RAM's 4.26 ns clock to output.
+     - Moderate
+     - After placement every run moves each flip-flop straight behind a block RAM output without the output register within 5 columns and rows of the RAM, and each slice cell more than 8 tiles outside the box of its neighbours into it (specification, section 16.4). On the device the lock holds the shell, so only engine cells move.
+     - ``runs/ooc-10`` (link path seeds 1 to 3), flow tests ``test_detour_repair.py`` (a planted far LUT, a packed pair and a register behind a RAM moved back, cells bound by the lock left).
+   * - R89
+     - With the new lock, proximity seed 2 missed the proc clock (111.93 MHz) on the detector's late RAM, placed at X118/Y46 while the median tile of its neighbours lay near X50/Y85 (5.13 ns of routing into its write enable), and proximity seed 4 missed setup with the tile model by 0.058 ns behind the profile RAM, placed 47 columns from the logic that reads it. Both RAMs lay inside the box of their neighbours, so the box rule did not move them.
+     - Moderate
+     - The repair's first step moves a block RAM that is not bound by the floorplan and lies more than 16 tiles from the median tile of its neighbours to the free block RAM site nearest that tile, when that site is at least 8 tiles nearer.
+     - ``runs/pnr-16`` (the misses), ``runs/release-9``, flow test of the block RAM step in ``test_detour_repair.py``.

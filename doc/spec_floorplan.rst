@@ -116,8 +116,35 @@ bound, and takes from it every shell cell's canonical name, type, BEL and a
 digest of its parameters. Its header names the commit of the placed netlist.
 A shell cell is every placed cell that does not come from the engine
 netlist, the I/O cells, clock buffers and PLLs included. The packer's two
-constant drivers belong to neither part and are not locked. The present lock
-holds 21,174 cells placed from commit d741d19.
+constant drivers belong to neither part and are not locked.
+
+A revised shell keeps the placement of the lock before it. With
+``SHELL_PRIOR_COMMIT`` naming the commit of that lock, ``flow/shell_prior.py``
+matches each cell of the revised shell to a cell of that commit's packed
+shell. Cells are matched first by canonical name and type, and a name match
+is dropped when the two cells share fewer than half their neighbours, because
+Yosys names a LUT after a net and a small change renames cells in blocks that
+did not change. The remaining cells are then matched round by round by their
+connections. The placement binds every matched cell where the earlier lock
+had it, and only the cells without a match are placed afresh.
+
+The placement is then repaired before the lock is written. A cell's box is
+the smallest box of tiles that holds the shell cells it is wired to over nets
+of at most 32 pins, clock pins left out, and a flip-flop and the LUT on its
+DI input share one box. A shell cell more than 8 tiles (columns plus rows)
+outside its box lengthens every path through it. Such cells are moved, in up
+to four rounds, into the free slot nearest the middle of their box in which
+the slice stays valid, widened by 3 and then 6 tiles when the box is full. A
+single cell without such a slot may swap with a cell of its kind that the
+swap keeps within 8 tiles of its own box. The lock is written only when the
+detour check of section 16.8 passes.
+
+The present lock holds 21,169 cells, placed from commit c91b323 with the
+lock of commit c25ae97 carried over. Of its cells, 15,979 were matched
+(7,765 by name and 8,214 by their connections) and 13,705 bound where the
+earlier lock had them, and the repair then moved 206 cells. No shell cell
+lies more than 8 tiles outside its box. The lock before it had 772 such
+cells and the one before that 205.
 
 Every place and route run (``make pnr``, ``make release-pnr`` and
 ``make release``, both variants, every seed) binds each shell cell to its
@@ -129,6 +156,22 @@ same way, with the parameters in full. An engine that keeps the boundary
 rule of section 16.6 keeps the lock. A change to the shell netlist makes the
 binding stop or the lock check fail, and the lock must then be made again
 with ``make shell-lock`` and the release runs repeated.
+
+After placement and before routing, every run repairs the cells that the
+placer left astray (``flow/detour_repair.py``). First a block RAM more than
+16 tiles from the median tile of its neighbours is moved to the free block
+RAM site nearest that tile, when that site is at least 8 tiles nearer. Block
+RAM sites lie in four rows, so the box rule does not fit them, and a RAM
+left between two groups of its neighbours lies inside their box however
+long its nets are. Then each flip-flop straight behind a block RAM output
+without the RAM's output register is moved within 5 columns and rows of the
+RAM, because the 4.07 to 4.26 ns clock to output leaves 2.4 ns of routing at
+the out-of-context target of 150 MHz. Last, every slice cell more than 8
+tiles outside the box of all the cells it is wired to is moved into it, as
+in the lock's repair. Cells bound by the lock or the
+floorplan, carry chains and LUT RAM stay where they are, so on the device
+only engine cells move. The out-of-context runs of ``make ooc`` repair every
+cell of their unit in the same way.
 
 The lock names cells as the placed netlist does, except that the packer's
 carry feed cells, whose numbering depends on the whole netlist, are named
@@ -147,19 +190,19 @@ I/O registers, and the clock buffers, PLLs and edge clock cells, by type).
 ==========  ==========  ========  ======  =====  =====  ===
 Block       Columns     Rows      Cells   LUT4   FF     EBR
 ==========  ==========  ========  ======  =====  =====  ===
-link        10 – 111    38 – 93   6,111   3,062  3,045  4
+link        9 – 111     38 – 93   6,058   3,016  3,038  4
 lane 0      5 – 27      42 – 83   658     152    494    12
 lane 1      16 – 35     39 – 84   658     152    494    12
 lane 2      30 – 43     37 – 85   658     152    494    12
-lane 3      34 – 56     37 – 87   658     152    494    12
+lane 3      41 – 56     38 – 87   658     152    494    12
 lane 4      59 – 69     41 – 86   658     152    494    12
-lane 5      67 – 91     39 – 86   658     152    494    12
+lane 5      67 – 84     39 – 86   658     152    494    12
 lane 6      82 – 97     41 – 86   658     152    494    12
 lane 7      87 – 111    43 – 85   658     152    494    12
-hub         21 – 110    17 – 88   1,199   408    791    0
-ethernet    37 – 114    23 – 93   2,798   1,483  1,315  0
+hub         21 – 107    31 – 93   1,208   416    792    0
+ethernet    37 – 124    23 – 93   2,792   1,478  1,314  0
 buffers     15 – 98     22 – 89   1,130   310    805    15
-control     27 – 123    20 – 93   4,615   2,350  2,265  0
+control     27 – 123    20 – 93   4,660   2,388  2,272  0
 I/O         0 – 126     0 – 95    46      0      0      0
 clocks      0 – 125     0 – 94    11      0      0      0
 ==========  ==========  ========  ======  =====  =====  ===
@@ -174,14 +217,14 @@ is listed below.
 =====  ================  =====  ===
 Band   LUT4 / sites      FF     EBR
 =====  ================  =====  ===
-0      509 / 9,520       782    14
-1      1,534 / 9,520     2,105  14
-2      1,084 / 8,840     1,737  17
-3      991 / 8,160       1,550  14
-4      712 / 9,520       1,034  15
-5      1,167 / 8,840     1,460  13
-6      1,934 / 9,520     2,188  13
-7      585 / 8,840       889    12
+0      562 / 9,520       796    14
+1      1,464 / 9,520     2,084  14
+2      1,091 / 8,840     1,758  17
+3      1,004 / 8,160     1,535  14
+4      719 / 9,520       1,027  15
+5      1,166 / 8,840     1,498  13
+6      1,814 / 9,520     2,099  13
+7      705 / 8,840       964    12
 =====  ================  =====  ===
 
 The engine may use every site that the lock leaves free, in every band and
@@ -189,7 +232,7 @@ outside them. The one exclusion is given in section 16.6, and the engine's
 boundary registers are bound by the rule of section 16.7. The figures are
 written by ``flow/floorplan.py --lock``. The placement of the forward
 variant on the committed seed is shown below (generated by
-``flow/placement_png.py`` from a run of the present lock, ``runs/release-4``).
+``flow/placement_png.py`` from a run of the present lock, ``runs/release-9``).
 
 .. image:: floorplan_forward.png
 
@@ -355,17 +398,17 @@ then at least 0.359 ns in a tile and 0.329 + 0.473 − 0.231 − 0.500 =
 0.071 ns elsewhere. The 0.473 ns bound is the least route seen in those
 runs, not a device figure, so ``make boundary-hold`` lists every boundary
 path of the routed runs with this model and fails on a miss. In the
-forward variant 600 registers are bound, 432 of them in their shell
-flip-flop's tile, and in the proximity variant 601, 434 of them in the tile.
+forward variant 600 registers are bound, 381 of them in their shell
+flip-flop's tile, and in the proximity variant 601, 382 of them in the tile.
 
 The shell registers into the engine are not placed by this rule. Their
 paths can pass engine logic, and ``make boundary-hold`` lists them as
 figures only. None of them missed in the release 1.3 runs, the worst at
 0.032 ns on a route of 0.434 ns to a flip-flop one row away.
 
-The proc reset register of the shell is bound by the lock (at X101/Y80),
+The proc reset register of the shell is bound by the lock (at X92/Y88),
 and the engine takes the reset on the LSR pins of its registers, directly or
-through one LUT (676 forward and 706 proximity registers in ``runs/release-8``).
+through one LUT (639 forward and 669 proximity registers in ``runs/release-9``).
 Left to the placer, the engine's output slot registers can lie beside the
 Ethernet buffers about 157 tiles from the reset register, where the reset
 takes about 7.3 ns of routing and leaves less setup slack than the assumed
@@ -381,7 +424,8 @@ register beyond that reach.
 The checks of the floorplan and the boundary are listed below. Each fails on
 a missing or unreadable input. The first three run on every place and route
 run. The boundary check runs in CI and before every place and route run, and
-the stub comparison runs in CI. The boundary hold runs only when
+the stub comparison runs in CI. The detour check runs in ``make shell-lock``
+and in CI on the committed lock. The boundary hold runs only when
 ``make boundary-hold`` is called, on the release runs or the runs named in
 ``BOUNDARY_RUNS``.
 
@@ -407,4 +451,7 @@ Stub comparison        a packed shell cell of the forward, proximity and stub
 Boundary hold          an engine output path of a routed run misses hold
                        with the skew between tiles (section 16.7), or a run
                        has no such path
+Detour check           a shell cell of the lock run lies more than 8 tiles
+                       outside the box of its shell neighbours, unless the
+                       repair found no valid slot nearer its box
 =====================  ======================================================

@@ -109,7 +109,7 @@ shorter phase. The MDC period of 21 ctrl periods is then 419.979 ns against
 the 400 ns minimum of clause 22. Twenty ctrl periods would give 399.980 ns,
 below the minimum, which is why the low phase has the extra period. In the
 routed runs of section 17.3 the period row clears by 19.979 ns and every
-other row by 25.611 ns or more.
+other row by 27.565 ns or more.
 
 **Other pins.** ``eth_rst_n``, ``irq_n`` and the LEDs are levels that change
 at most once per ctrl cycle and have no timing relation at the far end, so
@@ -120,10 +120,10 @@ they need no budget.
 
 The tables below are written by ``flow/io_budget.py`` (``make io-budget``)
 from the forward run on the committed seed of the release run
-``runs/release-8`` (commit 0584605). The proximity run of the same seed gives
-the same margins except in the SPI budget, whose smallest margin is 3.003 ns
-against 1.992 ns, and in the reset budget, 18.610 ns against 18.621 ns. The
-shell's placement is locked, but its routing is not, so the pin-to-register
-delays of the two runs differ by up to 0.835 ns (``spi_mosi``).
+``runs/release-9`` (commit faf0c15). The proximity run of the same seed gives
+the same smallest margins except in the SPI budget, 2.874 ns against
+2.639 ns, and in the reset budget, 18.853 ns against 18.993 ns. The shell's
+placement is locked, but its routing is not, so the pin-to-register delays of
+the two runs differ by up to 0.445 ns (``eth_mdc``).
 
 .. include:: io_budget.rst

@@ -95,8 +95,10 @@ is equivalent (`flow/ebr_output_register.py`), checks that no direct
 connection and no such register is left, checks the engine boundary rule on each linked
 netlist, packs each with `nextpnr-ecp5 --pack-only`, the real LPF files and
 the committed shell lock bound, compares every packed shell cell across the
-three, and checks every port's ball, bank and I/O standard and every clock
-constraint on the packed variants. CI does no full-size placement or
+three, checks that no locked shell cell lies more than 8 tiles outside the
+box of its shell neighbours (`flow/detour.py`), and checks every port's
+ball, bank and I/O standard and every clock constraint on the packed
+variants. CI does no full-size placement or
 routing.
 
 Other targets, all outside CI:
@@ -110,7 +112,7 @@ Other targets, all outside CI:
 | `make phy-defaults` | the top-level testbench built with `rdp_top`'s own PHY reset and wait counts (500,000 and 2,500,000 ctrl cycles) and a PHY model of 10 and 50 ms, on one case that counts both phases after the board reset, has MDIO commands refused with 0xA3 in each and two reads answered after the wait (60 ms simulated, about 4 minutes) |
 | `make netlist-smoke` | the synthesized, linked netlist of each variant with Yosys's ECP5 cell models in the top-level testbench on its full-geometry case, about 80 minutes with both builds (`make netlist-smoke-selftest` plants a fault) |
 | `make synth` | shell and engine syntheses, the engines' hold delay cells and EBR output registers with their check, and the link of both variants |
-| `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound) and writes the committed shell lock `constraints/shell_lock.txt`; no other target writes it |
+| `make shell-lock` | places the forward variant on the committed seed (placement only, fixed blocks bound), with `SHELL_PRIOR_COMMIT=<commit>` first binding every shell cell matched to that commit's lock where it was, moves every shell cell more than 8 tiles outside the box of its shell neighbours into it, and writes the committed shell lock `constraints/shell_lock.txt` only when the detour check passes; no other target writes it |
 | `make pnr` | places and routes both variants with the committed shell lock on the committed seed, checks each run's shell against the lock and the two variants against each other, and writes constraint, floorplan and lock checks, report, picture, SDF and bitstream |
 | `make release-pnr` | the same on seeds 1 to 4, with each run's hold report, tile-model hold and setup report (specification section 18) and clock-crossing report, the seed verdict (committed seed and one other meet every clock, setup and hold) and the three tile-model rows |
 | `make release` | from a clean checkout: the full-length runs, the calibration acceptance tests, coverage, netlist smoke test, four-state run, PHY reset at the default counts, `release-pnr`, the hold summary of every run and the three tile-model rows (hold and setup on every run, the seed rule), the interface budgets of the committed seed and the bitstreams, judged in one verdict table (`build/release/verdict.md`) in which every row gives its figure |
@@ -124,25 +126,26 @@ Results go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 1.5 is commit 0584605. It revises the shell for three defects: a
-frame pattern error early in a packet's first sample word hid the packet or
-counted it with the previous packet's header result (R84), a chirp 0 whose
-header was read during a pass and whose end came after it left its frame
-without a report (R85), and a domain reset could complete a register read
-with status 0xA0 and data 0 (R86). The engine did not change. The shell
-lock was written again, once, from the revised shell (21,169 cells, shell
-netlist SHA-256 `f99c6a9a…`), and both variants were placed and routed with
-it on the committed seed and three others. `make release` ran on it from a
-clean checkout with `build/` empty, and every figure marked `runs/release-8`
-comes from that run. 19 of its 24 verdict rows pass, the same rows as in
-release 1.4: the two rows with the skew on every pair and the three rows with
-the tile model fail (known issue 3). No engine or boundary endpoint misses
-hold with the tile model on any run, and the engine's registers on the
-shared proc reset no longer miss setup with it, but the new lock leaves a
-scheduler-to-cube path of the shell that misses setup with the tile model on
-every run, and the proc clock is met with less margin (112.87 to
-117.73 MHz). The commits after the release change tests, run records and
-documents only. Other rows name the run or test and commit that gave them.
+Release 1.6 is commit faf0c15. It keeps the RTL and the shell netlist of
+release 1.5 (SHA-256 `f99c6a9a…`), whose three shell mends (R84 to R86) stand,
+and replaces its layout, which had lost timing that the project stated before
+it (R87 to R89). The shell lock was made again from release 1.4's lock, with
+every shell cell that matches a cell of it bound where that lock had it, and
+no shell cell is left more than 8 tiles outside the box of the shell cells it
+is wired to (`runs/shell-lock-1`). Every place-and-route and out-of-context
+run now repairs the cells that its placer leaves astray before routing.
+Both variants were placed and routed with the new lock on the committed seed
+and three others. `make release` ran on faf0c15 from a clean checkout with
+`build/` empty, and every figure marked `runs/release-9` comes from that run.
+20 of its 24 verdict rows pass: setup with the tile model now passes on every
+run, and the rows that fail are the hold rows with the assumed skew and the
+two seed rules that include them (known issue 3). Against release 1.4 the
+proc clock (120.88 to 125.88 MHz), hold with the tile model (−0.102 ns) and
+with the skew on every pair (−0.141 ns) are at least as good, and the link
+path out of context meets 150 MHz on every seed again (`runs/ooc-10`). The
+link and ctrl clocks stay below release 1.4's figures (known issue 2). The
+commits after the release change tests, run records and documents only.
+Other rows name the run or test and commit that gave them.
 
 ### Met
 
@@ -151,47 +154,46 @@ documents only. Other rows name the run or test and commit that gave them.
 | Bit-exact output, both variants | every Ethernet frame byte equal to the model in all 102 top-level cases of the CI list (91 of the test geometry, a proximity case of the calibration's commit timing, a frame pattern case per variant and four full-geometry cases per variant: plain, calibrated, with a threshold profile and with adaptive detection); no listed known miss | top-level testbench, CI |
 | Adaptive detection | Doppler CFAR, range CFAR in both forms with one-sided edges and the eight-neighbour peak test, each alone and all together, every output word equal to the model on all three geometries: smallest and largest windows, targets at range bins 0, 1, `N_r − 2` and `N_r − 1`, plateaus along range, Doppler and both diagonals, the index and velocity wraps, a clutter edge that the two range forms list differently, more cells than the list holds after the last pair, refused settings, commits in a pass and with a build owed, resets in the evaluation; one full-scale target listed once at and between bin centres; every test off equal to release 1.2 word for word, `PASS_CYCLES` included | engine cases `detect_*` (test geometry in CI, `make engine-detect-full`), 11 top-level `detect_*` cases, model tests; five planted detector faults and M008 caught |
 | Detector resources | 13 EBRs forward and 15 proximity, 4 MULT18X18D, no LUT RAM; the engine grows by about 3,000 LUTs | engine synthesis of `runs/release-6`, specification section 7.12.6 |
-| PHY management | clause 22 reads and writes with the PHY model's register file, a host command beside a poll waiting 26.82 µs (bound one frame, 26.88 µs, and 16 ctrl cycles), a link change raising `IRQ_STATUS` bit 4, no answer, no link up and no interrupt with the PHY held in reset or at a wrong address, a ctrl reset in a write of register 0 leaving the PHY's value, commands refused in the PHY's reset and wait and accepted after it; MDC 200 ns high and 220 ns low, setup and hold of every bit checked by the PHY model; `rdp_top`'s own counts give exactly 500,000 and 2,500,000 ctrl cycles, 60.141 ms simulated | top-level cases `mdio_*`, control testbench (879 checks), `make phy-defaults` in `runs/release-8` |
+| PHY management | clause 22 reads and writes with the PHY model's register file, a host command beside a poll waiting 26.82 µs (bound one frame, 26.88 µs, and 16 ctrl cycles), a link change raising `IRQ_STATUS` bit 4, no answer, no link up and no interrupt with the PHY held in reset or at a wrong address, a ctrl reset in a write of register 0 leaving the PHY's value, commands refused in the PHY's reset and wait and accepted after it; MDC 200 ns high and 220 ns low, setup and hold of every bit checked by the PHY model; `rdp_top`'s own counts give exactly 500,000 and 2,500,000 ctrl cycles, 60.141 ms simulated | top-level cases `mdio_*`, control testbench (879 checks), `make phy-defaults` in `runs/release-9` |
 | Interrupts across resets | every event source reset alone in the edge of its event sets its `IRQ_STATUS` bit, `proc_reset_output_irq` passes, and a PLL B lock loss with every toggle at 1 sets no bit | top-level cases `event_reset_same_cycle`, `proc_reset_output_irq`, `pll_b_loss_toggles` |
 | Range threshold profile | the profile lists weak far targets and leaves out near returns that the scalar threshold lists; mode clear and a flat profile give the scalar output word for word; writes after a commit and table mode without a complete page refused; a profile committed in a pass takes effect at the next FILL entry; every range bin of the three geometries compared with the model with entries one count either side of each cell's sum | engine `profile` and `profile_bins` cases, eight top-level `profile_*` cases |
 | Calibration at the engine | every output word equal to the model with random, identity, saturating and exact-half factors over every Doppler position, commits refused while a build is owed or a swap pending, a build restarted after a proc reset, factors at 1.0 after a ctrl reset, a build beside a pass and commits in the cycle of a FILL entry; `CAL_FACTOR` reads return the pending factor | engine testbench and its self-test; top-level calibration cases |
-| Calibration accuracy | with channel errors whose inverses span `|g|` 0.3 to 1.999 over the whole circle, every target within 1° and 0.1 dB across all virtual channels and every Doppler bin centre in its bins; worst spread 0.047° and 0.007 dB, SNR of a full-scale target at `|g|` 0.3 61.7 dB forward and 60.9 dB proximity | model acceptance tests; `runs/release-8` |
+| Calibration accuracy | with channel errors whose inverses span `|g|` 0.3 to 1.999 over the whole circle, every target within 1° and 0.1 dB across all virtual channels and every Doppler bin centre in its bins; worst spread 0.047° and 0.007 dB, SNR of a full-scale target at `|g|` 0.3 61.7 dB forward and 60.9 dB proximity | model acceptance tests; `runs/release-9` |
 | 60 dB quantization SNR | 68.9 dB worst on the corrected spectra, 64.3 dB on the accumulated sums, uncalibrated | model acceptance tests |
 | Bins and phase within 1° | all 104 Doppler bin centres in their range and Doppler bins, worst phase error 0.016°, uncalibrated | model acceptance tests |
 | Pass within 80 µs | without detection 60.5 µs forward and 63.4 µs proximity with 256 cells listed (`PASS_CYCLES` 6,779 and 7,100); with every test at the largest windows and a full list 64.88 µs and 71.72 µs (`PASS_CYCLES` 7,271 and 8,040), the added time exactly `2(G_d + T_d) + 2 N_d (E + 1) + 22` cycles in every engine case | top-level cases `detect_forward_full` and `detect_proximity_full`, engine case `detect_full` |
-| Full-length runs at the sensor's timing | both variants at nominal clocks, at both ends of the clock tolerances and with the link clock and `eth_rxc` drifting from −150 to +150 ppm, each committing calibration factors, a threshold profile (alone in the proximity runs) and every detection test at the largest windows during a pass; 516 of 516 Ethernet frames equal to the model; the pass with the largest windows at most 61.14 µs forward and 67.62 µs proximity; last datagram at most 260.9 µs after its chirps | `runs/release-8` |
+| Full-length runs at the sensor's timing | both variants at nominal clocks, at both ends of the clock tolerances and with the link clock and `eth_rxc` drifting from −150 to +150 ppm, each committing calibration factors, a threshold profile (alone in the proximity runs) and every detection test at the largest windows during a pass; 516 of 516 Ethernet frames equal to the model; the pass with the largest windows at most 61.14 µs forward and 67.62 µs proximity; last datagram at most 260.9 µs after its chirps | `runs/release-9` |
 | Stopped link clock | next frame equal to the model after a stop mid-frame, between frames and during the pass; mid-frame and during a pass also at full length | top-level testbench, full-length runs |
 | Recovery and reset cases | CRC, length and header errors, frame pattern errors in a packet's first sample word and after its tail, lost headers, repeated, corrupted and restarted frame numbers, missing chirp, overrun, a chirp 0 ending after the pass that read its header, gearing slips, soft resets at chosen points of the output handshake, board resets at four phases of a byte, a late PLL A, register access in and after each reset and reads swept across each domain's reset, MISO released while deselected, RGMII pins idle from the first eth_tx edge of a reset; each domain's reset in mid-build and mid-traffic with a calibration, a profile or detection loaded, and factor, profile, detection, MDIO and commit requests swept across the first cycles after each release | top-level, link, scheduler, Ethernet and control testbenches |
 | Engine window strobes | at least six proc cycles between any two window strobes in every top-level case (closest 382), and a planted shell that repeats a read strobe caught | top-level testbench and its self-test |
 | Protocol model | scheduler 9.5 million, its numbering restart configuration 26.8 million, the pipeline with the entry ring 0.54 million and its burst configuration 0.68 million states, no violation; all 47 mutated models caught, six of them in the ring | `runs/model-check.md` (known issue 7) |
-| Every clock met (setup) on every seed | both variants on all four seeds; seed 1: forward proc 115.33, eth_tx 150.04, link 152.46, eth_rx 157.58, ctrl 135.83 MHz; proximity proc 117.63, eth_tx 147.34, link 156.89, eth_rx 157.51, ctrl 136.72 MHz; smallest setup slack 0.028 ns (forward seed 2, proc); no allow-fail option | `runs/release-8` |
-| Hold without clock skew | every run, worst 0.317 ns; nextpnr's own check clean | `runs/release-8` |
-| Engine and boundary hold with the tile model | no engine endpoint and no engine-to-shell or shell-to-engine pair misses on any of the eight runs (194 to 249 engine and 2 to 14 boundary endpoints per release 1.3 run); 978 to 1,016 endpoints per run pass only because their registers share a tile, counted by kind | `runs/release-8`, `runs/tile-model-1` |
-| Shared proc reset with the tile model | no setup path of the proc reset net below 0.500 ns on any run, with the engine's 676 forward and 706 proximity registers on it within 140 tiles of its register | `runs/release-8` |
+| Every clock met (setup) on every seed | both variants on all four seeds; seed 1: forward proc 122.82, eth_tx 154.51, link 164.12, eth_rx 160.57, ctrl 126.90 MHz; proximity proc 123.23, eth_tx 155.50, link 164.07, eth_rx 160.75, ctrl 125.87 MHz; proc 120.88 to 125.88 MHz over the eight runs; smallest setup slack 0.615 ns (proximity seed 3, proc); no allow-fail option | `runs/release-9` |
+| Hold without clock skew | every run, worst 0.359 ns; nextpnr's own check clean | `runs/release-9` |
+| Engine and boundary hold with the tile model | no engine endpoint and no engine-to-shell or shell-to-engine pair misses on any of the eight runs (194 to 249 engine and 2 to 14 boundary endpoints per release 1.3 run); 912 to 953 endpoints per run pass only because their registers share a tile, counted by kind | `runs/release-9`, `runs/tile-model-1` |
+| Setup with the tile model | no path below 0.500 ns without skew on any of the eight runs, the shared proc reset net included (the engine's 639 forward and 669 proximity registers on it within 140 tiles of its register at X92/Y88) | `runs/release-9` |
 | Tile-model check | every path per endpoint below the skew for hold and setup, I/O logic figures from the speed-8 database, named unconstrained endpoints only; seen failing on a second path from another tile behind a passing worst path, an unparsed line, a placeholder left on an I/O path and an unclocked multiplier register | flow tests `test_tile_model.py`, CI |
-| Shell locked | shell netlist SHA-256 `f99c6a9a…` in every build since the lock, the engine's delay cells and output registers included; every run's 21,169 shell cells equal to the committed lock and to the other variant's on the same seed; the packed shell equal with the forward, the proximity and a register-only engine stub; the engine boundary rule holds on all three linked netlists | `runs/release-8`, CI |
-| Every port on its pin and standard | every port's ball, bank, I/O standard, direction, registered output enable and clock constraint checked on the packed and every routed design | constraint check, CI and `runs/release-8` |
-| Clock domain crossings | 613 crossing endpoints in 92 groups, each a listed crossing of specification section 12, in every run | `runs/release-8` |
-| Interface timing budgets | six budgets per variant with the MDIO budget, every margin positive, the smallest 0.280 ns (RGMII transmit), the MDC period 419.98 ns against 400 at the oscillator's +50 ppm, assumed figures marked; the tables of specification section 17.3 come from forward seed 1 | `runs/release-8` |
-| Floorplan | every cube EBR, lane EBR, table RAM and lane multiplier in its band (216 anchored cells forward, 232 proximity) and every engine register that drives a shell flip-flop in that flip-flop's tile or more than two tiles from it (600 forward, 601 proximity) in every run | `runs/release-8` |
-| 90 % line coverage | 96.8 % of the 3,355 RTL lines with a coverage point, over every testbench and case | `runs/release-8` |
-| Bitstreams | all eight runs packed | `runs/release-8` |
-| Linked netlist at the top | `forward_full` and `proximity_full` bit-exact (207 and 267 checks) on the synthesized, linked netlists with the delay cells and EBR output registers, with Yosys's ECP5 cell models and the project's DP16KD model | `runs/release-8` |
-| Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-8` |
-| Out-of-context unit timing | both lanes and both table builds a third above proc (`runs/ooc-3`); the profile unit 194.86 MHz or more (`runs/ooc-4`); the detector 174.95 MHz or more (`runs/ooc-7`, again on the release commit in `runs/ooc-8`); the cube 162.65 or more (`runs/ooc-6`); on the release 1.5 RTL the scheduler 184.33 or more, the link path's link side 195.77 or more, the Ethernet block 169.41 or more on eth_tx and above target on proc and eth_rx, and the control block 148.37 against 70 (seed 1) (`runs/ooc-9`); all on seeds 1 to 3 | run records |
+| Shell locked | shell netlist SHA-256 `f99c6a9a…` in every build since release 1.5, the engine's delay cells and output registers included; the lock of c802dd6 made from release 1.4's lock, no shell cell more than 8 tiles outside the box of its shell neighbours (largest 8, checked in CI); every run's 21,169 shell cells equal to the committed lock and to the other variant's on the same seed; the packed shell equal with the forward, the proximity and a register-only engine stub; the engine boundary rule holds on all three linked netlists | `runs/release-9`, `runs/shell-lock-1`, CI |
+| Every port on its pin and standard | every port's ball, bank, I/O standard, direction, registered output enable and clock constraint checked on the packed and every routed design | constraint check, CI and `runs/release-9` |
+| Clock domain crossings | 613 crossing endpoints in 92 groups, each a listed crossing of specification section 12, in every run | `runs/release-9` |
+| Interface timing budgets | six budgets per variant with the MDIO budget, every margin positive, the smallest 0.280 ns (RGMII transmit), the MDC period 419.98 ns against 400 at the oscillator's +50 ppm, assumed figures marked; the tables of specification section 17.3 come from forward seed 1 | `runs/release-9` |
+| Floorplan | every cube EBR, lane EBR, table RAM and lane multiplier in its band (216 anchored cells forward, 232 proximity) and every engine register that drives a shell flip-flop in that flip-flop's tile or more than two tiles from it (600 forward, 601 proximity) in every run | `runs/release-9` |
+| 90 % line coverage | 96.9 % of the 3,355 RTL lines with a coverage point, over every testbench and case | `runs/release-9` |
+| Bitstreams | all eight runs packed | `runs/release-9` |
+| Linked netlist at the top | `forward_full` and `proximity_full` bit-exact (207 and 267 checks) on the synthesized, linked netlists with the delay cells and EBR output registers, with Yosys's ECP5 cell models and the project's DP16KD model | `runs/release-9` |
+| Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-9` |
+| Out-of-context unit timing | every unit on seeds 1 to 3 with the repair after placement: lanes 166.94 MHz or more, table builds 161.06 or more, profile 194.63 or more, detector 178.32 or more, cube 185.08 or more, link path 153.05 or more on proc and 194.48 or more on link, scheduler 184.33 or more, Ethernet 170.10 or more on eth_tx and above target on proc and eth_rx, against 150 (eth 166.67, link side 160); the control block 148.37 against 70 (seed 1, `runs/ooc-9`) | `runs/ooc-10` |
 | CI within twenty minutes | 17.0 min (1,017 s) on a clean clone of 8a9df07, the release commit with its tests and records, with `build/` empty, an empty `HOME` and nothing else on the machine (17.8 min on 627f9a8 beside the release run); the planted-fault run takes 901 s of it; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
 
 | Item | State |
 |---|---|
-| Hold with the tile model | every run misses on the locked shell's own register-to-register and register-to-EBR paths: 69 to 79 endpoints per run, worst −0.183 ns (a cube read address into its EBR); no engine or boundary endpoint misses (known issue 3, `runs/release-8`) |
-| Setup with the tile model | every run misses on the locked shell's path from the scheduler's sample strobe to the cube write enables (3 to 7 endpoints per run, worst −0.283 ns), and four runs also on the engine's window write decode or the profile RAM's output (forward seeds 2 and 3, proximity seeds 1 and 4; worst −0.472 ns on forward seed 2, 0.028 ns without skew); the shared proc reset net passes on every run (known issue 3, `runs/release-8`) |
-| Seed rule with the tile model | fails with the hold and setup rows on every run (`runs/release-8`) |
-| Hold with the skew on every pair | every run misses with the assumed 0.500 ns on every pair: worst −0.183 ns, 1,050 to 1,088 endpoints per run over every clock; the runs pass only below 0.317 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-8`) |
-| Customer's LUT estimate | proximity places 56,174 LUT4 (forward 54,758), 20.8 % above the estimate of 46,500: adaptive detection adds about 3,000 LUTs and the hold delay cells 7,386 forward and 7,503 proximity; the design is neither padded nor cut to match it (`runs/release-8`) |
+| Hold with the tile model | every run misses on the locked shell's own register-to-register and register-to-EBR paths: 75 to 82 endpoints per run, worst −0.102 ns (an output buffer address and cube write enables into their EBRs), as in release 1.4; no engine or boundary endpoint misses (known issue 3, `runs/release-9`) |
+| Seed rule with the tile model | fails with the hold row on every run (`runs/release-9`) |
+| Hold with the skew on every pair | every run misses with the assumed 0.500 ns on every pair: worst −0.141 ns, 990 to 1,034 endpoints per run over every clock; the runs pass only below 0.359 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-9`) |
+| Customer's LUT estimate | proximity places 56,174 LUT4 (forward 54,758), 20.8 % above the estimate of 46,500: adaptive detection adds about 3,000 LUTs and the hold delay cells 7,386 forward and 7,503 proximity; the design is neither padded nor cut to match it (`runs/release-9`) |
 | Whole engine out of context | on the release 1.3 RTL, without the delay cells and output registers (the out-of-context flow synthesizes its own netlists), 143.53 and 145.90 MHz forward (seeds 1 and 3), 138.91 and 118.54 MHz proximity (seeds 2 and 3) against 150; forward seed 2 and proximity seed 1 stalled in the router and were stopped; the worst paths are long routes of the free placer between lane multipliers and EBRs that the full device anchors, and the window commit decode (`runs/ooc-8`) |
-| Out-of-context link path on every seed | on the release 1.5 RTL the link path's proc side reaches 133.73 MHz on seed 3 against 150 (168.72 and 160.15 on seeds 1 and 2), on a cube EBR's output into its bank hold register placed 35 columns away by the free placer (known issue 2, `runs/ooc-9`) |
+| Figures below release 1.4 | the link clock reaches 162.92 to 164.12 MHz against 177.37 to 187.44 in release 1.4 and the ctrl clock 125.03 to 129.94 against 131.48 to 141.74 (targets 120.02 and 50); out of context the link path's proc side reaches 153.05 MHz on seed 3 against 161.89 or more before release 1.5, and the proximity profile 194.63 MHz on seed 1 against 194.86 or more (known issue 2, `runs/release-9`, `runs/ooc-10`) |
 | Shell in regions | the shell lies where the forward placement put it; only the cube EBRs, lane EBRs, table RAMs and lane multipliers are held in their bands (known issue 1) |
 
 ## Known issues
@@ -207,25 +209,28 @@ reason.
    it, with shell cells in every lane band (specification section 16.5).
    The exclusion of engine LUT RAMs beside bound flip-flops rests on a
    hazard that is not shown (R47).
-2. **Routing time and margins.** Router1 took 489 to 922 s on the eight
-   release runs (`runs/release-8`), with the machine shared, against 367 to
+2. **Routing time and margins.** Router1 took 427 to 799 s on the eight
+   release runs (`runs/release-9`), with the machine shared, against 367 to
    475 s in release 1.4 before the reset-reach rule. The proc clock is met
-   with 112.87 to 117.73 MHz against 112.51. The smallest setup slack is
-   0.028 ns (forward seed 2), on the engine's window write decode, and five
-   runs end in the locked shell's path from the scheduler's sample strobe to
-   the cube write enables, whose two LUTs the lock holds at X30/Y44 and
-   X41/Y57, far from its ends at X59/Y72 and X63/Y77. Only a new lock can
-   move them, and this release's lock was written once, before the run.
-   Out of context the link path's worst proc path is the cube EBR's output
-   into its bank register, which the free placer puts further from the EBR
-   than the lock does, on seed 3 of the release 1.5 RTL 35 columns away,
-   where it misses the unit's target at 133.73 MHz (`runs/ooc-9`); the cube
-   output register that would remove it costs a cycle of engine read
-   latency and is not made. The Ethernet block's eth_tx side, which missed
-   on seed 3 before (165.26 MHz, `runs/ooc-6`), reaches 169.41 MHz or more
-   on the same framer logic. The profile's out-of-context units
-   use the heap placer, because the static placer stalled on two of six
-   seeds (`runs/ooc-4`).
+   with 120.88 to 125.88 MHz against 112.51, the smallest setup slack
+   0.615 ns (proximity seed 3). The forward runs' worst proc path is the
+   locked path from the scheduler's sample strobe to the cube write enables
+   of the far lanes (0.746 ns of slack on forward seed 1, 4.18 ns of routing
+   to lane 5). The link clock reaches 162.92 to 164.12 MHz and the ctrl clock
+   125.03 to 129.94 MHz, both met by a wide margin but below release 1.4's
+   177.37 to 187.44 and 131.48 to 141.74 MHz: the link clock's worst path is
+   the receiver's header check that the release 1.5 mend added, and the ctrl
+   clock's runs from a register bridge into the MDIO controller's status, a
+   cause not traced. The lock keeps release 1.4's placement where cells
+   match, and the shell registers straight behind the link FIFO's RAM (the
+   scheduler's ring, 58 tiles from it) stay where that lock had them; the
+   repair's RAM rule moves engine cells only. Out of context every unit
+   meets its target on seeds 1 to 3 with the repair (`runs/ooc-10`), but the
+   link path's proc side reaches 153.05 MHz on seed 3, on the scheduler's
+   frame compare chain, below the 161.89 MHz or more of `runs/ooc-5`, and
+   the proximity profile 194.63 MHz on seed 1 against 194.86 or more
+   (`runs/ooc-4`). The profile's out-of-context units use the heap placer,
+   because the static placer stalled on two of six seeds (`runs/ooc-4`).
 3. **Timing analysis limits.** Hold and setup are timed by OpenSTA from
    nextpnr's SDF (specification section 18). The SDF gives the primary clock
    networks no delay (0.000 ns on each of about 33,400 to 34,000 sinks per
@@ -239,24 +244,18 @@ reason.
    interface budget, and jitter. The I/O logic takes the speed-8 database's
    figures, and the `TXDATA` and `LSR` checks of the DDR modes, which the
    database does not give, those of the registered modes, marked assumed.
-   With the skew on every pair every release 1.5 run misses by up to
-   0.183 ns on 1,050 to 1,088 endpoints over every clock, of which 978 to
-   1,016 pass with the tile model only because their two registers share a
-   tile (`runs/release-8`); the runs pass that model only below 0.317 ns of
-   skew. With the tile model no engine or boundary endpoint misses hold, and
-   the engine's registers on the shared proc reset, kept within 140 tiles of
-   its locked register (R83), no longer miss setup. The locked shell misses
-   hold on 69 to 79 endpoints per run, worst −0.183 ns, on its own
-   register-to-register and register-to-EBR connections between tiles (cube
-   read and write addresses into their EBRs, register page read data into
-   the bridges, deserializer shift registers). The shell revision of release
-   1.5 mended three defects only and added no delay cells to the shell, so
-   these paths remain (R78). Setup with the tile model misses on every run
-   on the shell's scheduler-to-cube path of known issue 2 (3 to 7 endpoints,
-   worst −0.283 ns) and on four runs also in the engine, on the window write
-   decode (forward seeds 2 and 3, worst −0.472 ns) and the profile RAM's
-   output into its threshold registers (proximity seeds 1 and 4, worst
-   −0.362 ns); the engine's paths were not changed in this release. The
+   With the skew on every pair every release 1.6 run misses by up to
+   0.141 ns on 990 to 1,034 endpoints over every clock, of which 912 to 953
+   pass with the tile model only because their two registers share a tile
+   (`runs/release-9`); the runs pass that model only below 0.359 ns of skew.
+   With the tile model no engine or boundary endpoint misses hold, and setup
+   has no path below 0.5 ns on any run. The locked shell misses hold on 75
+   to 82 endpoints per run, worst −0.102 ns, on its own register-to-register
+   and register-to-EBR connections between tiles (output buffer and cube
+   addresses and write enables into their EBRs, register page read data
+   into the bridges, deserializer shift registers). The layout of release
+   1.6 restores release 1.4's figures but adds no delay cells to the shell,
+   so these paths remain (R78). The
    engine's fixes rest on the least delays of the routed SDFs (one delay
    cell leaves at least 0.020 ns, the boundary rule 0.071 ns), not on a
    device figure, and cost 7,386 and 7,503 LUT4 (R79). nextpnr has no hold
