@@ -182,7 +182,7 @@ Other rows name the run or test and commit that gave them.
 | Linked netlist at the top | `forward_full` and `proximity_full` bit-exact (207 and 267 checks) on the synthesized, linked netlists with the delay cells and EBR output registers, with Yosys's ECP5 cell models and the project's DP16KD model | `runs/release-9` |
 | Known outputs after the board reset | no unknown value at any output from the end of the board reset through good-frames traffic, with every register unknown at the start except the 64 power-up values of `tests/fourstate/power_up.txt` | four-state run, `runs/release-9` |
 | Out-of-context unit timing | every unit on seeds 1 to 3 with the repair after placement: lanes 166.94 MHz or more, table builds 161.06 or more, profile 194.63 or more, detector 178.32 or more, cube 185.08 or more, link path 153.05 or more on proc and 194.48 or more on link, scheduler 184.33 or more, Ethernet 170.10 or more on eth_tx and above target on proc and eth_rx, against 150 (eth 166.67, link side 160); the control block 148.37 against 70 (seed 1, `runs/ooc-9`) | `runs/ooc-10` |
-| CI within twenty minutes | 17.0 min (1,017 s) on a clean clone of 8a9df07, the release commit with its tests and records, with `build/` empty, an empty `HOME` and nothing else on the machine (17.8 min on 627f9a8 beside the release run); the planted-fault run takes 901 s of it; no full-size place and route in CI | `runs/ci-time/record.md` |
+| CI within twenty minutes | 18.6 min (1,113 s) on a clean clone of 315d3f6, the release commit with its records, with `build/` empty, an empty `HOME` and nothing else on the machine; the planted-fault run takes 965 s of it; no full-size place and route in CI | `runs/ci-time/record.md` |
 
 ### Not met or not shown
 

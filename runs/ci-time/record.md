@@ -177,3 +177,10 @@ the machine, every step passing. The planted-fault run took 901 s of it,
 against 736 s on 00d9fde. Its reference run of the control testbench and
 the planted row caught there now carry the domain-reset sweep, about 25 s
 each; the rest of the difference was not traced.
+
+Release 1.6 is faf0c15. A clean clone of 315d3f6, its records and README on
+top, ran `.ci/run` with an empty `HOME` in 1,113 s (18.6 min) with nothing
+else on the machine, every step passing, the new detour check of the
+committed lock (largest 8 tiles) and the 56 flow cases of the lock run and
+the repair included. The planted-fault run took 965 s of it, against 901 s
+on 8a9df07 with the same RTL and testbenches; the difference was not traced.
