@@ -143,8 +143,11 @@ two seed rules that include them (known issue 3). Against release 1.4 the
 proc clock (120.88 to 125.88 MHz), hold with the tile model (−0.102 ns) and
 with the skew on every pair (−0.141 ns) are at least as good, and the link
 path out of context meets 150 MHz on every seed again (`runs/ooc-10`). The
-link and ctrl clocks stay below release 1.4's figures (known issue 2). The
-commits after the release change tests, run records and documents only.
+link and ctrl clocks stay below release 1.4's figures (known issue 2). No
+netlist step became unneeded with the new layout: the hold delay cells, the
+EBR output registers, the boundary rule and the reset-reach rule all run in
+the release build, and running without them was not tried. The commits after
+the release change tests, run records and documents only.
 Other rows name the run or test and commit that gave them.
 
 ### Met
