@@ -139,9 +139,10 @@ and three others. `make release` ran on faf0c15 from a clean checkout with
 `build/` empty, and every figure marked `runs/release-9` comes from that run.
 20 of its 24 verdict rows pass: setup with the tile model now passes on every
 run, and the rows that fail are the hold rows with the assumed skew and the
-two seed rules that include them (known issue 3). Against release 1.4 the
-proc clock (120.88 to 125.88 MHz), hold with the tile model (−0.102 ns) and
-with the skew on every pair (−0.141 ns) are at least as good, and the link
+two seed rules that include them (known issue 3). The proc clock reaches
+120.88 to 125.88 MHz on every run (117.27 MHz or more in release 1.4), and
+hold with the tile model (−0.102 ns) and with the skew on every pair
+(−0.141 ns) equal release 1.4's worst figures, and the link
 path out of context meets 150 MHz on every seed again (`runs/ooc-10`). The
 link and ctrl clocks stay below release 1.4's figures (known issue 2). No
 netlist step became unneeded with the new layout: the hold delay cells, the
