@@ -71,6 +71,12 @@ def load(path):
     return tiles, kinds, pins, unregistered, packed
 
 
+def outside(tile, box):
+    """Tiles, columns plus rows, from a tile to the nearest tile of a box."""
+    x, y = tile
+    return max(0, box[0] - x, x - box[2]) + max(0, box[1] - y, y - box[3])
+
+
 def ram_box(tile):
     x, y = tile
     return (x - RAM_REACH, y - RAM_REACH, x + RAM_REACH, y + RAM_REACH)
@@ -88,9 +94,7 @@ def ram_reach(tiles, kinds, pins, unregistered, select=None):
             if kinds[name] != "TRELLIS_FF" or port not in ("DI", "M") or name not in tiles or \
                     (select is not None and not select(name)):
                 continue
-            x, y = tiles[name]
-            distance = max(0, box[0] - x, x - box[2]) + max(0, box[1] - y, y - box[3])
-            found[name] = (distance, name, kinds[name], (x, y), box, 1)
+            found[name] = (outside(tiles[name], box), name, kinds[name], tiles[name], box, 1)
     return sorted(found.values(), key=lambda row: (-row[0], row[1]))
 
 
@@ -122,11 +126,9 @@ def detours(tiles, kinds, pins, packed, select=None):
         placed = [tiles[other] for other in others if other in tiles]
         if not placed:
             continue
-        x, y = tiles[name]
-        x0, x1 = min(p[0] for p in placed), max(p[0] for p in placed)
-        y0, y1 = min(p[1] for p in placed), max(p[1] for p in placed)
-        detour = max(0, x0 - x, x - x1) + max(0, y0 - y, y - y1)
-        found.append((detour, name, kinds[name], (x, y), (x0, y0, x1, y1), len(placed)))
+        box = (min(p[0] for p in placed), min(p[1] for p in placed), max(p[0] for p in placed),
+               max(p[1] for p in placed))
+        found.append((outside(tiles[name], box), name, kinds[name], tiles[name], box, len(placed)))
     found.sort(key=lambda row: (-row[0], row[1]))
     return found
 

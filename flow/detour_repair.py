@@ -73,9 +73,12 @@ class Repair:
         bel = self.cells[name].bel
         return None if bel is None else floorplan.bel_location(str(bel))
 
-    def box(self, name):
+    def neighbour_tiles(self, name):
         tiles = [self.tile(other) for other in self.neighbours[name]]
-        tiles = [tile for tile in tiles if tile is not None]
+        return [tile for tile in tiles if tile is not None]
+
+    def box(self, name):
+        tiles = self.neighbour_tiles(name)
         if not tiles:
             return None
         return (min(t[0] for t in tiles), min(t[1] for t in tiles), max(t[0] for t in tiles),
@@ -85,8 +88,7 @@ class Repair:
         box, here = self.box(name), self.tile(name)
         if box is None or here is None:
             return 0, None
-        x, y = here
-        return max(0, box[0] - x, x - box[2]) + max(0, box[1] - y, y - box[3]), box
+        return detour.outside(here, box), box
 
     def movable(self, cell):
         if cell.bel is None or cell.name not in self.chosen:
@@ -120,8 +122,7 @@ class Repair:
         return [cell] + ([partner] if partner is not None else [])
 
     def outside_box(self, name, box):
-        x, y = self.tile(name)
-        return max(0, box[0] - x, x - box[2]) + max(0, box[1] - y, y - box[3])
+        return detour.outside(self.tile(name), box)
 
     def place(self, group, box, limit=None):
         """Moves the group nearer the middle of its box, widened twice if full, or leaves it.
@@ -199,8 +200,7 @@ class Repair:
 
     def middle(self, name):
         """Median column and row of a cell's placed neighbours, or None."""
-        tiles = [self.tile(other) for other in self.neighbours[name]]
-        tiles = [tile for tile in tiles if tile is not None]
+        tiles = self.neighbour_tiles(name)
         if not tiles:
             return None
         columns, rows = sorted(t[0] for t in tiles), sorted(t[1] for t in tiles)

@@ -1206,12 +1206,9 @@ def boundary_registers(cells):
 
 def lut_partner(cell):
     """The LUT that the packer put in front of a flip-flop's DI input, or None."""
-    if cell_param(cell, "SD") != "1":
+    comb = lut_partner_any(cell)
+    if comb is None:
         return None
-    net = port_net(cell, "DI")
-    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
-        return None
-    comb = net.driver.cell
     if port_net(comb, "FCI") is not None or port_net(comb, "FCO") is not None:
         raise FloorplanError(f"{cell.name} takes DI from the carry chain of {comb.name}, which cannot be bound alone")
     return comb
