@@ -148,7 +148,8 @@ link and ctrl clocks stay below release 1.4's figures (known issue 2). No
 netlist step became unneeded with the new layout: the hold delay cells, the
 EBR output registers, the boundary rule and the reset-reach rule all run in
 the release build, and running without them was not tried. The commits after
-the release change tests, run records and documents only.
+the release change tests, run records and documents, and restructure the
+flow's detour check and placement repair without changing their results.
 Other rows name the run or test and commit that gave them.
 
 ### Met
@@ -197,7 +198,6 @@ Other rows name the run or test and commit that gave them.
 | Hold with the skew on every pair | every run misses with the assumed 0.500 ns on every pair: worst −0.141 ns, 990 to 1,034 endpoints per run over every clock; the runs pass only below 0.359 ns of skew, and the seed verdict fails with them (known issue 3, `runs/release-9`) |
 | Customer's LUT estimate | proximity places 56,174 LUT4 (forward 54,758), 20.8 % above the estimate of 46,500: adaptive detection adds about 3,000 LUTs and the hold delay cells 7,386 forward and 7,503 proximity; the design is neither padded nor cut to match it (`runs/release-9`) |
 | Whole engine out of context | on the release 1.3 RTL, without the delay cells and output registers (the out-of-context flow synthesizes its own netlists), 143.53 and 145.90 MHz forward (seeds 1 and 3), 138.91 and 118.54 MHz proximity (seeds 2 and 3) against 150; forward seed 2 and proximity seed 1 stalled in the router and were stopped; the worst paths are long routes of the free placer between lane multipliers and EBRs that the full device anchors, and the window commit decode (`runs/ooc-8`) |
-| Figures below release 1.4 | the link clock reaches 162.92 to 164.12 MHz against 177.37 to 187.44 in release 1.4 and the ctrl clock 125.03 to 129.94 against 131.48 to 141.74 (targets 120.02 and 50); out of context the link path's proc side reaches 153.05 MHz on seed 3 against 161.89 or more before release 1.5, and the proximity profile 194.63 MHz on seed 1 against 194.86 or more (known issue 2, `runs/release-9`, `runs/ooc-10`) |
 | Shell in regions | the shell lies where the forward placement put it; only the cube EBRs, lane EBRs, table RAMs and lane multipliers are held in their bands (known issue 1) |
 
 ## Known issues
